@@ -1,0 +1,26 @@
+module tru_contain (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        link_up,
+  input  logic        link_reset,
+  input  logic        framing_error,
+  input  logic        release_pulse,
+  input  logic [15:0] cfg_cont_time,
+  input  logic        splitter_idle,
+  output logic        stop_req,
+  input  logic        stop_ack,
+  output logic        align_req,
+  input  logic        align_ack,
+  output logic        flush_held,
+  output logic        flush_sent,
+  input  logic        flush_done,
+  output logic        align_write,
+  output logic        align_fill,
+  output logic        contained,
+  output logic        hold_input,
+  output logic [2:0]  contain_cause,
+  output logic        clearing,
+  output logic        link_up_core,
+  output logic        ev_contain
+);
+endmodule
