@@ -23,4 +23,176 @@ module tru_contain (
   output logic        link_up_core,
   output logic        ev_contain
 );
+
+  // cycles from stop_ack until the sent count crossing back is final
+  localparam int SETTLE_CYCLES = 4;
+
+  typedef enum logic [2:0] {
+    CLEAR_IDLE,
+    CLEAR_STOP,
+    CLEAR_SETTLE,
+    CLEAR_FLUSH,
+    CLEAR_ALIGN,
+    CLEAR_FINISH
+  } clear_state_t;
+
+  clear_state_t state;
+  clear_state_t state_next;
+
+  logic [5:0]  down_prescale;
+  logic [15:0] down_units;
+  logic [15:0] down_limit;
+  logic        down_fired;
+  logic        timer_fire;
+  logic        link_reset_last;
+  logic [2:0]  cause_event;
+  logic        any_event;
+  logic        sent_flushed;
+  logic        sent_flush_due;
+  logic        release_go;
+  logic        contained_next;
+  logic [2:0]  cause_next;
+  logic        flush_start;
+  logic        flush_link;
+  logic [1:0]  settle_count;
+
+  tru_sync #(.WIDTH(1), .STAGES(2)) u_link_up_sync (
+    .clk (clk),
+    .d   (link_up),
+    .q   (link_up_core)
+  );
+
+  // containment timer, once per link-down period
+  assign down_limit = (cfg_cont_time == 16'd0) ? 16'd1 : cfg_cont_time;
+  assign timer_fire = !link_up_core && !down_fired && (down_prescale == 6'd63) &&
+                      (down_units >= down_limit - 16'd1);
+
+  always_ff @(posedge clk) begin
+    if (rst || link_up_core) begin
+      down_prescale <= '0;
+      down_units <= '0;
+      down_fired <= 1'b0;
+    end else if (!down_fired) begin
+      down_prescale <= down_prescale + 1'b1;
+      if (timer_fire) begin
+        down_fired <= 1'b1;
+      end else if (down_prescale == 6'd63) begin
+        down_units <= down_units + 1'b1;
+      end
+    end
+  end
+
+  // causes
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      link_reset_last <= 1'b0;
+    end else begin
+      link_reset_last <= link_reset;
+    end
+  end
+
+  assign cause_event = {framing_error, link_reset && !link_reset_last, timer_fire};
+  assign any_event = (cause_event != 3'b000);
+
+  // a link cause answers the sent entries, even when it comes after a clear for a framing error
+  assign sent_flush_due = (contain_cause[1:0] != 2'b00) && !sent_flushed;
+  assign release_go = release_pulse && contained && (state == CLEAR_IDLE) && !sent_flush_due &&
+                      link_up_core && !link_reset && !any_event;
+
+  assign contained_next = (contained && !release_go) || any_event;
+  assign cause_next = release_go ? 3'b000 : (contain_cause | cause_event);
+
+  // ring clear sequence
+  always_comb begin
+    state_next = state;
+    case (state)
+      CLEAR_IDLE: begin
+        if ((any_event && !contained) || (contained && sent_flush_due)) begin
+          state_next = CLEAR_STOP;
+        end
+      end
+      CLEAR_STOP: begin
+        if (stop_ack && !align_ack) begin
+          state_next = CLEAR_SETTLE;
+        end
+      end
+      CLEAR_SETTLE: begin
+        if ((settle_count == 2'(SETTLE_CYCLES - 1)) && splitter_idle) begin
+          state_next = CLEAR_FLUSH;
+        end
+      end
+      CLEAR_FLUSH: begin
+        if (flush_done) begin
+          state_next = CLEAR_ALIGN;
+        end
+      end
+      CLEAR_ALIGN: begin
+        if (align_ack) begin
+          state_next = CLEAR_FINISH;
+        end
+      end
+      CLEAR_FINISH: begin
+        if (!stop_ack && !align_ack) begin
+          state_next = CLEAR_IDLE;
+        end
+      end
+      default: begin
+        state_next = CLEAR_IDLE;
+      end
+    endcase
+  end
+
+  assign flush_start = (state == CLEAR_SETTLE) && (state_next == CLEAR_FLUSH);
+  assign flush_link = (cause_next[1:0] != 2'b00);
+
+  always_ff @(posedge clk) begin
+    if (rst || (state != CLEAR_SETTLE)) begin
+      settle_count <= '0;
+    end else if (settle_count != 2'(SETTLE_CYCLES - 1)) begin
+      settle_count <= settle_count + 1'b1;
+    end
+  end
+
+  // a reset starts a clear at once
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= CLEAR_STOP;
+      stop_req <= 1'b1;
+      align_req <= 1'b0;
+      flush_held <= 1'b0;
+      flush_sent <= 1'b0;
+      align_write <= 1'b0;
+      align_fill <= 1'b0;
+      clearing <= 1'b1;
+      hold_input <= 1'b1;
+      contained <= 1'b0;
+      contain_cause <= '0;
+      sent_flushed <= 1'b0;
+      ev_contain <= 1'b0;
+    end else begin
+      state <= state_next;
+      stop_req <= (state_next == CLEAR_STOP) || (state_next == CLEAR_SETTLE) ||
+                  (state_next == CLEAR_FLUSH) || (state_next == CLEAR_ALIGN);
+      align_req <= (state_next == CLEAR_ALIGN);
+      flush_held <= (state_next == CLEAR_FLUSH) || (state_next == CLEAR_ALIGN) || (state_next == CLEAR_FINISH);
+      if (flush_start) begin
+        flush_sent <= flush_link;
+      end else if (state_next == CLEAR_IDLE) begin
+        flush_sent <= 1'b0;
+      end
+      align_write <= (state == CLEAR_ALIGN) && align_ack;
+      align_fill <= (state == CLEAR_ALIGN) && align_ack;
+      clearing <= (state_next != CLEAR_IDLE);
+      hold_input <= (state_next != CLEAR_IDLE) && !contained_next;
+      contained <= contained_next;
+      contain_cause <= cause_next;
+      if (release_go) begin
+        sent_flushed <= 1'b0;
+      end else if (flush_start && flush_link) begin
+        sent_flushed <= 1'b1;
+      end
+      ev_contain <= any_event && !contained;
+    end
+  end
+
 endmodule

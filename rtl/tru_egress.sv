@@ -27,4 +27,505 @@ module tru_egress
   output logic                  stopped,
   input  logic                  align
 );
+
+  // the read-to-release loop takes four cycles, so four posted slots keep one line a cycle moving, and two read slots
+  // carry one read every two cycles
+  localparam int POSTED_SLOTS = 4;
+  localparam int NP_SLOTS = 2;
+  localparam int SLOT_BITS = $clog2(POSTED_SLOTS);
+  localparam int NP_SLOT_BITS = $clog2(NP_SLOTS);
+  localparam int NP_BITS = 32 * NP_MAX_DWORDS;
+  localparam int DRY_WAIT = 4;
+  localparam int REACH_SPAN = 2 * HDR_LANES;
+
+  // what a header at this dword would give
+  typedef struct packed {
+    logic       pad;
+    logic       completion;
+    logic       over;
+    logic       fits;
+    logic [3:0] low;
+    logic [6:0] rest_high;
+  } dword_info_t;
+
+  // posted tlp sent + m may follow the read
+  function automatic logic [REACH_SPAN-1:0] reach_flags(input logic [STAMP_BITS-1:0] sent,
+                                                        input logic [STAMP_BITS-1:0] stamp);
+    logic [REACH_SPAN-1:0] flags;
+    logic [STAMP_BITS-1:0] gap;
+    for (int m = 0; m < REACH_SPAN; m++) begin
+      gap = sent + STAMP_BITS'(m) - stamp;
+      flags[m] = !gap[STAMP_BITS-1];
+    end
+    return flags;
+  endfunction
+
+  function automatic logic [HDR_LANES-1:0] shift_flags(input logic [REACH_SPAN-1:0] flags,
+                                                       input logic [HDR_LANES:0] shift);
+    logic [HDR_LANES-1:0] result;
+    result = '0;
+    for (int c = 0; c <= HDR_LANES; c++) begin
+      if (shift[c]) begin
+        result = result | flags[c +: HDR_LANES];
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic dword_info_t decode_dword(input logic [7:0] fmt_type, input logic digest, input logic [9:0] length,
+                                               input int position);
+    dword_info_t info;
+    logic [10:0] data_dwords;
+    logic [10:0] next;
+    data_dwords = '0;
+    if (fmt_type[6]) begin
+      data_dwords = {length == 10'd0, length};
+    end
+    next = 11'(position + 3) + 11'(fmt_type[5]) + 11'(digest) + data_dwords;
+    // only a pad has this fmt and type, so the rest of the dword is not compared
+    info.pad = fmt_type == PAD_DWORD[31:24];
+    info.completion = fmt_type[4:1] == 4'b0101;
+    info.over = next >= 11'd16;
+    info.fits = next <= 11'd16;
+    info.low = next[3:0];
+    info.rest_high = next[10:4] - 7'd1;
+    return info;
+  endfunction
+
+  logic stopping;
+  logic clear_seen;
+  logic running;
+  logic can_start;
+  logic advance;
+
+  logic [1:0] read_pending;
+  logic [1:0] read_np_pending;
+
+  logic [LINE_BITS-1:0]          p_line [POSTED_SLOTS];
+  logic [LINE_BITS-1:0]          decode_line;
+  dword_info_t [LINE_DWORDS-1:0] line_info;
+  logic                          next_stored;
+  logic                          head_load;
+  logic [SLOT_BITS:0]            p_write_ptr;
+  logic [SLOT_BITS:0]            p_read_ptr;
+  logic [SLOT_BITS:0]            p_used;
+  logic [LINE_BITS-1:0]          head_line;
+  dword_info_t [LINE_DWORDS-1:0] head_info;
+  logic                          head_valid;
+
+  logic [NP_BITS-1:0]    np_data [NP_SLOTS];
+  logic [3:0]            np_size [NP_SLOTS];
+  logic [STAMP_BITS-1:0] np_stamp [NP_SLOTS];
+  logic [3:0]            line_np_size;
+  logic [NP_SLOT_BITS:0] np_write_ptr;
+  logic [NP_SLOT_BITS:0] np_read_ptr;
+  logic [NP_SLOT_BITS:0] np_used;
+  logic [NP_BITS-1:0]    np_head_data;
+  logic [3:0]            np_head_size;
+  logic                  np_head_valid;
+  logic                  np_second_valid;
+  logic [REACH_SPAN-1:0] reach_now [NP_SLOTS];
+  logic [REACH_SPAN-1:0] reach_arrival;
+  logic [HDR_LANES-1:0]  reach [NP_SLOTS];
+  logic [HDR_LANES:0]    sent_shift;
+  logic [COUNT_BITS-1:0] fills_ahead;
+  logic [COUNT_BITS-1:0] np_started;
+
+  logic [3:0]            line_pos;
+  logic [10:0]           tlp_end;
+  logic                  in_tlp;
+  logic [STAMP_BITS-1:0] posted_sent;
+  logic [STAMP_BITS-1:0] sent_plus [HDR_LANES+1];
+  logic [STAMP_BITS-1:0] next_sent;
+  logic [SLOT_BITS:0]    p_used_step;
+  logic [NP_SLOT_BITS:0] np_used_step;
+
+  logic                  p_want;
+  logic                  np_want;
+
+  logic                  np_ready;
+  logic [HDR_LANES-1:0]  np_older;
+  logic                  np_second_ready;
+  logic [HDR_LANES-1:0]  np_second_older;
+  logic                  np_go;
+  logic                  posted_open;
+  logic                  rest_fills_line;
+  logic                  rest_ends_here;
+
+  logic [3:0]            cursor [HDR_LANES+1];
+  logic                  live [HDR_LANES+1];
+  dword_info_t           lane_info [HDR_LANES+1];
+  logic [HDR_LANES-1:0]  start;
+  logic [3:0]            stop_cursor;
+  logic                  pop;
+
+  logic [3:0]            next_pos;
+  logic [10:0]           next_end;
+  logic                  next_in_tlp;
+
+  logic                  dry;
+  logic [2:0]            dry_count;
+  logic                  abort_go;
+
+  logic                  beat_valid;
+  logic [15:0]           beat_sop;
+  logic [15:0]           beat_eop;
+  logic                  out_np;
+  logic                  out_valid;
+  logic [15:0]           out_sop;
+  logic [15:0]           out_eop;
+  logic                  out_abort;
+
+  // run state
+  assign running = !stopped && !stopping;
+  assign can_start = running && !stop_req && link_up;
+  assign advance = !out_valid || link_tx_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stopped <= 1'b1;
+      stopping <= 1'b0;
+      clear_seen <= 1'b0;
+    end else if (stopped) begin
+      if (stop_req) begin
+        clear_seen <= 1'b1;
+      end else if (clear_seen) begin
+        stopped <= 1'b0;
+        clear_seen <= 1'b0;
+      end
+    end else if (stopping) begin
+      if (!in_tlp && !out_valid && read_pending == 2'b00) begin
+        stopping <= 1'b0;
+        stopped <= 1'b1;
+      end
+    end else if (stop_req) begin
+      stopping <= 1'b1;
+    end
+  end
+
+  // line prefetch
+  assign p_want = p_lines_avail != '0 && p_used < (SLOT_BITS+1)'(POSTED_SLOTS) && (running || (stopping && in_tlp));
+  assign np_want = np_lines_avail != '0 && np_used < (NP_SLOT_BITS+1)'(NP_SLOTS) && running;
+  assign rd_np = np_want;
+  assign rd_en = (p_want || np_want) && !rst;
+
+  assign p_used_step = p_used + (SLOT_BITS+1)'(rd_en && !rd_np);
+  assign np_used_step = np_used + (NP_SLOT_BITS+1)'(rd_en && rd_np);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_pending <= '0;
+      read_np_pending <= '0;
+    end else begin
+      read_pending <= {read_pending[0], rd_en};
+      read_np_pending <= {read_np_pending[0], rd_en && rd_np};
+    end
+  end
+
+  // decode the line that becomes head next, either stored or arriving
+  assign next_stored = p_write_ptr - p_read_ptr > (SLOT_BITS+1)'(1);
+  assign decode_line = next_stored ? p_line[SLOT_BITS'(p_read_ptr + 1'b1)] : rd_line;
+
+  always_comb begin
+    for (int i = 0; i < LINE_DWORDS; i++) begin
+      line_info[i] = decode_dword(decode_line[32*i+24 +: 8], decode_line[32*i+15], decode_line[32*i +: 10], i);
+    end
+  end
+
+  assign line_np_size = 4'd3 + 4'(rd_line[29]) + 4'(rd_line[15]) + (rd_line[30] ? rd_line[3:0] : 4'd0);
+
+  // line stores
+  always_ff @(posedge clk) begin
+    if (rd_valid && !read_np_pending[1]) begin
+      p_line[p_write_ptr[SLOT_BITS-1:0]] <= rd_line;
+    end
+    if (rd_valid && read_np_pending[1]) begin
+      np_data[np_write_ptr[NP_SLOT_BITS-1:0]] <= rd_line[NP_BITS-1:0];
+      np_size[np_write_ptr[NP_SLOT_BITS-1:0]] <= line_np_size;
+      np_stamp[np_write_ptr[NP_SLOT_BITS-1:0]] <= rd_line[32*(LINE_DWORDS-1) +: STAMP_BITS];
+    end
+  end
+
+  assign head_line = p_line[p_read_ptr[SLOT_BITS-1:0]];
+  assign head_valid = p_write_ptr != p_read_ptr;
+  assign head_load = head_valid ? advance && pop : rd_valid && !read_np_pending[1];
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_info <= line_info;
+    end
+  end
+
+  assign np_head_data = np_data[np_read_ptr[NP_SLOT_BITS-1:0]];
+  assign np_head_size = np_size[np_read_ptr[NP_SLOT_BITS-1:0]];
+  assign np_head_valid = np_write_ptr != np_read_ptr;
+  assign np_second_valid = np_write_ptr - np_read_ptr > (NP_SLOT_BITS+1)'(1);
+
+  // non-posted head
+  assign fills_ahead = fill_count - np_started;
+  assign np_ready = np_head_valid && fills_ahead != '0 && link_np_avail && can_start;
+
+  // sums for every possible start count are formed early, the count only selects
+  always_comb begin
+    for (int k = 0; k <= HDR_LANES; k++) begin
+      sent_plus[k] = posted_sent + STAMP_BITS'(k);
+    end
+  end
+
+  // only one read fits a beat, so posted lanes after it also wait for an older second read
+  assign np_second_ready = np_second_valid && fills_ahead > COUNT_BITS'(1) && link_np_avail && can_start;
+  assign np_older = reach[np_read_ptr[NP_SLOT_BITS-1:0]];
+  assign np_second_older = reach[NP_SLOT_BITS'(np_read_ptr + 1'b1)];
+
+  // stamp compares run a cycle ahead for every start count, to keep the 16-bit compare out of the beat decision
+  always_comb begin
+    for (int i = 0; i < NP_SLOTS; i++) begin
+      reach_now[i] = reach_flags(posted_sent, np_stamp[i]);
+    end
+  end
+
+  assign reach_arrival = reach_flags(posted_sent, rd_line[32*(LINE_DWORDS-1) +: STAMP_BITS]);
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < NP_SLOTS; i++) begin
+      if (rd_valid && read_np_pending[1] && np_write_ptr[NP_SLOT_BITS-1:0] == NP_SLOT_BITS'(i)) begin
+        reach[i] <= shift_flags(reach_arrival, sent_shift);
+      end else begin
+        reach[i] <= shift_flags(reach_now[i], sent_shift);
+      end
+    end
+  end
+
+  // a read placed at dwords 0..n-1 shares the beat with the posted line only from its position onwards
+  assign np_go = np_ready && np_older[0] && !in_tlp;
+  assign posted_open = head_valid && (!np_go || np_head_size <= line_pos);
+  assign rest_fills_line = in_tlp && tlp_end[10:4] != 7'd0;
+  assign rest_ends_here = in_tlp && tlp_end <= 11'd16;
+
+  // header chain
+  always_comb begin
+    cursor[0] = tlp_end[3:0];
+    live[0] = posted_open && !rest_fills_line;
+    for (int j = 0; j < HDR_LANES; j++) begin
+      lane_info[j] = head_info[cursor[j]];
+      start[j] = live[j] && !lane_info[j].pad && can_start;
+      if (lane_info[j].completion) begin
+        start[j] = start[j] && link_cpl_avail;
+      end else begin
+        start[j] = start[j] && link_p_avail;
+      end
+      if (j + int'(np_go) >= HDR_LANES) begin
+        start[j] = 1'b0;
+      end
+      if (np_ready && !np_go && np_older[j]) begin
+        start[j] = 1'b0;
+      end
+      if (np_go && np_second_ready && np_second_older[j]) begin
+        start[j] = 1'b0;
+      end
+      live[j+1] = start[j] && !lane_info[j].over;
+      cursor[j+1] = lane_info[j].low;
+    end
+    lane_info[HDR_LANES] = head_info[cursor[HDR_LANES]];
+  end
+
+  always_comb begin
+    pop = rest_fills_line;
+    stop_cursor = cursor[0];
+    next_sent = sent_plus[0];
+    sent_shift = (HDR_LANES+1)'(1);
+    for (int j = 0; j <= HDR_LANES; j++) begin
+      if (live[j] && lane_info[j].pad) begin
+        pop = 1'b1;
+      end
+    end
+    for (int j = 0; j < HDR_LANES; j++) begin
+      if (start[j]) begin
+        stop_cursor = cursor[j+1];
+        next_sent = sent_plus[j+1];
+        sent_shift = (HDR_LANES+1)'(1) << (j + 1);
+      end
+      if (start[j] && lane_info[j].over) begin
+        pop = 1'b1;
+      end
+    end
+    pop = pop && posted_open;
+    if (!advance) begin
+      sent_shift = (HDR_LANES+1)'(1);
+    end
+  end
+
+  // parse state update
+  always_comb begin
+    next_pos = line_pos;
+    next_end = tlp_end;
+    next_in_tlp = in_tlp;
+    if (abort_go) begin
+      next_pos = '0;
+      next_end = '0;
+      next_in_tlp = 1'b0;
+    end else if (pop) begin
+      next_pos = '0;
+      next_end = '0;
+      next_in_tlp = 1'b0;
+      if (rest_fills_line) begin
+        next_end = {tlp_end[10:4] - 7'd1, tlp_end[3:0]};
+        next_in_tlp = tlp_end != 11'd16;
+      end
+      for (int j = 0; j < HDR_LANES; j++) begin
+        if (start[j] && lane_info[j].over) begin
+          next_end = {lane_info[j].rest_high, lane_info[j].low};
+          next_in_tlp = !lane_info[j].fits;
+        end
+      end
+    end else if (posted_open) begin
+      next_pos = stop_cursor;
+      next_end = 11'(stop_cursor);
+      next_in_tlp = 1'b0;
+    end
+  end
+
+  // ring dry in the middle of a tlp while stopping
+  // the wait covers a line whose count is still crossing when the stop request arrives
+  assign dry = stopping && in_tlp && p_used == '0 && p_lines_avail == '0;
+  assign abort_go = dry && dry_count == 3'(DRY_WAIT);
+
+  always_ff @(posedge clk) begin
+    if (rst || !dry) begin
+      dry_count <= '0;
+    end else if (dry_count != 3'(DRY_WAIT)) begin
+      dry_count <= dry_count + 3'd1;
+    end
+  end
+
+  // beat markers
+  always_comb begin
+    beat_sop = '0;
+    beat_eop = '0;
+    if (np_go) begin
+      beat_sop[0] = 1'b1;
+      beat_eop[np_head_size-4'd1] = 1'b1;
+    end
+    if (posted_open && rest_ends_here) begin
+      beat_eop[tlp_end[3:0]-4'd1] = 1'b1;
+    end
+    for (int j = 0; j < HDR_LANES; j++) begin
+      if (start[j]) begin
+        beat_sop[cursor[j]] = 1'b1;
+      end
+      if (start[j] && lane_info[j].fits) begin
+        beat_eop[lane_info[j].low-4'd1] = 1'b1;
+      end
+    end
+    if (abort_go) begin
+      beat_eop[0] = 1'b1;
+    end
+  end
+
+  assign beat_valid = np_go || (posted_open && (in_tlp || start[0])) || abort_go;
+
+  // output beat
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+      out_sop <= '0;
+      out_eop <= '0;
+      out_abort <= 1'b0;
+      out_np <= 1'b0;
+    end else if (advance) begin
+      out_valid <= beat_valid;
+      out_sop <= beat_sop;
+      out_eop <= beat_eop;
+      out_abort <= abort_go;
+      out_np <= np_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      for (int i = 0; i < NP_MAX_DWORDS; i++) begin
+        if (np_go && 4'(i) < np_head_size) begin
+          link_tx_data[32*i +: 32] <= np_head_data[32*i +: 32];
+        end else begin
+          link_tx_data[32*i +: 32] <= head_line[32*i +: 32];
+        end
+      end
+      link_tx_data[LINE_BITS-1:NP_BITS] <= head_line[LINE_BITS-1:NP_BITS];
+    end
+  end
+
+  // the reset is synchronous, so its first cycle must not show the old beat
+  assign link_tx_valid = out_valid && !rst;
+  assign link_tx_sop = rst ? '0 : out_sop;
+  assign link_tx_eop = rst ? '0 : out_eop;
+  assign link_tx_abort = out_abort && !rst;
+  assign np_release = link_tx_valid && link_tx_ready && out_np;
+
+  // ring pointers and counts
+  always_ff @(posedge clk) begin
+    if (rst || stopped) begin
+      p_write_ptr <= '0;
+      p_read_ptr <= '0;
+      p_used <= '0;
+      np_write_ptr <= '0;
+      np_read_ptr <= '0;
+      np_used <= '0;
+      p_release <= 1'b0;
+    end else begin
+      if (rd_valid && !read_np_pending[1]) begin
+        p_write_ptr <= p_write_ptr + 1'b1;
+      end
+      if (rd_valid && read_np_pending[1]) begin
+        np_write_ptr <= np_write_ptr + 1'b1;
+      end
+      if (advance && pop) begin
+        p_read_ptr <= p_read_ptr + 1'b1;
+      end
+      if (advance && np_go) begin
+        np_read_ptr <= np_read_ptr + 1'b1;
+      end
+      if (advance && pop) begin
+        p_used <= p_used_step - 1'b1;
+      end else begin
+        p_used <= p_used_step;
+      end
+      if (advance && np_go) begin
+        np_used <= np_used_step - 1'b1;
+      end else begin
+        np_used <= np_used_step;
+      end
+      p_release <= advance && pop;
+    end
+  end
+
+  // parse state
+  always_ff @(posedge clk) begin
+    if (rst || stopped) begin
+      line_pos <= '0;
+      tlp_end <= '0;
+      in_tlp <= 1'b0;
+    end else if (advance) begin
+      line_pos <= next_pos;
+      tlp_end <= next_end;
+      in_tlp <= next_in_tlp;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || align) begin
+      posted_sent <= '0;
+    end else if (advance) begin
+      posted_sent <= next_sent;
+    end
+  end
+
+  // the hold buffer's release count settles during the clear, so it is copied until the unit runs again
+  always_ff @(posedge clk) begin
+    if (rst || stopped) begin
+      np_started <= np_sent_count;
+    end else if (advance && np_go) begin
+      np_started <= np_started + 1'b1;
+    end
+  end
+
 endmodule

@@ -26,7 +26,871 @@ module tru_splitter
   output ur_info_t              refuse_info,
   input  logic                  refuse_ready,
   output logic                  framing_error,
-  output logic                  ev_drop,
+  output logic [1:0]            ev_drop,
   output logic                  ev_framing
 );
+
+  localparam int SLOTS = 4;
+
+  // a posted line can come from each of the four beats not yet seen in p_lines_free, plus one flush
+  localparam int P_MARGIN = 5;
+
+  // header decode
+  function automatic tlp_class_t header_class(input logic [7:0] fmt_type);
+    logic [2:0] fmt;
+    logic [4:0] kind;
+    logic       no_data;
+    logic       with_data;
+    fmt = fmt_type[7:5];
+    kind = fmt_type[4:0];
+    no_data = (fmt == FMT_3DW_NODATA) || (fmt == FMT_4DW_NODATA);
+    with_data = (fmt == FMT_3DW_DATA) || (fmt == FMT_4DW_DATA);
+    header_class = CLASS_NONE;
+    if (kind == TYPE_MEM && with_data)
+      header_class = CLASS_POSTED;
+    if (kind[4:3] == 2'b10 && (fmt == FMT_4DW_NODATA || fmt == FMT_4DW_DATA))
+      header_class = CLASS_POSTED;
+    if ((kind == TYPE_MEM || kind == TYPE_MEM_LOCKED) && no_data)
+      header_class = CLASS_NON_POSTED;
+    if ((kind == TYPE_IO || kind == TYPE_CFG0 || kind == TYPE_CFG1) && (fmt == FMT_3DW_NODATA || fmt == FMT_3DW_DATA))
+      header_class = CLASS_NON_POSTED;
+    if ((kind == TYPE_FETCH_ADD || kind == TYPE_SWAP || kind == TYPE_CAS) && with_data)
+      header_class = CLASS_NON_POSTED;
+    if ((kind == TYPE_CPL || kind == TYPE_CPL_LOCKED) && (fmt == FMT_3DW_NODATA || fmt == FMT_3DW_DATA))
+      header_class = CLASS_COMPLETION;
+  endfunction
+
+  function automatic logic [10:0] header_size(input logic [1:0] fmt, input logic digest, input logic [9:0] length);
+    header_size = 11'd3 + {10'd0, fmt[0]} + {10'd0, digest};
+    if (fmt[1])
+      header_size = header_size + {length == 10'd0, length};
+  endfunction
+
+  function automatic logic [3:0] onehot_index(input logic [15:0] onehot);
+    onehot_index = '0;
+    for (int k = 0; k < 16; k++) begin
+      if (onehot[k])
+        onehot_index = onehot_index | 4'(k);
+    end
+  endfunction
+
+  // input register
+  logic         in_valid;
+  logic [511:0] in_data;
+  logic [15:0]  in_sop;
+  logic [15:0]  in_eop;
+  logic         in_np_grant;
+  logic         in_np_normal;
+
+  logic ready_q;
+  logic np_avail_q;
+  logic np_normal_q;
+
+  assign core_tlp_ready = ready_q && !rst;
+  assign core_np_avail = np_avail_q && !rst;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      in_valid <= 1'b0;
+    else
+      in_valid <= core_tlp_valid && core_tlp_ready;
+    in_data <= core_tlp_data;
+    in_sop <= core_tlp_sop;
+    in_eop <= core_tlp_eop;
+    in_np_grant <= core_np_avail;
+    in_np_normal <= np_normal_q;
+  end
+
+  // parser state, one TLP open at most
+  logic        open;
+  logic        open_discard;
+  logic [10:0] remaining;
+  logic        open_posted;
+  logic        open_np;
+  logic        open_write;
+  logic        error_hold;
+  logic [15:0] posted_count;
+
+  // parse
+  logic [31:0] dword [16];
+  logic [15:0] start_first;
+  logic [15:0] start_second;
+  logic [15:0] start_extra;
+  logic [15:0] start_last;
+  logic        has_first;
+  logic        has_second;
+  logic        has_extra;
+  logic [3:0]  pos_first;
+  logic [3:0]  pos_second;
+  logic [31:0] header_first;
+  logic [31:0] header_second;
+  tlp_class_t  class_first;
+  tlp_class_t  class_second;
+  logic [10:0] size_first;
+  logic [10:0] size_second;
+  logic [15:0] after_first;
+  logic [15:0] after_second;
+  logic [15:0] after_extra;
+  logic [15:0] after_last;
+  logic [15:0] end_first;
+  logic [15:0] end_second;
+  logic        found_first;
+  logic        found_second;
+  logic [4:0]  marked_first;
+  logic [4:0]  marked_second;
+  logic [15:0] in_cont;
+  logic [15:0] in_first;
+  logic [15:0] in_second;
+  logic [15:0] idle_eop;
+  logic [15:0] cont_sized;
+  logic        cont_open;
+  logic        cont_checked;
+  logic        cont_ends;
+  logic        mode_contained;
+  logic        cont_write;
+  logic        cont_cut;
+  logic        first_posted;
+  logic        second_posted;
+  logic        first_write;
+  logic        second_write;
+  logic        first_np;
+  logic        second_np;
+  logic        error_cont;
+  logic        error_first;
+  logic        error_second;
+  logic        idle_before_first;
+  logic        idle_before_second;
+  logic        beat_error;
+  logic [15:0] posted_mask;
+  logic [4:0]  posted_total;
+  logic [3:0]  shift_first;
+  logic [3:0]  shift_second;
+  logic [3:0]  shift [16];
+  logic        r1_has_posted;
+  logic [1:0]  r1_np_starts;
+  logic [15:0] posted_start;
+
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      dword[k] = in_data[32*k +: 32];
+    end
+    mode_contained = contained || error_hold;
+
+    // start positions
+    start_first = '0;
+    start_second = '0;
+    start_last = '0;
+    for (int k = 0; k < 16; k++) begin
+      if (in_sop[k] && !(|(in_sop & ((16'd1 << k) - 16'd1))))
+        start_first[k] = 1'b1;
+      if (in_sop[k] && !(|(in_sop & ~((16'd2 << k) - 16'd1))))
+        start_last[k] = 1'b1;
+    end
+    for (int k = 0; k < 16; k++) begin
+      if (in_sop[k] && !start_first[k] && !(|(in_sop & ~start_first & ((16'd1 << k) - 16'd1))))
+        start_second[k] = 1'b1;
+    end
+    start_extra = in_sop & ~start_first & ~start_second;
+    has_first = |start_first;
+    has_second = |start_second;
+    has_extra = |start_extra;
+    pos_first = onehot_index(start_first);
+    pos_second = onehot_index(start_second);
+
+    header_first = '0;
+    header_second = '0;
+    for (int k = 0; k < 16; k++) begin
+      if (start_first[k])
+        header_first = header_first | dword[k];
+      if (start_second[k])
+        header_second = header_second | dword[k];
+    end
+    class_first = has_first ? header_class(header_first[31:24]) : CLASS_NONE;
+    class_second = has_second ? header_class(header_second[31:24]) : CLASS_NONE;
+    size_first = header_size(header_first[30:29], header_first[15], header_first[9:0]);
+    size_second = header_size(header_second[30:29], header_second[15], header_second[9:0]);
+
+    // regions by markers: a TLP ends at its eop or before the next sop
+    for (int k = 0; k < 16; k++) begin
+      after_first[k] = |(start_first & ((16'd2 << k) - 16'd1));
+      after_second[k] = |(start_second & ((16'd2 << k) - 16'd1));
+      after_extra[k] = |(start_extra & ((16'd2 << k) - 16'd1));
+      after_last[k] = |(start_last & ((16'd2 << k) - 16'd1));
+    end
+    cont_open = open;
+    for (int k = 0; k < 16; k++) begin
+      in_cont[k] = cont_open && !(|(in_eop & ((16'd1 << k) - 16'd1))) && !(|(in_sop & ((16'd2 << k) - 16'd1)));
+      in_first[k] = after_first[k] && !after_second[k] && !(|(in_eop & after_first & ((16'd1 << k) - 16'd1)));
+      in_second[k] = after_second[k] && !after_extra[k] && !(|(in_eop & after_second & ((16'd1 << k) - 16'd1)));
+    end
+    end_first = in_first & in_eop;
+    end_second = in_second & in_eop;
+    found_first = |end_first;
+    found_second = |end_second;
+    marked_first = {1'b0, onehot_index(end_first)} - {1'b0, pos_first} + 5'd1;
+    marked_second = {1'b0, onehot_index(end_second)} - {1'b0, pos_second} + 5'd1;
+    idle_eop = in_eop & ~(in_cont | in_first | in_second | after_extra);
+    idle_before_first = |(idle_eop & ~after_first);
+    idle_before_second = |(idle_eop & after_first & ~after_second);
+
+    // framing checks, each charged to the TLP in error
+    cont_checked = cont_open && !open_discard;
+    cont_ends = (remaining <= 11'd16);
+    for (int k = 0; k < 16; k++) begin
+      cont_sized[k] = !cont_ends || (11'(k) < remaining);
+    end
+    error_cont = cont_checked && ((in_cont != cont_sized) || (cont_ends && !in_eop[remaining[3:0] - 4'd1]));
+
+    first_np = (class_first == CLASS_NON_POSTED);
+    second_np = (class_second == CLASS_NON_POSTED);
+    error_first = has_first && (class_first == CLASS_NONE);
+    if (first_np && (size_first > 11'(NP_MAX_DWORDS) || !in_np_grant))
+      error_first = 1'b1;
+    if (has_first && found_first && size_first != {6'd0, marked_first})
+      error_first = 1'b1;
+    if (has_first && !found_first && (has_second || size_first + {7'd0, pos_first} <= 11'd16))
+      error_first = 1'b1;
+    error_second = has_second && (class_second == CLASS_NONE);
+    if (second_np && (size_second > 11'(NP_MAX_DWORDS) || !in_np_grant))
+      error_second = 1'b1;
+    if (has_second && found_second && size_second != {6'd0, marked_second})
+      error_second = 1'b1;
+    if (has_second && !found_second && (has_extra || size_second + {7'd0, pos_second} <= 11'd16))
+      error_second = 1'b1;
+    beat_error = in_valid && (error_cont || error_first || error_second || has_extra || |idle_eop);
+
+    // posted dwords and their shifts towards dword 0
+    // containment takes effect at the beat where it is first seen. An open posted TLP is cut off there and
+    // counted as dropped, and an open non-posted TLP is refused once complete. A beat with a framing error
+    // writes no posted dword, so the ring clear finds no line after a partly written TLP.
+    first_posted = (class_first == CLASS_POSTED || class_first == CLASS_COMPLETION);
+    second_posted = (class_second == CLASS_POSTED || class_second == CLASS_COMPLETION);
+    cont_write = cont_checked && open_posted && open_write && !mode_contained;
+    cont_cut = in_valid && cont_checked && open_posted && open_write && (mode_contained || beat_error);
+    first_write = first_posted && !mode_contained;
+    second_write = second_posted && !mode_contained;
+    posted_mask = (in_cont & {16{cont_write}}) | (in_first & {16{first_write}}) | (in_second & {16{second_write}});
+    posted_total = '0;
+    for (int k = 0; k < 16; k++) begin
+      posted_total = posted_total + {4'd0, posted_mask[k]};
+    end
+    shift_first = pos_first - (cont_write ? remaining[3:0] : 4'd0);
+    shift_second = pos_second - (cont_write ? remaining[3:0] : 4'd0) - (first_write ? marked_first[3:0] : 4'd0);
+    for (int k = 0; k < 16; k++) begin
+      shift[k] = 4'd0;
+      if (in_first[k])
+        shift[k] = shift_first;
+      if (in_second[k])
+        shift[k] = shift_second;
+    end
+
+    // lookahead for the flush rule and the non-posted reservation
+    for (int k = 0; k < 16; k++) begin
+      posted_start[k] = (header_class(dword[k][31:24]) == CLASS_POSTED) || (header_class(dword[k][31:24]) == CLASS_COMPLETION);
+    end
+    r1_has_posted = in_valid && |(in_sop & posted_start);
+    r1_np_starts = in_valid ? {1'b0, first_np} + {1'b0, second_np} : 2'd0;
+  end
+
+  // next parser state
+  logic        next_open;
+  logic        next_discard;
+  logic [10:0] next_remaining;
+  logic        next_posted;
+  logic        next_np;
+  logic        next_write;
+  logic [1:0]  posted_started;
+
+  always_comb begin
+    next_open = open;
+    next_discard = open_discard;
+    next_remaining = remaining;
+    next_posted = open_posted;
+    next_np = open_np;
+    next_write = open_write;
+    if (in_valid) begin
+      if (has_extra) begin
+        next_open = !(|(in_eop & after_last));
+        next_discard = 1'b1;
+        next_write = 1'b0;
+      end else if (has_second) begin
+        next_open = !found_second;
+        next_discard = error_second;
+        next_remaining = size_second + {7'd0, pos_second} - 11'd16;
+        next_posted = second_posted;
+        next_np = second_np;
+        next_write = second_posted ? second_write : !(mode_contained || !in_np_normal);
+      end else if (has_first) begin
+        next_open = !found_first;
+        next_discard = error_first;
+        next_remaining = size_first + {7'd0, pos_first} - 11'd16;
+        next_posted = first_posted;
+        next_np = first_np;
+        next_write = first_posted ? first_write : !(mode_contained || !in_np_normal);
+      end else if (in_cont[15] && !in_eop[15]) begin
+        next_discard = open_discard || error_cont;
+        next_remaining = remaining - 11'd16;
+        next_write = open_write && !mode_contained;
+      end else begin
+        next_open = 1'b0;
+      end
+    end
+
+    // stamps count posted-ring TLPs taken in normal mode, and the ring clear after a framing error resets them
+    posted_started = 2'd0;
+    if (in_valid)
+      posted_started = {1'b0, has_first && first_write} + {1'b0, has_second && second_write};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open <= 1'b0;
+      open_discard <= 1'b0;
+      remaining <= '0;
+      open_posted <= 1'b0;
+      open_np <= 1'b0;
+      open_write <= 1'b0;
+    end else begin
+      open <= next_open;
+      open_discard <= next_discard;
+      remaining <= next_remaining;
+      open_posted <= next_posted;
+      open_np <= next_np;
+      open_write <= next_write;
+    end
+  end
+
+  // a framing error holds containment mode until the containment controller has taken over
+  always_ff @(posedge clk) begin
+    if (rst)
+      error_hold <= 1'b0;
+    else if (beat_error)
+      error_hold <= 1'b1;
+    else if (contained || align_write)
+      error_hold <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || align_write)
+      posted_count <= '0;
+    else
+      posted_count <= posted_count + {14'd0, posted_started};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      framing_error <= 1'b0;
+    else
+      framing_error <= beat_error;
+  end
+
+  assign ev_framing = framing_error;
+
+  // second stage registers
+  logic         r2_valid;
+  logic [511:0] r2_data;
+  logic         r2_error;
+  logic         r2_cut;
+  logic         r2_cut_drop;
+  logic [15:0]  r2_posted_mask;
+  logic [3:0]   r2_shift [16];
+  logic [4:0]   r2_posted_total;
+  logic         r2_posted_open;
+  logic         r2_mode;
+  logic         r2_np_normal;
+  logic         r2_error_cont;
+  logic         r2_error_first;
+  logic         r2_error_second;
+  logic         r2_idle_first;
+  logic         r2_idle_second;
+  logic         r2_first_posted;
+  logic         r2_second_posted;
+  logic         r2_cont_np;
+  logic [15:0]  r2_cont_mask;
+  logic         r2_a_valid;
+  logic         r2_a_first;
+  logic [15:0]  r2_a_mask;
+  logic [3:0]   r2_a_start;
+  logic [3:0]   r2_a_size;
+  logic         r2_a_end;
+  logic [15:0]  r2_a_stamp;
+  logic         r2_b_valid;
+  logic [15:0]  r2_b_mask;
+  logic [3:0]   r2_b_start;
+  logic [3:0]   r2_b_size;
+  logic         r2_b_end;
+  logic [15:0]  r2_b_stamp;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      r2_valid <= 1'b0;
+    else
+      r2_valid <= in_valid;
+    r2_data <= in_data;
+    r2_error <= beat_error;
+    r2_cut <= cont_cut;
+    r2_cut_drop <= cont_checked && open_posted && open_write && mode_contained && !error_cont;
+    r2_posted_mask <= posted_mask;
+    r2_shift <= shift;
+    r2_posted_total <= posted_total;
+    r2_posted_open <= next_open && next_posted && next_write;
+    r2_mode <= mode_contained;
+    r2_np_normal <= in_np_normal;
+    r2_error_cont <= error_cont;
+    r2_error_first <= error_first;
+    r2_error_second <= error_second;
+    r2_idle_first <= idle_before_first;
+    r2_idle_second <= idle_before_second;
+    r2_first_posted <= first_posted;
+    r2_second_posted <= second_posted;
+    r2_cont_np <= cont_open && open_np && !open_discard;
+    r2_cont_mask <= in_cont;
+    r2_a_valid <= first_np || second_np;
+    r2_a_first <= first_np;
+    r2_a_mask <= first_np ? in_first : in_second;
+    r2_a_start <= first_np ? pos_first : pos_second;
+    r2_a_size <= first_np ? size_first[3:0] : size_second[3:0];
+    r2_a_end <= first_np ? found_first : found_second;
+    r2_a_stamp <= first_np ? posted_count : posted_count + {15'd0, has_first && first_write};
+    r2_b_valid <= first_np && second_np;
+    r2_b_mask <= in_second;
+    r2_b_start <= pos_second;
+    r2_b_size <= size_second[3:0];
+    r2_b_end <= found_second;
+    r2_b_stamp <= posted_count;
+  end
+
+  // modes from the position of the first framing error in the beat
+  logic refuse_first;
+  logic refuse_second;
+  logic contained_first;
+  logic contained_second;
+  logic a_discard;
+  logic a_refuse;
+
+  always_comb begin
+    contained_first = r2_mode || r2_error_cont || r2_idle_first;
+    contained_second = contained_first || r2_error_first || r2_idle_second;
+    refuse_first = contained_first || !r2_np_normal;
+    refuse_second = contained_second || !r2_np_normal;
+    a_discard = r2_a_first ? r2_error_first : r2_error_second;
+    a_refuse = r2_a_first ? refuse_first : refuse_second;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !r2_valid)
+      ev_drop <= 2'd0;
+    else
+      ev_drop <= {1'b0, r2_cut_drop}
+               + {1'b0, r2_first_posted && !r2_error_first && contained_first}
+               + {1'b0, r2_second_posted && !r2_error_second && contained_second};
+  end
+
+  // posted compaction, then rotation to the fill point
+  logic [4:0]  posted_in;
+  logic [31:0] pack_data [5][16];
+  logic        pack_valid [5][16];
+  logic [3:0]  pack_shift [5][16];
+  logic [31:0] rotated [16];
+  logic [31:0] cur_line [16];
+  logic [3:0]  fill;
+  logic        posted_open;
+  logic [4:0]  total;
+  logic        full;
+  logic        cut;
+  logic        flush;
+  logic        posted_write;
+  logic [15:0] rotated_valid;
+  logic [31:0] posted_line [16];
+
+  always_comb begin
+    posted_in = (r2_valid && !r2_error) ? r2_posted_total : 5'd0;
+    for (int k = 0; k < 16; k++) begin
+      pack_data[0][k] = r2_data[32*k +: 32];
+      pack_valid[0][k] = r2_valid && !r2_error && r2_posted_mask[k];
+      pack_shift[0][k] = r2_shift[k];
+    end
+
+    // shifting by the low bit first never lands two dwords in one place
+    for (int j = 0; j < 4; j++) begin
+      for (int k = 0; k < 16; k++) begin
+        if (k + (1 << j) < 16 && pack_valid[j][k + (1 << j)] && pack_shift[j][k + (1 << j)][j]) begin
+          pack_data[j+1][k] = pack_data[j][k + (1 << j)];
+          pack_valid[j+1][k] = 1'b1;
+          pack_shift[j+1][k] = pack_shift[j][k + (1 << j)];
+        end else begin
+          pack_data[j+1][k] = pack_data[j][k];
+          pack_valid[j+1][k] = pack_valid[j][k] && !pack_shift[j][k][j];
+          pack_shift[j+1][k] = pack_shift[j][k];
+        end
+      end
+    end
+
+    for (int k = 0; k < 16; k++) begin
+      rotated[k] = pack_data[4][(k - int'(fill)) & 15];
+    end
+
+    total = {1'b0, fill} + posted_in;
+    full = total[4];
+    for (int k = 0; k < 16; k++) begin
+      if (full)
+        rotated_valid[k] = (4'(k) >= fill) || (5'(k) < total - 5'd16);
+      else
+        rotated_valid[k] = (4'(k) >= fill) && (5'(k) < total);
+    end
+
+    cut = r2_valid && r2_cut;
+    flush = !full && total != 5'd0 && !(r2_valid ? r2_posted_open : posted_open) && !r1_has_posted;
+    posted_write = !cut && (full || flush);
+
+    for (int k = 0; k < 16; k++) begin
+      if (4'(k) < fill)
+        posted_line[k] = cur_line[k];
+      else if (rotated_valid[k])
+        posted_line[k] = rotated[k];
+      else
+        posted_line[k] = PAD_DWORD;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill <= '0;
+      posted_open <= 1'b0;
+    end else begin
+      if (cut || flush)
+        fill <= '0;
+      else
+        fill <= total[3:0];
+      if (r2_valid)
+        posted_open <= r2_posted_open && !r2_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 16; k++) begin
+      if (rotated_valid[k])
+        cur_line[k] <= rotated[k];
+    end
+  end
+
+  // non-posted slots, oldest first
+  logic              slot_valid [SLOTS];
+  logic              slot_complete [SLOTS];
+  logic              slot_refuse [SLOTS];
+  logic [3:0]        slot_start [SLOTS];
+  logic [3:0]        slot_size [SLOTS];
+  logic [15:0]       slot_stamp [SLOTS];
+  logic [31:0]       slot_data [SLOTS][16];
+  logic [1:0]        head;
+  logic [1:0]        tail;
+  logic [2:0]        slot_count;
+
+  logic              next_slot_valid [SLOTS];
+  logic              next_slot_complete [SLOTS];
+  logic              next_slot_refuse [SLOTS];
+  logic [3:0]        next_slot_start [SLOTS];
+  logic [3:0]        next_slot_size [SLOTS];
+  logic [15:0]       next_slot_stamp [SLOTS];
+  logic [31:0]       next_slot_data [SLOTS][16];
+
+  logic              cont_lane;
+  logic              alloc_a;
+  logic              alloc_b;
+  logic              discard;
+  logic [1:0]        cont_slot;
+  logic [1:0]        b_slot;
+  logic [15:0]       capture;
+
+  logic              out_np_item;
+  logic              out_refuse;
+  logic              info_valid;
+  logic              info_refuse;
+  ur_info_t          info;
+
+  logic              pop_allowed;
+  logic              pop;
+  logic              head_refuse;
+  logic [31:0]       head_data [16];
+  logic [3:0]        head_start;
+  logic [3:0]        head_size;
+  logic [15:0]       head_stamp;
+  logic [31:0]       np_line [16];
+
+  always_comb begin
+    cont_lane = r2_valid && r2_cont_np && !r2_error_cont;
+    alloc_a = r2_valid && r2_a_valid && !a_discard;
+    alloc_b = r2_valid && r2_b_valid && !r2_error_second;
+    discard = r2_valid && r2_cont_np && r2_error_cont;
+    cont_slot = tail - 2'd1;
+    b_slot = tail + {1'b0, alloc_a};
+
+    for (int i = 0; i < SLOTS; i++) begin
+      capture = '0;
+      if (alloc_a && tail == 2'(i))
+        capture = capture | r2_a_mask;
+      if (alloc_b && b_slot == 2'(i))
+        capture = capture | r2_b_mask;
+      if (cont_lane && cont_slot == 2'(i))
+        capture = capture | r2_cont_mask;
+      for (int k = 0; k < 16; k++) begin
+        next_slot_data[i][k] = capture[k] ? r2_data[32*k +: 32] : slot_data[i][k];
+      end
+
+      next_slot_valid[i] = slot_valid[i] && !(discard && cont_slot == 2'(i));
+      next_slot_complete[i] = slot_complete[i] || (cont_lane && cont_slot == 2'(i));
+      next_slot_refuse[i] = slot_refuse[i] || (cont_lane && r2_mode && cont_slot == 2'(i));
+      next_slot_start[i] = slot_start[i];
+      next_slot_size[i] = slot_size[i];
+      next_slot_stamp[i] = slot_stamp[i];
+      if (alloc_a && tail == 2'(i)) begin
+        next_slot_valid[i] = 1'b1;
+        next_slot_complete[i] = r2_a_end;
+        next_slot_refuse[i] = a_refuse;
+        next_slot_start[i] = r2_a_start;
+        next_slot_size[i] = r2_a_size;
+        next_slot_stamp[i] = r2_a_stamp;
+      end
+      if (alloc_b && b_slot == 2'(i)) begin
+        next_slot_valid[i] = 1'b1;
+        next_slot_complete[i] = r2_b_end;
+        next_slot_refuse[i] = refuse_second;
+        next_slot_start[i] = r2_b_start;
+        next_slot_size[i] = r2_b_size;
+        next_slot_stamp[i] = r2_b_stamp;
+      end
+    end
+
+    // a refused request may wait on refuse_ready, so only one is in flight at a time
+    pop_allowed = !posted_write && !(out_np_item && out_refuse) && !(info_valid && info_refuse && !refuse_ready);
+    pop = next_slot_valid[head] && next_slot_complete[head] && pop_allowed;
+    head_refuse = next_slot_refuse[head];
+    head_data = next_slot_data[head];
+    head_start = next_slot_start[head];
+    head_size = next_slot_size[head];
+    head_stamp = next_slot_stamp[head];
+
+    for (int j = 0; j < 16; j++) begin
+      np_line[j] = 32'd0;
+      if (j < NP_MAX_DWORDS && 4'(j) < head_size)
+        np_line[j] = head_data[(j + int'(head_start)) & 15];
+    end
+    np_line[15] = {16'd0, head_stamp};
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if (rst)
+        slot_valid[i] <= 1'b0;
+      else
+        slot_valid[i] <= next_slot_valid[i] && !(pop && head == 2'(i));
+      slot_complete[i] <= next_slot_complete[i];
+      slot_refuse[i] <= next_slot_refuse[i];
+      slot_start[i] <= next_slot_start[i];
+      slot_size[i] <= next_slot_size[i];
+      slot_stamp[i] <= next_slot_stamp[i];
+      slot_data[i] <= next_slot_data[i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head <= '0;
+      tail <= '0;
+      slot_count <= '0;
+    end else begin
+      head <= head + {1'b0, pop};
+      tail <= tail + {1'b0, alloc_a} + {1'b0, alloc_b} - {1'b0, discard};
+      slot_count <= slot_count + {2'd0, alloc_a} + {2'd0, alloc_b} - {2'd0, discard} - {2'd0, pop};
+    end
+  end
+
+  // line write register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wr_en <= 1'b0;
+      wr_np <= 1'b0;
+      out_np_item <= 1'b0;
+      out_refuse <= 1'b0;
+    end else begin
+      wr_en <= posted_write || (pop && !head_refuse);
+      wr_np <= pop && !head_refuse;
+      out_np_item <= pop;
+      out_refuse <= pop && head_refuse;
+    end
+    for (int k = 0; k < 16; k++) begin
+      wr_line[32*k +: 32] <= posted_write ? posted_line[k] : np_line[k];
+    end
+  end
+
+  // UR fields of the request in the line register
+  logic [4:0]  request_kind;
+  logic [9:0]  request_length;
+  logic [3:0]  first_be;
+  logic [3:1]  last_be;
+  logic [6:2]  request_address;
+  logic [1:0]  first_skip;
+  logic [1:0]  last_skip;
+  logic [11:0] total_bytes;
+  ur_info_t    request;
+
+  always_comb begin
+    request_kind = wr_line[28:24];
+    request_length = wr_line[9:0];
+    first_be = wr_line[35:32];
+    last_be = wr_line[39:37];
+    request_address = wr_line[29] ? wr_line[102:98] : wr_line[70:66];
+
+    first_skip = 2'd3;
+    if (first_be[2])
+      first_skip = 2'd2;
+    if (first_be[1])
+      first_skip = 2'd1;
+    if (first_be[0])
+      first_skip = 2'd0;
+    last_skip = 2'd3;
+    if (last_be[1])
+      last_skip = 2'd2;
+    if (last_be[2])
+      last_skip = 2'd1;
+    if (last_be[3])
+      last_skip = 2'd0;
+    total_bytes = {request_length, 2'b00} - {10'd0, first_skip} - {10'd0, last_skip};
+
+    request.locked = (request_kind == TYPE_MEM_LOCKED);
+    request.requester_id = wr_line[63:48];
+    request.tag = {wr_line[17:16], wr_line[11:10], wr_line[23], wr_line[19], wr_line[47:40]};
+    request.tc = wr_line[22:20];
+    request.attr = {wr_line[18], wr_line[13:12]};
+    request.byte_count = 12'd4;
+    request.lower_addr = 7'd0;
+
+    // memory reads: byte count and lower address of a first completion
+    if (request_kind == TYPE_MEM || request_kind == TYPE_MEM_LOCKED) begin
+      request.lower_addr = {request_address, first_be == 4'd0 ? 2'd0 : first_skip};
+      if (request_length != 10'd1) begin
+        request.byte_count = total_bytes;
+      end else begin
+        casez (first_be)
+          4'b1??1: request.byte_count = 12'd4;
+          4'b01?1: request.byte_count = 12'd3;
+          4'b1?10: request.byte_count = 12'd3;
+          4'b0011: request.byte_count = 12'd2;
+          4'b0110: request.byte_count = 12'd2;
+          4'b1100: request.byte_count = 12'd2;
+          default: request.byte_count = 12'd1;
+        endcase
+      end
+    end
+
+    // atomics: the operand size
+    if (request_kind == TYPE_FETCH_ADD || request_kind == TYPE_SWAP)
+      request.byte_count = {request_length, 2'b00};
+    if (request_kind == TYPE_CAS)
+      request.byte_count = {1'b0, request_length, 1'b0};
+  end
+
+  // fill or refusal, a cycle after the line
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      info_valid <= 1'b0;
+      info_refuse <= 1'b0;
+    end else if (out_np_item) begin
+      info_valid <= 1'b1;
+      info_refuse <= out_refuse;
+    end else if (!(info_valid && info_refuse && !refuse_ready)) begin
+      info_valid <= 1'b0;
+    end
+    if (out_np_item)
+      info <= request;
+  end
+
+  assign fill_valid = info_valid && !info_refuse;
+  assign refuse_valid = info_valid && info_refuse;
+  assign fill_info = info;
+  assign refuse_info = info;
+
+  // space checks
+  logic       p_written_1;
+  logic       p_written_2;
+  logic       np_written_1;
+  logic       np_written_2;
+  logic [4:0] np_pending;
+  logic [2:0] p_unseen;
+  logic [2:0] np_unseen;
+  logic [1:0] fills_unseen;
+  logic       slots_ok;
+  logic       ring_ok;
+  logic       fills_ok;
+  logic       space_ok;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      p_written_1 <= 1'b0;
+      p_written_2 <= 1'b0;
+      np_written_1 <= 1'b0;
+      np_written_2 <= 1'b0;
+    end else begin
+      p_written_1 <= wr_en && !wr_np;
+      p_written_2 <= p_written_1;
+      np_written_1 <= wr_en && wr_np;
+      np_written_2 <= np_written_1;
+    end
+  end
+
+  // the beat now at the port may start two non-posted TLPs that are not decoded yet
+  always_comb begin
+    np_pending = {2'd0, slot_count} + {4'd0, alloc_a} + {4'd0, alloc_b} + {3'd0, r1_np_starts};
+    if (np_avail_q && core_tlp_ready)
+      np_pending = np_pending + 5'd2;
+    p_unseen = {2'd0, wr_en && !wr_np} + {2'd0, p_written_1} + {2'd0, p_written_2};
+    np_unseen = {2'd0, wr_en && wr_np} + {2'd0, np_written_1} + {2'd0, np_written_2};
+    fills_unseen = {1'b0, out_np_item && !out_refuse} + {1'b0, fill_valid};
+    slots_ok = (np_pending + 5'd2 <= 5'(SLOTS));
+    ring_ok = ({1'b0, np_lines_free} >= {4'd0, np_pending} + {6'd0, np_unseen} + 9'd2);
+    fills_ok = ({2'd0, fill_free} >= np_pending + {3'd0, fills_unseen} + 6'd2);
+    space_ok = ({1'b0, p_lines_free} >= {6'd0, p_unseen} + 9'(P_MARGIN));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_q <= 1'b0;
+      np_avail_q <= 1'b0;
+      np_normal_q <= 1'b0;
+    end else begin
+      ready_q <= cfg_enable && !hold_input && (contained || space_ok);
+      np_avail_q <= slots_ok && (contained || (ring_ok && fills_ok));
+      np_normal_q <= slots_ok && ring_ok && fills_ok;
+    end
+  end
+
+  // idle once nothing can still reach the rings or the tracker
+  logic busy;
+  logic slots_writing;
+
+  always_comb begin
+    slots_writing = 1'b0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (slot_valid[i] && !slot_refuse[i])
+        slots_writing = 1'b1;
+    end
+    busy = (in_valid && !mode_contained)
+        || (open && open_np && open_write && !open_discard)
+        || (r2_valid && (r2_posted_total != 5'd0 || r2_cont_np || (r2_a_valid && !refuse_first)))
+        || fill != 4'd0
+        || posted_open
+        || slots_writing
+        || wr_en
+        || p_written_1
+        || np_written_1
+        || fill_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      splitter_idle <= 1'b0;
+    else
+      splitter_idle <= !busy;
+  end
+
 endmodule

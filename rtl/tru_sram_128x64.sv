@@ -8,4 +8,18 @@ module tru_sram_128x64 (
   input  logic [6:0]  raddr,
   output logic [63:0] rdata
 );
+
+  // every write is a whole word
+  fakeregfile_128x64 u_macro (
+    .wclk      (wclk),
+    .wen_in    (wen),
+    .waddr_in  (waddr),
+    .wdata_in  (wdata),
+    .wmask_in  ({64{1'b1}}),
+    .rclk      (rclk),
+    .ren_in    (ren),
+    .raddr_in  (raddr),
+    .rdata_out (rdata)
+  );
+
 endmodule

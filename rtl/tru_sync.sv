@@ -7,24 +7,18 @@ module tru_sync #(
   output logic [WIDTH-1:0] q
 );
 
-  logic [WIDTH-1:0] sync_stage1;
-  logic [WIDTH-1:0] sync_stage [STAGES-1];
+  logic [WIDTH-1:0]              sync_stage1;
+  logic [STAGES-2:0][WIDTH-1:0] sync_tail;
 
-  // first stage samples d asynchronously, one chain per bit
+  // d is asynchronous here, each bit on its own chain
   always_ff @(posedge clk) begin
     sync_stage1 <= d;
-  end
-
-  for (genvar s = 0; s < STAGES - 1; s++) begin : g_stage
-    always_ff @(posedge clk) begin
-      if (s == 0) begin
-        sync_stage[s] <= sync_stage1;
-      end else begin
-        sync_stage[s] <= sync_stage[s-1];
-      end
+    sync_tail[0] <= sync_stage1;
+    for (int s = 1; s < STAGES - 1; s++) begin
+      sync_tail[s] <= sync_tail[s-1];
     end
   end
 
-  assign q = sync_stage[STAGES-2];
+  assign q = sync_tail[STAGES-2];
 
 endmodule

@@ -1,0 +1,88 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export BUILD := build/tru
+
+DESIGN_JSON ?= design.json
+export DESIGN_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+ifeq ($(strip $(DESIGN_FILES)),)
+$(error no RTL list read from $(DESIGN_JSON))
+endif
+
+# synthesis settings
+export HDR_LANES ?=
+export VT_LIST ?= RVT LVT
+export CLOCK_PERIOD_PS := 1000
+
+OPENROAD := openroad -threads 4 -no_init -exit
+YOSYS := yosys -q
+
+# content keys
+# A stage is redone when the content of its inputs changes. The checkout is laid
+# anew between sessions while build/ is kept, so file dates say nothing.
+key = $(shell cat $(1) | sha256sum | cut -c1-16)
+
+CONSTRAINTS := constraints/flow.sdc constraints/full.sdc constraints/functional.tcl
+
+SYNTH_KEY := $(call key,$(DESIGN_JSON) $(DESIGN_FILES) flow/synth.tcl) $(HDR_LANES) $(VT_LIST)
+SCAN_KEY := $(SYNTH_KEY) $(call key,flow/kit.tcl flow/scan.tcl flow/scan_chains.tcl)
+FLOORPLAN_KEY := $(SCAN_KEY) $(call key,flow/floorplan.tcl)
+PDN_KEY := $(FLOORPLAN_KEY) $(call key,flow/pdn.tcl)
+GLOBAL_KEY := $(PDN_KEY) $(call key,flow/global.tcl flow/stitch.tcl flow/layers.tcl $(CONSTRAINTS))
+PLACE_KEY := $(GLOBAL_KEY) $(call key,flow/place.tcl)
+
+$(BUILD)/%.key: FORCE
+	@mkdir -p $(@D)
+	@echo '$($(shell echo $* | tr a-z A-Z)_KEY)' | cmp -s - $@ || echo '$($(shell echo $* | tr a-z A-Z)_KEY)' > $@
+
+FORCE:
+
+.PHONY: synth scan floorplan pdn global place flow-ci check-floorplan check-floorplan-fault
+
+synth: $(BUILD)/synth.v
+scan: $(BUILD)/scan.odb
+floorplan: $(BUILD)/floorplan.odb
+pdn: $(BUILD)/pdn.odb
+global: $(BUILD)/global.odb
+place: $(BUILD)/placed.odb
+
+$(BUILD)/synth.v: $(BUILD)/synth.key
+	$(YOSYS) -l $(BUILD)/synth.log -c flow/synth.tcl
+
+$(BUILD)/scan.odb: $(BUILD)/scan.key $(BUILD)/synth.v
+	$(OPENROAD) -log $(BUILD)/scan.log flow/scan.tcl
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.key $(BUILD)/scan.odb
+	$(OPENROAD) -log $(BUILD)/floorplan.log flow/floorplan.tcl
+
+$(BUILD)/pdn.odb: $(BUILD)/pdn.key $(BUILD)/floorplan.odb
+	$(OPENROAD) -log $(BUILD)/pdn.log flow/pdn.tcl
+
+$(BUILD)/global.odb: $(BUILD)/global.key $(BUILD)/pdn.odb
+	$(OPENROAD) -log $(BUILD)/global.log flow/global.tcl
+
+$(BUILD)/placed.odb: $(BUILD)/place.key $(BUILD)/global.odb
+	$(OPENROAD) -log $(BUILD)/place.log flow/place.tcl
+
+# continuous integration
+# Through global placement. A constraint that matches nothing is only a warning
+# in OpenSTA, so the log is searched for it.
+flow-ci: $(BUILD)/global.odb
+	$(OPENROAD) -log $(BUILD)/check.log flow/check.tcl
+	! grep -E 'STA-0(349|351|354|356|361|363|366)' $(BUILD)/check.log
+	CHECK_DB=$(BUILD)/global.odb $(OPENROAD) -log $(BUILD)/check_floorplan.log scripts/check_floorplan.tcl
+
+check-floorplan: $(BUILD)/placed.odb
+	CHECK_DB=$< $(OPENROAD) -log $(BUILD)/check_floorplan.log scripts/check_floorplan.tcl
+
+# The check must fail on a copy whose west line column is turned to R0.
+check-floorplan-fault: $(BUILD)/placed.odb
+	$(OPENROAD) -log $(BUILD)/fault.log scripts/fault_orientation.tcl
+	! CHECK_DB=$(BUILD)/fault.odb $(OPENROAD) -log $(BUILD)/check_fault.log scripts/check_floorplan.tcl
+	grep -q '^FAIL line_columns' $(BUILD)/check_fault.log
+
+-include models/model.mk
+-include tb/bench.mk
+-include tests/tests.mk

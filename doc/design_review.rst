@@ -1,0 +1,179 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it and recomputing its budgets. A second review
+of the plan followed and found six more cases. Each finding below was settled
+in the specification, and the last column names the testbench run
+(``+test=NAME``) or flow check that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With store-and-forward per TLP, a 256-byte write (5 beats) left its last
+       beat 16 to 17 cycles after its last beat in, and a 9-beat TLP 20 cycles.
+       Only TLPs of 1 to 3 beats met the 14-cycle bound.
+     - high
+     - The egress works cut-through and starts a TLP once its header line has
+       crossed. A TLP that must end early is closed with ``link_tx_abort``.
+     - ``latency``, and ``reset_core`` and ``framing_errors`` for the abort
+   * - 2
+     - A 4 KB write starting at dword 13 spans 66 lines, beyond the stated
+       17-line ring minimum. With a 64-line posted ring the egress waited for a
+       line that could never be written, and the core stalled with the link up.
+     - high
+     - Cut-through removes the need to hold a whole TLP. SPLIT accepts 8 to 120
+       posted lines.
+     - ``held_4k_unaligned``
+   * - 3
+     - The posted-TLP counts behind the ordering stamp were never realigned.
+       After containment a read waited for posted TLPs that would never come,
+       and after a core reset a read passed three older posted writes.
+     - high
+     - The ring clear clears both counts, and every reset of one domain ends
+       through it. Stamps compare modulo 2^16.
+     - ``contain_release_read``, ``reset_core_order``, message model
+   * - 4
+     - A reset of one domain left the ring addresses apart. With an 80-line
+       ring after 300 lines the read side ended 16 lines behind, so old lines
+       went out as TLPs, and the egress could start a TLP before the clear.
+     - high
+     - The ring clear returns both sides to the ring bases with equal counts,
+       and the egress leaves reset stopped until the clear is acknowledged.
+     - ``reset_rings_after_wrap``
+   * - 5
+     - Containment from a framing error with the link up sent a UR for a read
+       already on the link, whose real completion then came too. With the tag
+       reused, the core could take the old data for the new request.
+     - high
+     - A UR goes only to requests still held, unless the link itself is lost
+       (timer or link reset).
+     - ``contain_framing``
+   * - 6
+     - The first completion of a split read retired its entry, so if the link
+       then stayed down the rest of the read was never answered.
+     - medium
+     - Only the final completion retires an entry, and an earlier one restarts
+       its timestamp. The tap FIFO carries Byte Count, Length and Status.
+     - ``split_cpl_link_down``, ``split_cpl``
+   * - 7
+     - With one line written and read a cycle, and a line for every non-posted
+       TLP, the workload can reach only 97.6% of the link's bytes, and two
+       reads in one beat take two cycles.
+     - medium
+     - No change, because the line rule is part of the requirements. The
+       throughput goal is 95% on the workload, and fills come one a cycle with
+       the non-posted line writes, so two fills never meet one way's write port.
+     - ``workload``, ``back_to_back_reads``
+   * - 8
+     - A fill to a set with both ways valid stalled ``core_tlp_ready``, holding
+       posted writes and completions behind a read. That inverts the ordering
+       rule and can deadlock behind a bridge.
+     - high
+     - The request still enters its ring and its fill waits in an 8-entry
+       queue. The egress treats it as blocked, so posted-ring TLPs pass it.
+     - ``set_conflict``
+   * - 9
+     - The tracker entry needed 75 bits of a 64-bit word, and an 8-bit
+       sequence number aliased once 256 later requests had been sent, so an old
+       request never timed out.
+     - high
+     - The UR Byte Count and Lower Address are computed at fill time (56 bits
+       in all). Sent state is a flop per entry, set from an in-order queue of
+       unsent entry numbers as the non-posted read count moves.
+     - ``timeout_wrap``
+   * - 10
+     - With the macro spine centred, the west region's cclk logic came to 88%
+       local density and the east region to 39%, and a 120 um by 180 um die to
+       54.7% utilization.
+     - high
+     - The spine sits near x = 73 um and the die is about 122 um by 183 um, so
+       both regions are near 60%.
+     - Floorplan check on the first placement, with utilization and a density
+       map by region
+   * - 11
+     - A root of test mux, ICG and OR cost 118 ps at SS in RVT, which with a
+       300 ps tree gave 418 ps against the 350 ps insertion target.
+     - medium
+     - The lclk root is one level of gating (three ICGs into an OR3, faster Vt
+       allowed), about 80 ps, and the lclk tree is budgeted at 270 ps.
+     - Insertion-delay measure at SS in each mode, and the 25 ps match
+   * - 12
+     - About 800 timed macro inputs need 50 ps of hold each at every corner,
+       which the cell budget left out (up to 4,000 buffers).
+     - medium
+     - The macro clock pins are connected at or before the mean register
+       arrival, and the cell budget counts hold buffers.
+     - Hold-buffer count after clock tree and repair, in the run record
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 13
+     - The non-posted ring is full and ``link_np_avail`` is low. A 5-beat
+       posted write starts cut-through, and its last beat also starts a read
+       that has no ring slot, so ``core_tlp_ready`` falls. The write can never
+       finish, no read can leave, and the port hangs with the link up.
+     - high
+     - The output ``core_np_avail`` grants non-posted starts per beat, so a
+       shortage of non-posted space never lowers ``core_tlp_ready``.
+     - ``np_shortage``
+   * - 14
+     - A read whose fill waits in the fill queue when containment starts was
+       in no queue that the flush walks, so it got no UR, and its late fill
+       shifted the unsent queue by one entry after release.
+     - high
+     - The flush answers requests in the fill queue from their queued fields
+       and discards their fills, and the ring clear sets the completed-fill
+       count equal to the non-posted write count.
+     - ``contain_fill_queue``
+   * - 15
+     - The ring clear reset the count that separates sent requests from held
+       ones, so a read being sent could get a UR and its real completion.
+     - high
+     - The clear has two steps. The egress stops with its sent count stable,
+       the tracker pops the sent entries and answers the rest, and only then
+       are the counts realigned.
+     - ``framing_while_sending``
+   * - 16
+     - A successful completion without data never retired its request, because
+       its Byte Count of 4 exceeds a payload of 0, so the request later got a
+       UR as well.
+     - medium
+     - Every completion without data retires its request. The Byte Count test
+       applies only to completions with data.
+     - ``cpl_no_data``
+   * - 17
+     - A fill and a retire on one set in one cycle could free the wrong entry,
+       because the read met the write and returned the stale key of the way
+       being filled.
+     - high
+     - A way written by a fill at the edge that launched the read is left out
+       of the compare, and only sent entries are compared.
+     - ``fill_retire_same_set``, tracker pipeline model
+   * - 18
+     - A reset of cclk alone set the write count to zero before the clear, so
+       the egress saw the count move and could send an old TLP again.
+     - high
+     - The write counts do not move before the egress has stopped, and
+       ``stop_req`` leaves reset high, so the clear starts at once.
+     - ``reset_core_no_resend``

@@ -1,0 +1,130 @@
+Integration notes
+=================
+
+The transaction rescue unit (``tru``) is delivered as one hard block in ASAP7,
+about 122 um wide and 183 um tall, with core ports on the west edge, link ports
+on the east edge, and registers, rate select and test ports on the south edge.
+It is placed between the switch core's port FIFO and the flit layer of one x8
+port, and the chip holds 32 of them. The behaviour at the ports is given in the
+interface specification (Interface of the transaction rescue unit), and the
+floorplan and clocking in the specification (Transaction rescue unit).
+
+Clocks
+------
+
+========== =========== ===================================================== ==============
+Clock      Frequency   Source and relation                                   Insertion
+========== =========== ===================================================== ==============
+cclk       1.0 GHz     Switch core PLL, asynchronous to the others           350 ps
+lclk_f     1.0 GHz     PHY at 64 GT/s                                        350 ps
+lclk_d     500 MHz     PHY at 32 GT/s, rising edges aligned with every       350 ps, within
+                       other rising edge of lclk_f                           25 ps of lclk_f
+pclk       100 MHz     APB, asynchronous                                     not balanced
+tclk       100 MHz     Scan shift                                            not balanced
+========== =========== ===================================================== ==============
+
+The core's port FIFO and the flit layer are balanced to the insertion figures
+above, measured at SS from the block's clock pin to its registers. For lclk the
+figure includes the unit's clock mux, and the two link clocks are matched
+within 25 ps so that the flit layer needs one balance for both rates. The skew
+inside each domain is at most 80 ps. Both link clocks must run whenever the
+link domain is out of reset, and during every rate switch.
+
+``rate_sel`` comes from the link state machine and is synchronized inside the
+block. It may change only while traffic is held, as the interface
+specification states under Rate switching, and the flit layer must move to the
+same clock in that window. ``test_mode`` is static. It is 0 in functional
+operation and 1 during scan, when ``tclk`` clocks every register.
+
+Resets
+------
+
+``rst_core_n``, ``rst_link_n`` and ``rst_apb_n`` are active low and
+asynchronous, and each is synchronized in its own domain. Each must be held for
+at least 16 cycles of its domain's clock at the slowest period, with that clock
+running.
+
+========== ======== =============================================================
+Reset      Minimum  Source
+========== ======== =============================================================
+rst_core_n 16 ns    The switch core's reset
+rst_link_n 32 ns    The link reset shared with the flit layer, which must discard
+                    a TLP cut off by it
+rst_apb_n  160 ns   The APB reset
+========== ======== =============================================================
+
+The resets may be asserted and released in any order and alone. At power-up the
+three are asserted together.
+
+Port timing
+-----------
+
+The ports are timed in the two functional modes. Each input is assumed to be
+driven by a ``BUFx2_ASAP7_75t_R``.
+
+================== ============ ============== ============== =========
+Ports              Clock        Input delay    Output delay   Load
+================== ============ ============== ============== =========
+``core_*``         cclk         500 ps         450 ps         10 fF
+``link_*``,        lclk_f       400 ps (40%)   400 ps (40%)   4 fF
+``tap_*`` in full
+mode
+``link_*``,        lclk_d       800 ps (40%)   800 ps (40%)   4 fF
+``tap_*`` in
+degraded mode
+``apb_*``          pclk         4 ns           4 ns           4 fF
+``scan_*``         tclk, shift  4 ns           4 ns           4 fF
+                   mode only
+================== ============ ============== ============== =========
+
+The core-side budget reflects the distance to the crossbar, and the link-side
+budget an abutting flit layer. In degraded mode the link ports are timed to
+``lclk_d``, the clock that the flit layer runs on at that rate. ``rate_sel``,
+``test_mode`` and the resets have no budget, since they are asynchronous or
+static. No output depends combinationally on an input.
+
+The flit layer must allow for TLPs that start in the four lclk cycles after it
+lowers ``link_p_avail``, ``link_np_avail`` or ``link_cpl_avail``, take every
+beat of a started TLP, and nullify a TLP that ends with ``link_tx_abort``. The
+core must start non-posted TLPs only in beats accepted while ``core_np_avail``
+is high.
+
+Power
+-----
+
+The block's power straps are on M8 and M9, and the chip connects to them. The
+block keeps its static IR drop within 3% per rail at 0.63 V, assuming 1.2 mW
+per macro, so the chip grid above it must hold its own share of the chip's
+limit at the block's straps, since the drops add. Signals inside the block use
+M1 to M7.
+
+Views
+-----
+
+``make handoff`` builds the views from a clean checkout into ``build/tru/``:
+
+================ =========================================================
+View             Contents
+================ =========================================================
+GDS              Routed layout with the macros merged
+LEF              Abstract with pins, obstructions and power straps
+Liberty          Timing model of the ports in each functional mode, at SS
+                 and FF
+Netlist          Routed Verilog netlist with scan chains
+SPEF             Extracted parasitics of the routed design
+SDC              The three mode files below
+================ =========================================================
+
+========== ============================= ==================================================
+Mode       Constraints                   Use
+========== ============================= ==================================================
+full       ``constraints/full.sdc``      Functional at 64 GT/s, lclk from ``lclk_f``
+degraded   ``constraints/degraded.sdc``  Functional at 32 GT/s, lclk from ``lclk_d``
+shift      ``constraints/shift.sdc``     Scan shift on ``tclk``, 16 chains of at most
+                                         1,000 flops on ``scan_in`` and ``scan_out``
+========== ============================= ==================================================
+
+Paths between asynchronous clocks are constrained with ``set_max_delay
+-ignore_clock_latency`` of one period of the faster clock and
+``set_false_path -hold``. The mode files hold no blanket false path, and each
+exception they hold carries its reason beside it.

@@ -1,0 +1,199 @@
+source flow/kit.tcl
+read_db $build/scan.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# macros by query
+set line_macros {}
+set way_macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
+  if {[regexp {^u_hold_buffer\.u_line_sram_(\d)\.u_macro$} $name -> k]} {
+    dict set line_macros $k $inst
+  } elseif {[regexp {^u_tracker\.u_way_sram_(\d)\.u_macro$} $name -> k]} {
+    dict set way_macros $k $inst
+  } else {
+    error "macro $name has no place in the floorplan"
+  }
+}
+if {[dict size $line_macros] != 8 || [dict size $way_macros] != 2} {
+  error "expected 8 line and 2 way macros, found [dict size $line_macros] and [dict size $way_macros]"
+}
+
+# die size
+# Cells grow by about a tenth through repair, the clock trees and hold buffers,
+# and the core is sized so that they and the macros fill 53% of it.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set growth 1.10
+set utilization 0.53
+set aspect 1.5
+set core_area [expr {($cell_area * $growth + $macro_area) / $utilization}]
+
+# The die is 1.5 times as tall as wide, and the core sits a margin of four
+# rows inside it, so the width solves (w - 2m)(1.5w - 2m) = core area.
+set row 0.270
+set site 0.054
+set margin [expr {4 * $row}]
+set width [expr {(5 * $margin + sqrt(25 * $margin ** 2 - 6 * (4 * $margin ** 2 - $core_area))) / 3}]
+set width [expr {round($width / $site) * $site}]
+set height [expr {round($aspect * $width / $row) * $row}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $width $height] \
+  -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
+source $platform/openRoad/make_tracks.tcl
+
+set report [open $build/reports/floorplan.txt w]
+puts $report "cell area after scan     [format %9.1f $cell_area] um2"
+puts $report "growth to routing        [format %9.2f $growth]"
+puts $report "macro area               [format %9.1f $macro_area] um2"
+puts $report "core area at 53%         [format %9.1f $core_area] um2"
+puts $report "die                      [format %.3f $width] x [format %.3f $height] um"
+puts $report "core                     [format %.3f [expr {$width - 2 * $margin}]] x [format %.3f [expr {$height - 2 * $margin}]] um"
+puts $report "core utilization planned [format %5.1f [expr {100 * ($cell_area * $growth + $macro_area) / (($width - 2 * $margin) * ($height - 2 * $margin))}]]%"
+puts $report "core utilization now     [format %5.1f [expr {100 * ($cell_area + $macro_area) / (($width - 2 * $margin) * ($height - 2 * $margin))}]]%"
+close $report
+puts [exec cat $build/reports/floorplan.txt]
+
+# hold buffer columns
+# Two columns of four east of the middle, because about two thirds of the logic
+# runs on cclk. Row r holds macros 2r (west) and 2r+1 (east), which carry dwords
+# 4r to 4r+3, in the order of the data pins. The west column is mirrored so that
+# both columns face the 25 um channel that holds the write and read registers.
+set macro [lindex [dict values $line_macros] 0]
+set macro_width [expr {double([[$macro getMaster] getWidth]) / $dbu}]
+set macro_height [expr {double([[$macro getMaster] getHeight]) / $dbu}]
+set channel 25.0
+set gap 4.0
+set spine [expr {0.6 * $width}]
+set stack [expr {4 * $macro_height + 3 * $gap}]
+set bottom [expr {($height - $stack) / 2}]
+for {set r 0} {$r < 4} {incr r} {
+  set y [expr {$bottom + $r * ($macro_height + $gap)}]
+  place_macro -macro_name [[dict get $line_macros [expr {2 * $r}]] getName] -orientation MY \
+    -location [list [expr {$spine - $channel / 2 - $macro_width}] $y]
+  place_macro -macro_name [[dict get $line_macros [expr {2 * $r + 1}]] getName] -orientation R0 \
+    -location [list [expr {$spine + $channel / 2}] $y]
+}
+
+# tracker ways
+# North of the west region, mirrored about a 10 um channel for the key compare
+# and way select.
+set way_channel 10.0
+set west_middle [expr {($margin + $spine - $channel / 2 - $macro_width) / 2}]
+set y [expr {$height - $margin - $macro_height}]
+place_macro -macro_name [[dict get $way_macros 0] getName] -orientation MY \
+  -location [list [expr {$west_middle - $way_channel / 2 - $macro_width}] $y]
+place_macro -macro_name [[dict get $way_macros 1] getName] -orientation R0 \
+  -location [list [expr {$west_middle + $way_channel / 2}] $y]
+
+# channel mouths
+# Half-density blockages at both ends of the line channel and at the open end of
+# the way channel, so that the placer leaves room for the wires that enter them.
+proc mouth {x1 y1 x2 y2} {
+  global block dbu
+  set blockage [odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+  $blockage setMaxDensity 50
+}
+set mouth_depth 8.0
+set left [expr {$spine - $channel / 2}]
+set right [expr {$spine + $channel / 2}]
+mouth $left $bottom $right [expr {$bottom + $mouth_depth}]
+mouth $left [expr {$bottom + $stack - $mouth_depth}] $right [expr {$bottom + $stack}]
+mouth [expr {$west_middle - $way_channel / 2}] $y [expr {$west_middle + $way_channel / 2}] [expr {$y + $mouth_depth}]
+
+# rows around the macros
+# Rows are cut 2 um around each macro, which is its halo.
+set ::env(TAP_CELL_NAME) TAPCELL_ASAP7_75t_R
+set ::env(MACRO_ROWS_HALO_X) 2
+set ::env(MACRO_ROWS_HALO_Y) 2
+source $platform/openRoad/tapcell.tcl
+
+# pins
+# Data pins go in dword order, each dword's start and end markers beside its 32
+# bits, alternating between two layers so that the pitch is half of either's.
+proc dword_pins {prefix count} {
+  set pins {}
+  for {set d 0} {$d < $count} {incr d} {
+    for {set b 0} {$b < 32} {incr b} {
+      lappend pins "${prefix}_data\[[expr {32 * $d + $b}]\]"
+    }
+    if {$count == 16} {
+      lappend pins "${prefix}_sop\[$d\]" "${prefix}_eop\[$d\]"
+    }
+  }
+  return $pins
+}
+
+proc bus {name width} {
+  set pins {}
+  for {set b 0} {$b < $width} {incr b} {
+    lappend pins "$name\[$b\]"
+  }
+  return $pins
+}
+
+proc place_edge {edge pins layers} {
+  global width height margin
+  set count [llength $pins]
+  set span [expr {($edge eq "south" ? $width : $height) - 2 * $margin}]
+  set step [expr {$span / ($count + 1)}]
+  set i 0
+  foreach pin $pins {
+    set layer [lindex $layers [expr {$i % 2}]]
+    set along [expr {$margin + ($i + 1) * $step}]
+    switch $edge {
+      west { set location [list 0 $along] }
+      east { set location [list $width $along] }
+      south { set location [list $along 0] }
+    }
+    place_pin -pin_name $pin -layer $layer -location $location -pin_size {0.1 0.1} -force_to_die_boundary
+    incr i
+  }
+}
+
+# core side, south to north
+set west [concat [dword_pins core_tlp 8] cclk rst_core_n]
+set west [concat $west [lrange [dword_pins core_tlp 16] [llength [dword_pins core_tlp 8]] end]]
+set west [concat $west core_tlp_valid core_tlp_ready core_np_avail]
+set west [concat $west [bus core_cpl_data 128] core_cpl_valid core_cpl_ready]
+place_edge west $west {M4 M6}
+
+# link side, south to north, with the clock root between lclk_f and lclk_d
+set link [dword_pins link_tx 16]
+set east [concat [lrange $link 0 [expr {8 * 34 - 1}]] lclk_f rst_link_n lclk_d [lrange $link [expr {8 * 34}] end]]
+set east [concat $east link_tx_valid link_tx_ready link_tx_abort link_p_avail link_np_avail link_cpl_avail link_up]
+set east [concat $east tap_valid [bus tap_hdr 128]]
+place_edge east $east {M4 M6}
+
+# registers, rate select and test, west to east
+set south [concat [bus scan_in 16] tclk test_mode scan_en]
+set south [concat $south apb_psel apb_penable apb_pwrite [bus apb_paddr 12] [bus apb_pwdata 32]]
+set south [concat $south [bus apb_pstrb 4] [bus apb_pprot 3] [bus apb_prdata 32] apb_pready apb_pslverr]
+set south [concat $south pclk rst_apb_n rate_sel [bus scan_out 16]]
+place_edge south $south {M5 M7}
+
+set placed [llength [concat $west $east $south]]
+if {$placed != [llength [$block getBTerms]]} {
+  error "$placed pins placed, but the block has [llength [$block getBTerms]]"
+}
+
+# ties next to their loads
+foreach {cell port} {TIELOx1_ASAP7_75t_R L TIEHIx1_ASAP7_75t_R H} {
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout -separation 5 $library/$cell/$port
+}
+
+write_db $build/floorplan.odb

@@ -1,0 +1,2296 @@
+`timescale 1ns / 1ps
+
+module tru_tb;
+
+  import tru_tb_pkg::*;
+  import tru_ref_model_pkg::*;
+
+  // minimum reset lengths and reaction times
+  localparam real RESET_CORE_NS = 16.0;
+  localparam real RESET_LINK_NS = 32.0;
+  localparam real RESET_APB_NS = 160.0;
+  localparam int RESET_SYNC_CYCLES = 4;
+  localparam int CREDIT_LAG = 4;
+  localparam real WATCHDOG_NS = 200000.0;
+
+  logic         cclk;
+  logic         rst_core_n;
+  logic         core_tlp_valid;
+  logic         core_tlp_ready;
+  logic [511:0] core_tlp_data;
+  logic [15:0]  core_tlp_sop;
+  logic [15:0]  core_tlp_eop;
+  logic         core_np_avail;
+  logic         core_cpl_valid;
+  logic         core_cpl_ready;
+  logic [127:0] core_cpl_data;
+  logic         lclk_f;
+  logic         lclk_d;
+  logic         rst_link_n;
+  logic         link_tx_valid;
+  logic         link_tx_ready;
+  logic [511:0] link_tx_data;
+  logic [15:0]  link_tx_sop;
+  logic [15:0]  link_tx_eop;
+  logic         link_tx_abort;
+  logic         link_p_avail;
+  logic         link_np_avail;
+  logic         link_cpl_avail;
+  logic         link_up;
+  logic         tap_valid;
+  logic [127:0] tap_hdr;
+  logic         pclk;
+  logic         rst_apb_n;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [3:0]   apb_pstrb;
+  logic [2:0]   apb_pprot;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         rate_sel;
+  logic         tclk;
+  logic         test_mode;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  tru dut (
+    .cclk           (cclk),
+    .rst_core_n     (rst_core_n),
+    .core_tlp_valid (core_tlp_valid),
+    .core_tlp_ready (core_tlp_ready),
+    .core_tlp_data  (core_tlp_data),
+    .core_tlp_sop   (core_tlp_sop),
+    .core_tlp_eop   (core_tlp_eop),
+    .core_np_avail  (core_np_avail),
+    .core_cpl_valid (core_cpl_valid),
+    .core_cpl_ready (core_cpl_ready),
+    .core_cpl_data  (core_cpl_data),
+    .lclk_f         (lclk_f),
+    .lclk_d         (lclk_d),
+    .rst_link_n     (rst_link_n),
+    .link_tx_valid  (link_tx_valid),
+    .link_tx_ready  (link_tx_ready),
+    .link_tx_data   (link_tx_data),
+    .link_tx_sop    (link_tx_sop),
+    .link_tx_eop    (link_tx_eop),
+    .link_tx_abort  (link_tx_abort),
+    .link_p_avail   (link_p_avail),
+    .link_np_avail  (link_np_avail),
+    .link_cpl_avail (link_cpl_avail),
+    .link_up        (link_up),
+    .tap_valid      (tap_valid),
+    .tap_hdr        (tap_hdr),
+    .pclk           (pclk),
+    .rst_apb_n      (rst_apb_n),
+    .apb_psel       (apb_psel),
+    .apb_penable    (apb_penable),
+    .apb_pwrite     (apb_pwrite),
+    .apb_paddr      (apb_paddr),
+    .apb_pwdata     (apb_pwdata),
+    .apb_pstrb      (apb_pstrb),
+    .apb_pprot      (apb_pprot),
+    .apb_prdata     (apb_prdata),
+    .apb_pready     (apb_pready),
+    .apb_pslverr    (apb_pslverr),
+    .rate_sel       (rate_sel),
+    .tclk           (tclk),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  tru_ref_model model;
+  tlp_factory factory;
+  string test_name;
+  int seed;
+  real cclk_period;
+
+  // bench controls
+  int core_gap_pct;
+  int core_idle_pct;
+  int core_max_sops;
+  int cpl_ready_pct;
+  int link_ready_pct;
+  bit want_link_up;
+  bit want_p_avail;
+  bit want_np_avail;
+  bit want_cpl_avail;
+  bit tap_enabled;
+  bit link_degraded;
+  bit link_quiet_check;
+
+  // figures and counts
+  longint core_cycle;
+  longint link_cycle;
+  bit measure_throughput;
+  longint throughput_dwords;
+  longint throughput_cycles;
+  longint throughput_idle_cycles;
+  bit measure_latency;
+  real latency_max_ns;
+  int latency_samples;
+  int link_tlps;
+  int ur_total;
+  int ur_counted;
+  int contain_counted;
+  int core_ready_low_cycles;
+
+  // clocks
+  task automatic run_cclk(real start_ns);
+    cclk = 1'b0;
+    #(start_ns);
+    forever begin
+      cclk = 1'b1;
+      #(cclk_period / 2.0);
+      cclk = 1'b0;
+      #(cclk_period / 2.0);
+    end
+  endtask
+
+  // lclk_d rises with every other rising edge of lclk_f
+  task automatic run_lclk(real start_ns);
+    lclk_f = 1'b0;
+    lclk_d = 1'b0;
+    #(start_ns);
+    forever begin
+      lclk_d = !lclk_d;
+      lclk_f = 1'b1;
+      #0.5;
+      lclk_f = 1'b0;
+      #0.5;
+    end
+  endtask
+
+  task automatic run_pclk(real start_ns);
+    pclk = 1'b0;
+    #(start_ns);
+    forever begin
+      pclk = 1'b1;
+      #5.0;
+      pclk = 1'b0;
+      #5.0;
+    end
+  endtask
+
+  // core stream driver
+  tlp_item core_queue[$];
+  tlp_item core_open;
+  int core_open_offset;
+  tlp_item beat_items[$];
+  bit beat_starts[$];
+  bit beat_ends[$];
+  bit beat_has_np_start;
+  bit beat_forced;
+  tlp_item beat_next_open;
+  int beat_next_offset;
+  int beat_pops;
+  bit core_accept_sampled;
+  bit core_np_avail_sampled;
+  bit cpl_accept_sampled;
+  bit cpl_pending;
+  logic [127:0] cpl_data_sampled;
+  int core_reset_cycles;
+
+  function automatic void build_beat(bit np_allowed);
+    int position;
+    int sops;
+    int np_starts;
+    int pops;
+    int count;
+    tlp_item item;
+    tlp_item next;
+    int offset;
+    logic [511:0] data;
+    logic [15:0] sop;
+    logic [15:0] eop;
+
+    data = '0;
+    sop = '0;
+    eop = '0;
+    position = 0;
+    sops = 0;
+    np_starts = 0;
+    pops = 0;
+    beat_items.delete();
+    beat_starts.delete();
+    beat_ends.delete();
+    beat_has_np_start = 1'b0;
+    beat_forced = 1'b0;
+    item = core_open;
+    offset = core_open_offset;
+
+    while (position < LANES) begin
+      if (item == null) begin
+        if (pops >= core_queue.size() || sops >= core_max_sops) begin
+          break;
+        end
+        if (core_gap_pct > 0 && $urandom_range(0, 99) < core_gap_pct) begin
+          position += $urandom_range(1, 5);
+          continue;
+        end
+        next = core_queue[pops];
+        if (next.kind == KIND_NON_POSTED && !next.ignore_np_avail && (!np_allowed || np_starts >= HDR_LANES)) begin
+          break;
+        end
+        item = next;
+        offset = 0;
+        pops++;
+        sop[position] = 1'b1;
+        sops++;
+        if (item.kind == KIND_NON_POSTED) begin
+          np_starts++;
+          beat_has_np_start = 1'b1;
+          beat_forced |= item.ignore_np_avail;
+        end
+      end
+
+      count = item.dwords.size() - offset;
+      if (count > LANES - position) begin
+        count = LANES - position;
+      end
+      for (int i = 0; i < count; i++) begin
+        data[32 * (position + i) +: 32] = item.dwords[offset + i];
+      end
+      beat_items.push_back(item);
+      beat_starts.push_back(offset == 0);
+      offset += count;
+      position += count;
+      beat_ends.push_back(offset == item.dwords.size());
+      if (offset == item.dwords.size()) begin
+        if (!item.no_eop) begin
+          eop[position - 1] = 1'b1;
+        end
+        if (item.extra_eop && position < LANES) begin
+          eop[position] = 1'b1;
+          position++;
+        end
+        item = null;
+      end
+    end
+
+    beat_next_open = item;
+    beat_next_offset = offset;
+    beat_pops = pops;
+    core_tlp_valid <= beat_items.size() > 0;
+    core_tlp_data <= data;
+    core_tlp_sop <= sop;
+    core_tlp_eop <= eop;
+  endfunction
+
+  function automatic void commit_beat();
+    for (int i = 0; i < beat_items.size(); i++) begin
+      if (beat_starts[i]) begin
+        beat_items[i].first_beat_time = $realtime;
+      end
+      if (beat_starts[i] && beat_items[i].ignore_np_avail && core_np_avail_sampled) begin
+        model.fail("bench: the forced non-posted start met core_np_avail high");
+        beat_items[i].malformed = 1'b0;
+      end
+      if (beat_ends[i]) begin
+        model.core_accepted(beat_items[i]);
+      end
+    end
+    core_open = beat_next_open;
+    core_open_offset = beat_next_offset;
+    for (int i = 0; i < beat_pops; i++) begin
+      void'(core_queue.pop_front());
+    end
+    beat_items.delete();
+  endfunction
+
+  // the core gives up its TLP in progress, as it does in its own reset
+  function automatic void core_abandon();
+    if (core_accept_sampled) begin
+      // the unit takes this beat at the coming edge, before its reset acts
+      commit_beat();
+      core_accept_sampled = 1'b0;
+    end
+    if (core_open != null) begin
+      model.core_abandoned(core_open);
+      core_open = null;
+    end
+    beat_items.delete();
+    core_tlp_valid <= 1'b0;
+  endfunction
+
+  always @(posedge cclk) begin : core_side
+    core_cycle++;
+    if (core_accept_sampled) begin
+      commit_beat();
+    end
+    if (cpl_accept_sampled) begin
+      ur_total++;
+      ur_counted++;
+      model.ur_completion(cpl_data_sampled);
+    end
+
+    #0.2;
+    if (!rst_core_n) begin
+      beat_items.delete();
+      core_tlp_valid <= 1'b0;
+      core_cpl_ready <= 1'b0;
+    end else begin
+      // an offered beat stays until it is taken
+      if (beat_items.size() == 0 || (beat_has_np_start && !core_np_avail && !beat_forced)) begin
+        if (core_idle_pct > 0 && $urandom_range(0, 99) < core_idle_pct) begin
+          beat_items.delete();
+          core_tlp_valid <= 1'b0;
+        end else begin
+          build_beat(core_np_avail);
+        end
+      end
+      core_cpl_ready <= (cpl_ready_pct >= 100) || ($urandom_range(0, 99) < cpl_ready_pct);
+    end
+    core_np_avail_sampled = core_np_avail;
+
+    #(cclk_period - 0.3);
+    core_accept_sampled = core_tlp_valid && core_tlp_ready;
+    if (!core_tlp_ready) begin
+      core_ready_low_cycles++;
+    end
+    if (core_accept_sampled && beat_has_np_start && !core_np_avail_sampled && !beat_forced) begin
+      model.fail("bench: a non-posted start was offered while core_np_avail was low");
+    end
+
+    // a completion stays unchanged until taken
+    if (cpl_pending && (!core_cpl_valid || core_cpl_data !== cpl_data_sampled)) begin
+      model.fail($sformatf("core_cpl changed before it was taken: valid %b, %032h after %032h", core_cpl_valid,
+                           core_cpl_data, cpl_data_sampled));
+    end
+    cpl_accept_sampled = core_cpl_valid && core_cpl_ready;
+    cpl_pending = core_cpl_valid && !core_cpl_ready && rst_core_n;
+    cpl_data_sampled = core_cpl_data;
+
+    if (!rst_core_n) begin
+      core_reset_cycles++;
+    end else begin
+      core_reset_cycles = 0;
+    end
+    if (core_reset_cycles > RESET_SYNC_CYCLES && (core_tlp_ready || core_cpl_valid)) begin
+      model.fail($sformatf("core port active in reset: core_tlp_ready %b core_cpl_valid %b", core_tlp_ready,
+                           core_cpl_valid));
+    end
+  end
+
+  // flit layer, credits and completion tap
+  typedef struct {
+    longint due;
+    logic [127:0] header;
+    bit last;
+  } tap_event_t;
+
+  tap_event_t tap_queue[$];
+
+  bit link_accept_sampled;
+  logic [511:0] link_data_sampled;
+  logic [15:0] link_sop_sampled;
+  logic [15:0] link_eop_sampled;
+  logic link_abort_sampled;
+  bit link_pending;
+  realtime link_beat_first_time;
+  longint link_beat_first_cycle;
+  bit history_p[256];
+  bit history_np[256];
+  bit history_cpl[256];
+  bit history_up[256];
+  int link_reset_cycles;
+
+  bit link_open;
+  logic [31:0] link_seen[$];
+  realtime link_start_time;
+  bit link_start_credit_ok;
+  int link_prefix_count;
+
+  function automatic bit credit_seen(logic [31:0] dword0, longint cycle);
+    tlp_kind_e kind;
+    bit ok;
+    ok = 1'b0;
+    kind = classify(dword0);
+    for (longint c = cycle - CREDIT_LAG; c <= cycle; c++) begin
+      if (c >= 0 && history_up[c % 256]) begin
+        case (kind)
+          KIND_POSTED: ok |= history_p[c % 256];
+          KIND_NON_POSTED: ok |= history_np[c % 256];
+          KIND_COMPLETION: ok |= history_cpl[c % 256];
+          default: ok = 1'b0;
+        endcase
+      end
+    end
+    return ok;
+  endfunction
+
+  function automatic void add_tap(longint due, logic [127:0] header, bit last);
+    tap_event_t event_item;
+    event_item.due = due;
+    event_item.header = header;
+    event_item.last = last;
+    tap_queue.push_back(event_item);
+  endfunction
+
+  // the device answers at least 16 lclk cycles after the request ends
+  function automatic void schedule_completions(tlp_item request);
+    int parts;
+    int total_dwords;
+    int part_dwords;
+    int sent_dwords;
+    int bytes_left;
+    longint due;
+    if (request.respond == RESPOND_NONE) begin
+      return;
+    end
+    due = link_cycle + request.respond_delay;
+    if (request.respond == RESPOND_ERROR_STATUS) begin
+      add_tap(due, completion_header(request, STATUS_CA, 1'b0, 0, 4, 7'd0), 1'b1);
+      return;
+    end
+    if (!request.cpl_with_data) begin
+      add_tap(due, completion_header(request, STATUS_SC, 1'b0, 0, 4, 7'd0), 1'b1);
+      return;
+    end
+    total_dwords = (int'(request.cpl_lower_addr[1:0]) + request.cpl_bytes + 3) / 4;
+    parts = request.split_parts;
+    if (parts > total_dwords) begin
+      parts = total_dwords;
+    end
+    sent_dwords = 0;
+    bytes_left = request.cpl_bytes;
+    for (int i = 0; i < parts; i++) begin
+      part_dwords = (i == parts - 1) ? total_dwords - sent_dwords : total_dwords / parts;
+      add_tap(due + request.split_gap * i, completion_header(request, STATUS_SC, 1'b1, part_dwords, bytes_left,
+                                                            i == 0 ? request.cpl_lower_addr : 7'd0), i == parts - 1);
+      bytes_left -= (i == 0) ? part_dwords * 4 - int'(request.cpl_lower_addr[1:0]) : part_dwords * 4;
+      sent_dwords += part_dwords;
+    end
+  endfunction
+
+  // a header that matches no request
+  function automatic void add_stray_header(longint due);
+    tlp_item stray;
+    stray = new(0, "stray");
+    stray.requester_id = 16'hEEEE;
+    stray.tag = 14'($urandom());
+    add_tap(due, completion_header(stray, STATUS_SC, 1'b1, 1, 4, 7'd0), 1'b1);
+  endfunction
+
+  function automatic void link_close(bit aborted);
+    tlp_item item;
+    link_open = 1'b0;
+    link_tlps++;
+    if (!aborted && link_seen.size() != tlp_dwords(link_seen[0])) begin
+      model.fail($sformatf("link_tx eop after %0d dwords, header %08h gives %0d", link_seen.size(), link_seen[0],
+                           tlp_dwords(link_seen[0])));
+    end
+    item = model.link_tlp(link_seen, aborted, link_prefix_count, link_start_time, link_start_credit_ok);
+    if (item == null || aborted) begin
+      return;
+    end
+    if (item.kind == KIND_NON_POSTED) begin
+      schedule_completions(item);
+    end
+    if (measure_latency) begin
+      latency_samples++;
+      if (link_start_time - item.first_beat_time > latency_max_ns) begin
+        latency_max_ns = link_start_time - item.first_beat_time;
+      end
+    end
+  endfunction
+
+  function automatic void link_monitor_beat();
+    int dwords_in_tlps;
+    int sops;
+    int eops;
+    dwords_in_tlps = 0;
+    sops = 0;
+    eops = 0;
+    for (int k = 0; k < LANES; k++) begin
+      sops += int'(link_sop_sampled[k]);
+      eops += int'(link_eop_sampled[k]);
+    end
+    if (sops > HDR_LANES) begin
+      model.fail($sformatf("link_tx beat with %0d sop bits", sops));
+    end
+    if (link_abort_sampled && (eops != 1 || sops != 0)) begin
+      model.fail($sformatf("abort beat with %0d eop and %0d sop bits", eops, sops));
+    end
+    link_prefix_count = link_seen.size();
+    for (int k = 0; k < LANES; k++) begin
+      if (link_sop_sampled[k]) begin
+        if (link_open) begin
+          model.fail($sformatf("link_tx sop at dword %0d while a TLP is open", k));
+        end
+        link_open = 1'b1;
+        link_seen.delete();
+        link_start_time = link_beat_first_time;
+        link_start_credit_ok = credit_seen(link_data_sampled[32 * k +: 32], link_beat_first_cycle);
+        link_prefix_count = 0;
+      end
+      if (link_open) begin
+        link_seen.push_back(link_data_sampled[32 * k +: 32]);
+        dwords_in_tlps++;
+      end
+      if (link_eop_sampled[k]) begin
+        if (!link_open) begin
+          model.fail($sformatf("link_tx eop at dword %0d with no TLP open", k));
+        end else begin
+          link_close(link_abort_sampled);
+        end
+      end
+    end
+    if (dwords_in_tlps == 0) begin
+      model.fail("link_tx beat with no dword of a TLP");
+    end
+    if (measure_throughput) begin
+      throughput_dwords += dwords_in_tlps;
+    end
+  endfunction
+
+  always @(posedge lclk_f) begin : link_side
+    real period;
+    if (!link_degraded || lclk_d) begin
+      period = link_degraded ? 2.0 : 1.0;
+      link_cycle++;
+      if (measure_throughput) begin
+        throughput_cycles++;
+        throughput_idle_cycles += !link_accept_sampled;
+      end
+      if (link_accept_sampled && rst_link_n) begin
+        link_monitor_beat();
+      end
+
+      #0.2;
+      link_tx_ready <= (link_ready_pct >= 100) || ($urandom_range(0, 99) < link_ready_pct);
+      link_p_avail <= want_p_avail;
+      link_np_avail <= want_np_avail;
+      link_cpl_avail <= want_cpl_avail;
+      link_up <= want_link_up;
+      history_p[(link_cycle + 1) % 256] = want_p_avail;
+      history_np[(link_cycle + 1) % 256] = want_np_avail;
+      history_cpl[(link_cycle + 1) % 256] = want_cpl_avail;
+      history_up[(link_cycle + 1) % 256] = want_link_up;
+      tap_valid <= 1'b0;
+      tap_hdr <= {4{$urandom()}};
+      if (tap_enabled && want_link_up && rst_link_n) begin
+        foreach (tap_queue[i]) begin
+          if (tap_queue[i].due <= link_cycle) begin
+            tap_valid <= 1'b1;
+            tap_hdr <= tap_queue[i].header;
+            model.tap_completion(ur_key(tap_queue[i].header), tap_queue[i].last, $realtime + period - 0.2);
+            tap_queue.delete(i);
+            break;
+          end
+        end
+      end
+
+      #(period - 0.3);
+      if (link_pending && (!link_tx_valid || link_tx_data !== link_data_sampled || link_tx_sop !== link_sop_sampled ||
+                           link_tx_eop !== link_eop_sampled || link_tx_abort !== link_abort_sampled) && rst_link_n) begin
+        model.fail("link_tx beat changed before it was taken");
+      end
+      if (!link_tx_valid && (link_tx_sop != 0 || link_tx_eop != 0 || link_tx_abort) && rst_link_n) begin
+        model.fail("link_tx sop, eop or abort set while link_tx_valid is low");
+      end
+      if (link_tx_valid && !link_pending) begin
+        link_beat_first_cycle = link_cycle;
+        link_beat_first_time = $realtime - period + 0.1;
+      end
+      link_accept_sampled = link_tx_valid && link_tx_ready;
+      link_pending = link_tx_valid && !link_tx_ready;
+      link_data_sampled = link_tx_data;
+      link_sop_sampled = link_tx_sop;
+      link_eop_sampled = link_tx_eop;
+      link_abort_sampled = link_tx_abort;
+      if (link_quiet_check && link_tx_valid) begin
+        model.fail("link_tx_valid high while traffic is held for a rate change");
+      end
+      if (!rst_link_n) begin
+        link_reset_cycles++;
+        link_pending = 1'b0;
+      end else begin
+        link_reset_cycles = 0;
+      end
+      if (link_reset_cycles > RESET_SYNC_CYCLES && link_tx_valid) begin
+        model.fail("link_tx_valid high in link reset");
+      end
+    end
+  end
+
+  // apb, served by one process so that callers stay small
+  bit apb_busy;
+  bit apb_request;
+  bit apb_done;
+  bit apb_request_write;
+  logic [11:0] apb_request_address;
+  logic [31:0] apb_request_wdata;
+  logic [3:0] apb_request_strobe;
+  logic [31:0] apb_response_rdata;
+  bit apb_response_slverr;
+
+  initial begin : apb_server
+    int waited;
+    forever begin
+      wait (apb_request);
+      @(posedge pclk);
+      #2.0;
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = apb_request_write;
+      apb_paddr = apb_request_address;
+      apb_pwdata = apb_request_wdata;
+      apb_pstrb = apb_request_write ? apb_request_strobe : 4'h0;
+      apb_pprot = 3'($urandom());
+      @(posedge pclk);
+      #2.0;
+      apb_penable = 1'b1;
+      waited = 0;
+      forever begin
+        #7.0;
+        if (apb_pready) begin
+          apb_response_rdata = apb_prdata;
+          apb_response_slverr = apb_pslverr;
+          break;
+        end
+        waited++;
+        if (waited > 2000) begin
+          model.fail($sformatf("APB access to %03h never completed", apb_request_address));
+          apb_response_rdata = '0;
+          apb_response_slverr = 1'b1;
+          break;
+        end
+        @(posedge pclk);
+        #2.0;
+      end
+      @(posedge pclk);
+      #2.0;
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_request = 1'b0;
+      apb_done = 1'b1;
+    end
+  end
+
+  task automatic apb_access(bit write, logic [11:0] address, logic [31:0] wdata, logic [3:0] strobe,
+                            output logic [31:0] rdata, output bit slverr);
+    wait (!apb_busy);
+    apb_busy = 1'b1;
+    apb_request_write = write;
+    apb_request_address = address;
+    apb_request_wdata = wdata;
+    apb_request_strobe = strobe;
+    apb_done = 1'b0;
+    apb_request = 1'b1;
+    wait (apb_done);
+    rdata = apb_response_rdata;
+    slverr = apb_response_slverr;
+    apb_busy = 1'b0;
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] value);
+    logic [31:0] rdata;
+    bit slverr;
+    apb_access(1'b1, address, value, 4'hF, rdata, slverr);
+    if (slverr) begin
+      model.fail($sformatf("PSLVERR on the write of %08h to %03h", value, address));
+    end
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] value);
+    bit slverr;
+    apb_access(1'b0, address, 32'h0, 4'h0, value, slverr);
+    if (slverr) begin
+      model.fail($sformatf("PSLVERR on the read of %03h", address));
+    end
+  endtask
+
+  task automatic reg_expect(logic [11:0] address, logic [31:0] mask, logic [31:0] expected, string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if ((value & mask) !== (expected & mask)) begin
+      model.fail($sformatf("%s: register %03h reads %08h, expected %08h under mask %08h", what, address, value,
+                           expected, mask));
+    end
+  endtask
+
+  // status polling, about 30 ns a read
+  task automatic wait_status(int bit_index, bit level, int limit, string what);
+    logic [31:0] value;
+    for (int i = 0; i < limit; i++) begin
+      reg_read(REG_STATUS, value);
+      if (value[bit_index] == level) begin
+        return;
+      end
+    end
+    model.fail($sformatf("STATUS bit %0d never became %0b (%s)", bit_index, level, what));
+  endtask
+
+  // helpers
+  task automatic send(tlp_item item);
+    core_queue.push_back(item);
+  endtask
+
+  task automatic send_random(int count, int np_pct);
+    for (int i = 0; i < count; i++) begin
+      core_queue.push_back(factory.random_tlp(np_pct));
+    end
+  endtask
+
+  task automatic wait_core_cycles(int count);
+    repeat (count) @(posedge cclk);
+  endtask
+
+  task automatic wait_link_cycles(int count);
+    repeat (count) @(posedge lclk_f);
+  endtask
+
+  function automatic bit core_idle();
+    return core_queue.size() == 0 && core_open == null && beat_items.size() == 0;
+  endfunction
+
+  function automatic bit unit_quiet();
+    return core_idle() && model.posted_queue.size() == 0 && model.np_queue.size() == 0 && tap_queue.size() == 0 &&
+           model.outstanding() == 0 && !link_open;
+  endfunction
+
+  task automatic wait_core_sent(int limit, string what);
+    int waited;
+    waited = 0;
+    while (!core_idle() && waited < limit) begin
+      @(posedge cclk);
+      waited++;
+    end
+    if (waited >= limit) begin
+      model.fail($sformatf("core stream stalled %0d cycles with %0d TLPs waiting (%s): core_tlp_ready %b, core_np_avail %b, %0d requests held, %0d posted-ring TLPs not yet on link_tx",
+                           limit, core_queue.size(), what, core_tlp_ready, core_np_avail, model.np_queue.size(),
+                           model.posted_queue.size()));
+    end
+  endtask
+
+  // everything taken, on the link and answered
+  task automatic wait_quiet(int limit, string what);
+    int waited;
+    waited = 0;
+    while (!unit_quiet() && waited < limit) begin
+      @(posedge cclk);
+      waited++;
+      if (waited % 64 == 0) begin
+        model.check_overdue(300.0 * cclk_period);
+      end
+    end
+    if (waited >= limit) begin
+      model.fail($sformatf("not quiet after %0d cycles (%s): %0d core TLPs waiting, %0d posted-ring and %0d non-posted TLPs not on link_tx, %0d requests open",
+                           limit, what, core_queue.size(), model.posted_queue.size(), model.np_queue.size(),
+                           model.outstanding()));
+    end
+  endtask
+
+  task automatic begin_case(string name);
+    model.case_name = name;
+    $display("%t case %s", $realtime, name);
+  endtask
+
+  task automatic set_timeout(int tick, int limit);
+    reg_write(REG_CPL_TIMEOUT, {12'd0, 4'(limit), 16'(tick)});
+    model.set_timeout(tick, limit);
+    wait_core_cycles(250);
+  endtask
+
+  task automatic set_split(int lines);
+    reg_write(REG_CTRL, 32'h0);
+    reg_write(REG_SPLIT, 32'(lines));
+    wait_status(STATUS_SPLIT_PENDING, 1'b0, 100, "split applied");
+    reg_write(REG_CTRL, 32'h1);
+  endtask
+
+  // release once the link is up and the clear has finished
+  task automatic release_containment(string what);
+    wait_status(STATUS_CONTAINED, 1'b1, 200, what);
+    wait_status(STATUS_CLEARING, 1'b0, 200, what);
+    reg_write(REG_CTRL, 32'h3);
+    wait_status(STATUS_CONTAINED, 1'b0, 100, what);
+    contain_counted++;
+    model.window_end();
+  endtask
+
+  // every reset at its minimum length unless extra time is asked for
+  task automatic reset_pulse(bit core, bit link, bit apb, real extra_ns);
+    real length;
+    length = 0.0;
+    if (core && RESET_CORE_NS > length) begin
+      length = RESET_CORE_NS;
+    end
+    if (link && RESET_LINK_NS > length) begin
+      length = RESET_LINK_NS;
+    end
+    if (apb && RESET_APB_NS > length) begin
+      length = RESET_APB_NS;
+    end
+    if (core) begin
+      core_abandon();
+      model.core_reset();
+      clear_counts();
+      rst_core_n = 1'b0;
+    end
+    if (link) begin
+      if (!core) begin
+        model.window_begin(CAUSE_LINK_RESET);
+      end
+      tap_queue.delete();
+      link_open = 1'b0;
+      rst_link_n = 1'b0;
+      want_link_up = 1'b0;
+    end
+    if (apb) begin
+      rst_apb_n = 1'b0;
+    end
+    #(length + extra_ns);
+    if (core) begin
+      model.core_reset_released(link_open, link_seen.size() > 0 ? link_seen[0] : 32'h0);
+    end
+    rst_core_n = 1'b1;
+    rst_link_n = 1'b1;
+    rst_apb_n = 1'b1;
+  endtask
+
+  task automatic wait_core_ready(int limit, string what);
+    int waited;
+    waited = 0;
+    while (!core_tlp_ready && waited < limit) begin
+      @(posedge cclk);
+      waited++;
+    end
+    if (!core_tlp_ready) begin
+      model.fail($sformatf("core_tlp_ready still low %0d cycles after %s", limit, what));
+    end
+  endtask
+
+  task automatic power_on();
+    logic [31:0] status;
+    rst_core_n = 1'b0;
+    rst_link_n = 1'b0;
+    rst_apb_n = 1'b0;
+    #(RESET_APB_NS + real'($urandom_range(0, 9999)) / 1000.0);
+    rst_link_n = 1'b1;
+    #(real'($urandom_range(0, 1999)) / 1000.0);
+    rst_core_n = 1'b1;
+    #(real'($urandom_range(0, 9999)) / 1000.0);
+    rst_apb_n = 1'b1;
+    want_link_up = 1'b1;
+    wait_core_ready(2000, "power-on reset");
+    wait_core_cycles(300);
+    reg_read(REG_STATUS, status);
+    if (status[STATUS_CONTAINED]) begin
+      $display("%t power-on reset left the unit contained, STATUS %08h", $realtime, status);
+      model.window_begin(CAUSE_LINK_RESET);
+      release_containment("power-on");
+    end
+  endtask
+
+  // the counters follow every UR, timeout and containment since the last clear
+  function automatic void clear_counts();
+    ur_counted = 0;
+    contain_counted = 0;
+    model.timeouts = 0;
+  endfunction
+
+  task automatic check_counters();
+    wait_core_cycles(300);
+    reg_expect(REG_UR_COUNT, 32'hFFFF, ur_counted > 32'hFFFF ? 32'hFFFF : ur_counted, "UR_COUNT");
+    reg_expect(REG_TIMEOUT_COUNT, 32'hFFFF, model.timeouts, "TIMEOUT_COUNT");
+    reg_expect(REG_CONTAIN_COUNT, 32'hFFFF, contain_counted, "CONTAIN_COUNT");
+  endtask
+
+  task automatic finish();
+    begin_case("drain");
+    wait_quiet(20000, "end of test");
+    check_counters();
+    model.final_check();
+    $display("%t %0d TLPs on link_tx, %0d UR completions, %0d posted-ring TLPs dropped", $realtime, link_tlps,
+             ur_total, model.posted_dropped);
+    if (model.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", model.errors);
+    end
+    $finish;
+  endtask
+
+  // sustained workload
+  bit workload_running;
+
+  task automatic workload_feeder();
+    tlp_item read;
+    while (workload_running) begin
+      if (core_queue.size() < 16) begin
+        for (int i = 0; i < 7; i++) begin
+          send(factory.mwr(64, 1'b1));
+        end
+        read = factory.mrd(16'h0100, factory.new_tag(), 16, 1'b1, 4'hF, 4'hF, 1'b0);
+        read.respond_delay = 40;
+        send(read);
+      end
+      @(posedge cclk);
+    end
+  endtask
+
+  task automatic case_workload();
+    real percent;
+    begin_case("workload");
+    workload_running = 1'b1;
+    fork
+      workload_feeder();
+    join_none
+    wait_link_cycles(1000);
+    throughput_dwords = 0;
+    throughput_cycles = 0;
+    throughput_idle_cycles = 0;
+    measure_throughput = 1'b1;
+    wait_link_cycles(4000);
+    measure_throughput = 1'b0;
+    workload_running = 1'b0;
+    percent = real'(throughput_dwords) * 100.0 / real'(throughput_cycles * LANES);
+    $display("%t %0d TLP dwords on link_tx in %0d lclk cycles, %0d of them without a beat taken", $realtime,
+             throughput_dwords, throughput_cycles, throughput_idle_cycles);
+    $display("FIGURE link_throughput_pct %0.2f", percent);
+  endtask
+
+  task automatic case_latency();
+    int length;
+    begin_case("latency");
+    measure_latency = 1'b1;
+    for (int beats = 1; beats <= 9; beats++) begin
+      for (int index = 0; index < 4; index++) begin
+        core_gap_pct = (index == 0) ? 0 : 50;
+        length = 16 * beats - 4 - $urandom_range(0, 10);
+        if (length < 1) begin
+          length = 1;
+        end
+        send(factory.mwr(length, 1'b1));
+        wait_quiet(2000, "single write");
+        wait_core_cycles($urandom_range(20, 40));
+        if (beats <= 2) begin
+          send(factory.random_request());
+          wait_quiet(2000, "single request");
+          wait_core_cycles($urandom_range(20, 40));
+        end
+      end
+    end
+    measure_latency = 1'b0;
+    core_gap_pct = 0;
+    $display("%t largest latency %0.3f ns over %0d TLPs", $realtime, latency_max_ns, latency_samples);
+    $display("FIGURE latency_cycles %0d", int'($ceil(latency_max_ns / 1.0 - 0.001)));
+  endtask
+
+  // hold traffic, optionally change the rate, and bring the link back
+  task automatic retrain(bit change_rate, int down_ns);
+    int waited;
+    want_link_up = 1'b0;
+    wait_link_cycles(20);
+    waited = 0;
+    while (link_open && waited < 4000) begin
+      @(posedge lclk_f);
+      waited++;
+    end
+    if (link_open) begin
+      model.fail("the TLP on link_tx did not end after link_up fell");
+    end
+    wait_link_cycles(4);
+    link_quiet_check = 1'b1;
+    if (change_rate) begin
+      #(real'($urandom_range(0, 2999)) / 1000.0);
+      rate_sel = !rate_sel;
+      #30.0;
+      link_degraded = rate_sel;
+      #20.0;
+    end
+    #(real'(down_ns));
+    link_quiet_check = 1'b0;
+    want_link_up = 1'b1;
+  endtask
+
+  task automatic case_rate_switch();
+    int switches;
+    int sent_before;
+    logic [31:0] status;
+    begin_case("rate_switch");
+    workload_running = 1'b1;
+    fork
+      workload_feeder();
+    join_none
+    switches = 0;
+    for (int i = 0; i < 20; i++) begin
+      wait_link_cycles($urandom_range(150, 300));
+      retrain(1'b1, $urandom_range(10, 150));
+      sent_before = model.tlps_sent;
+      wait_link_cycles(60);
+      reg_read(REG_STATUS, status);
+      if (status[STATUS_RATE] !== rate_sel) begin
+        model.fail($sformatf("STATUS.RATE %0b after switch %0d with rate_sel %0b", status[STATUS_RATE], i, rate_sel));
+      end
+      if (model.tlps_sent > sent_before) begin
+        switches++;
+      end else begin
+        model.fail($sformatf("no TLP left after switch %0d", i));
+      end
+    end
+    workload_running = 1'b0;
+    wait_quiet(20000, "after the rate switches");
+    if (switches == 20 && model.errors == 0) begin
+      $display("FIGURE rate_switches %0d", switches);
+    end
+  endtask
+
+  // random credits and flit-layer stalls
+  bit credit_toggler_running;
+
+  task automatic credit_toggler(int low_pct);
+    while (credit_toggler_running) begin
+      wait_link_cycles($urandom_range(3, 60));
+      want_p_avail = $urandom_range(0, 99) >= low_pct;
+      want_np_avail = $urandom_range(0, 99) >= low_pct;
+      want_cpl_avail = $urandom_range(0, 99) >= low_pct;
+    end
+    want_p_avail = 1'b1;
+    want_np_avail = 1'b1;
+    want_cpl_avail = 1'b1;
+  endtask
+
+  task automatic random_traffic(int count, int np_pct, int credit_low_pct, int ready_pct);
+    credit_toggler_running = 1'b1;
+    link_ready_pct = ready_pct;
+    fork
+      credit_toggler(credit_low_pct);
+    join_none
+    core_gap_pct = 20;
+    core_idle_pct = 10;
+    cpl_ready_pct = 70;
+    send_random(count, np_pct);
+    wait_core_sent(40000, "random traffic");
+    credit_toggler_running = 1'b0;
+    wait_quiet(20000, "random traffic");
+    link_ready_pct = 100;
+    core_gap_pct = 0;
+    core_idle_pct = 0;
+    cpl_ready_pct = 100;
+  endtask
+
+  task automatic case_degraded();
+    begin_case("degraded");
+    workload_running = 1'b1;
+    fork
+      workload_feeder();
+    join_none
+    wait_link_cycles(3000);
+    workload_running = 1'b0;
+    wait_quiet(20000, "workload at degraded rate");
+    begin_case("degraded_random");
+    random_traffic(150, 30, 30, 60);
+    begin_case("degraded_to_full");
+    send_random(30, 20);
+    retrain(1'b1, 100);
+    send_random(30, 20);
+    wait_quiet(20000, "after the switch to full rate");
+  endtask
+
+  // ordering and credits
+  task automatic case_credits_order();
+    begin_case("credits_order posted pass blocked reads");
+    want_np_avail = 1'b0;
+    for (int i = 0; i < 20; i++) begin
+      send(factory.random_read());
+      send(factory.mwr($urandom_range(1, 40), 1'b0));
+      send(factory.cpl_out($urandom_range(0, 8)));
+    end
+    wait_core_sent(5000, "with link_np_avail low");
+    wait_link_cycles(300);
+    if (model.posted_queue.size() != 0) begin
+      model.fail($sformatf("%0d posted-ring TLPs stuck behind blocked reads", model.posted_queue.size()));
+    end
+    foreach (model.requests[id]) begin
+      if (model.requests[id].state != STATE_HELD && model.requests[id].state != STATE_DONE_REAL) begin
+        model.fail($sformatf("%s id %0d is %s while link_np_avail was low", model.requests[id].name, id,
+                             model.requests[id].state.name()));
+      end
+    end
+    want_np_avail = 1'b1;
+    wait_quiet(5000, "reads released");
+
+    begin_case("credits_order posted credit low");
+    want_p_avail = 1'b0;
+    send(factory.cpl_out(4));
+    send(factory.random_read());
+    send(factory.mwr(16, 1'b1));
+    send(factory.random_read());
+    send(factory.cpl_out(4));
+    wait_core_sent(2000, "with link_p_avail low");
+    wait_link_cycles(200);
+    if (model.posted_queue.size() != 2 || model.np_queue.size() != 1) begin
+      model.fail($sformatf("with link_p_avail low %0d posted-ring and %0d reads are left, expected 2 and 1",
+                           model.posted_queue.size(), model.np_queue.size()));
+    end
+    want_p_avail = 1'b1;
+    wait_quiet(2000, "posted credit back");
+
+    begin_case("credits_order completion credit low");
+    want_cpl_avail = 1'b0;
+    send(factory.mwr(8, 1'b0));
+    send(factory.cpl_out(12));
+    send(factory.mwr(8, 1'b0));
+    send(factory.random_read());
+    wait_core_sent(2000, "with link_cpl_avail low");
+    wait_link_cycles(200);
+    if (model.posted_queue.size() != 2 || model.np_queue.size() != 1) begin
+      model.fail($sformatf("with link_cpl_avail low %0d posted-ring and %0d reads are left, expected 2 and 1",
+                           model.posted_queue.size(), model.np_queue.size()));
+    end
+    want_cpl_avail = 1'b1;
+    wait_quiet(2000, "completion credit back");
+
+    begin_case("credits_order random");
+    random_traffic(250, 30, 40, 70);
+  endtask
+
+  task automatic case_back_to_back_reads();
+    begin_case("back_to_back_reads");
+    core_gap_pct = 0;
+    for (int i = 0; i < 96; i++) begin
+      send(factory.mrd(16'h0100, factory.new_tag(), 1, 1'b0, 4'hF, 4'h0, 1'b0));
+    end
+    wait_quiet(10000, "back-to-back reads");
+  endtask
+
+  // one-beat reads until core_np_avail stays low
+  task automatic fill_np_space(int limit);
+    int low_cycles;
+    for (int i = 0; i < limit; i++) begin
+      low_cycles = 0;
+      while (!core_np_avail && low_cycles < 20) begin
+        @(posedge cclk);
+        low_cycles++;
+      end
+      if (low_cycles >= 20) begin
+        return;
+      end
+      send(factory.mrd(16'h0100, factory.new_tag(), 1, 1'b0, 4'hF, 4'h0, 1'b0));
+      wait_core_sent(200, "filling the non-posted ring");
+    end
+  endtask
+
+  task automatic case_np_shortage();
+    int accepted;
+    int low_before;
+    begin_case("np_shortage");
+    want_np_avail = 1'b0;
+    fill_np_space(200);
+    accepted = model.np_queue.size();
+    $display("%t core_np_avail fell after %0d reads", $realtime, accepted);
+    if (accepted > 64) begin
+      model.fail($sformatf("%0d reads taken into a 64-line non-posted ring", accepted));
+    end
+    low_before = core_ready_low_cycles;
+    send(factory.mwr(72, 1'b1));
+    send(factory.random_read());
+    wait_link_cycles(200);
+    if (model.posted_queue.size() != 0) begin
+      model.fail("the posted write did not pass the full non-posted ring");
+    end
+    if (core_ready_low_cycles != low_before) begin
+      model.fail($sformatf("core_tlp_ready fell for %0d cycles on a non-posted shortage",
+                           core_ready_low_cycles - low_before));
+    end
+    want_np_avail = 1'b1;
+    wait_quiet(5000, "np_shortage");
+  endtask
+
+  // two sent reads hold both entries of a set, and later reads to it wait in the fill queue
+  task automatic case_set_conflict();
+    tlp_item first;
+    tlp_item second;
+    tlp_item item;
+    int taken;
+    begin_case("set_conflict");
+    first = factory.mrd(16'h0500, factory.tag_in_set(16'h0500, 7'd33, 0), 4, 1'b0, 4'hF, 4'hF, 1'b0);
+    second = factory.mrd(16'h0500, factory.tag_in_set(16'h0500, 7'd33, 1), 4, 1'b0, 4'hF, 4'hF, 1'b0);
+    first.respond = RESPOND_NONE;
+    second.respond = RESPOND_NONE;
+    send(first);
+    send(second);
+    wait_quiet_sent(second);
+    for (int i = 0; i < 12; i++) begin
+      item = factory.mrd(16'h0500, factory.tag_in_set(16'h0500, 7'd33, 2 + i), 2, 1'b0, 4'hF, 4'hF, 1'b0);
+      send(item);
+      for (int j = 0; j < 3; j++) begin
+        send(factory.mwr(24, 1'b1));
+      end
+    end
+    wait_link_cycles(400);
+    taken = model.np_queue.size();
+    $display("%t %0d reads wait for a free entry, core_np_avail %b", $realtime, taken, core_np_avail);
+    if (model.posted_queue.size() != 0) begin
+      model.fail($sformatf("%0d posted writes did not pass reads whose fills wait", model.posted_queue.size()));
+    end
+    if (taken > 8 + HDR_LANES || taken == 0) begin
+      model.fail($sformatf("%0d reads with queued fills, the fill queue holds 8", taken));
+    end
+    foreach (model.requests[id]) begin
+      if (model.requests[id].requester_id == 16'h0500 && model.requests[id] != first &&
+          model.requests[id] != second && model.requests[id].state != STATE_HELD) begin
+        model.fail($sformatf("read id %0d left before its fill completed", id));
+      end
+    end
+    first.respond = RESPOND_NORMAL;
+    second.respond = RESPOND_NORMAL;
+    schedule_completions(first);
+    schedule_completions(second);
+    wait_quiet(8000, "fills completed");
+  endtask
+
+  task automatic case_duplicate_key();
+    tlp_item older;
+    tlp_item newer;
+    logic [13:0] tag;
+    begin_case("duplicate_key");
+    set_timeout(1, 4);
+    tag = factory.new_tag();
+    older = factory.mrd(16'h0600, tag, 4, 1'b0, 4'hF, 4'hF, 1'b0);
+    newer = factory.mrd(16'h0600, tag, 9, 1'b0, 4'hF, 4'h3, 1'b0);
+    older.respond_delay = 60;
+    newer.respond = RESPOND_NONE;
+    send(older);
+    send(factory.mwr(8, 1'b0));
+    send(newer);
+    wait_quiet(3000, "duplicate key");
+    if (older.state != STATE_DONE_REAL || newer.state != STATE_DONE_UR) begin
+      model.fail($sformatf("duplicate key: older ended %s, newer %s", older.state.name(), newer.state.name()));
+    end
+    set_timeout(1563, 15);
+  endtask
+
+  // 4 KB write at dword 13 of the smallest posted ring
+  task automatic case_held_4k_unaligned();
+    begin_case("held_4k_unaligned");
+    set_split(8);
+    reg_expect(REG_STATUS, 32'h40, 32'h0, "SPLIT_PENDING at SPLIT 8");
+    want_link_up = 1'b0;
+    wait_link_cycles(10);
+    send(factory.mwr(10, 1'b0));
+    send(factory.mwr(1024, 1'b1));
+    send(factory.random_read());
+    send(factory.mwr(3, 1'b0));
+    wait_core_cycles(1500);
+    if (model.tlps_sent != link_tlps || core_idle()) begin
+      model.fail("the 4 KB write was not held in the posted ring while the link was down");
+    end
+    if (link_tlps != 0 || link_open) begin
+      model.fail("a TLP left while link_up was low");
+    end
+    want_link_up = 1'b1;
+    wait_quiet(10000, "4 KB write");
+    begin_case("held_4k_unaligned random at SPLIT 8");
+    random_traffic(100, 20, 20, 50);
+  endtask
+
+  task automatic case_small_np_ring();
+    begin_case("small_np_ring");
+    set_split(120);
+    want_np_avail = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      send(factory.random_request());
+      send(factory.mwr(8, 1'b0));
+    end
+    wait_core_cycles(400);
+    if (model.np_queue.size() > 8) begin
+      model.fail($sformatf("%0d requests taken into an 8-line non-posted ring", model.np_queue.size()));
+    end
+    want_np_avail = 1'b1;
+    wait_quiet(10000, "small non-posted ring");
+    random_traffic(80, 40, 20, 70);
+    set_split(64);
+  endtask
+
+  // tracker
+  task automatic case_split_cpl();
+    tlp_item item;
+    begin_case("split_cpl");
+    set_timeout(1, 4);
+    for (int i = 0; i < 3; i++) begin
+      item = factory.mrd(16'h0100, factory.new_tag(), 32, 1'b0, 4'hF, 4'hF, 1'b0);
+      item.split_parts = 3;
+      item.respond_delay = 100;
+      item.split_gap = 150;
+      send(item);
+    end
+    wait_quiet(5000, "split completions");
+  endtask
+
+  task automatic case_cpl_no_data();
+    tlp_item item;
+    begin_case("cpl_no_data");
+    set_timeout(1, 4);
+    for (int i = 0; i < 4; i++) begin
+      send(factory.cfg(16'h0200, factory.new_tag(), 1'b1, i[0]));
+      send(factory.io(16'h0200, factory.new_tag(), 1'b1));
+    end
+    send(factory.mrd(16'h0100, factory.new_tag(), 1024, 1'b1, 4'hF, 4'hF, 1'b0));
+    item = factory.random_read();
+    item.respond = RESPOND_ERROR_STATUS;
+    send(item);
+    wait_quiet(5000, "completions without data");
+    wait_core_cycles(500);
+  endtask
+
+  task automatic case_cpl_timeout();
+    tlp_item item;
+    int count;
+    begin_case("cpl_timeout");
+    reg_write(REG_COMPLETER_ID, 32'h0000_BEEF);
+    model.completer_id = 16'hBEEF;
+    reg_write(REG_TIMEOUT_COUNT, 32'h0);
+    model.timeouts = 0;
+    wait_core_cycles(300);
+    for (int round = 0; round < 2; round++) begin
+      if (round == 0) begin
+        set_timeout(1, 4);
+      end else begin
+        set_timeout(3, 2);
+      end
+      count = 0;
+      for (int i = 0; i < 10; i++) begin
+        item = factory.random_request();
+        if (i % 2 == 0) begin
+          item.respond = RESPOND_NONE;
+          count++;
+        end
+        send(item);
+        send(factory.random_posted());
+      end
+      wait_quiet(5000, "timeouts");
+    end
+    wait_core_cycles(300);
+    reg_expect(REG_TIMEOUT_COUNT, 32'hFFFF, 32'd10, "TIMEOUT_COUNT");
+    reg_write(REG_TIMEOUT_COUNT, 32'h0);
+    model.timeouts = 0;
+
+    begin_case("cpl_timeout held requests");
+    want_np_avail = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      send(factory.random_request());
+    end
+    wait_core_cycles(1000);
+    want_np_avail = 1'b1;
+    wait_quiet(3000, "held requests sent");
+  endtask
+
+  task automatic case_timeout_wrap();
+    tlp_item lost;
+    tlp_item item;
+    begin_case("timeout_wrap");
+    reg_write(REG_TIMEOUT_COUNT, 32'h0);
+    model.timeouts = 0;
+    set_timeout(4, 4);
+    lost = factory.random_read();
+    lost.respond = RESPOND_NONE;
+    send(lost);
+    for (int i = 0; i < 300; i++) begin
+      item = factory.mrd(16'h0100 + 16'(i % 4), factory.new_tag(), 2, 1'b0, 4'hF, 4'hF, 1'b0);
+      item.respond_delay = $urandom_range(20, 40);
+      send(item);
+    end
+    wait_quiet(8000, "300 requests with one lost");
+    if (lost.state != STATE_DONE_UR) begin
+      model.fail("the lost request got no UR");
+    end
+    wait_core_cycles(300);
+    reg_expect(REG_TIMEOUT_COUNT, 32'hFFFF, model.timeouts, "TIMEOUT_COUNT");
+    if (model.timeouts != 1) begin
+      model.fail($sformatf("%0d timeouts, expected the lost request alone", model.timeouts));
+    end
+  endtask
+
+  // the new request's fill and the old key's retire meet in one set
+  task automatic case_fill_retire_same_set();
+    tlp_item filler;
+    tlp_item reused;
+    tlp_item fresh;
+    tlp_item reused_all[$];
+    tlp_item fresh_all[$];
+    logic [6:0] set_index;
+    logic [15:0] requester;
+    begin_case("fill_retire_same_set");
+    set_timeout(1, 4);
+    requester = 16'h0900;
+    for (int offset = 0; offset < 16; offset++) begin
+      set_index = 7'(offset * 5 + 3);
+      filler = factory.mrd(requester, factory.tag_in_set(requester, set_index, 0), 1, 1'b0, 4'hF, 4'h0, 1'b0);
+      reused = factory.mrd(requester, factory.tag_in_set(requester, set_index, 1), 1, 1'b0, 4'hF, 4'h0, 1'b0);
+      send(filler);
+      send(reused);
+      wait_quiet(1000, "fill_retire_same_set setup");
+      reused = factory.mrd(requester, reused.tag, 1, 1'b0, 4'hF, 4'h0, 1'b0);
+      reused.respond = RESPOND_NONE;
+      send(reused);
+      wait_quiet_sent(reused);
+      fresh = factory.mrd(requester, factory.tag_in_set(requester, set_index, 2), 1, 1'b0, 4'hF, 4'h0, 1'b0);
+      fresh.respond = RESPOND_NONE;
+      reused_all.push_back(reused);
+      fresh_all.push_back(fresh);
+      add_tap(link_cycle + 2 + offset / 2, completion_header(reused, STATUS_SC, 1'b1, 1, 4, reused.ur_lower_addr),
+              1'b1);
+      if (offset % 2 == 1) begin
+        wait_core_cycles(1);
+      end
+      send(fresh);
+      wait_core_sent(200, "fill_retire_same_set");
+      wait_link_cycles(30);
+    end
+    wait_quiet(5000, "fill_retire_same_set timeouts");
+    foreach (reused_all[i]) begin
+      if (reused_all[i].state != STATE_DONE_REAL || fresh_all[i].state != STATE_DONE_UR) begin
+        model.fail($sformatf("offset %0d: the reused key ended %s and the new key %s", i, reused_all[i].state.name(),
+                             fresh_all[i].state.name()));
+      end
+    end
+  endtask
+
+  // a completion at the moment of timeout: one of the two takes effect
+  task automatic case_retire_timeout_race();
+    tlp_item item;
+    tlp_item items[$];
+    begin_case("retire_timeout_race");
+    set_timeout(1, 4);
+    for (int i = 0; i < 16; i++) begin
+      item = factory.mrd(16'h0100, factory.new_tag(), 1, 1'b0, 4'hF, 4'h0, 1'b0);
+      item.respond_delay = 176 + 10 * i;
+      item.race_ok = 1'b1;
+      items.push_back(item);
+      send(item);
+      wait_core_cycles(7);
+    end
+    wait_quiet(5000, "retire_timeout_race");
+    wait_core_cycles(500);
+  endtask
+
+  // a late completion for a UR'd request while a held request uses the key again
+  task automatic case_stale_completion();
+    tlp_item old_request;
+    tlp_item new_request;
+    begin_case("stale_completion");
+    set_timeout(1, 3);
+    old_request = factory.mrd(16'h0A00, factory.new_tag(), 2, 1'b0, 4'hF, 4'hF, 1'b0);
+    old_request.respond = RESPOND_NONE;
+    send(old_request);
+    wait_quiet(3000, "first request times out");
+    want_np_avail = 1'b0;
+    new_request = factory.mrd(16'h0A00, old_request.tag, 2, 1'b0, 4'hF, 4'hF, 1'b0);
+    new_request.respond = RESPOND_NONE;
+    send(new_request);
+    wait_core_sent(200, "held request");
+    add_tap(link_cycle + 2, completion_header(old_request, STATUS_SC, 1'b1, 2, 8, old_request.ur_lower_addr), 1'b1);
+    wait_link_cycles(100);
+    want_np_avail = 1'b1;
+    wait_quiet(3000, "new request times out");
+    if (new_request.state != STATE_DONE_UR) begin
+      model.fail("the held request with a reused key was retired by a stale completion");
+    end
+  endtask
+
+  // containment
+  task automatic case_contain_timer();
+    logic [31:0] count;
+    realtime down_time;
+    tlp_item held;
+    begin_case("contain_timer");
+    reg_write(REG_CONT_TIME, 32'd4);
+    reg_read(REG_CONTAIN_COUNT, count);
+    wait_core_cycles(300);
+    want_link_up = 1'b0;
+    wait_core_cycles(200);
+    want_link_up = 1'b1;
+    wait_core_cycles(300);
+    reg_expect(REG_STATUS, 32'h1, 32'h0, "link_up low for less than the containment time");
+    reg_expect(REG_CONTAIN_COUNT, 32'hFFFF, count, "CONTAIN_COUNT after a short retrain");
+
+    send_random(20, 30);
+    wait_quiet(5000, "before the timer");
+    model.window_begin(CAUSE_TIMER);
+    want_link_up = 1'b0;
+    down_time = $realtime;
+    tap_queue.delete();
+    held = factory.random_read();
+    send(held);
+    send(factory.mwr(30, 1'b1));
+    wait_status(STATUS_CONTAINED, 1'b1, 100, "containment timer");
+    reg_expect(REG_STATUS, 32'h0F, 32'h03, "timer cause");
+    if (held.done_time < down_time + 256.0 * cclk_period) begin
+      model.fail($sformatf("held read answered %0.1f ns after link_up fell, before the containment time",
+                           held.done_time - down_time));
+    end
+    if (held.done_time > down_time + (256.0 + 8.0 + 1000.0) * cclk_period) begin
+      model.fail($sformatf("held read answered %0.1f ns after link_up fell, later than the timer and the clear allow",
+                           held.done_time - down_time));
+    end
+    send(factory.random_request());
+    send(factory.mwr(12, 1'b0));
+    wait_core_sent(1000, "requests refused in containment");
+    wait_core_cycles(300);
+    reg_read(REG_DROP_COUNT, count);
+    if (count == 0) begin
+      model.fail("DROP_COUNT is 0 after posted writes in containment");
+    end
+    want_link_up = 1'b1;
+    release_containment("contain_timer");
+    reg_write(REG_CONT_TIME, CONT_TIME_RESET);
+    send_random(20, 30);
+    wait_quiet(5000, "after the timer");
+  endtask
+
+  task automatic case_split_cpl_link_down();
+    tlp_item item;
+    begin_case("split_cpl_link_down");
+    reg_write(REG_CONT_TIME, 32'd2);
+    for (int i = 0; i < 4; i++) begin
+      item = factory.random_read();
+      item.split_parts = 3;
+      item.respond_delay = 20;
+      item.split_gap = 60;
+      send(item);
+      send(factory.mwr(20, 1'b0));
+    end
+    wait_core_sent(1000, "split reads");
+    wait_link_cycles(100);
+    model.window_begin(CAUSE_TIMER);
+    want_link_up = 1'b0;
+    tap_queue.delete();
+    send(factory.random_read());
+    send(factory.mwr(30, 1'b1));
+    wait_status(STATUS_CONTAINED, 1'b1, 100, "split_cpl_link_down");
+    want_link_up = 1'b1;
+    release_containment("split_cpl_link_down");
+    reg_write(REG_CONT_TIME, CONT_TIME_RESET);
+  endtask
+
+  task automatic case_contain_release_read();
+    tlp_item read;
+    begin_case("contain_release_read");
+    for (int i = 0; i < 3; i++) begin
+      send(factory.mwr(6 + i, 1'b0));
+    end
+    read = factory.random_read();
+    send(read);
+    wait_quiet(2000, "read after release");
+  endtask
+
+  task automatic case_contain_link_reset();
+    tlp_item item;
+    begin_case("contain_link_reset");
+    for (int i = 0; i < 6; i++) begin
+      item = factory.random_read();
+      item.respond_delay = 300;
+      send(item);
+    end
+    wait_core_sent(1000, "reads before the link reset");
+    wait_link_cycles(30);
+    want_np_avail = 1'b0;
+    send_random(10, 40);
+    wait_core_cycles(50);
+    #(real'($urandom_range(0, 999)) / 1000.0);
+    reset_pulse(1'b0, 1'b1, 1'b0, 0.0);
+    want_np_avail = 1'b1;
+    wait_status(STATUS_CONTAINED, 1'b1, 100, "link reset");
+    reg_expect(REG_STATUS, 32'h0F, 32'h05, "link reset cause");
+    send_random(6, 50);
+    wait_core_sent(1000, "traffic in containment");
+    want_link_up = 1'b1;
+    release_containment("contain_link_reset");
+    send_random(30, 30);
+    wait_quiet(5000, "after the link reset");
+  endtask
+
+  function automatic tlp_item short_write();
+    tlp_item item;
+    item = factory.mwr(20, 1'b0);
+    item.malformed = 1'b1;
+    repeat (8) void'(item.dwords.pop_back());
+    return item;
+  endfunction
+
+  task automatic case_contain_framing();
+    tlp_item reads[$];
+    tlp_item item;
+    begin_case("contain_framing");
+    for (int i = 0; i < 4; i++) begin
+      item = factory.random_read();
+      item.respond_delay = 400;
+      reads.push_back(item);
+      send(item);
+    end
+    wait_core_sent(1000, "reads before the framing error");
+    wait_link_cycles(40);
+    send(short_write());
+    wait_status(STATUS_CONTAINED, 1'b1, 100, "framing error");
+    reg_expect(REG_STATUS, 32'h0F, 32'h09, "framing cause");
+    release_containment("contain_framing");
+    wait_quiet(5000, "completions after the framing error");
+    foreach (reads[i]) begin
+      if (reads[i].state != STATE_DONE_REAL) begin
+        model.fail($sformatf("read id %0d, sent before the framing error, ended %s", reads[i].id,
+                             reads[i].state.name()));
+      end
+    end
+  endtask
+
+  task automatic case_contain_fill_queue();
+    tlp_item first;
+    tlp_item second;
+    tlp_item third;
+    tlp_item item;
+    begin_case("contain_fill_queue");
+    first = factory.mrd(16'h0700, factory.tag_in_set(16'h0700, 7'd90, 0), 4, 1'b0, 4'hF, 4'hF, 1'b0);
+    second = factory.mrd(16'h0700, factory.tag_in_set(16'h0700, 7'd90, 1), 4, 1'b0, 4'hF, 4'hF, 1'b0);
+    third = factory.mrd(16'h0700, factory.tag_in_set(16'h0700, 7'd90, 2), 4, 1'b0, 4'hF, 4'hF, 1'b0);
+    first.respond = RESPOND_NONE;
+    second.respond = RESPOND_NONE;
+    send(first);
+    send(second);
+    wait_quiet_sent(second);
+    send(third);
+    wait_core_sent(500, "contain_fill_queue");
+    wait_link_cycles(40);
+    item = factory.mwr(12, 1'b0);
+    item.malformed = 1'b1;
+    item.dwords[0][28:24] = 5'b11011;
+    send(item);
+    wait_status(STATUS_CONTAINED, 1'b1, 100, "contain_fill_queue");
+    release_containment("contain_fill_queue");
+    if (third.state != STATE_DONE_UR) begin
+      model.fail($sformatf("the read with a queued fill ended %s, expected one UR", third.state.name()));
+    end
+    first.respond = RESPOND_NORMAL;
+    second.respond = RESPOND_NORMAL;
+    schedule_completions(first);
+    schedule_completions(second);
+    wait_quiet(3000, "contain_fill_queue completions");
+    set_timeout(1, 4);
+    item = factory.random_read();
+    item.respond = RESPOND_NONE;
+    send(item);
+    send(factory.random_read());
+    wait_quiet(3000, "a timeout after the release");
+    if (item.state != STATE_DONE_UR) begin
+      model.fail("a read sent after the release did not time out");
+    end
+    set_timeout(1563, 15);
+  endtask
+
+  task automatic case_framing_while_sending();
+    tlp_item first;
+    tlp_item second;
+    begin_case("framing_while_sending");
+    for (int offset = 0; offset < 10; offset++) begin
+      first = factory.mrd(16'h0100, factory.new_tag(), 8, 1'b0, 4'hF, 4'hF, 1'b0);
+      second = factory.mrd(16'h0100, factory.new_tag(), 8, 1'b0, 4'hF, 4'hF, 1'b0);
+      first.respond_delay = 100;
+      second.respond_delay = 100;
+      send(first);
+      send(second);
+      wait_core_sent(200, "framing_while_sending");
+      wait_core_cycles(offset);
+      send(short_write());
+      wait_status(STATUS_CONTAINED, 1'b1, 100, "framing_while_sending");
+      release_containment("framing_while_sending");
+      wait_quiet(3000, "framing_while_sending");
+    end
+  endtask
+
+  // framing faults and the tap
+  task automatic framing_case(string name, tlp_item batch[$]);
+    logic [31:0] count_before;
+    logic [31:0] count;
+    begin_case(name);
+    wait_quiet(3000, name);
+    wait_core_cycles(300);
+    reg_read(REG_FRAMING_COUNT, count_before);
+    foreach (batch[i]) begin
+      send(batch[i]);
+    end
+    wait_core_sent(2000, name);
+    wait_status(STATUS_CONTAINED, 1'b1, 100, name);
+    reg_expect(REG_STATUS, 32'h0F, 32'h09, name);
+    core_max_sops = HDR_LANES;
+    release_containment(name);
+    wait_core_cycles(300);
+    reg_read(REG_FRAMING_COUNT, count);
+    if (count[15:0] != count_before[15:0] + 1) begin
+      model.fail($sformatf("FRAMING_COUNT went from %0d to %0d", count_before[15:0], count[15:0]));
+    end
+    send_random(10, 30);
+    wait_quiet(5000, name);
+  endtask
+
+  task automatic case_framing_errors();
+    tlp_item bad;
+    tlp_item batch[$];
+
+    batch = {short_write()};
+    framing_case("framing_errors eop before the end", batch);
+
+    bad = factory.mwr(4, 1'b0);
+    bad.malformed = 1'b1;
+    bad.dwords.push_back(32'h1);
+    bad.dwords.push_back(32'h2);
+    batch = {bad};
+    framing_case("framing_errors no eop at the end", batch);
+
+    bad = factory.mwr(6, 1'b0);
+    bad.malformed = 1'b1;
+    bad.no_eop = 1'b1;
+    batch = {bad, factory.mwr(6, 1'b0)};
+    framing_case("framing_errors sop while open", batch);
+
+    bad = factory.mwr(3, 1'b0);
+    bad.extra_eop = 1'b1;
+    bad.error_after = 1'b1;
+    batch = {bad, factory.mwr(5, 1'b0)};
+    framing_case("framing_errors eop with none open", batch);
+
+    core_max_sops = 3;
+    core_gap_pct = 0;
+    bad = factory.mwr(1, 1'b0);
+    bad.malformed = 1'b1;
+    batch = {factory.mwr(1, 1'b0), factory.mwr(1, 1'b0), bad};
+    framing_case("framing_errors three sops", batch);
+
+    bad = factory.mwr(4, 1'b0);
+    bad.malformed = 1'b1;
+    bad.dwords[0][28:24] = 5'b11011;
+    batch = {bad};
+    framing_case("framing_errors reserved type", batch);
+
+    bad = factory.atomic(16'h0300, factory.new_tag(), TYPE_CAS, 8, 1'b1);
+    bad.malformed = 1'b1;
+    bad.dwords[0][15] = 1'b1;
+    bad.dwords.push_back(32'hD16E_57D1);
+    batch = {bad};
+    framing_case("framing_errors long non-posted", batch);
+
+    // the ring stays full until the offending beat is taken
+    begin_case("framing_errors non-posted without core_np_avail");
+    want_np_avail = 1'b0;
+    fill_np_space(200);
+    bad = factory.mrd(16'h0100, factory.new_tag(), 1, 1'b0, 4'hF, 4'h0, 1'b0);
+    bad.malformed = 1'b1;
+    bad.ignore_np_avail = 1'b1;
+    send(bad);
+    wait_core_sent(200, "non-posted start without core_np_avail");
+    wait_status(STATUS_CONTAINED, 1'b1, 100, "non-posted start without core_np_avail");
+    want_np_avail = 1'b1;
+    reg_expect(REG_STATUS, 32'h0F, 32'h09, "non-posted start without core_np_avail");
+    release_containment("non-posted start without core_np_avail");
+    send_random(10, 30);
+    wait_quiet(5000, "non-posted start without core_np_avail");
+  endtask
+
+  // cclk slower than lclk lets the tap outrun the FIFO; changed only while the unit is idle
+  task automatic set_cclk_period(real period_ns);
+    @(posedge cclk);
+    #0.25;
+    cclk_period = period_ns;
+    model.cclk_period = period_ns;
+    wait_core_cycles(20);
+  endtask
+
+  // back-to-back completions; each dropped header leaves its request to time out
+  task automatic case_tap_overflow();
+    tlp_item item;
+    tlp_item items[$];
+    logic [31:0] value;
+    begin_case("tap_overflow");
+    wait_quiet(3000, "before tap_overflow");
+    set_cclk_period(1.25);
+    set_timeout(1, 4);
+    reg_write(REG_TAP_DROP_COUNT, 32'h0);
+    wait_core_cycles(300);
+    model.tap_flood = 1'b1;
+    for (int i = 0; i < 48; i++) begin
+      item = factory.mrd(16'h0100, factory.new_tag(), 1, 1'b0, 4'hF, 4'h0, 1'b0);
+      item.respond = RESPOND_NONE;
+      item.race_ok = 1'b1;
+      items.push_back(item);
+      send(item);
+    end
+    wait_core_sent(500, "tap_overflow");
+    wait_link_cycles(60);
+    foreach (items[i]) begin
+      add_tap(link_cycle + 2, completion_header(items[i], STATUS_SC, 1'b1, 1, 4, items[i].ur_lower_addr), 1'b1);
+    end
+    for (int i = 0; i < 16; i++) begin
+      add_stray_header(link_cycle + 2);
+    end
+    wait_quiet(3000, "tap_overflow");
+    wait_core_cycles(500);
+    reg_read(REG_TAP_DROP_COUNT, value);
+    $display("%t TAP_DROP_COUNT %0d after 64 back-to-back headers, %0d requests answered with UR", $realtime,
+             value[15:0], model.flood_urs);
+    if (value[15:0] < model.flood_urs) begin
+      model.fail($sformatf("%0d UR completions after delivered completions, but TAP_DROP_COUNT is %0d",
+                           model.flood_urs, value[15:0]));
+    end
+    if (value[15:0] > model.flood_urs + 16) begin
+      model.fail($sformatf("TAP_DROP_COUNT %0d, but only %0d headers for requests were lost and 16 matched none",
+                           value[15:0], model.flood_urs));
+    end
+    model.tap_flood = 1'b0;
+    set_cclk_period(1.0);
+    set_timeout(1563, 15);
+  endtask
+
+  // resets
+  function automatic bit long_tlp_open();
+    if (core_open == null) begin
+      return 1'b0;
+    end
+    return core_open.dwords.size() > 40;
+  endfunction
+
+  // a link reset alone contains the unit, and with the core reset it does not, as at power-up
+  task automatic check_link_reset_outcome(bit with_core, string what);
+    logic [31:0] value;
+    reg_read(REG_STATUS, value);
+    if (with_core) begin
+      if (value[STATUS_CONTAINED]) begin
+        model.fail($sformatf("contained after the core and link resets together, STATUS %08h", value));
+        model.window_begin(CAUSE_LINK_RESET);
+        release_containment(what);
+      end
+      return;
+    end
+    if (!value[STATUS_CONTAINED]) begin
+      model.fail($sformatf("no containment after a link reset, STATUS %08h", value));
+      return;
+    end
+    release_containment(what);
+  endtask
+
+  task automatic reset_case(string name, bit core, bit link, bit apb, bit mid_tlp);
+    logic [31:0] tap_drops;
+    int waited;
+    begin_case(name);
+    if (link) begin
+      reg_read(REG_TAP_DROP_COUNT, tap_drops);
+    end
+    send_random(40, 20);
+    for (int i = 0; i < 4; i++) begin
+      send(factory.mwr(96, 1'b1));
+      send_random(5, 20);
+    end
+    if (mid_tlp) begin
+      waited = 0;
+      while (!(long_tlp_open() && link_open) && waited < 5000) begin
+        @(posedge cclk);
+        waited++;
+      end
+      if (waited >= 5000) begin
+        model.fail("no TLP in progress on both streams for the reset");
+      end
+    end else begin
+      wait_core_cycles($urandom_range(40, 200));
+    end
+    #(real'($urandom_range(0, 999)) / 1000.0);
+    reset_pulse(core, link, apb, 0.0);
+
+    // accesses in the first cycle after the reset inputs rise
+    if (link) begin
+      add_stray_header(link_cycle + 1);
+      tap_enabled = 1'b1;
+    end
+    if (apb) begin
+      reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID right after the APB reset");
+      reg_expect(REG_CTRL, 32'h3, CTRL_RESET, "CTRL after the APB reset");
+      reg_expect(REG_SPLIT, 32'h7F, SPLIT_RESET, "SPLIT after the APB reset");
+      reg_expect(REG_CONT_TIME, 32'hFFFF, CONT_TIME_RESET, "CONT_TIME after the APB reset");
+      reg_expect(REG_CPL_TIMEOUT, 32'hF_FFFF, CPL_TIMEOUT_RESET, "CPL_TIMEOUT after the APB reset");
+      reg_expect(REG_COMPLETER_ID, 32'hFFFF, 32'h0, "COMPLETER_ID after the APB reset");
+    end
+    if (core) begin
+      wait_core_ready(1200, "the core reset");
+    end
+    if (link) begin
+      want_link_up = 1'b1;
+      wait_core_cycles(100);
+      check_link_reset_outcome(core, name);
+      reg_expect(REG_TAP_DROP_COUNT, 32'hFFFF, core ? 32'h0 : tap_drops, "TAP_DROP_COUNT after a header right after the link reset");
+    end
+    wait_quiet(30000, name);
+    send_random(30, 30);
+    wait_quiet(10000, name);
+  endtask
+
+  task automatic case_reset_rings_after_wrap();
+    begin_case("reset_rings_after_wrap");
+    set_split(80);
+    reset_case("reset_rings_after_wrap core", 1'b1, 1'b0, 1'b0, 1'b0);
+    reset_case("reset_rings_after_wrap link", 1'b0, 1'b1, 1'b0, 1'b0);
+    reset_case("reset_rings_after_wrap apb", 1'b0, 1'b0, 1'b1, 1'b0);
+    set_split(64);
+  endtask
+
+  task automatic case_reset_core();
+    reset_case("reset_core mid-traffic", 1'b1, 1'b0, 1'b0, 1'b0);
+    reset_case("reset_core mid-TLP", 1'b1, 1'b0, 1'b0, 1'b1);
+  endtask
+
+  task automatic case_reset_link();
+    reset_case("reset_link mid-traffic", 1'b0, 1'b1, 1'b0, 1'b0);
+    reset_case("reset_link mid-TLP", 1'b0, 1'b1, 1'b0, 1'b1);
+  endtask
+
+  task automatic case_reset_apb();
+    reset_case("reset_apb mid-traffic", 1'b0, 1'b0, 1'b1, 1'b0);
+  endtask
+
+  task automatic case_reset_together();
+    reset_case("reset_together mid-traffic", 1'b1, 1'b1, 1'b1, 1'b0);
+    reset_case("reset_together mid-TLP", 1'b1, 1'b1, 1'b1, 1'b1);
+  endtask
+
+  task automatic case_reset_core_order();
+    tlp_item read;
+    begin_case("reset_core_order");
+    send_random(30, 20);
+    wait_core_cycles(60);
+    reset_pulse(1'b1, 1'b0, 1'b0, 0.0);
+    wait_core_ready(1200, "the core reset");
+    for (int i = 0; i < 3; i++) begin
+      send(factory.mwr(8, 1'b1));
+    end
+    read = factory.random_read();
+    send(read);
+    wait_quiet(3000, "posted writes and a read after a core reset");
+  endtask
+
+  task automatic case_reset_core_no_resend();
+    begin_case("reset_core_no_resend");
+    for (int i = 0; i < 8; i++) begin
+      send_random(12, 20);
+      wait_quiet(5000, "reset_core_no_resend traffic");
+      wait_core_cycles($urandom_range(0, 20));
+      #(real'($urandom_range(0, 1999)) / 1000.0);
+      reset_pulse(1'b1, 1'b0, 1'b0, real'(i % 2) * real'($urandom_range(0, 999)) / 1000.0);
+      wait_core_ready(1200, "the core reset");
+      wait_link_cycles(200);
+      if (model.tlps_sent != link_tlps || link_open) begin
+        model.fail("link_tx activity after a core reset with both rings empty");
+      end
+    end
+    send_random(20, 30);
+    wait_quiet(5000, "reset_core_no_resend");
+  endtask
+
+  // each reset at its minimum length, stepped through the cycles after a TLP start
+  task automatic case_reset_min_length();
+    int waited;
+    for (int kind = 0; kind < 4; kind++) begin
+      for (int step = 0; step < 6; step++) begin
+        begin_case($sformatf("reset_min_length %s step %0d", kind == 0 ? "core" : (kind == 1 ? "link" :
+                             (kind == 2 ? "apb" : "all")), step));
+        send_random(12, 30);
+        send(factory.mwr(64, 1'b1));
+        send_random(4, 30);
+        waited = 0;
+        while (!link_open && waited < 3000) begin
+          @(posedge lclk_f);
+          waited++;
+        end
+        wait_link_cycles(step);
+        #(real'($urandom_range(0, 999)) / 1000.0);
+        reset_pulse(kind == 0 || kind == 3, kind == 1 || kind == 3, kind >= 2, 0.0);
+        if (kind != 2) begin
+          wait_core_ready(1200, "the reset");
+        end
+        if (kind == 1 || kind == 3) begin
+          want_link_up = 1'b1;
+          wait_core_cycles(100);
+          check_link_reset_outcome(kind == 3, "reset_min_length");
+        end
+        wait_quiet(20000, "reset_min_length");
+      end
+    end
+    send_random(30, 30);
+    wait_quiet(10000, "reset_min_length");
+  endtask
+
+  // registers
+  task automatic apb_expect_error(bit write, logic [11:0] address, logic [31:0] wdata, string what);
+    logic [31:0] rdata;
+    bit slverr;
+    apb_access(write, address, wdata, 4'hF, rdata, slverr);
+    if (!slverr) begin
+      model.fail($sformatf("no PSLVERR for %s at %03h", what, address));
+    end
+    if (!write && rdata !== 32'h0) begin
+      model.fail($sformatf("%s at %03h reads %08h, expected 0", what, address, rdata));
+    end
+  endtask
+
+  task automatic case_apb_registers();
+    logic [31:0] rdata;
+    bit slverr;
+
+    begin_case("apb_registers reset values");
+    reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    reg_expect(REG_CTRL, 32'hFFFF_FFFF, CTRL_RESET, "CTRL");
+    reg_expect(REG_SPLIT, 32'hFFFF_FFFF, SPLIT_RESET, "SPLIT");
+    reg_expect(REG_CONT_TIME, 32'hFFFF_FFFF, CONT_TIME_RESET, "CONT_TIME");
+    reg_expect(REG_CPL_TIMEOUT, 32'hFFFF_FFFF, CPL_TIMEOUT_RESET, "CPL_TIMEOUT");
+    reg_expect(REG_COMPLETER_ID, 32'hFFFF_FFFF, 32'h0, "COMPLETER_ID");
+    reg_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h120, "STATUS");
+    for (int offset = 'h20; offset <= 'h34; offset += 4) begin
+      reg_expect(12'(offset), 32'hFFFF_FFFF, 32'h0, "counter");
+    end
+
+    begin_case("apb_registers read and write");
+    reg_write(REG_CONT_TIME, 32'hA5A5_1234);
+    reg_expect(REG_CONT_TIME, 32'hFFFF_FFFF, 32'h1234, "CONT_TIME");
+    apb_access(1'b1, REG_CONT_TIME, 32'h0000_BE00, 4'b0010, rdata, slverr);
+    reg_expect(REG_CONT_TIME, 32'hFFFF_FFFF, 32'hBE34, "CONT_TIME byte write");
+    reg_write(REG_COMPLETER_ID, 32'hFFFF_C1D0);
+    reg_expect(REG_COMPLETER_ID, 32'hFFFF_FFFF, 32'hC1D0, "COMPLETER_ID");
+    apb_access(1'b1, REG_COMPLETER_ID, 32'h0000_0055, 4'b0001, rdata, slverr);
+    reg_expect(REG_COMPLETER_ID, 32'hFFFF_FFFF, 32'hC155, "COMPLETER_ID byte write");
+    reg_write(REG_CPL_TIMEOUT, 32'hFFF7_0123);
+    reg_expect(REG_CPL_TIMEOUT, 32'hFFFF_FFFF, 32'h7_0123, "CPL_TIMEOUT");
+    apb_access(1'b1, REG_CPL_TIMEOUT, 32'h000A_0000, 4'b0100, rdata, slverr);
+    reg_expect(REG_CPL_TIMEOUT, 32'hFFFF_FFFF, 32'hA_0123, "CPL_TIMEOUT byte write");
+    reg_write(REG_CPL_TIMEOUT, CPL_TIMEOUT_RESET);
+    reg_write(REG_CONT_TIME, CONT_TIME_RESET);
+    model.completer_id = 16'hC155;
+    apb_access(1'b1, REG_ID, 32'h0, 4'hF, rdata, slverr);
+    if (slverr) begin
+      model.fail("PSLVERR on a write to ID");
+    end
+    reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
+    apb_access(1'b1, REG_STATUS, 32'hFFFF_FFFF, 4'hF, rdata, slverr);
+    reg_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h120, "STATUS after a write");
+    reg_write(REG_CTRL, 32'hFFFF_FFFD);
+    reg_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h1, "CTRL unused bits");
+
+    begin_case("apb_registers PSLVERR");
+    apb_expect_error(1'b0, 12'h01C, 32'h0, "read of a hole");
+    apb_expect_error(1'b1, 12'h038, 32'h1, "write of a hole");
+    apb_expect_error(1'b0, 12'hFFC, 32'h0, "read at the top");
+    apb_expect_error(1'b1, REG_SPLIT, 32'd7, "SPLIT below 8");
+    apb_expect_error(1'b1, REG_SPLIT, 32'd121, "SPLIT above 120");
+    reg_expect(REG_SPLIT, 32'hFFFF_FFFF, SPLIT_RESET, "SPLIT after refused writes");
+    reg_expect(REG_ID + 12'd2, 32'hFFFF_FFFF, ID_VALUE, "ID with address bits 1:0 set");
+
+    begin_case("apb_registers SPLIT");
+    reg_write(REG_SPLIT, 32'd100);
+    wait_core_cycles(300);
+    reg_expect(REG_STATUS, 32'h40, 32'h40, "SPLIT_PENDING while enabled");
+    reg_write(REG_CTRL, 32'h0);
+    wait_status(STATUS_SPLIT_PENDING, 1'b0, 100, "split applied");
+    send(factory.mwr(4, 1'b0));
+    wait_core_cycles(200);
+    if (model.posted_queue.size() != 0 || core_idle()) begin
+      model.fail("a TLP was taken while CTRL.ENABLE was 0");
+    end
+    reg_write(REG_CTRL, 32'h1);
+    reg_expect(REG_CTRL, 32'h3, 32'h1, "CTRL");
+    wait_quiet(2000, "enabled again");
+    set_split(64);
+
+    begin_case("apb_registers counters");
+    reg_write(REG_CONT_TIME, 32'd1);
+    model.window_begin(CAUSE_TIMER);
+    want_link_up = 1'b0;
+    wait_status(STATUS_CONTAINED, 1'b1, 100, "containment for the counters");
+    reg_expect(REG_STATUS, 32'h10F, 32'h003, "STATUS in containment");
+    reg_write(REG_CTRL, 32'h3);
+    wait_core_cycles(300);
+    reg_expect(REG_STATUS, 32'h1, 32'h1, "RELEASE with the link down is ignored");
+    for (int i = 0; i < 5; i++) begin
+      send(factory.mwr(8, 1'b0));
+      send(factory.random_request());
+    end
+    wait_core_sent(1000, "refused requests");
+    wait_core_cycles(400);
+    reg_expect(REG_DROP_COUNT, 32'hFFFF, 32'd5, "DROP_COUNT");
+    reg_expect(REG_UR_COUNT, 32'hFFFF, 32'd5, "UR_COUNT");
+    reg_expect(REG_CONTAIN_COUNT, 32'hFFFF, 32'd1, "CONTAIN_COUNT");
+    want_link_up = 1'b1;
+    release_containment("counters");
+    wait_core_cycles(300);
+    reg_expect(REG_STATUS, 32'h11F, 32'h100, "STATUS after the release");
+    reg_expect(REG_CTRL, 32'h2, 32'h0, "RELEASE reads 0");
+    apb_access(1'b1, REG_DROP_COUNT, 32'h1234, 4'h0, rdata, slverr);
+    reg_write(REG_UR_COUNT, 32'h0);
+    reg_write(REG_CONTAIN_COUNT, 32'hFFFF_FFFF);
+    ur_counted = 0;
+    contain_counted = 0;
+    wait_core_cycles(300);
+    reg_expect(REG_DROP_COUNT, 32'hFFFF, 32'd0, "DROP_COUNT after a write with no strobe");
+    reg_expect(REG_UR_COUNT, 32'hFFFF, 32'd0, "UR_COUNT after a write");
+    reg_expect(REG_CONTAIN_COUNT, 32'hFFFF, 32'd0, "CONTAIN_COUNT after a write");
+    reg_write(REG_CONT_TIME, CONT_TIME_RESET);
+
+    begin_case("apb_registers STATUS");
+    want_link_up = 1'b0;
+    wait_core_cycles(300);
+    reg_expect(REG_STATUS, 32'h180, 32'h000, "STATUS with the link down");
+    want_link_up = 1'b1;
+    wait_core_cycles(300);
+    reg_expect(REG_STATUS, 32'h180, 32'h100, "STATUS with the link up");
+    send_random(20, 30);
+    wait_quiet(5000, "after the register tests");
+  endtask
+
+  task automatic wait_quiet_sent(tlp_item item);
+    int waited;
+    waited = 0;
+    while (item.state == STATE_HELD && waited < 2000) begin
+      @(posedge cclk);
+      waited++;
+    end
+    if (item.state == STATE_HELD) begin
+      model.fail($sformatf("%s id %0d never left the unit", item.name, item.id));
+    end
+    wait_link_cycles(20);
+  endtask
+
+  // runs, each a sequence of cases
+  task automatic run_test(string name);
+    case (name)
+      "workload": case_workload();
+      "latency": case_latency();
+      "rate_switch": case_rate_switch();
+      "degraded": case_degraded();
+      "ordering": begin
+        case_credits_order();
+        case_back_to_back_reads();
+        case_np_shortage();
+        case_set_conflict();
+        case_duplicate_key();
+      end
+      "hold": begin
+        case_held_4k_unaligned();
+        case_small_np_ring();
+      end
+      "tracker": begin
+        case_split_cpl();
+        case_cpl_no_data();
+        case_cpl_timeout();
+        case_timeout_wrap();
+        case_fill_retire_same_set();
+        case_retire_timeout_race();
+        case_stale_completion();
+      end
+      "containment": begin
+        case_contain_timer();
+        case_split_cpl_link_down();
+        case_contain_release_read();
+        case_contain_link_reset();
+        case_contain_framing();
+        case_contain_fill_queue();
+        case_framing_while_sending();
+      end
+      "errors": begin
+        case_framing_errors();
+        case_tap_overflow();
+      end
+      "resets": begin
+        case_reset_rings_after_wrap();
+        case_reset_core();
+        case_reset_link();
+        case_reset_apb();
+        case_reset_together();
+        case_reset_core_order();
+        case_reset_core_no_resend();
+      end
+      "reset_min_length": case_reset_min_length();
+      "apb": case_apb_registers();
+      default: model.fail($sformatf("bench: no run named %s", name));
+    endcase
+  endtask
+
+  initial begin
+    real cclk_start;
+    real lclk_start;
+    $timeformat(-9, 1, " ns", 12);
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("period_ns=%f", cclk_period)) begin
+      cclk_period = 1.0;
+    end
+    void'($urandom(seed));
+    model = new();
+    model.cclk_period = cclk_period;
+    factory = new();
+
+    core_max_sops = HDR_LANES;
+    cpl_ready_pct = 100;
+    link_ready_pct = 100;
+    want_p_avail = 1'b1;
+    want_np_avail = 1'b1;
+    want_cpl_avail = 1'b1;
+    tap_enabled = 1'b1;
+    core_tlp_valid = 1'b0;
+    core_tlp_data = '0;
+    core_tlp_sop = '0;
+    core_tlp_eop = '0;
+    core_cpl_ready = 1'b0;
+    link_tx_ready = 1'b1;
+    link_p_avail = 1'b1;
+    link_np_avail = 1'b1;
+    link_cpl_avail = 1'b1;
+    link_up = 1'b0;
+    tap_valid = 1'b0;
+    tap_hdr = '0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    apb_pstrb = '0;
+    apb_pprot = '0;
+    rate_sel = 1'b0;
+    tclk = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    if (test_name == "degraded") begin
+      rate_sel = 1'b1;
+      link_degraded = 1'b1;
+    end
+
+    // random start phases on a 1 ps grid
+    cclk_start = real'($urandom_range(1, 999)) / 1000.0;
+    lclk_start = real'($urandom_range(1, 999)) / 1000.0;
+    fork
+      run_cclk(cclk_start);
+      run_lclk(lclk_start);
+      run_pclk(real'($urandom_range(1, 9999)) / 1000.0);
+    join_none
+    $display("run %s seed %0d, cclk phase %0.3f ns, lclk phase %0.3f ns", test_name, seed, cclk_start, lclk_start);
+
+    fork
+      begin
+        #(WATCHDOG_NS);
+        $display("BENCH FAIL: watchdog at %t in case %s", $realtime, model.case_name);
+        $finish;
+      end
+    join_none
+
+    power_on();
+    run_test(test_name);
+    finish();
+  end
+
+endmodule
