@@ -30,8 +30,9 @@ SYNTH_KEY := $(call key,$(DESIGN_JSON) $(DESIGN_FILES) flow/synth.tcl) $(HDR_LAN
 SCAN_KEY := $(SYNTH_KEY) $(call key,flow/kit.tcl flow/scan.tcl flow/scan_chains.tcl)
 FLOORPLAN_KEY := $(SCAN_KEY) $(call key,flow/floorplan.tcl)
 PDN_KEY := $(FLOORPLAN_KEY) $(call key,flow/pdn.tcl)
-GLOBAL_KEY := $(PDN_KEY) $(call key,flow/global.tcl flow/stitch.tcl flow/layers.tcl $(CONSTRAINTS))
-PLACE_KEY := $(GLOBAL_KEY) $(call key,flow/place.tcl)
+GLOBAL_KEY := $(PDN_KEY) $(call key,flow/global.tcl flow/layers.tcl $(CONSTRAINTS))
+STITCH_KEY := $(GLOBAL_KEY) $(call key,flow/stitch.tcl)
+PLACE_KEY := $(STITCH_KEY) $(call key,flow/place.tcl flow/picture.py $(CONSTRAINTS))
 
 $(BUILD)/%.key: FORCE
 	@mkdir -p $(@D)
@@ -39,13 +40,16 @@ $(BUILD)/%.key: FORCE
 
 FORCE:
 
-.PHONY: synth scan floorplan pdn global place flow-ci check-floorplan check-floorplan-fault
+.DEFAULT_GOAL := place
+
+.PHONY: synth scan floorplan pdn global stitch place flow-ci check-floorplan check-floorplan-fault
 
 synth: $(BUILD)/synth.v
 scan: $(BUILD)/scan.odb
 floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
 global: $(BUILD)/global.odb
+stitch: $(BUILD)/stitched.odb
 place: $(BUILD)/placed.odb
 
 $(BUILD)/synth.v: $(BUILD)/synth.key
@@ -63,16 +67,20 @@ $(BUILD)/pdn.odb: $(BUILD)/pdn.key $(BUILD)/floorplan.odb
 $(BUILD)/global.odb: $(BUILD)/global.key $(BUILD)/pdn.odb
 	$(OPENROAD) -log $(BUILD)/global.log flow/global.tcl
 
-$(BUILD)/placed.odb: $(BUILD)/place.key $(BUILD)/global.odb
+$(BUILD)/stitched.odb: $(BUILD)/stitch.key $(BUILD)/global.odb
+	$(OPENROAD) -log $(BUILD)/stitch.log flow/stitch.tcl
+
+$(BUILD)/placed.odb: $(BUILD)/place.key $(BUILD)/stitched.odb
 	$(OPENROAD) -log $(BUILD)/place.log flow/place.tcl
+	python3 flow/picture.py
 
 # continuous integration
-# Through global placement. A constraint that matches nothing is only a warning
-# in OpenSTA, so the log is searched for it.
-flow-ci: $(BUILD)/global.odb
+# Through global placement and the scan chains. A constraint that matches nothing
+# is only a warning in OpenSTA, so the log is searched for it.
+flow-ci: $(BUILD)/stitched.odb
 	$(OPENROAD) -log $(BUILD)/check.log flow/check.tcl
 	! grep -E 'STA-0(349|351|354|356|361|363|366)' $(BUILD)/check.log
-	CHECK_DB=$(BUILD)/global.odb $(OPENROAD) -log $(BUILD)/check_floorplan.log scripts/check_floorplan.tcl
+	CHECK_DB=$(BUILD)/stitched.odb $(OPENROAD) -log $(BUILD)/check_floorplan.log scripts/check_floorplan.tcl
 
 check-floorplan: $(BUILD)/placed.odb
 	CHECK_DB=$< $(OPENROAD) -log $(BUILD)/check_floorplan.log scripts/check_floorplan.tcl

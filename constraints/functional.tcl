@@ -99,9 +99,11 @@ set_false_path -hold -from $scan_inputs
 set_max_delay 10000 -ignore_clock_latency -to [get_ports scan_out*]
 set_false_path -hold -to [get_ports scan_out*]
 
+# tclk idles outside shift mode, and reaches only gates that are held off.
+set_case_analysis 0 [get_ports tclk]
+
 # crossings between asynchronous clocks
-proc bound_crossing {launch capture} {
-  global period
+proc bound_crossing {period launch capture} {
   foreach from $launch {
     foreach to $capture {
       set bound [expr {min([dict get $period $from], [dict get $period $to])}]
@@ -113,11 +115,11 @@ proc bound_crossing {launch capture} {
 
 # Gray line counts, the ring clear handshake and the tap FIFO cross between core
 # and link through synchronizers. Each path is held to one period of the faster clock.
-bound_crossing cclk lclk
-bound_crossing lclk cclk
+bound_crossing $period cclk lclk
+bound_crossing $period lclk cclk
 
 # Register copies cross from the APB clock to both others, and counters and
 # status come back from cclk alone, all by handshake. Each path is held to one
 # period of the faster clock.
-bound_crossing pclk {cclk lclk}
-bound_crossing cclk pclk
+bound_crossing $period pclk {cclk lclk}
+bound_crossing $period cclk pclk

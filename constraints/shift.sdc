@@ -12,9 +12,12 @@ set_clock_uncertainty -hold 8 [get_clocks tclk]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
-# The test gate's enable is test_mode itself. OpenSTA passes no rising edge
-# through an ICG whose enable is a constant 1, so that pin is left unknown.
-set_logic_dc [get_pins u_clocks.u_lclk_gate_t.u_cell/ENA]
+# The link clocks idle in this mode, and reach only gates that are held off.
+set_case_analysis 0 [get_ports {lclk_f lclk_d}]
+
+# Note that test_mode also holds the test gate's enable at 1, and OpenSTA then
+# passes no rising edge through that ICG. A session of OpenSTA alone leaves the
+# lclk registers untimed in this mode.
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

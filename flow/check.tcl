@@ -1,5 +1,5 @@
 source flow/kit.tcl
-read_db $build/global.odb
+read_db $build/stitched.odb
 read_sdc constraints/flow.sdc
 set block [ord::get_db_block]
 set problems {}
@@ -49,8 +49,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Cells are not yet on rows, so the grid is checked without them.
 foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} message]} {
+  if {[catch {check_power_grid -net $net -floorplanning} message]} {
     lappend problems "$net grid: $message"
   }
 }

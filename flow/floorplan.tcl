@@ -75,7 +75,7 @@ set macro [lindex [dict values $line_macros] 0]
 set macro_width [expr {double([[$macro getMaster] getWidth]) / $dbu}]
 set macro_height [expr {double([[$macro getMaster] getHeight]) / $dbu}]
 set channel 25.0
-set gap 4.0
+set gap 4.5
 set spine [expr {0.6 * $width}]
 set stack [expr {4 * $macro_height + 3 * $gap}]
 set bottom [expr {($height - $stack) / 2}]
@@ -89,10 +89,11 @@ for {set r 0} {$r < 4} {incr r} {
 
 # tracker ways
 # North of the west region, mirrored about a 10 um channel for the key compare
-# and way select.
+# and way select. They stand 1 um below the core's edge because place_macro
+# moves a macro onto the tracks, which can be upwards.
 set way_channel 10.0
 set west_middle [expr {($margin + $spine - $channel / 2 - $macro_width) / 2}]
-set y [expr {$height - $margin - $macro_height}]
+set y [expr {$height - $margin - $macro_height - 1.0}]
 place_macro -macro_name [[dict get $way_macros 0] getName] -orientation MY \
   -location [list [expr {$west_middle - $way_channel / 2 - $macro_width}] $y]
 place_macro -macro_name [[dict get $way_macros 1] getName] -orientation R0 \
@@ -124,15 +125,13 @@ source $platform/openRoad/tapcell.tcl
 # pins
 # Data pins go in dword order, each dword's start and end markers beside its 32
 # bits, alternating between two layers so that the pitch is half of either's.
-proc dword_pins {prefix count} {
+proc dword_pins {prefix first last} {
   set pins {}
-  for {set d 0} {$d < $count} {incr d} {
+  for {set d $first} {$d <= $last} {incr d} {
     for {set b 0} {$b < 32} {incr b} {
       lappend pins "${prefix}_data\[[expr {32 * $d + $b}]\]"
     }
-    if {$count == 16} {
-      lappend pins "${prefix}_sop\[$d\]" "${prefix}_eop\[$d\]"
-    }
+    lappend pins "${prefix}_sop\[$d\]" "${prefix}_eop\[$d\]"
   }
   return $pins
 }
@@ -165,15 +164,13 @@ proc place_edge {edge pins layers} {
 }
 
 # core side, south to north
-set west [concat [dword_pins core_tlp 8] cclk rst_core_n]
-set west [concat $west [lrange [dword_pins core_tlp 16] [llength [dword_pins core_tlp 8]] end]]
+set west [concat [dword_pins core_tlp 0 7] cclk rst_core_n [dword_pins core_tlp 8 15]]
 set west [concat $west core_tlp_valid core_tlp_ready core_np_avail]
 set west [concat $west [bus core_cpl_data 128] core_cpl_valid core_cpl_ready]
 place_edge west $west {M4 M6}
 
 # link side, south to north, with the clock root between lclk_f and lclk_d
-set link [dword_pins link_tx 16]
-set east [concat [lrange $link 0 [expr {8 * 34 - 1}]] lclk_f rst_link_n lclk_d [lrange $link [expr {8 * 34}] end]]
+set east [concat [dword_pins link_tx 0 7] lclk_f rst_link_n lclk_d [dword_pins link_tx 8 15]]
 set east [concat $east link_tx_valid link_tx_ready link_tx_abort link_p_avail link_np_avail link_cpl_avail link_up]
 set east [concat $east tap_valid [bus tap_hdr 128]]
 place_edge east $east {M4 M6}
@@ -185,9 +182,10 @@ set south [concat $south [bus apb_pstrb 4] [bus apb_pprot 3] [bus apb_prdata 32]
 set south [concat $south pclk rst_apb_n rate_sel [bus scan_out 16]]
 place_edge south $south {M5 M7}
 
-set placed [llength [concat $west $east $south]]
-if {$placed != [llength [$block getBTerms]]} {
-  error "$placed pins placed, but the block has [llength [$block getBTerms]]"
+foreach bterm [$block getBTerms] {
+  if {[llength [$bterm getBPins]] == 0} {
+    error "pin [$bterm getName] has no place"
+  }
 }
 
 # ties next to their loads

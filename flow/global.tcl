@@ -14,7 +14,4 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DH* DL*}
 global_placement -timing_driven -routability_driven -density 0.60 \
   -pad_left 1 -pad_right 1
 
-# scan chains by placement
-source flow/stitch.tcl
-
 write_db $build/global.odb

@@ -1,5 +1,5 @@
 source flow/kit.tcl
-read_db $build/global.odb
+read_db $build/stitched.odb
 read_sdc constraints/flow.sdc
 
 source $platform/setRC.tcl
@@ -15,13 +15,33 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# reports at the slow corner
+# utilization
 estimate_parasitics -placement
 set report $build/reports/place
-report_design_area > $report.area.txt
-report_worst_slack -max -corner slow -digits 1 > $report.timing.txt
-report_tns -corner slow -digits 1 >> $report.timing.txt
-report_worst_slack -min -corner fast -digits 1 >> $report.timing.txt
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set handle [open $report.area.txt w]
+puts $handle [format "cells %d, cell area %.1f um2, macro area %.1f um2, core %.1f um2, utilization %.1f%%" \
+  [llength [$block getInsts]] $cell_area $macro_area $core_area [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+close $handle
+
+# timing, both corners
+report_worst_slack -max -digits 1 > $report.timing.txt
+report_tns -digits 1 >> $report.timing.txt
+report_worst_slack -min -digits 1 >> $report.timing.txt
 report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $report.paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.electrical.txt

@@ -70,3 +70,9 @@ proc plan_chains {counts} {
   }
   return $chains
 }
+
+# A synchronizer's first stage, named by synthesis after its register, for
+# example u_regs.u_status_request_sync.sync_stage1$_DFF_P_.
+proc first_stage {inst} {
+  return [regexp {\.sync_stage1(\\?\[\d+\\?\])?(\$|$)} [$inst getName]]
+}

@@ -1,4 +1,9 @@
+source flow/kit.tcl
+read_db $build/global.odb
 source flow/scan_chains.tcl
+
+# supplies of the buffers that timing-driven placement added
+global_connect
 
 set block [ord::get_db_block]
 
@@ -16,8 +21,26 @@ proc center {inst axis} {
   return [expr {$axis eq "x" ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
 }
 
-proc first_stage {inst} {
-  return [regexp {\.sync_stage1(\[\d+\])?$} [$inst getName]]
+# a net that drives nothing, with the cells that drive only it
+proc remove_unloaded {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} return
+  }
+  if {[llength [$net getBTerms]]} return
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    foreach pin [$driver getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        lappend inputs [$pin getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    remove_unloaded $input
+  }
 }
 
 # Each family is cut into upright strips of equal flop count, one a chain, and
@@ -64,29 +87,17 @@ foreach domain {core link apb} {
         [$inst findITerm QN] connect $previous
       }
     }
-    # The RTL ties scan_out low. Its buffer and tie cell go.
+
+    # The RTL ties scan_out low, and the tie, its buffers and their nets go.
     set bterm [$block findBTerm "scan_out\[$port\]"]
     set output [$bterm getNet]
-    foreach iterm [$output getITerms] {
-      set driver [$iterm getInst]
-      set inputs [lmap pin [$driver getITerms] {
-        if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} continue
-        $pin getNet
-      }]
-      odb::dbInst_destroy $driver
-      foreach net $inputs {
-        set left [$net getITerms]
-        if {[llength $left] == 1 && [string match TIE* [[[lindex $left 0] getInst] getMaster] getName]]} {
-          odb::dbInst_destroy [[lindex $left 0] getInst]
-          odb::dbNet_destroy $net
-        }
-      }
-    }
     $bterm connect $previous
-    odb::dbNet_destroy $output
+    remove_unloaded $output
     puts $report [format "%-6d %-8s %8d  %s" $port $domain [llength $order] [[lindex $order end] getName]]
     incr port
   }
 }
 close $report
 puts [exec cat $build/reports/scan_chains.txt]
+
+write_db $build/stitched.odb

@@ -29,8 +29,9 @@ module tru_egress
 );
 
   // the read-to-release loop takes four cycles, so four posted slots keep one line a cycle moving, and two read slots
-  // carry one read every two cycles
-  localparam int POSTED_SLOTS = 4;
+  // carry one read every two cycles. A fifth posted slot keeps a spare line for the read port cycles that read lines
+  // take from the posted stream.
+  localparam int POSTED_SLOTS = 5;
   localparam int NP_SLOTS = 2;
   localparam int SLOT_BITS = $clog2(POSTED_SLOTS);
   localparam int NP_SLOT_BITS = $clog2(NP_SLOTS);
@@ -102,12 +103,15 @@ module tru_egress
   logic [1:0] read_np_pending;
 
   logic [LINE_BITS-1:0]          p_line [POSTED_SLOTS];
+  logic [LINE_BITS-1:0]          next_line;
   logic [LINE_BITS-1:0]          decode_line;
   dword_info_t [LINE_DWORDS-1:0] line_info;
   logic                          next_stored;
   logic                          head_load;
-  logic [SLOT_BITS:0]            p_write_ptr;
-  logic [SLOT_BITS:0]            p_read_ptr;
+  logic [POSTED_SLOTS-1:0]       p_write_slot;
+  logic [POSTED_SLOTS-1:0]       p_read_slot;
+  logic [POSTED_SLOTS-1:0]       p_next_slot;
+  logic [SLOT_BITS-1:0]          p_stored;
   logic [SLOT_BITS:0]            p_used;
   logic [LINE_BITS-1:0]          head_line;
   dword_info_t [LINE_DWORDS-1:0] head_info;
@@ -138,6 +142,7 @@ module tru_egress
   logic [STAMP_BITS-1:0] sent_plus [HDR_LANES+1];
   logic [STAMP_BITS-1:0] next_sent;
   logic [SLOT_BITS:0]    p_used_step;
+  logic [SLOT_BITS-1:0]  p_stored_step;
   logic [NP_SLOT_BITS:0] np_used_step;
 
   logic                  p_want;
@@ -210,6 +215,7 @@ module tru_egress
   assign rd_en = (p_want || np_want) && !rst;
 
   assign p_used_step = p_used + (SLOT_BITS+1)'(rd_en && !rd_np);
+  assign p_stored_step = p_stored + SLOT_BITS'(rd_valid && !read_np_pending[1]);
   assign np_used_step = np_used + (NP_SLOT_BITS+1)'(rd_en && rd_np);
 
   always_ff @(posedge clk) begin
@@ -222,9 +228,21 @@ module tru_egress
     end
   end
 
+  // posted slots, one-hot pointers
+  assign p_next_slot = {p_read_slot[POSTED_SLOTS-2:0], p_read_slot[POSTED_SLOTS-1]};
+
+  always_comb begin
+    head_line = '0;
+    next_line = '0;
+    for (int i = 0; i < POSTED_SLOTS; i++) begin
+      head_line = head_line | (p_line[i] & {LINE_BITS{p_read_slot[i]}});
+      next_line = next_line | (p_line[i] & {LINE_BITS{p_next_slot[i]}});
+    end
+  end
+
   // decode the line that becomes head next, either stored or arriving
-  assign next_stored = p_write_ptr - p_read_ptr > (SLOT_BITS+1)'(1);
-  assign decode_line = next_stored ? p_line[SLOT_BITS'(p_read_ptr + 1'b1)] : rd_line;
+  assign next_stored = p_stored > SLOT_BITS'(1);
+  assign decode_line = next_stored ? next_line : rd_line;
 
   always_comb begin
     for (int i = 0; i < LINE_DWORDS; i++) begin
@@ -236,8 +254,10 @@ module tru_egress
 
   // line stores
   always_ff @(posedge clk) begin
-    if (rd_valid && !read_np_pending[1]) begin
-      p_line[p_write_ptr[SLOT_BITS-1:0]] <= rd_line;
+    for (int i = 0; i < POSTED_SLOTS; i++) begin
+      if (rd_valid && !read_np_pending[1] && p_write_slot[i]) begin
+        p_line[i] <= rd_line;
+      end
     end
     if (rd_valid && read_np_pending[1]) begin
       np_data[np_write_ptr[NP_SLOT_BITS-1:0]] <= rd_line[NP_BITS-1:0];
@@ -246,8 +266,7 @@ module tru_egress
     end
   end
 
-  assign head_line = p_line[p_read_ptr[SLOT_BITS-1:0]];
-  assign head_valid = p_write_ptr != p_read_ptr;
+  assign head_valid = p_stored != '0;
   assign head_load = head_valid ? advance && pop : rd_valid && !read_np_pending[1];
 
   always_ff @(posedge clk) begin
@@ -464,8 +483,9 @@ module tru_egress
   // ring pointers and counts
   always_ff @(posedge clk) begin
     if (rst || stopped) begin
-      p_write_ptr <= '0;
-      p_read_ptr <= '0;
+      p_write_slot <= POSTED_SLOTS'(1);
+      p_read_slot <= POSTED_SLOTS'(1);
+      p_stored <= '0;
       p_used <= '0;
       np_write_ptr <= '0;
       np_read_ptr <= '0;
@@ -473,21 +493,23 @@ module tru_egress
       p_release <= 1'b0;
     end else begin
       if (rd_valid && !read_np_pending[1]) begin
-        p_write_ptr <= p_write_ptr + 1'b1;
+        p_write_slot <= {p_write_slot[POSTED_SLOTS-2:0], p_write_slot[POSTED_SLOTS-1]};
       end
       if (rd_valid && read_np_pending[1]) begin
         np_write_ptr <= np_write_ptr + 1'b1;
       end
       if (advance && pop) begin
-        p_read_ptr <= p_read_ptr + 1'b1;
+        p_read_slot <= p_next_slot;
       end
       if (advance && np_go) begin
         np_read_ptr <= np_read_ptr + 1'b1;
       end
       if (advance && pop) begin
         p_used <= p_used_step - 1'b1;
+        p_stored <= p_stored_step - 1'b1;
       end else begin
         p_used <= p_used_step;
+        p_stored <= p_stored_step;
       end
       if (advance && np_go) begin
         np_used <= np_used_step - 1'b1;

@@ -36,14 +36,11 @@ module tru_hold_buffer
   output logic                  align_link
 );
 
-  // line write registers
-  logic                 line_en;
-  logic                 line_np;
-  logic [6:0]           line_addr;
-  logic [LINE_BITS-1:0] line_data;
-  logic [6:0]           p_write_addr;
-  logic [6:0]           np_write_addr;
-  logic [6:0]           split_core;
+  // the splitter's output register is the line write register, so lines go straight to the macros
+  logic [6:0] line_addr;
+  logic [6:0] p_write_addr;
+  logic [6:0] np_write_addr;
+  logic [6:0] split_core;
 
   // ring bases follow the split, which only changes while both rings are empty
   always_ff @(posedge clk_core) begin
@@ -64,15 +61,7 @@ module tru_hold_buffer
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (rst_core)
-      line_en <= 1'b0;
-    else
-      line_en <= wr_en;
-    line_np <= wr_np;
-    line_addr <= wr_np ? np_write_addr : p_write_addr;
-    line_data <= wr_line;
-  end
+  assign line_addr = wr_np ? np_write_addr : p_write_addr;
 
   // write counts move with the macro write and are never reset, so that a core reset alone
   // shows the link side no change before the ring clear
@@ -83,8 +72,8 @@ module tru_hold_buffer
   logic [COUNT_BITS-1:0] np_write_gray;
   logic [COUNT_BITS-1:0] fill_gray;
 
-  assign p_write_count_next = p_write_count + {7'd0, line_en && !line_np};
-  assign np_write_count_next = np_write_count + {7'd0, line_en && line_np};
+  assign p_write_count_next = p_write_count + {7'd0, wr_en && !wr_np};
+  assign np_write_count_next = np_write_count + {7'd0, wr_en && wr_np};
 
   always_ff @(posedge clk_core) begin
     p_write_count <= p_write_count_next;
@@ -151,7 +140,7 @@ module tru_hold_buffer
       p_lines_free <= p_size - (p_write_count - p_release_core);
       np_lines_free <= np_size - (np_write_count - np_release_core);
       np_sent_count <= np_release_core;
-      rings_empty <= (p_write_count == p_release_core) && (np_write_count == np_release_core) && !line_en && !wr_en;
+      rings_empty <= (p_write_count == p_release_core) && (np_write_count == np_release_core) && !wr_en;
     end
   end
 
@@ -316,9 +305,9 @@ module tru_hold_buffer
   // macro k holds bits 64k+63 to 64k of every line
   tru_sram_128x64 u_line_sram_0 (
     .wclk  (clk_core),
-    .wen   (line_en),
+    .wen   (wr_en),
     .waddr (line_addr),
-    .wdata (line_data[63:0]),
+    .wdata (wr_line[63:0]),
     .rclk  (clk_link),
     .ren   (rd_en),
     .raddr (read_addr),
@@ -327,9 +316,9 @@ module tru_hold_buffer
 
   tru_sram_128x64 u_line_sram_1 (
     .wclk  (clk_core),
-    .wen   (line_en),
+    .wen   (wr_en),
     .waddr (line_addr),
-    .wdata (line_data[127:64]),
+    .wdata (wr_line[127:64]),
     .rclk  (clk_link),
     .ren   (rd_en),
     .raddr (read_addr),
@@ -338,9 +327,9 @@ module tru_hold_buffer
 
   tru_sram_128x64 u_line_sram_2 (
     .wclk  (clk_core),
-    .wen   (line_en),
+    .wen   (wr_en),
     .waddr (line_addr),
-    .wdata (line_data[191:128]),
+    .wdata (wr_line[191:128]),
     .rclk  (clk_link),
     .ren   (rd_en),
     .raddr (read_addr),
@@ -349,9 +338,9 @@ module tru_hold_buffer
 
   tru_sram_128x64 u_line_sram_3 (
     .wclk  (clk_core),
-    .wen   (line_en),
+    .wen   (wr_en),
     .waddr (line_addr),
-    .wdata (line_data[255:192]),
+    .wdata (wr_line[255:192]),
     .rclk  (clk_link),
     .ren   (rd_en),
     .raddr (read_addr),
@@ -360,9 +349,9 @@ module tru_hold_buffer
 
   tru_sram_128x64 u_line_sram_4 (
     .wclk  (clk_core),
-    .wen   (line_en),
+    .wen   (wr_en),
     .waddr (line_addr),
-    .wdata (line_data[319:256]),
+    .wdata (wr_line[319:256]),
     .rclk  (clk_link),
     .ren   (rd_en),
     .raddr (read_addr),
@@ -371,9 +360,9 @@ module tru_hold_buffer
 
   tru_sram_128x64 u_line_sram_5 (
     .wclk  (clk_core),
-    .wen   (line_en),
+    .wen   (wr_en),
     .waddr (line_addr),
-    .wdata (line_data[383:320]),
+    .wdata (wr_line[383:320]),
     .rclk  (clk_link),
     .ren   (rd_en),
     .raddr (read_addr),
@@ -382,9 +371,9 @@ module tru_hold_buffer
 
   tru_sram_128x64 u_line_sram_6 (
     .wclk  (clk_core),
-    .wen   (line_en),
+    .wen   (wr_en),
     .waddr (line_addr),
-    .wdata (line_data[447:384]),
+    .wdata (wr_line[447:384]),
     .rclk  (clk_link),
     .ren   (rd_en),
     .raddr (read_addr),
@@ -393,9 +382,9 @@ module tru_hold_buffer
 
   tru_sram_128x64 u_line_sram_7 (
     .wclk  (clk_core),
-    .wen   (line_en),
+    .wen   (wr_en),
     .waddr (line_addr),
-    .wdata (line_data[511:448]),
+    .wdata (wr_line[511:448]),
     .rclk  (clk_link),
     .ren   (rd_en),
     .raddr (read_addr),

@@ -148,21 +148,29 @@ module tru_regs
   logic                split_link_ack;
   logic                split_link_capture;
 
+  logic [11:0] word_address;
+  logic        response_capture;
+  logic [31:0] read_data_held;
+  logic        error_held;
+
   // apb decode
   assign apb_pready = ~rst_apb;
   assign access = apb_psel & apb_penable & ~rst_apb;
   assign write_access = access & apb_pwrite;
 
+  assign word_address = {apb_paddr[11:2], 2'b00};
+  assign response_capture = apb_psel & ~(apb_penable & apb_pready);
+
   assign split_written = apb_pwdata[7:0];
   assign split_refused = apb_pstrb[0]
                        & ((split_written < 8'(SPLIT_MIN)) | (split_written > 8'(SPLIT_MAX)));
-  assign write_error = apb_pwrite & (apb_paddr == ADDR_SPLIT) & split_refused;
+  assign write_error = apb_pwrite & (word_address == ADDR_SPLIT) & split_refused;
 
   always_comb begin
     address_mapped = 1'b1;
     read_data = '0;
     counter_selected = '0;
-    case (apb_paddr)
+    case (word_address)
       ADDR_ID: read_data = ID_VALUE;
       ADDR_CTRL: read_data[0] = enable_reg;
       ADDR_SPLIT: read_data[6:0] = split_reg;
@@ -188,8 +196,17 @@ module tru_regs
 
   assign counter_write = write_access & (counter_selected != '0);
 
-  assign apb_prdata = (apb_psel & ~apb_pwrite) ? read_data : '0;
-  assign apb_pslverr = access & (~address_mapped | write_error);
+  // read data and error are taken in every cycle before the transfer completes, so no output follows an input.
+  // a transfer that waits out a reset is then answered from the registers' reset values.
+  always_ff @(posedge clk_apb) begin
+    if (response_capture) begin
+      read_data_held <= apb_pwrite ? '0 : read_data;
+      error_held <= ~address_mapped | write_error;
+    end
+  end
+
+  assign apb_prdata = read_data_held;
+  assign apb_pslverr = access & error_held;
 
   // register writes
   always_ff @(posedge clk_apb) begin
@@ -211,7 +228,7 @@ module tru_regs
       end
 
       if (write_access & address_mapped & ~write_error) begin
-        case (apb_paddr)
+        case (word_address)
           ADDR_CTRL: begin
             if (apb_pstrb[0]) begin
               enable_reg <= apb_pwdata[0];
@@ -493,7 +510,7 @@ module tru_regs
     end else begin
       status_ack <= status_request_apb;
 
-      if (counter_write | (write_access & ~write_error & (apb_paddr == ADDR_SPLIT))) begin
+      if (counter_write | (write_access & ~write_error & (word_address == ADDR_SPLIT))) begin
         status_stale <= 1'b1;
       end else if (~config_busy) begin
         status_stale <= 1'b0;
@@ -513,7 +530,7 @@ module tru_regs
       rings_empty_apb <= 1'b0;
       split_pending_apb <= 1'b0;
       link_up_apb <= 1'b0;
-    end else if (write_access & ~write_error & (apb_paddr == ADDR_SPLIT) & apb_pstrb[0]) begin
+    end else if (write_access & ~write_error & (word_address == ADDR_SPLIT) & apb_pstrb[0]) begin
       split_pending_apb <= 1'b1;
     end else if (status_apply) begin
       {link_up_apb, split_pending_apb, rings_empty_apb, clearing_apb, cause_apb, contained_apb} <= held_status;

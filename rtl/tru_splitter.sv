@@ -32,8 +32,8 @@ module tru_splitter
 
   localparam int SLOTS = 4;
 
-  // a posted line can come from each of the four beats not yet seen in p_lines_free, plus one flush
-  localparam int P_MARGIN = 5;
+  // a posted line can come from each of the five beats not yet seen in p_lines_free, plus one flush
+  localparam int P_MARGIN = 6;
 
   // header decode
   function automatic tlp_class_t header_class(input logic [7:0] fmt_type);
@@ -101,17 +101,8 @@ module tru_splitter
     in_np_normal <= np_normal_q;
   end
 
-  // parser state, one TLP open at most
+  // first stage: markers and header fields
   logic        open;
-  logic        open_discard;
-  logic [10:0] remaining;
-  logic        open_posted;
-  logic        open_np;
-  logic        open_write;
-  logic        error_hold;
-  logic [15:0] posted_count;
-
-  // parse
   logic [31:0] dword [16];
   logic [15:0] start_first;
   logic [15:0] start_second;
@@ -126,8 +117,6 @@ module tru_splitter
   logic [31:0] header_second;
   tlp_class_t  class_first;
   tlp_class_t  class_second;
-  logic [10:0] size_first;
-  logic [10:0] size_second;
   logic [15:0] after_first;
   logic [15:0] after_second;
   logic [15:0] after_extra;
@@ -142,39 +131,14 @@ module tru_splitter
   logic [15:0] in_first;
   logic [15:0] in_second;
   logic [15:0] idle_eop;
-  logic [15:0] cont_sized;
-  logic        cont_open;
-  logic        cont_checked;
-  logic        cont_ends;
-  logic        mode_contained;
-  logic        cont_write;
-  logic        cont_cut;
-  logic        first_posted;
-  logic        second_posted;
-  logic        first_write;
-  logic        second_write;
-  logic        first_np;
-  logic        second_np;
-  logic        error_cont;
-  logic        error_first;
-  logic        error_second;
-  logic        idle_before_first;
-  logic        idle_before_second;
-  logic        beat_error;
-  logic [15:0] posted_mask;
-  logic [4:0]  posted_total;
-  logic [3:0]  shift_first;
-  logic [3:0]  shift_second;
-  logic [3:0]  shift [16];
-  logic        r1_has_posted;
+  logic        next_open;
   logic [1:0]  r1_np_starts;
-  logic [15:0] posted_start;
+  logic [15:0] np_start;
 
   always_comb begin
     for (int k = 0; k < 16; k++) begin
       dword[k] = in_data[32*k +: 32];
     end
-    mode_contained = contained || error_hold;
 
     // start positions
     start_first = '0;
@@ -207,8 +171,6 @@ module tru_splitter
     end
     class_first = has_first ? header_class(header_first[31:24]) : CLASS_NONE;
     class_second = has_second ? header_class(header_second[31:24]) : CLASS_NONE;
-    size_first = header_size(header_first[30:29], header_first[15], header_first[9:0]);
-    size_second = header_size(header_second[30:29], header_second[15], header_second[9:0]);
 
     // regions by markers: a TLP ends at its eop or before the next sop
     for (int k = 0; k < 16; k++) begin
@@ -217,9 +179,8 @@ module tru_splitter
       after_extra[k] = |(start_extra & ((16'd2 << k) - 16'd1));
       after_last[k] = |(start_last & ((16'd2 << k) - 16'd1));
     end
-    cont_open = open;
     for (int k = 0; k < 16; k++) begin
-      in_cont[k] = cont_open && !(|(in_eop & ((16'd1 << k) - 16'd1))) && !(|(in_sop & ((16'd2 << k) - 16'd1)));
+      in_cont[k] = open && !(|(in_eop & ((16'd1 << k) - 16'd1))) && !(|(in_sop & ((16'd2 << k) - 16'd1)));
       in_first[k] = after_first[k] && !after_second[k] && !(|(in_eop & after_first & ((16'd1 << k) - 16'd1)));
       in_second[k] = after_second[k] && !after_extra[k] && !(|(in_eop & after_second & ((16'd1 << k) - 16'd1)));
     end
@@ -230,70 +191,223 @@ module tru_splitter
     marked_first = {1'b0, onehot_index(end_first)} - {1'b0, pos_first} + 5'd1;
     marked_second = {1'b0, onehot_index(end_second)} - {1'b0, pos_second} + 5'd1;
     idle_eop = in_eop & ~(in_cont | in_first | in_second | after_extra);
-    idle_before_first = |(idle_eop & ~after_first);
-    idle_before_second = |(idle_eop & after_first & ~after_second);
+
+    next_open = open;
+    if (in_valid) begin
+      if (has_extra)
+        next_open = !(|(in_eop & after_last));
+      else if (has_second)
+        next_open = !found_second;
+      else if (has_first)
+        next_open = !found_first;
+      else
+        next_open = in_cont[15] && !in_eop[15];
+    end
+    // counted from every dword, which is shorter than waiting for the header selection
+    for (int k = 0; k < 16; k++) begin
+      np_start[k] = in_sop[k] && header_class(dword[k][31:24]) == CLASS_NON_POSTED;
+    end
+    r1_np_starts = 2'd0;
+    if (in_valid && np_start != 16'd0)
+      r1_np_starts = 2'd1;
+    if (in_valid && (np_start & (np_start - 16'd1)) != 16'd0)
+      r1_np_starts = 2'd2;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      open <= 1'b0;
+    else
+      open <= next_open;
+  end
+
+  logic         r2_valid;
+  logic [511:0] r2_data;
+  logic [15:0]  r2_eop;
+  logic [15:0]  r2_in_cont;
+  logic [15:0]  r2_in_first;
+  logic [15:0]  r2_in_second;
+  logic         r2_has_first;
+  logic         r2_has_second;
+  logic         r2_has_extra;
+  logic [3:0]   r2_pos_first;
+  logic [3:0]   r2_pos_second;
+  tlp_class_t   r2_class_first;
+  tlp_class_t   r2_class_second;
+  logic [12:0]  r2_fields_first;
+  logic [12:0]  r2_fields_second;
+  logic         r2_found_first;
+  logic         r2_found_second;
+  logic [4:0]   r2_marked_first;
+  logic [4:0]   r2_marked_second;
+  logic         r2_idle_any;
+  logic         r2_idle_first;
+  logic         r2_idle_second;
+  logic         r2_open_before;
+  logic         r2_open_after;
+  logic         r2_np_grant;
+  logic         r2_np_normal;
+  logic         r2_has_posted;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      r2_valid <= 1'b0;
+    else
+      r2_valid <= in_valid;
+    r2_data <= in_data;
+    r2_eop <= in_eop;
+    r2_in_cont <= in_cont;
+    r2_in_first <= in_first;
+    r2_in_second <= in_second;
+    r2_has_first <= has_first;
+    r2_has_second <= has_second;
+    r2_has_extra <= has_extra;
+    r2_pos_first <= pos_first;
+    r2_pos_second <= pos_second;
+    r2_class_first <= class_first;
+    r2_class_second <= class_second;
+    r2_fields_first <= {header_first[30:29], header_first[15], header_first[9:0]};
+    r2_fields_second <= {header_second[30:29], header_second[15], header_second[9:0]};
+    r2_found_first <= found_first;
+    r2_found_second <= found_second;
+    r2_marked_first <= marked_first;
+    r2_marked_second <= marked_second;
+    r2_idle_any <= |idle_eop;
+    r2_idle_first <= |(idle_eop & ~after_first);
+    r2_idle_second <= |(idle_eop & after_first & ~after_second);
+    r2_open_before <= open;
+    r2_open_after <= next_open;
+    r2_np_grant <= in_np_grant;
+    r2_np_normal <= in_np_normal;
+    r2_has_posted <= in_valid && (class_first == CLASS_POSTED || class_first == CLASS_COMPLETION || class_second == CLASS_POSTED || class_second == CLASS_COMPLETION);
+  end
+
+  // second stage: framing checks, modes and posted dwords
+  logic        open_discard;
+  logic [10:0] remaining;
+  logic        open_posted;
+  logic        open_np;
+  logic        open_write;
+  logic        error_hold;
+  logic [15:0] posted_count;
+
+  logic [10:0] size_first;
+  logic [10:0] size_second;
+  logic [15:0] cont_sized;
+  logic        cont_open;
+  logic        cont_checked;
+  logic        cont_ends;
+  logic        mode_contained;
+  logic        cont_posted;
+  logic        cont_cut;
+  logic        first_posted;
+  logic        second_posted;
+  logic        first_write;
+  logic        second_write;
+  logic        first_np;
+  logic        second_np;
+  logic        error_cont;
+  logic        error_first;
+  logic        error_second;
+  logic        beat_error;
+  logic [15:0] posted_mask;
+  logic [4:0]  posted_total;
+  logic [3:0]  shift_first;
+  logic [3:0]  shift_second;
+  logic [3:0]  shift [16];
+  logic        pack_valid [5][16];
+  logic [3:0]  pack_shift [5][16];
+  logic [15:0] take [4];
+  logic [31:0] pack_data [5][16];
+  logic [1:0]  r2_np_starts;
+
+  always_comb begin
+    mode_contained = contained || error_hold;
 
     // framing checks, each charged to the TLP in error
+    size_first = header_size(r2_fields_first[12:11], r2_fields_first[10], r2_fields_first[9:0]);
+    size_second = header_size(r2_fields_second[12:11], r2_fields_second[10], r2_fields_second[9:0]);
+    cont_open = r2_open_before;
     cont_checked = cont_open && !open_discard;
     cont_ends = (remaining <= 11'd16);
     for (int k = 0; k < 16; k++) begin
       cont_sized[k] = !cont_ends || (11'(k) < remaining);
     end
-    error_cont = cont_checked && ((in_cont != cont_sized) || (cont_ends && !in_eop[remaining[3:0] - 4'd1]));
+    error_cont = cont_checked && ((r2_in_cont != cont_sized) || (cont_ends && !r2_eop[remaining[3:0] - 4'd1]));
 
-    first_np = (class_first == CLASS_NON_POSTED);
-    second_np = (class_second == CLASS_NON_POSTED);
-    error_first = has_first && (class_first == CLASS_NONE);
-    if (first_np && (size_first > 11'(NP_MAX_DWORDS) || !in_np_grant))
+    first_np = (r2_class_first == CLASS_NON_POSTED);
+    second_np = (r2_class_second == CLASS_NON_POSTED);
+    error_first = r2_has_first && (r2_class_first == CLASS_NONE);
+    if (first_np && (size_first > 11'(NP_MAX_DWORDS) || !r2_np_grant))
       error_first = 1'b1;
-    if (has_first && found_first && size_first != {6'd0, marked_first})
+    if (r2_has_first && r2_found_first && size_first != {6'd0, r2_marked_first})
       error_first = 1'b1;
-    if (has_first && !found_first && (has_second || size_first + {7'd0, pos_first} <= 11'd16))
+    if (r2_has_first && !r2_found_first && (r2_has_second || size_first + {7'd0, r2_pos_first} <= 11'd16))
       error_first = 1'b1;
-    error_second = has_second && (class_second == CLASS_NONE);
-    if (second_np && (size_second > 11'(NP_MAX_DWORDS) || !in_np_grant))
+    error_second = r2_has_second && (r2_class_second == CLASS_NONE);
+    if (second_np && (size_second > 11'(NP_MAX_DWORDS) || !r2_np_grant))
       error_second = 1'b1;
-    if (has_second && found_second && size_second != {6'd0, marked_second})
+    if (r2_has_second && r2_found_second && size_second != {6'd0, r2_marked_second})
       error_second = 1'b1;
-    if (has_second && !found_second && (has_extra || size_second + {7'd0, pos_second} <= 11'd16))
+    if (r2_has_second && !r2_found_second && (r2_has_extra || size_second + {7'd0, r2_pos_second} <= 11'd16))
       error_second = 1'b1;
-    beat_error = in_valid && (error_cont || error_first || error_second || has_extra || |idle_eop);
+    beat_error = r2_valid && (error_cont || error_first || error_second || r2_has_extra || r2_idle_any);
 
     // posted dwords and their shifts towards dword 0
     // containment takes effect at the beat where it is first seen. An open posted TLP is cut off there and
     // counted as dropped, and an open non-posted TLP is refused once complete. A beat with a framing error
-    // writes no posted dword, so the ring clear finds no line after a partly written TLP.
-    first_posted = (class_first == CLASS_POSTED || class_first == CLASS_COMPLETION);
-    second_posted = (class_second == CLASS_POSTED || class_second == CLASS_COMPLETION);
-    cont_write = cont_checked && open_posted && open_write && !mode_contained;
-    cont_cut = in_valid && cont_checked && open_posted && open_write && (mode_contained || beat_error);
+    // writes no posted dword, so the ring clear finds no line after a partly written TLP. Both act only on
+    // the dword count passed on, which keeps them out of the packing selects.
+    first_posted = (r2_class_first == CLASS_POSTED || r2_class_first == CLASS_COMPLETION);
+    second_posted = (r2_class_second == CLASS_POSTED || r2_class_second == CLASS_COMPLETION);
+    cont_posted = cont_checked && open_posted && open_write;
+    cont_cut = r2_valid && cont_checked && open_posted && open_write && (mode_contained || beat_error);
     first_write = first_posted && !mode_contained;
     second_write = second_posted && !mode_contained;
-    posted_mask = (in_cont & {16{cont_write}}) | (in_first & {16{first_write}}) | (in_second & {16{second_write}});
+    posted_mask = (r2_in_cont & {16{cont_posted}}) | (r2_in_first & {16{first_posted}}) | (r2_in_second & {16{second_posted}});
     posted_total = '0;
     for (int k = 0; k < 16; k++) begin
       posted_total = posted_total + {4'd0, posted_mask[k]};
     end
-    shift_first = pos_first - (cont_write ? remaining[3:0] : 4'd0);
-    shift_second = pos_second - (cont_write ? remaining[3:0] : 4'd0) - (first_write ? marked_first[3:0] : 4'd0);
+    shift_first = r2_pos_first - (cont_posted ? remaining[3:0] : 4'd0);
+    shift_second = r2_pos_second - (cont_posted ? remaining[3:0] : 4'd0) - (first_posted ? r2_marked_first[3:0] : 4'd0);
     for (int k = 0; k < 16; k++) begin
       shift[k] = 4'd0;
-      if (in_first[k])
+      if (r2_in_first[k])
         shift[k] = shift_first;
-      if (in_second[k])
+      if (r2_in_second[k])
         shift[k] = shift_second;
     end
 
-    // lookahead for the flush rule and the non-posted reservation
+    // pack posted dwords at dword 0
+    // shifting by the low bit first never lands two dwords in one place
     for (int k = 0; k < 16; k++) begin
-      posted_start[k] = (header_class(dword[k][31:24]) == CLASS_POSTED) || (header_class(dword[k][31:24]) == CLASS_COMPLETION);
+      pack_valid[0][k] = posted_mask[k];
+      pack_shift[0][k] = shift[k];
     end
-    r1_has_posted = in_valid && |(in_sop & posted_start);
-    r1_np_starts = in_valid ? {1'b0, first_np} + {1'b0, second_np} : 2'd0;
+    for (int k = 0; k < 16; k++) begin
+      pack_data[0][k] = r2_data[32*k +: 32];
+    end
+    for (int j = 0; j < 4; j++) begin
+      for (int k = 0; k < 16; k++) begin
+        take[j][k] = k + (1 << j) < 16 && pack_valid[j][k + (1 << j)] && pack_shift[j][k + (1 << j)][j];
+        if (take[j][k]) begin
+          pack_data[j+1][k] = pack_data[j][k + (1 << j)];
+          pack_valid[j+1][k] = 1'b1;
+          pack_shift[j+1][k] = pack_shift[j][k + (1 << j)];
+        end else begin
+          pack_data[j+1][k] = pack_data[j][k];
+          pack_valid[j+1][k] = pack_valid[j][k] && !pack_shift[j][k][j];
+          pack_shift[j+1][k] = pack_shift[j][k];
+        end
+      end
+    end
+
+    // non-posted starts not yet in a slot
+    r2_np_starts = r2_valid ? {1'b0, first_np} + {1'b0, second_np} : 2'd0;
   end
 
-  // next parser state
-  logic        next_open;
+  // state of the open TLP
   logic        next_discard;
   logic [10:0] next_remaining;
   logic        next_posted;
@@ -302,56 +416,48 @@ module tru_splitter
   logic [1:0]  posted_started;
 
   always_comb begin
-    next_open = open;
     next_discard = open_discard;
     next_remaining = remaining;
     next_posted = open_posted;
     next_np = open_np;
     next_write = open_write;
-    if (in_valid) begin
-      if (has_extra) begin
-        next_open = !(|(in_eop & after_last));
+    if (r2_valid) begin
+      if (r2_has_extra) begin
         next_discard = 1'b1;
         next_write = 1'b0;
-      end else if (has_second) begin
-        next_open = !found_second;
+      end else if (r2_has_second) begin
         next_discard = error_second;
-        next_remaining = size_second + {7'd0, pos_second} - 11'd16;
+        next_remaining = size_second + {7'd0, r2_pos_second} - 11'd16;
         next_posted = second_posted;
         next_np = second_np;
-        next_write = second_posted ? second_write : !(mode_contained || !in_np_normal);
-      end else if (has_first) begin
-        next_open = !found_first;
+        next_write = second_posted ? second_write : !(mode_contained || !r2_np_normal);
+      end else if (r2_has_first) begin
         next_discard = error_first;
-        next_remaining = size_first + {7'd0, pos_first} - 11'd16;
+        next_remaining = size_first + {7'd0, r2_pos_first} - 11'd16;
         next_posted = first_posted;
         next_np = first_np;
-        next_write = first_posted ? first_write : !(mode_contained || !in_np_normal);
-      end else if (in_cont[15] && !in_eop[15]) begin
+        next_write = first_posted ? first_write : !(mode_contained || !r2_np_normal);
+      end else begin
         next_discard = open_discard || error_cont;
         next_remaining = remaining - 11'd16;
         next_write = open_write && !mode_contained;
-      end else begin
-        next_open = 1'b0;
       end
     end
 
     // stamps count posted-ring TLPs taken in normal mode, and the ring clear after a framing error resets them
     posted_started = 2'd0;
-    if (in_valid)
-      posted_started = {1'b0, has_first && first_write} + {1'b0, has_second && second_write};
+    if (r2_valid)
+      posted_started = {1'b0, r2_has_first && first_write} + {1'b0, r2_has_second && second_write};
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      open <= 1'b0;
       open_discard <= 1'b0;
       remaining <= '0;
       open_posted <= 1'b0;
       open_np <= 1'b0;
       open_write <= 1'b0;
     end else begin
-      open <= next_open;
       open_discard <= next_discard;
       remaining <= next_remaining;
       open_posted <= next_posted;
@@ -386,170 +492,191 @@ module tru_splitter
 
   assign ev_framing = framing_error;
 
-  // second stage registers
-  logic         r2_valid;
-  logic [511:0] r2_data;
-  logic         r2_error;
-  logic         r2_cut;
-  logic         r2_cut_drop;
-  logic [15:0]  r2_posted_mask;
-  logic [3:0]   r2_shift [16];
-  logic [4:0]   r2_posted_total;
-  logic         r2_posted_open;
-  logic         r2_mode;
-  logic         r2_np_normal;
-  logic         r2_error_cont;
-  logic         r2_error_first;
-  logic         r2_error_second;
-  logic         r2_idle_first;
-  logic         r2_idle_second;
-  logic         r2_first_posted;
-  logic         r2_second_posted;
-  logic         r2_cont_np;
-  logic [15:0]  r2_cont_mask;
-  logic         r2_a_valid;
-  logic         r2_a_first;
-  logic [15:0]  r2_a_mask;
-  logic [3:0]   r2_a_start;
-  logic [3:0]   r2_a_size;
-  logic         r2_a_end;
-  logic [15:0]  r2_a_stamp;
-  logic         r2_b_valid;
-  logic [15:0]  r2_b_mask;
-  logic [3:0]   r2_b_start;
-  logic [3:0]   r2_b_size;
-  logic         r2_b_end;
-  logic [15:0]  r2_b_stamp;
+  // modes from the position of the first framing error in the beat
+  logic contained_first;
+  logic contained_second;
+  logic refuse_first;
+  logic refuse_second;
+  logic [1:0] dropped;
+
+  always_comb begin
+    contained_first = mode_contained || error_cont || r2_idle_first;
+    contained_second = contained_first || error_first || r2_idle_second;
+    refuse_first = contained_first || !r2_np_normal;
+    refuse_second = contained_second || !r2_np_normal;
+    dropped = 2'd0;
+    if (r2_valid)
+      dropped = {1'b0, cont_checked && open_posted && open_write && mode_contained && !error_cont}
+              + {1'b0, first_posted && !error_first && contained_first}
+              + {1'b0, second_posted && !error_second && contained_second};
+  end
 
   always_ff @(posedge clk) begin
     if (rst)
-      r2_valid <= 1'b0;
+      ev_drop <= 2'd0;
     else
-      r2_valid <= in_valid;
-    r2_data <= in_data;
-    r2_error <= beat_error;
-    r2_cut <= cont_cut;
-    r2_cut_drop <= cont_checked && open_posted && open_write && mode_contained && !error_cont;
-    r2_posted_mask <= posted_mask;
-    r2_shift <= shift;
-    r2_posted_total <= posted_total;
-    r2_posted_open <= next_open && next_posted && next_write;
-    r2_mode <= mode_contained;
-    r2_np_normal <= in_np_normal;
-    r2_error_cont <= error_cont;
-    r2_error_first <= error_first;
-    r2_error_second <= error_second;
-    r2_idle_first <= idle_before_first;
-    r2_idle_second <= idle_before_second;
-    r2_first_posted <= first_posted;
-    r2_second_posted <= second_posted;
-    r2_cont_np <= cont_open && open_np && !open_discard;
-    r2_cont_mask <= in_cont;
-    r2_a_valid <= first_np || second_np;
-    r2_a_first <= first_np;
-    r2_a_mask <= first_np ? in_first : in_second;
-    r2_a_start <= first_np ? pos_first : pos_second;
-    r2_a_size <= first_np ? size_first[3:0] : size_second[3:0];
-    r2_a_end <= first_np ? found_first : found_second;
-    r2_a_stamp <= first_np ? posted_count : posted_count + {15'd0, has_first && first_write};
-    r2_b_valid <= first_np && second_np;
-    r2_b_mask <= in_second;
-    r2_b_start <= pos_second;
-    r2_b_size <= size_second[3:0];
-    r2_b_end <= found_second;
-    r2_b_stamp <= posted_count;
+      ev_drop <= dropped;
   end
 
-  // modes from the position of the first framing error in the beat
-  logic refuse_first;
-  logic refuse_second;
-  logic contained_first;
-  logic contained_second;
-  logic a_discard;
-  logic a_refuse;
+  // non-posted slots, oldest first
+  // a request takes its slot in this stage, so the data are in the slot by the time the head is read.
+  // A request in error still takes the slot that was reserved for it and leaves it dead, which keeps the
+  // capture selects free of the framing checks.
+  logic        slot_valid [SLOTS];
+  logic        slot_complete [SLOTS];
+  logic        slot_dead [SLOTS];
+  logic        slot_refuse [SLOTS];
+  logic [3:0]  slot_start [SLOTS];
+  logic [3:0]  slot_size [SLOTS];
+  logic [15:0] slot_stamp [SLOTS];
+  logic [31:0] slot_data [SLOTS][16];
+  logic [1:0]  head;
+  logic [1:0]  tail;
+  logic [2:0]  slot_count;
+
+  logic        lane_cont;
+  logic        lane_a;
+  logic        lane_b;
+  logic        a_first;
+  logic [15:0] a_mask;
+  logic [1:0]  cont_slot;
+  logic [1:0]  b_slot;
+  logic [15:0] capture [SLOTS];
+  logic        pop_write;
+  logic        pop_skip;
+  logic        pop;
+  logic        pop_allowed;
+  logic        posted_write;
+  logic        out_np_item;
+  logic        out_refuse;
+  logic        info_valid;
+  logic        info_refuse;
+  ur_info_t    info;
 
   always_comb begin
-    contained_first = r2_mode || r2_error_cont || r2_idle_first;
-    contained_second = contained_first || r2_error_first || r2_idle_second;
-    refuse_first = contained_first || !r2_np_normal;
-    refuse_second = contained_second || !r2_np_normal;
-    a_discard = r2_a_first ? r2_error_first : r2_error_second;
-    a_refuse = r2_a_first ? refuse_first : refuse_second;
+    lane_cont = r2_valid && cont_open && open_np && !open_discard;
+    lane_a = r2_valid && r2_np_grant && (first_np || second_np);
+    lane_b = r2_valid && r2_np_grant && first_np && second_np;
+    a_first = first_np;
+    a_mask = a_first ? r2_in_first : r2_in_second;
+    cont_slot = tail - 2'd1;
+    b_slot = tail + 2'd1;
+    for (int i = 0; i < SLOTS; i++) begin
+      capture[i] = '0;
+      if (lane_a && tail == 2'(i))
+        capture[i] = capture[i] | a_mask;
+      if (lane_b && b_slot == 2'(i))
+        capture[i] = capture[i] | r2_in_second;
+      if (lane_cont && cont_slot == 2'(i))
+        capture[i] = capture[i] | r2_in_cont;
+    end
+
+    // a refused request may wait on refuse_ready, so only one is in flight at a time
+    pop_allowed = !posted_write && !(out_np_item && out_refuse) && !(info_valid && info_refuse && !refuse_ready);
+    pop_write = slot_valid[head] && slot_complete[head] && !slot_dead[head] && pop_allowed;
+    pop_skip = slot_valid[head] && slot_dead[head];
+    pop = pop_write || pop_skip;
   end
 
   always_ff @(posedge clk) begin
-    if (rst || !r2_valid)
-      ev_drop <= 2'd0;
-    else
-      ev_drop <= {1'b0, r2_cut_drop}
-               + {1'b0, r2_first_posted && !r2_error_first && contained_first}
-               + {1'b0, r2_second_posted && !r2_error_second && contained_second};
+    for (int i = 0; i < SLOTS; i++) begin
+      for (int k = 0; k < 16; k++) begin
+        if (capture[i][k])
+          slot_data[i][k] <= r2_data[32*k +: 32];
+      end
+      if (rst) begin
+        slot_valid[i] <= 1'b0;
+      end else if (lane_a && tail == 2'(i)) begin
+        slot_valid[i] <= 1'b1;
+        slot_dead[i] <= a_first ? error_first : error_second;
+        slot_complete[i] <= (a_first ? r2_found_first : r2_found_second) || (a_first ? error_first : error_second);
+        slot_refuse[i] <= a_first ? refuse_first : refuse_second;
+        slot_start[i] <= a_first ? r2_pos_first : r2_pos_second;
+        slot_size[i] <= a_first ? size_first[3:0] : size_second[3:0];
+        slot_stamp[i] <= a_first ? posted_count : posted_count + {15'd0, r2_has_first && first_write};
+      end else if (lane_b && b_slot == 2'(i)) begin
+        slot_valid[i] <= 1'b1;
+        slot_dead[i] <= error_second;
+        slot_complete[i] <= r2_found_second || error_second;
+        slot_refuse[i] <= refuse_second;
+        slot_start[i] <= r2_pos_second;
+        slot_size[i] <= size_second[3:0];
+        slot_stamp[i] <= posted_count;
+      end else if (lane_cont && cont_slot == 2'(i)) begin
+        slot_complete[i] <= 1'b1;
+        slot_dead[i] <= slot_dead[i] || error_cont;
+        slot_refuse[i] <= slot_refuse[i] || mode_contained;
+      end else if (pop && head == 2'(i)) begin
+        slot_valid[i] <= 1'b0;
+      end
+    end
   end
 
-  // posted compaction, then rotation to the fill point
-  logic [4:0]  posted_in;
-  logic [31:0] pack_data [5][16];
-  logic        pack_valid [5][16];
-  logic [3:0]  pack_shift [5][16];
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head <= '0;
+      tail <= '0;
+      slot_count <= '0;
+    end else begin
+      head <= head + {1'b0, pop};
+      tail <= tail + {1'b0, lane_a} + {1'b0, lane_b};
+      slot_count <= slot_count + {2'd0, lane_a} + {2'd0, lane_b} - {2'd0, pop};
+    end
+  end
+
+  // third stage registers, posted dwords already packed at dword 0
+  logic         r3_valid;
+  logic [31:0]  r3_packed [16];
+  logic [4:0]   r3_posted_total;
+  logic         r3_cut;
+  logic         r3_posted_open;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      r3_valid <= 1'b0;
+    else
+      r3_valid <= r2_valid;
+    r3_packed <= pack_data[4];
+    r3_posted_total <= (beat_error || mode_contained) ? 5'd0 : posted_total;
+    r3_cut <= cont_cut;
+    r3_posted_open <= r2_open_after && next_posted && next_write;
+  end
+
+  // rotation to the fill point
   logic [31:0] rotated [16];
   logic [31:0] cur_line [16];
   logic [3:0]  fill;
   logic        posted_open;
+  logic [4:0]  posted_in;
   logic [4:0]  total;
   logic        full;
   logic        cut;
   logic        flush;
-  logic        posted_write;
-  logic [15:0] rotated_valid;
+  logic [15:0] rotated_wrap;
+  logic [15:0] rotated_here;
   logic [31:0] posted_line [16];
 
   always_comb begin
-    posted_in = (r2_valid && !r2_error) ? r2_posted_total : 5'd0;
+    posted_in = r3_valid ? r3_posted_total : 5'd0;
     for (int k = 0; k < 16; k++) begin
-      pack_data[0][k] = r2_data[32*k +: 32];
-      pack_valid[0][k] = r2_valid && !r2_error && r2_posted_mask[k];
-      pack_shift[0][k] = r2_shift[k];
-    end
-
-    // shifting by the low bit first never lands two dwords in one place
-    for (int j = 0; j < 4; j++) begin
-      for (int k = 0; k < 16; k++) begin
-        if (k + (1 << j) < 16 && pack_valid[j][k + (1 << j)] && pack_shift[j][k + (1 << j)][j]) begin
-          pack_data[j+1][k] = pack_data[j][k + (1 << j)];
-          pack_valid[j+1][k] = 1'b1;
-          pack_shift[j+1][k] = pack_shift[j][k + (1 << j)];
-        end else begin
-          pack_data[j+1][k] = pack_data[j][k];
-          pack_valid[j+1][k] = pack_valid[j][k] && !pack_shift[j][k][j];
-          pack_shift[j+1][k] = pack_shift[j][k];
-        end
-      end
-    end
-
-    for (int k = 0; k < 16; k++) begin
-      rotated[k] = pack_data[4][(k - int'(fill)) & 15];
+      rotated[k] = r3_packed[(k - int'(fill)) & 15];
     end
 
     total = {1'b0, fill} + posted_in;
     full = total[4];
     for (int k = 0; k < 16; k++) begin
-      if (full)
-        rotated_valid[k] = (4'(k) >= fill) || (5'(k) < total - 5'd16);
-      else
-        rotated_valid[k] = (4'(k) >= fill) && (5'(k) < total);
+      rotated_here[k] = (4'(k) >= fill) && (full || 5'(k) < total);
+      rotated_wrap[k] = full && 5'(k) < total - 5'd16;
     end
 
-    cut = r2_valid && r2_cut;
-    flush = !full && total != 5'd0 && !(r2_valid ? r2_posted_open : posted_open) && !r1_has_posted;
+    // only a start in the next beat can hold back the flush, since an open TLP already does
+    cut = r3_valid && r3_cut;
+    flush = !full && total != 5'd0 && !(r3_valid ? r3_posted_open : posted_open) && !r2_has_posted;
     posted_write = !cut && (full || flush);
 
+    // cur_line holds pads beyond the fill point, so a line is one choice a dword
     for (int k = 0; k < 16; k++) begin
-      if (4'(k) < fill)
-        posted_line[k] = cur_line[k];
-      else if (rotated_valid[k])
-        posted_line[k] = rotated[k];
-      else
-        posted_line[k] = PAD_DWORD;
+      posted_line[k] = rotated_here[k] ? rotated[k] : cur_line[k];
     end
   end
 
@@ -562,150 +689,33 @@ module tru_splitter
         fill <= '0;
       else
         fill <= total[3:0];
-      if (r2_valid)
-        posted_open <= r2_posted_open && !r2_error;
+      if (r3_valid)
+        posted_open <= r3_posted_open;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 16; k++) begin
-      if (rotated_valid[k])
+      if (rst || cut || flush || (full && !rotated_wrap[k]))
+        cur_line[k] <= PAD_DWORD;
+      else if (rotated_here[k] || rotated_wrap[k])
         cur_line[k] <= rotated[k];
     end
   end
 
-  // non-posted slots, oldest first
-  logic              slot_valid [SLOTS];
-  logic              slot_complete [SLOTS];
-  logic              slot_refuse [SLOTS];
-  logic [3:0]        slot_start [SLOTS];
-  logic [3:0]        slot_size [SLOTS];
-  logic [15:0]       slot_stamp [SLOTS];
-  logic [31:0]       slot_data [SLOTS][16];
-  logic [1:0]        head;
-  logic [1:0]        tail;
-  logic [2:0]        slot_count;
-
-  logic              next_slot_valid [SLOTS];
-  logic              next_slot_complete [SLOTS];
-  logic              next_slot_refuse [SLOTS];
-  logic [3:0]        next_slot_start [SLOTS];
-  logic [3:0]        next_slot_size [SLOTS];
-  logic [15:0]       next_slot_stamp [SLOTS];
-  logic [31:0]       next_slot_data [SLOTS][16];
-
-  logic              cont_lane;
-  logic              alloc_a;
-  logic              alloc_b;
-  logic              discard;
-  logic [1:0]        cont_slot;
-  logic [1:0]        b_slot;
-  logic [15:0]       capture;
-
-  logic              out_np_item;
-  logic              out_refuse;
-  logic              info_valid;
-  logic              info_refuse;
-  ur_info_t          info;
-
-  logic              pop_allowed;
-  logic              pop;
-  logic              head_refuse;
-  logic [31:0]       head_data [16];
-  logic [3:0]        head_start;
-  logic [3:0]        head_size;
-  logic [15:0]       head_stamp;
-  logic [31:0]       np_line [16];
+  // the head request, turned to dword 0
+  logic [31:0] np_line [16];
 
   always_comb begin
-    cont_lane = r2_valid && r2_cont_np && !r2_error_cont;
-    alloc_a = r2_valid && r2_a_valid && !a_discard;
-    alloc_b = r2_valid && r2_b_valid && !r2_error_second;
-    discard = r2_valid && r2_cont_np && r2_error_cont;
-    cont_slot = tail - 2'd1;
-    b_slot = tail + {1'b0, alloc_a};
-
-    for (int i = 0; i < SLOTS; i++) begin
-      capture = '0;
-      if (alloc_a && tail == 2'(i))
-        capture = capture | r2_a_mask;
-      if (alloc_b && b_slot == 2'(i))
-        capture = capture | r2_b_mask;
-      if (cont_lane && cont_slot == 2'(i))
-        capture = capture | r2_cont_mask;
-      for (int k = 0; k < 16; k++) begin
-        next_slot_data[i][k] = capture[k] ? r2_data[32*k +: 32] : slot_data[i][k];
-      end
-
-      next_slot_valid[i] = slot_valid[i] && !(discard && cont_slot == 2'(i));
-      next_slot_complete[i] = slot_complete[i] || (cont_lane && cont_slot == 2'(i));
-      next_slot_refuse[i] = slot_refuse[i] || (cont_lane && r2_mode && cont_slot == 2'(i));
-      next_slot_start[i] = slot_start[i];
-      next_slot_size[i] = slot_size[i];
-      next_slot_stamp[i] = slot_stamp[i];
-      if (alloc_a && tail == 2'(i)) begin
-        next_slot_valid[i] = 1'b1;
-        next_slot_complete[i] = r2_a_end;
-        next_slot_refuse[i] = a_refuse;
-        next_slot_start[i] = r2_a_start;
-        next_slot_size[i] = r2_a_size;
-        next_slot_stamp[i] = r2_a_stamp;
-      end
-      if (alloc_b && b_slot == 2'(i)) begin
-        next_slot_valid[i] = 1'b1;
-        next_slot_complete[i] = r2_b_end;
-        next_slot_refuse[i] = refuse_second;
-        next_slot_start[i] = r2_b_start;
-        next_slot_size[i] = r2_b_size;
-        next_slot_stamp[i] = r2_b_stamp;
-      end
-    end
-
-    // a refused request may wait on refuse_ready, so only one is in flight at a time
-    pop_allowed = !posted_write && !(out_np_item && out_refuse) && !(info_valid && info_refuse && !refuse_ready);
-    pop = next_slot_valid[head] && next_slot_complete[head] && pop_allowed;
-    head_refuse = next_slot_refuse[head];
-    head_data = next_slot_data[head];
-    head_start = next_slot_start[head];
-    head_size = next_slot_size[head];
-    head_stamp = next_slot_stamp[head];
-
     for (int j = 0; j < 16; j++) begin
       np_line[j] = 32'd0;
-      if (j < NP_MAX_DWORDS && 4'(j) < head_size)
-        np_line[j] = head_data[(j + int'(head_start)) & 15];
+      if (j < NP_MAX_DWORDS && 4'(j) < slot_size[head])
+        np_line[j] = slot_data[head][(j + int'(slot_start[head])) & 15];
     end
-    np_line[15] = {16'd0, head_stamp};
+    np_line[15] = {16'd0, slot_stamp[head]};
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < SLOTS; i++) begin
-      if (rst)
-        slot_valid[i] <= 1'b0;
-      else
-        slot_valid[i] <= next_slot_valid[i] && !(pop && head == 2'(i));
-      slot_complete[i] <= next_slot_complete[i];
-      slot_refuse[i] <= next_slot_refuse[i];
-      slot_start[i] <= next_slot_start[i];
-      slot_size[i] <= next_slot_size[i];
-      slot_stamp[i] <= next_slot_stamp[i];
-      slot_data[i] <= next_slot_data[i];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      head <= '0;
-      tail <= '0;
-      slot_count <= '0;
-    end else begin
-      head <= head + {1'b0, pop};
-      tail <= tail + {1'b0, alloc_a} + {1'b0, alloc_b} - {1'b0, discard};
-      slot_count <= slot_count + {2'd0, alloc_a} + {2'd0, alloc_b} - {2'd0, discard} - {2'd0, pop};
-    end
-  end
-
-  // line write register
+  // line write register, placed by the macros
   always_ff @(posedge clk) begin
     if (rst) begin
       wr_en <= 1'b0;
@@ -713,10 +723,10 @@ module tru_splitter
       out_np_item <= 1'b0;
       out_refuse <= 1'b0;
     end else begin
-      wr_en <= posted_write || (pop && !head_refuse);
-      wr_np <= pop && !head_refuse;
-      out_np_item <= pop;
-      out_refuse <= pop && head_refuse;
+      wr_en <= posted_write || (pop_write && !slot_refuse[head]);
+      wr_np <= pop_write && !slot_refuse[head];
+      out_np_item <= pop_write;
+      out_refuse <= pop_write && slot_refuse[head];
     end
     for (int k = 0; k < 16; k++) begin
       wr_line[32*k +: 32] <= posted_write ? posted_line[k] : np_line[k];
@@ -812,9 +822,7 @@ module tru_splitter
 
   // space checks
   logic       p_written_1;
-  logic       p_written_2;
   logic       np_written_1;
-  logic       np_written_2;
   logic [4:0] np_pending;
   logic [2:0] p_unseen;
   logic [2:0] np_unseen;
@@ -827,24 +835,20 @@ module tru_splitter
   always_ff @(posedge clk) begin
     if (rst) begin
       p_written_1 <= 1'b0;
-      p_written_2 <= 1'b0;
       np_written_1 <= 1'b0;
-      np_written_2 <= 1'b0;
     end else begin
       p_written_1 <= wr_en && !wr_np;
-      p_written_2 <= p_written_1;
       np_written_1 <= wr_en && wr_np;
-      np_written_2 <= np_written_1;
     end
   end
 
   // the beat now at the port may start two non-posted TLPs that are not decoded yet
   always_comb begin
-    np_pending = {2'd0, slot_count} + {4'd0, alloc_a} + {4'd0, alloc_b} + {3'd0, r1_np_starts};
+    np_pending = {2'd0, slot_count} + {3'd0, r1_np_starts} + {3'd0, r2_np_starts};
     if (np_avail_q && core_tlp_ready)
       np_pending = np_pending + 5'd2;
-    p_unseen = {2'd0, wr_en && !wr_np} + {2'd0, p_written_1} + {2'd0, p_written_2};
-    np_unseen = {2'd0, wr_en && wr_np} + {2'd0, np_written_1} + {2'd0, np_written_2};
+    p_unseen = {2'd0, wr_en && !wr_np} + {2'd0, p_written_1};
+    np_unseen = {2'd0, wr_en && wr_np} + {2'd0, np_written_1};
     fills_unseen = {1'b0, out_np_item && !out_refuse} + {1'b0, fill_valid};
     slots_ok = (np_pending + 5'd2 <= 5'(SLOTS));
     ring_ok = ({1'b0, np_lines_free} >= {4'd0, np_pending} + {6'd0, np_unseen} + 9'd2);
@@ -852,6 +856,8 @@ module tru_splitter
     space_ok = ({1'b0, p_lines_free} >= {6'd0, p_unseen} + 9'(P_MARGIN));
   end
 
+  // while contained, core_np_avail reserves no ring line or fill slot, so a request in a beat granted
+  // that way is refused even when containment has ended before the beat is parsed
   always_ff @(posedge clk) begin
     if (rst) begin
       ready_q <= 1'b0;
@@ -871,12 +877,12 @@ module tru_splitter
   always_comb begin
     slots_writing = 1'b0;
     for (int i = 0; i < SLOTS; i++) begin
-      if (slot_valid[i] && !slot_refuse[i])
+      if (slot_valid[i] && !slot_refuse[i] && !slot_dead[i])
         slots_writing = 1'b1;
     end
     busy = (in_valid && !mode_contained)
-        || (open && open_np && open_write && !open_discard)
-        || (r2_valid && (r2_posted_total != 5'd0 || r2_cont_np || (r2_a_valid && !refuse_first)))
+        || (r2_valid && !mode_contained)
+        || (r3_valid && r3_posted_total != 5'd0)
         || fill != 4'd0
         || posted_open
         || slots_writing

@@ -334,8 +334,9 @@ module tru_tracker
     compare_exclude <= way_wen & {2{fill_head_set == tap_set}};
   end
 
-  // macro read, key compare and way select reach the valid flops in one cycle, so updates to one set need no forwarding
-  assign compare_ways = entry_valid[{compare_set, 1'b0} +: 2];
+  // macro read, key compare and way select reach the valid flops in one cycle, so updates to one set need no forwarding.
+  // only sent entries match, because a stale completion must not free a request that is still held
+  assign compare_ways = entry_valid[{compare_set, 1'b0} +: 2] & entry_sent[{compare_set, 1'b0} +: 2];
 
   always_comb begin
     for (int w = 0; w < 2; w++) begin

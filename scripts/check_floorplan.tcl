@@ -73,12 +73,31 @@ foreach inst $macros {
     }
   }
 }
-judge macro_placement [expr {![llength $problems]}] [expr {[llength $problems] ? [lindex $problems 0] : "fixed, in the core, apart"}]
+judge macro_placement [expr {![llength $problems]}] [expr {[llength $problems] ? [join $problems "; "] : "fixed, in the core, halos apart"}]
 
+# Rows stop 2 um short of every macro. Cells are held to the halo too once they
+# stand on rows, which global placement does not yet ensure.
+set row_origins {}
+set rows_in_halo 0
+foreach row [$block getRows] {
+  dict set row_origins [lindex [$row getOrigin] 1] 1
+  set box [$row getBBox]
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    if {[$box xMin] < [$keep xMax] + $halo && [$keep xMin] - $halo < [$box xMax] &&
+        [$box yMin] < [$keep yMax] + $halo && [$keep yMin] - $halo < [$box yMax]} {
+      incr rows_in_halo
+    }
+  }
+}
 set intruders 0
+set off_rows 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
   set box [$inst getBBox]
+  if {![dict exists $row_origins [$box yMin]]} {
+    incr off_rows
+  }
   foreach macro $macros {
     set keep [$macro getBBox]
     if {[$box xMin] < [$keep xMax] + $halo && [$keep xMin] - $halo < [$box xMax] &&
@@ -87,7 +106,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
-judge macro_halo [expr {$intruders == 0}] "$intruders cells within 2 um of a macro"
+if {$off_rows} {
+  set intruders 0
+}
+judge macro_halo [expr {$rows_in_halo == 0 && $intruders == 0}] \
+  "$rows_in_halo rows and $intruders cells within 2 um of a macro[expr {$off_rows ? ", cells not yet on rows" : ""}]"
 
 # Line macros stand in two columns of four east of the middle, the west column
 # mirrored (MY) and the east column in R0, so that both face the channel.
@@ -124,7 +147,7 @@ if {$ok} {
   set second [dict get $way 1]
   set ok [expr {[$first getOrient] eq "MY" && [$second getOrient] eq "R0" &&
     [[$first getBBox] xMax] < [[$second getBBox] xMin] &&
-    [[$first getBBox] yMax] == [$core yMax] && [[$second getBBox] yMax] == [$core yMax] &&
+    [$core yMax] - [[$first getBBox] yMax] <= 2 * $halo && [$core yMax] - [[$second getBBox] yMax] <= 2 * $halo &&
     [[$second getBBox] xMax] < $west_x}]
   set detail "way 0 [$first getOrient], way 1 [$second getOrient], at the north edge of the west region"
 } else {
@@ -245,7 +268,7 @@ if {$stitched == 0} {
     incr seen $length
     set longest [expr {max($longest, $length)}]
     if {[dict size $domains] != 1} { lappend problems "chain $port spans [dict keys $domains]" }
-    if {[regexp {\.sync_stage1(\[\d+\])?$} [$last getName]]} { lappend problems "chain $port ends on [$last getName]" }
+    if {[first_stage $last]} { lappend problems "chain $port ends on [$last getName]" }
     if {[$net getName] ne [[[$block findBTerm "scan_out\[$port\]"] getNet] getName]} {
       lappend problems "chain $port does not reach scan_out\[$port\]"
     }

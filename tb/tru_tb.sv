@@ -121,7 +121,7 @@ module tru_tb;
   bit want_p_avail;
   bit want_np_avail;
   bit want_cpl_avail;
-  bit tap_enabled;
+  bit tap_any_time;
   bit link_degraded;
   bit link_quiet_check;
 
@@ -575,7 +575,7 @@ module tru_tb;
       history_up[(link_cycle + 1) % 256] = want_link_up;
       tap_valid <= 1'b0;
       tap_hdr <= {4{$urandom()}};
-      if (tap_enabled && want_link_up && rst_link_n) begin
+      if ((want_link_up || tap_any_time) && rst_link_n) begin
         foreach (tap_queue[i]) begin
           if (tap_queue[i].due <= link_cycle) begin
             tap_valid <= 1'b1;
@@ -1088,7 +1088,7 @@ module tru_tb;
     workload_running = 1'b0;
     wait_quiet(20000, "workload at degraded rate");
     begin_case("degraded_random");
-    random_traffic(150, 30, 30, 60);
+    random_traffic(300, 30, 30, 60);
     begin_case("degraded_to_full");
     send_random(30, 20);
     retrain(1'b1, 100);
@@ -1151,7 +1151,7 @@ module tru_tb;
     wait_quiet(2000, "completion credit back");
 
     begin_case("credits_order random");
-    random_traffic(250, 30, 40, 70);
+    random_traffic(600, 30, 40, 70);
   endtask
 
   task automatic case_back_to_back_reads();
@@ -1903,18 +1903,22 @@ module tru_tb;
     reset_pulse(core, link, apb, 0.0);
 
     // accesses in the first cycle after the reset inputs rise
-    if (link) begin
-      add_stray_header(link_cycle + 1);
-      tap_enabled = 1'b1;
-    end
-    if (apb) begin
-      reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID right after the APB reset");
-      reg_expect(REG_CTRL, 32'h3, CTRL_RESET, "CTRL after the APB reset");
-      reg_expect(REG_SPLIT, 32'h7F, SPLIT_RESET, "SPLIT after the APB reset");
-      reg_expect(REG_CONT_TIME, 32'hFFFF, CONT_TIME_RESET, "CONT_TIME after the APB reset");
-      reg_expect(REG_CPL_TIMEOUT, 32'hF_FFFF, CPL_TIMEOUT_RESET, "CPL_TIMEOUT after the APB reset");
-      reg_expect(REG_COMPLETER_ID, 32'hFFFF, 32'h0, "COMPLETER_ID after the APB reset");
-    end
+    fork
+      if (link) begin
+        tap_any_time = 1'b1;
+        add_stray_header(link_cycle + 1);
+        wait_link_cycles(10);
+        tap_any_time = 1'b0;
+      end
+      if (apb) begin
+        reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID right after the APB reset");
+        reg_expect(REG_CTRL, 32'h3, CTRL_RESET, "CTRL after the APB reset");
+        reg_expect(REG_SPLIT, 32'h7F, SPLIT_RESET, "SPLIT after the APB reset");
+        reg_expect(REG_CONT_TIME, 32'hFFFF, CONT_TIME_RESET, "CONT_TIME after the APB reset");
+        reg_expect(REG_CPL_TIMEOUT, 32'hF_FFFF, CPL_TIMEOUT_RESET, "CPL_TIMEOUT after the APB reset");
+        reg_expect(REG_COMPLETER_ID, 32'hFFFF, 32'h0, "COMPLETER_ID after the APB reset");
+      end
+    join
     if (core) begin
       wait_core_ready(1200, "the core reset");
     end
@@ -1922,7 +1926,8 @@ module tru_tb;
       want_link_up = 1'b1;
       wait_core_cycles(100);
       check_link_reset_outcome(core, name);
-      reg_expect(REG_TAP_DROP_COUNT, 32'hFFFF, core ? 32'h0 : tap_drops, "TAP_DROP_COUNT after a header right after the link reset");
+      reg_expect(REG_TAP_DROP_COUNT, 32'hFFFF, core ? 32'h0 : tap_drops,
+                 "TAP_DROP_COUNT after a header right after the link reset");
     end
     wait_quiet(30000, name);
     send_random(30, 30);
@@ -2240,7 +2245,6 @@ module tru_tb;
     want_p_avail = 1'b1;
     want_np_avail = 1'b1;
     want_cpl_avail = 1'b1;
-    tap_enabled = 1'b1;
     core_tlp_valid = 1'b0;
     core_tlp_data = '0;
     core_tlp_sop = '0;
