@@ -102,6 +102,8 @@ place_macro -macro_name [[dict get $way_macros 1] getName] -orientation R0 \
 # channel mouths
 # Half-density blockages at both ends of the line channel and at the open end of
 # the way channel, so that the placer leaves room for the wires that enter them.
+# They stop 1 um inside the rows, because the detailed placer takes them as hard
+# and would find the rows' end caps inside them.
 proc mouth {x1 y1 x2 y2} {
   global block dbu
   set blockage [odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
@@ -109,11 +111,12 @@ proc mouth {x1 y1 x2 y2} {
   $blockage setMaxDensity 50
 }
 set mouth_depth 8.0
-set left [expr {$spine - $channel / 2}]
-set right [expr {$spine + $channel / 2}]
+set inset 3.0
+set left [expr {$spine - $channel / 2 + $inset}]
+set right [expr {$spine + $channel / 2 - $inset}]
 mouth $left $bottom $right [expr {$bottom + $mouth_depth}]
 mouth $left [expr {$bottom + $stack - $mouth_depth}] $right [expr {$bottom + $stack}]
-mouth [expr {$west_middle - $way_channel / 2}] $y [expr {$west_middle + $way_channel / 2}] [expr {$y + $mouth_depth}]
+mouth [expr {$west_middle - $way_channel / 2 + $inset}] $y [expr {$west_middle + $way_channel / 2 - $inset}] [expr {$y + $mouth_depth}]
 
 # rows around the macros
 # Rows are cut 2 um around each macro, which is its halo.

@@ -283,7 +283,7 @@ module tru_hold_buffer
       fill_count_link <= gray_to_bin(fill_gray_link);
   end
 
-  // line reads: one macro cycle, then the capture register
+  // line reads, one macro cycle and then the capture register
   logic                 read_pending;
   logic [6:0]           read_addr;
   logic [LINE_BITS-1:0] read_data;

@@ -101,7 +101,7 @@ module tru_splitter
     in_np_normal <= np_normal_q;
   end
 
-  // first stage: markers and header fields
+  // first stage, markers and header fields
   logic        open;
   logic [31:0] dword [16];
   logic [15:0] start_first;
@@ -203,7 +203,7 @@ module tru_splitter
       else
         next_open = in_cont[15] && !in_eop[15];
     end
-    // counted from every dword, which is shorter than waiting for the header selection
+    // counted at every dword, which is shorter than waiting for the header selection
     for (int k = 0; k < 16; k++) begin
       np_start[k] = in_sop[k] && header_class(dword[k][31:24]) == CLASS_NON_POSTED;
     end
@@ -282,7 +282,7 @@ module tru_splitter
     r2_has_posted <= in_valid && (class_first == CLASS_POSTED || class_first == CLASS_COMPLETION || class_second == CLASS_POSTED || class_second == CLASS_COMPLETION);
   end
 
-  // second stage: framing checks, modes and posted dwords
+  // second stage, framing checks, modes and posted dwords
   logic        open_discard;
   logic [10:0] remaining;
   logic        open_posted;
@@ -775,7 +775,7 @@ module tru_splitter
     request.byte_count = 12'd4;
     request.lower_addr = 7'd0;
 
-    // memory reads: byte count and lower address of a first completion
+    // byte count and lower address of a memory read's first completion
     if (request_kind == TYPE_MEM || request_kind == TYPE_MEM_LOCKED) begin
       request.lower_addr = {request_address, first_be == 4'd0 ? 2'd0 : first_skip};
       if (request_length != 10'd1) begin
@@ -793,7 +793,7 @@ module tru_splitter
       end
     end
 
-    // atomics: the operand size
+    // operand size of an atomic
     if (request_kind == TYPE_FETCH_ADD || request_kind == TYPE_SWAP)
       request.byte_count = {request_length, 2'b00};
     if (request_kind == TYPE_CAS)

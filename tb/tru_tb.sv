@@ -189,7 +189,7 @@ module tru_tb;
   bit beat_forced;
   tlp_item beat_next_open;
   int beat_next_offset;
-  int beat_pops;
+  int beat_taken[$];
   bit core_accept_sampled;
   bit core_np_avail_sampled;
   bit cpl_accept_sampled;
@@ -201,7 +201,8 @@ module tru_tb;
     int position;
     int sops;
     int np_starts;
-    int pops;
+    int scan;
+    int taken[$];
     int count;
     tlp_item item;
     tlp_item next;
@@ -216,7 +217,7 @@ module tru_tb;
     position = 0;
     sops = 0;
     np_starts = 0;
-    pops = 0;
+    scan = 0;
     beat_items.delete();
     beat_starts.delete();
     beat_ends.delete();
@@ -227,20 +228,24 @@ module tru_tb;
 
     while (position < LANES) begin
       if (item == null) begin
-        if (pops >= core_queue.size() || sops >= core_max_sops) begin
+        if (scan >= core_queue.size() || sops >= core_max_sops) begin
           break;
         end
         if (core_gap_pct > 0 && $urandom_range(0, 99) < core_gap_pct) begin
           position += $urandom_range(1, 5);
           continue;
         end
-        next = core_queue[pops];
+        next = core_queue[scan];
+
+        // posted and completion TLPs pass a read that waits for core_np_avail, as a PCIe core lets them
         if (next.kind == KIND_NON_POSTED && !next.ignore_np_avail && (!np_allowed || np_starts >= HDR_LANES)) begin
-          break;
+          scan++;
+          continue;
         end
         item = next;
         offset = 0;
-        pops++;
+        taken.push_back(scan);
+        scan++;
         sop[position] = 1'b1;
         sops++;
         if (item.kind == KIND_NON_POSTED) begin
@@ -276,7 +281,7 @@ module tru_tb;
 
     beat_next_open = item;
     beat_next_offset = offset;
-    beat_pops = pops;
+    beat_taken = taken;
     core_tlp_valid <= beat_items.size() > 0;
     core_tlp_data <= data;
     core_tlp_sop <= sop;
@@ -298,9 +303,10 @@ module tru_tb;
     end
     core_open = beat_next_open;
     core_open_offset = beat_next_offset;
-    for (int i = 0; i < beat_pops; i++) begin
-      void'(core_queue.pop_front());
+    for (int i = beat_taken.size() - 1; i >= 0; i--) begin
+      core_queue.delete(beat_taken[i]);
     end
+    beat_taken.delete();
     beat_items.delete();
   endfunction
 
@@ -770,6 +776,27 @@ module tru_tb;
     end
   endtask
 
+  // only reads still wait at the core, since they may wait for core_np_avail
+  task automatic wait_core_reads_only(int limit, string what);
+    int waited;
+    bit others;
+    waited = 0;
+    do begin
+      others = core_open != null;
+      foreach (core_queue[i]) begin
+        others |= core_queue[i].kind != KIND_NON_POSTED;
+      end
+      if (others) begin
+        @(posedge cclk);
+        waited++;
+      end
+    end while (others && waited < limit);
+    if (waited >= limit) begin
+      model.fail($sformatf("posted TLPs stalled %0d cycles behind %0d waiting TLPs (%s): core_tlp_ready %b, core_np_avail %b",
+                           limit, core_queue.size(), what, core_tlp_ready, core_np_avail));
+    end
+  endtask
+
   // everything taken, on the link and answered
   task automatic wait_quiet(int limit, string what);
     int waited;
@@ -1105,7 +1132,7 @@ module tru_tb;
       send(factory.mwr($urandom_range(1, 40), 1'b0));
       send(factory.cpl_out($urandom_range(0, 8)));
     end
-    wait_core_sent(5000, "with link_np_avail low");
+    wait_core_reads_only(5000, "with link_np_avail low");
     wait_link_cycles(300);
     if (model.posted_queue.size() != 0) begin
       model.fail($sformatf("%0d posted-ring TLPs stuck behind blocked reads", model.posted_queue.size()));
@@ -1621,6 +1648,7 @@ module tru_tb;
   task automatic case_contain_framing();
     tlp_item reads[$];
     tlp_item item;
+    bit sent_before[$];
     begin_case("contain_framing");
     for (int i = 0; i < 4; i++) begin
       item = factory.random_read();
@@ -1630,16 +1658,28 @@ module tru_tb;
     end
     wait_core_sent(1000, "reads before the framing error");
     wait_link_cycles(40);
+
+    // a read whose fill waits for a busy set is still held, and is answered with a UR
+    foreach (reads[i]) begin
+      sent_before.push_back(reads[i].state == STATE_SENT);
+    end
     send(short_write());
     wait_status(STATUS_CONTAINED, 1'b1, 100, "framing error");
     reg_expect(REG_STATUS, 32'h0F, 32'h09, "framing cause");
     release_containment("contain_framing");
     wait_quiet(5000, "completions after the framing error");
     foreach (reads[i]) begin
-      if (reads[i].state != STATE_DONE_REAL) begin
+      if (sent_before[i] && reads[i].state != STATE_DONE_REAL) begin
         model.fail($sformatf("read id %0d, sent before the framing error, ended %s", reads[i].id,
                              reads[i].state.name()));
       end
+      if (!sent_before[i] && reads[i].state != STATE_DONE_UR) begin
+        model.fail($sformatf("read id %0d, held at the framing error, ended %s", reads[i].id,
+                             reads[i].state.name()));
+      end
+    end
+    if (sent_before.size() == 0 || !sent_before[0]) begin
+      model.fail("contain_framing: the first read was not sent before the framing error");
     end
   endtask
 
