@@ -359,6 +359,7 @@ package tru_tb_pkg;
 
     function void set_request(tlp_item item, logic [15:0] requester_id, logic [13:0] tag);
       item.kind = KIND_NON_POSTED;
+      item.locked = 1'b0;
       item.requester_id = requester_id;
       item.tag = tag;
       item.tc = 3'($urandom_range(0, 7));
