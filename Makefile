@@ -32,7 +32,7 @@ FLOORPLAN_KEY := $(SCAN_KEY) $(call key,flow/floorplan.tcl)
 PDN_KEY := $(FLOORPLAN_KEY) $(call key,flow/pdn.tcl)
 GLOBAL_KEY := $(PDN_KEY) $(call key,flow/global.tcl flow/layers.tcl $(CONSTRAINTS))
 STITCH_KEY := $(GLOBAL_KEY) $(call key,flow/stitch.tcl)
-PLACE_KEY := $(STITCH_KEY) $(call key,flow/place.tcl flow/picture.py $(CONSTRAINTS))
+PLACE_KEY := $(STITCH_KEY) $(call key,flow/place.tcl $(CONSTRAINTS))
 
 $(BUILD)/%.key: FORCE
 	@mkdir -p $(@D)
@@ -42,7 +42,7 @@ FORCE:
 
 .DEFAULT_GOAL := place
 
-.PHONY: synth scan floorplan pdn global stitch place flow-ci check-floorplan check-floorplan-fault
+.PHONY: synth scan floorplan pdn global stitch place picture ci flow-ci check-floorplan check-floorplan-fault
 
 synth: $(BUILD)/synth.v
 scan: $(BUILD)/scan.odb
@@ -51,6 +51,7 @@ pdn: $(BUILD)/pdn.odb
 global: $(BUILD)/global.odb
 stitch: $(BUILD)/stitched.odb
 place: $(BUILD)/placed.odb
+picture: $(BUILD)/placed.png
 
 $(BUILD)/synth.v: $(BUILD)/synth.key
 	$(YOSYS) -l $(BUILD)/synth.log -c flow/synth.tcl
@@ -72,9 +73,15 @@ $(BUILD)/stitched.odb: $(BUILD)/stitch.key $(BUILD)/global.odb
 
 $(BUILD)/placed.odb: $(BUILD)/place.key $(BUILD)/stitched.odb
 	$(OPENROAD) -log $(BUILD)/place.log flow/place.tcl
-	python3 flow/picture.py
+
+# The picture needs a display, which xvfb-run (Debian package xvfb) provides.
+$(BUILD)/placed.png: $(BUILD)/placed.odb flow/picture.tcl
+	xvfb-run -a $(OPENROAD) -no_splash flow/picture.tcl
 
 # continuous integration
+ci:
+	bash scripts/ci.sh
+
 # Through global placement and the scan chains. A constraint that matches nothing
 # is only a warning in OpenSTA, so the log is searched for it.
 flow-ci: $(BUILD)/stitched.odb

@@ -87,10 +87,13 @@ scan_out       out    16    tclk  Scan chain outputs
 ============== ====== ===== ===== ==========================================================
 
 No output depends combinationally on an input. In functional operation
-``test_mode`` and ``scan_en`` are 0 and ``scan_out`` is undefined. The unit
-keeps ``link_tx_valid`` and ``core_cpl_valid`` high, and the beat or
-completion unchanged, from the cycle a transfer is offered until it is taken.
-Data outputs are undefined while their valid signal is low, and
+``test_mode`` and ``scan_en`` are 0 and ``scan_out`` is undefined. With
+``test_mode`` at 1 and ``scan_en`` at 0 the unit works as in functional
+operation, except that ``tclk`` clocks every register in place of ``cclk``,
+lclk and ``pclk``. ``test_mode`` may change only while the three resets are
+asserted. The unit keeps ``link_tx_valid`` and ``core_cpl_valid`` high, and
+the beat or completion unchanged, from the cycle a transfer is offered until it
+is taken. Data outputs are undefined while their valid signal is low, and
 ``link_tx_sop``, ``link_tx_eop`` and ``link_tx_abort`` are 0 then.
 
 TLP headers and classes

@@ -75,7 +75,10 @@ set macro [lindex [dict values $line_macros] 0]
 set macro_width [expr {double([[$macro getMaster] getWidth]) / $dbu}]
 set macro_height [expr {double([[$macro getMaster] getHeight]) / $dbu}]
 set channel 25.0
-set gap 4.5
+
+# Macros in a column stand 4.1 um apart, just over two halos, so that no row
+# fits between them to be left without a strap.
+set gap 4.1
 set spine [expr {0.6 * $width}]
 set stack [expr {4 * $macro_height + 3 * $gap}]
 set bottom [expr {($height - $stack) / 2}]

@@ -38,6 +38,7 @@ module tru_egress
   localparam int NP_BITS = 32 * NP_MAX_DWORDS;
   localparam int DRY_WAIT = 4;
   localparam int REACH_SPAN = 2 * HDR_LANES;
+  localparam int PAD_HOP = HDR_LANES > 1 ? HDR_LANES - 2 : 0;
 
   // what a header at this dword would give
   typedef struct packed {
@@ -94,6 +95,10 @@ module tru_egress
   endfunction
 
   logic stopping;
+  logic up_sampled;
+  logic p_avail_sampled;
+  logic np_avail_sampled;
+  logic cpl_avail_sampled;
   logic clear_seen;
   logic running;
   logic can_start;
@@ -103,19 +108,30 @@ module tru_egress
   logic [1:0] read_np_pending;
 
   logic [LINE_BITS-1:0]          p_line [POSTED_SLOTS];
-  logic [LINE_BITS-1:0]          next_line;
-  logic [LINE_BITS-1:0]          decode_line;
+  dword_info_t [LINE_DWORDS-1:0] arrival_info;
+  logic [LINE_DWORDS-1:0]        arrival_pad_after;
+  dword_info_t [LINE_DWORDS-1:0] p_info [POSTED_SLOTS];
+  logic [LINE_DWORDS-1:0]        p_pad_after [POSTED_SLOTS];
   dword_info_t [LINE_DWORDS-1:0] line_info;
-  logic                          next_stored;
-  logic                          head_load;
+  logic [LINE_DWORDS-1:0]        line_pad_after;
   logic [POSTED_SLOTS-1:0]       p_write_slot;
   logic [POSTED_SLOTS-1:0]       p_read_slot;
   logic [POSTED_SLOTS-1:0]       p_next_slot;
   logic [SLOT_BITS-1:0]          p_stored;
   logic [SLOT_BITS:0]            p_used;
   logic [LINE_BITS-1:0]          head_line;
-  dword_info_t [LINE_DWORDS-1:0] head_info;
   logic                          head_valid;
+
+  logic [POSTED_SLOTS:0]         decode_select;
+  logic [POSTED_SLOTS:0]         decode_select_step;
+  logic [POSTED_SLOTS-1:0]       p_read_step;
+  logic [SLOT_BITS-1:0]          p_stored_next;
+  dword_info_t                   hop_info [HDR_LANES][LINE_DWORDS];
+  logic [LINE_DWORDS-1:0]        hop_pad;
+  dword_info_t                   head_table [2][HDR_LANES][LINE_DWORDS];
+  logic [LINE_DWORDS-1:0]        head_pad [2];
+  logic                          head_side;
+  logic [LINE_DWORDS-1:0]        cursor_hot;
 
   logic [NP_BITS-1:0]    np_data [NP_SLOTS];
   logic [3:0]            np_size [NP_SLOTS];
@@ -132,7 +148,9 @@ module tru_egress
   logic [REACH_SPAN-1:0] reach_arrival;
   logic [HDR_LANES-1:0]  reach [NP_SLOTS];
   logic [HDR_LANES:0]    sent_shift;
-  logic [COUNT_BITS-1:0] fills_ahead;
+  logic [COUNT_BITS-1:0] np_started_next;
+  logic                  fill_ahead;
+  logic                  second_fill_ahead;
   logic [COUNT_BITS-1:0] np_started;
 
   logic [3:0]            line_pos;
@@ -181,9 +199,26 @@ module tru_egress
   logic [15:0]           out_eop;
   logic                  out_abort;
 
+  // link state and credits, sampled
+  // The interface allows four cycles from a sample to the beat, and a registered copy keeps the input delay off the
+  // header chain.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      up_sampled <= 1'b0;
+      p_avail_sampled <= 1'b0;
+      np_avail_sampled <= 1'b0;
+      cpl_avail_sampled <= 1'b0;
+    end else begin
+      up_sampled <= link_up;
+      p_avail_sampled <= link_p_avail;
+      np_avail_sampled <= link_np_avail;
+      cpl_avail_sampled <= link_cpl_avail;
+    end
+  end
+
   // run state
   assign running = !stopped && !stopping;
-  assign can_start = running && !stop_req && link_up;
+  assign can_start = running && !stop_req && up_sampled;
   assign advance = !out_valid || link_tx_ready;
 
   always_ff @(posedge clk) begin
@@ -233,20 +268,30 @@ module tru_egress
 
   always_comb begin
     head_line = '0;
-    next_line = '0;
     for (int i = 0; i < POSTED_SLOTS; i++) begin
       head_line = head_line | (p_line[i] & {LINE_BITS{p_read_slot[i]}});
-      next_line = next_line | (p_line[i] & {LINE_BITS{p_next_slot[i]}});
     end
   end
 
-  // decode the line that becomes head next, either stored or arriving
-  assign next_stored = p_stored > SLOT_BITS'(1);
-  assign decode_line = next_stored ? next_line : rd_line;
-
+  // arriving line decode
+  // A pad_after bit holds the pad flag of the header that follows the one at its dword.
   always_comb begin
     for (int i = 0; i < LINE_DWORDS; i++) begin
-      line_info[i] = decode_dword(decode_line[32*i+24 +: 8], decode_line[32*i+15], decode_line[32*i +: 10], i);
+      arrival_info[i] = decode_dword(rd_line[32*i+24 +: 8], rd_line[32*i+15], rd_line[32*i +: 10], i);
+    end
+    for (int i = 0; i < LINE_DWORDS; i++) begin
+      arrival_pad_after[i] = arrival_info[arrival_info[i].low].pad;
+    end
+  end
+
+  // next head line, stored or arriving
+  // Every posted slot keeps its line decoded, and the select is a registered one-hot, so no adder sits on this path.
+  always_comb begin
+    line_info = arrival_info & {$bits(line_info){decode_select[POSTED_SLOTS]}};
+    line_pad_after = arrival_pad_after & {LINE_DWORDS{decode_select[POSTED_SLOTS]}};
+    for (int i = 0; i < POSTED_SLOTS; i++) begin
+      line_info = line_info | (p_info[i] & {$bits(line_info){decode_select[i]}});
+      line_pad_after = line_pad_after | (p_pad_after[i] & {LINE_DWORDS{decode_select[i]}});
     end
   end
 
@@ -257,6 +302,8 @@ module tru_egress
     for (int i = 0; i < POSTED_SLOTS; i++) begin
       if (rd_valid && !read_np_pending[1] && p_write_slot[i]) begin
         p_line[i] <= rd_line;
+        p_info[i] <= arrival_info;
+        p_pad_after[i] <= arrival_pad_after;
       end
     end
     if (rd_valid && read_np_pending[1]) begin
@@ -266,12 +313,37 @@ module tru_egress
     end
   end
 
+  // header chain tables
+  // Entry p of hop h describes the h-th header after the one at dword p, and hop_pad the pad flag one hop further.
+  always_comb begin
+    for (int p = 0; p < LINE_DWORDS; p++) begin
+      hop_info[0][p] = line_info[p];
+    end
+    for (int h = 1; h < HDR_LANES; h++) begin
+      for (int p = 0; p < LINE_DWORDS; p++) begin
+        hop_info[h][p] = line_info[hop_info[h-1][p].low];
+      end
+    end
+    for (int p = 0; p < LINE_DWORDS; p++) begin
+      if (HDR_LANES == 1) begin
+        hop_pad[p] = line_pad_after[p];
+      end else begin
+        hop_pad[p] = line_pad_after[hop_info[PAD_HOP][p].low];
+      end
+    end
+  end
+
+  // two table sides
+  // The side not in use takes the line that becomes head next in every cycle, whatever the pop, so the pop stays off
+  // the table enables. A side is read only after it has loaded for a cycle.
   assign head_valid = p_stored != '0;
-  assign head_load = head_valid ? advance && pop : rd_valid && !read_np_pending[1];
 
   always_ff @(posedge clk) begin
-    if (head_load) begin
-      head_info <= line_info;
+    for (int k = 0; k < 2; k++) begin
+      if (!head_valid || head_side != 1'(k)) begin
+        head_table[k] <= hop_info;
+        head_pad[k] <= hop_pad;
+      end
     end
   end
 
@@ -281,8 +353,11 @@ module tru_egress
   assign np_second_valid = np_write_ptr - np_read_ptr > (NP_SLOT_BITS+1)'(1);
 
   // non-posted head
-  assign fills_ahead = fill_count - np_started;
-  assign np_ready = np_head_valid && fills_ahead != '0 && link_np_avail && can_start;
+  // fill counts ahead by equality, to keep a subtractor off the read decision
+  assign np_started_next = np_started + 1'b1;
+  assign fill_ahead = fill_count != np_started;
+  assign second_fill_ahead = fill_ahead && fill_count != np_started_next;
+  assign np_ready = np_head_valid && fill_ahead && np_avail_sampled && can_start;
 
   // sums for every possible start count are formed early, the count only selects
   always_comb begin
@@ -292,7 +367,7 @@ module tru_egress
   end
 
   // only one read fits a beat, so posted lanes after it also wait for an older second read
-  assign np_second_ready = np_second_valid && fills_ahead > COUNT_BITS'(1) && link_np_avail && can_start;
+  assign np_second_ready = np_second_valid && second_fill_ahead && np_avail_sampled && can_start;
   assign np_older = reach[np_read_ptr[NP_SLOT_BITS-1:0]];
   assign np_second_older = reach[NP_SLOT_BITS'(np_read_ptr + 1'b1)];
 
@@ -321,17 +396,33 @@ module tru_egress
   assign rest_fills_line = in_tlp && tlp_end[10:4] != 7'd0;
   assign rest_ends_here = in_tlp && tlp_end <= 11'd16;
 
+  // table lookup, one-hot select
+  always_comb begin
+    for (int j = 0; j <= HDR_LANES; j++) begin
+      lane_info[j] = '0;
+    end
+    for (int k = 0; k < 2; k++) begin
+      for (int p = 0; p < LINE_DWORDS; p++) begin
+        if (head_side == 1'(k) && cursor_hot[p]) begin
+          for (int j = 0; j < HDR_LANES; j++) begin
+            lane_info[j] = lane_info[j] | head_table[k][j][p];
+          end
+          lane_info[HDR_LANES].pad = lane_info[HDR_LANES].pad | head_pad[k][p];
+        end
+      end
+    end
+  end
+
   // header chain
   always_comb begin
     cursor[0] = tlp_end[3:0];
     live[0] = posted_open && !rest_fills_line;
     for (int j = 0; j < HDR_LANES; j++) begin
-      lane_info[j] = head_info[cursor[j]];
       start[j] = live[j] && !lane_info[j].pad && can_start;
       if (lane_info[j].completion) begin
-        start[j] = start[j] && link_cpl_avail;
+        start[j] = start[j] && cpl_avail_sampled;
       end else begin
-        start[j] = start[j] && link_p_avail;
+        start[j] = start[j] && p_avail_sampled;
       end
       if (j + int'(np_go) >= HDR_LANES) begin
         start[j] = 1'b0;
@@ -345,7 +436,6 @@ module tru_egress
       live[j+1] = start[j] && !lane_info[j].over;
       cursor[j+1] = lane_info[j].low;
     end
-    lane_info[HDR_LANES] = head_info[cursor[HDR_LANES]];
   end
 
   always_comb begin
@@ -481,10 +571,24 @@ module tru_egress
   assign np_release = link_tx_valid && link_tx_ready && out_np;
 
   // ring pointers and counts
+  assign p_read_step = advance && pop ? p_next_slot : p_read_slot;
+  assign p_stored_next = advance && pop ? p_stored_step - 1'b1 : p_stored_step;
+
+  always_comb begin
+    decode_select_step = '0;
+    if (p_stored_next > SLOT_BITS'(1)) begin
+      decode_select_step[POSTED_SLOTS-1:0] = {p_read_step[POSTED_SLOTS-2:0], p_read_step[POSTED_SLOTS-1]};
+    end else begin
+      decode_select_step[POSTED_SLOTS] = 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst || stopped) begin
       p_write_slot <= POSTED_SLOTS'(1);
       p_read_slot <= POSTED_SLOTS'(1);
+      decode_select <= (POSTED_SLOTS+1)'(1) << POSTED_SLOTS;
+      head_side <= 1'b0;
       p_stored <= '0;
       p_used <= '0;
       np_write_ptr <= '0;
@@ -500,17 +604,18 @@ module tru_egress
       end
       if (advance && pop) begin
         p_read_slot <= p_next_slot;
+        head_side <= !head_side;
       end
+      decode_select <= decode_select_step;
       if (advance && np_go) begin
         np_read_ptr <= np_read_ptr + 1'b1;
       end
       if (advance && pop) begin
         p_used <= p_used_step - 1'b1;
-        p_stored <= p_stored_step - 1'b1;
       end else begin
         p_used <= p_used_step;
-        p_stored <= p_stored_step;
       end
+      p_stored <= p_stored_next;
       if (advance && np_go) begin
         np_used <= np_used_step - 1'b1;
       end else begin
@@ -525,10 +630,12 @@ module tru_egress
     if (rst || stopped) begin
       line_pos <= '0;
       tlp_end <= '0;
+      cursor_hot <= LINE_DWORDS'(1);
       in_tlp <= 1'b0;
     end else if (advance) begin
       line_pos <= next_pos;
       tlp_end <= next_end;
+      cursor_hot <= LINE_DWORDS'(1) << next_end[3:0];
       in_tlp <= next_in_tlp;
     end
   end
@@ -546,7 +653,7 @@ module tru_egress
     if (rst || stopped) begin
       np_started <= np_sent_count;
     end else if (advance && np_go) begin
-      np_started <= np_started + 1'b1;
+      np_started <= np_started_next;
     end
   end
 

@@ -134,6 +134,7 @@ module tru_splitter
   logic        next_open;
   logic [1:0]  r1_np_starts;
   logic [15:0] np_start;
+  logic [15:0] posted_start;
 
   always_comb begin
     for (int k = 0; k < 16; k++) begin
@@ -203,9 +204,11 @@ module tru_splitter
       else
         next_open = in_cont[15] && !in_eop[15];
     end
-    // counted at every dword, which is shorter than waiting for the header selection
+
+    // classes decoded at every dword, which is shorter than waiting for the header selection
     for (int k = 0; k < 16; k++) begin
       np_start[k] = in_sop[k] && header_class(dword[k][31:24]) == CLASS_NON_POSTED;
+      posted_start[k] = in_sop[k] && header_class(dword[k][31:24]) inside {CLASS_POSTED, CLASS_COMPLETION};
     end
     r1_np_starts = 2'd0;
     if (in_valid && np_start != 16'd0)
@@ -279,7 +282,7 @@ module tru_splitter
     r2_open_after <= next_open;
     r2_np_grant <= in_np_grant;
     r2_np_normal <= in_np_normal;
-    r2_has_posted <= in_valid && (class_first == CLASS_POSTED || class_first == CLASS_COMPLETION || class_second == CLASS_POSTED || class_second == CLASS_COMPLETION);
+    r2_has_posted <= in_valid && (posted_start & (start_first | start_second)) != 16'd0;
   end
 
   // second stage, framing checks, modes and posted dwords
@@ -369,8 +372,14 @@ module tru_splitter
     for (int k = 0; k < 16; k++) begin
       posted_total = posted_total + {4'd0, posted_mask[k]};
     end
-    shift_first = r2_pos_first - (cont_posted ? remaining[3:0] : 4'd0);
-    shift_second = r2_pos_second - (cont_posted ? remaining[3:0] : 4'd0) - (first_posted ? r2_marked_first[3:0] : 4'd0);
+    // every difference is formed from flops, and the TLP classes only pick one
+    shift_first = cont_posted ? r2_pos_first - remaining[3:0] : r2_pos_first;
+    case ({first_posted, cont_posted})
+      2'b00: shift_second = r2_pos_second;
+      2'b01: shift_second = r2_pos_second - remaining[3:0];
+      2'b10: shift_second = r2_pos_second - r2_marked_first[3:0];
+      default: shift_second = r2_pos_second - r2_marked_first[3:0] - remaining[3:0];
+    endcase
     for (int k = 0; k < 16; k++) begin
       shift[k] = 4'd0;
       if (r2_in_first[k])
@@ -703,16 +712,78 @@ module tru_splitter
     end
   end
 
+  // head selects
+  // the slot, rotation and length of the head request are registered one-hot, so the line multiplexer
+  // starts from flops. Both candidates for the next head are decoded, and the late pop only picks one.
+  logic [1:0]       head_step;
+  logic [3:0]       start_stay;
+  logic [3:0]       start_step;
+  logic [3:0]       size_stay;
+  logic [3:0]       size_step;
+  logic [SLOTS-1:0] head_select;
+  logic [15:0]      head_rotate;
+  logic [15:0]      head_keep;
+
+  always_comb begin
+    head_step = head + 2'd1;
+    start_stay = slot_start[head];
+    size_stay = slot_size[head];
+    start_step = slot_start[head_step];
+    size_step = slot_size[head_step];
+
+    if (lane_a && tail == head) begin
+      start_stay = a_first ? r2_pos_first : r2_pos_second;
+      size_stay = a_first ? size_first[3:0] : size_second[3:0];
+    end else if (lane_b && b_slot == head) begin
+      start_stay = r2_pos_second;
+      size_stay = size_second[3:0];
+    end
+
+    if (lane_a && tail == head_step) begin
+      start_step = a_first ? r2_pos_first : r2_pos_second;
+      size_step = a_first ? size_first[3:0] : size_second[3:0];
+    end else if (lane_b && b_slot == head_step) begin
+      start_step = r2_pos_second;
+      size_step = size_second[3:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      head_select <= SLOTS'(1);
+    else if (pop)
+      head_select <= {head_select[SLOTS-2:0], head_select[SLOTS-1]};
+    for (int k = 0; k < 16; k++) begin
+      head_rotate[k] <= pop ? (start_step == 4'(k)) : (start_stay == 4'(k));
+      head_keep[k] <= (k < NP_MAX_DWORDS) && (pop ? 4'(k) < size_step : 4'(k) < size_stay);
+    end
+  end
+
   // the head request, turned to dword 0
+  logic [31:0] head_data [16];
+  logic [15:0] head_stamp;
   logic [31:0] np_line [16];
 
   always_comb begin
+    head_stamp = '0;
+    for (int k = 0; k < 16; k++) begin
+      head_data[k] = '0;
+    end
+    for (int i = 0; i < SLOTS; i++) begin
+      head_stamp = head_stamp | (slot_stamp[i] & {16{head_select[i]}});
+      for (int k = 0; k < 16; k++) begin
+        head_data[k] = head_data[k] | (slot_data[i][k] & {32{head_select[i]}});
+      end
+    end
+
     for (int j = 0; j < 16; j++) begin
       np_line[j] = 32'd0;
-      if (j < NP_MAX_DWORDS && 4'(j) < slot_size[head])
-        np_line[j] = slot_data[head][(j + int'(slot_start[head])) & 15];
+      for (int k = 0; k < 16; k++) begin
+        np_line[j] = np_line[j] | (head_data[(j + k) & 15] & {32{head_rotate[k]}});
+      end
+      np_line[j] = np_line[j] & {32{head_keep[j]}};
     end
-    np_line[15] = {16'd0, slot_stamp[head]};
+    np_line[15] = {16'd0, head_stamp};
   end
 
   // line write register, placed by the macros
@@ -828,8 +899,7 @@ module tru_splitter
   logic [2:0] np_unseen;
   logic [1:0] fills_unseen;
   logic       slots_ok;
-  logic       ring_ok;
-  logic       fills_ok;
+  logic       normal_ok;
   logic       space_ok;
 
   always_ff @(posedge clk) begin
@@ -843,16 +913,26 @@ module tru_splitter
   end
 
   // the beat now at the port may start two non-posted TLPs that are not decoded yet
+  // the checks are made for each count of starts in the input register, whose decode arrives last
+  logic [4:0] np_known;
+  logic [2:0] slots_ok_for;
+  logic [2:0] normal_ok_for;
+
   always_comb begin
-    np_pending = {2'd0, slot_count} + {3'd0, r1_np_starts} + {3'd0, r2_np_starts};
+    np_known = {2'd0, slot_count} + {3'd0, r2_np_starts};
     if (np_avail_q && core_tlp_ready)
-      np_pending = np_pending + 5'd2;
+      np_known = np_known + 5'd2;
     p_unseen = {2'd0, wr_en && !wr_np} + {2'd0, p_written_1};
     np_unseen = {2'd0, wr_en && wr_np} + {2'd0, np_written_1};
     fills_unseen = {1'b0, out_np_item && !out_refuse} + {1'b0, fill_valid};
-    slots_ok = (np_pending + 5'd2 <= 5'(SLOTS));
-    ring_ok = ({1'b0, np_lines_free} >= {4'd0, np_pending} + {6'd0, np_unseen} + 9'd2);
-    fills_ok = ({2'd0, fill_free} >= np_pending + {3'd0, fills_unseen} + 6'd2);
+    for (int n = 0; n < 3; n++) begin
+      np_pending = np_known + 5'(n);
+      slots_ok_for[n] = (np_pending + 5'd2 <= 5'(SLOTS));
+      normal_ok_for[n] = ({1'b0, np_lines_free} >= {4'd0, np_pending} + {6'd0, np_unseen} + 9'd2)
+                      && ({2'd0, fill_free} >= np_pending + {3'd0, fills_unseen} + 6'd2);
+    end
+    slots_ok = slots_ok_for[r1_np_starts];
+    normal_ok = normal_ok_for[r1_np_starts];
     space_ok = ({1'b0, p_lines_free} >= {6'd0, p_unseen} + 9'(P_MARGIN));
   end
 
@@ -865,8 +945,8 @@ module tru_splitter
       np_normal_q <= 1'b0;
     end else begin
       ready_q <= cfg_enable && !hold_input && (contained || space_ok);
-      np_avail_q <= slots_ok && (contained || (ring_ok && fills_ok));
-      np_normal_q <= slots_ok && ring_ok && fills_ok;
+      np_avail_q <= slots_ok && (contained || normal_ok);
+      np_normal_q <= slots_ok && normal_ok;
     end
   end
 

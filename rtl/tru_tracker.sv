@@ -101,6 +101,9 @@ module tru_tracker
   logic [2:0] fill_head_next;
   logic [6:0] fill_push_set;
   logic [6:0] fill_head_set;
+  logic [TRACKER_SETS-1:0] fill_head_select;
+  logic [6:0] fill_stay_set;
+  logic [6:0] fill_step_set;
   logic [1:0] fill_head_ways;
   logic       fill_push;
   logic       fill_go;
@@ -115,11 +118,14 @@ module tru_tracker
   logic [6:0] unsent_head;
   logic [6:0] unsent_tail;
   logic [7:0] unsent_used;
+  logic       unsent_write;
+  logic [6:0] unsent_write_index;
+  logic [7:0] unsent_write_entry;
   logic [COUNT_BITS-1:0] sent_seen;
   logic       sent_step;
   logic       sent_pop;
   logic       sent_pop_valid;
-  logic [7:0] sent_pop_entry;
+  logic [7:0] unsent_head_entry;
 
   // read port
   logic [6:0] tap_set;
@@ -142,6 +148,12 @@ module tru_tracker
   logic        compare_retire;
   logic [1:0]  compare_exclude;
   logic [1:0]  compare_ways;
+  logic [1:0]  tap_valid_ways;
+  logic [1:0]  tap_sent_ways;
+  logic [1:0]  tap_retire_ways;
+  logic [1:0]  tap_free_ways;
+  logic [1:0]  tap_fill_ways;
+  logic [1:0]  tap_sent_mark;
   logic [1:0]  way_hit;
   logic [1:0]  way_take;
   logic [TRACKER_SETS-1:0] compare_set_select;
@@ -154,7 +166,6 @@ module tru_tracker
   logic [15:0] tick_period;
   logic [3:0]  tick_now;
   logic [3:0]  timeout_limit;
-  logic [4:0]  sweep_group;
   logic [7:0]  sweep_expired;
   logic [7:0]  sweep_valid;
   logic [7:0]  sweep_sent;
@@ -163,6 +174,7 @@ module tru_tracker
 
   // ur answers
   logic [4:0]  answer_group;
+  logic [31:0] answer_group_select;
   logic [7:0]  group_pending;
   logic [7:0]  group_valid;
   logic [7:0]  group_waiting;
@@ -178,7 +190,13 @@ module tru_tracker
 
   // fill queue head
   assign fill_push = fill_valid && !rst;
-  assign fill_head_ways = entry_valid[{fill_head_set, 1'b0} +: 2];
+  always_comb begin
+    fill_head_ways = '0;
+    for (int s = 0; s < TRACKER_SETS; s++) begin
+      fill_head_ways |= {2{fill_head_select[s]}} & entry_valid[2*s +: 2];
+    end
+  end
+
   assign fill_way = fill_head_ways[0];
   assign fill_go = (fill_used != 4'd0) && (fill_head_ways != 2'b11) &&
                    (state != FLUSH_DISCARD) && (state != FLUSH_MARK);
@@ -193,16 +211,22 @@ module tru_tracker
   assign way_wen[1] = fill_go && fill_way;
   assign fill_word = {8'b0, fill_queue[fill_head]};
 
-  // the head's set is kept in a flop of its own, ahead of the valid bit mux
+  // next head set, with and without a pop
+  assign fill_stay_set = (fill_push && (fill_tail == fill_head)) ? fill_push_set : fill_queue_set[fill_head];
+  assign fill_step_set = (fill_push && (fill_tail == fill_head + 3'd1)) ? fill_push_set : fill_queue_set[fill_head + 3'd1];
+
+  // the head's set is kept in flops of its own, also as a one-hot, so that the pop decision is not behind a valid bit mux
   always_ff @(posedge clk) begin
     if (fill_push) begin
       fill_queue[fill_tail] <= fill_info;
       fill_queue_set[fill_tail] <= fill_push_set;
     end
-    if (fill_push && (fill_tail == fill_head_next)) begin
-      fill_head_set <= fill_push_set;
+    if (fill_pop) begin
+      fill_head_set <= fill_step_set;
+      fill_head_select <= set_select(fill_step_set);
     end else begin
-      fill_head_set <= fill_queue_set[fill_head_next];
+      fill_head_set <= fill_stay_set;
+      fill_head_select <= set_select(fill_stay_set);
     end
   end
 
@@ -233,12 +257,18 @@ module tru_tracker
   assign sent_step = (sent_seen != np_sent_count) && ((state == FLUSH_IDLE) || (state == FLUSH_CATCH_UP));
   assign sent_pop = sent_step && (unsent_used != 8'd0);
 
+  // the queue write is one cycle late to keep fill_go off its 1024 enables, so a pop of that slot takes the staged entry
+  // the popped entry is decoded before its flops, because a plain read register is folded into the queue's address side
   always_ff @(posedge clk) begin
-    if (fill_go) begin
-      unsent_queue[unsent_tail] <= {fill_head_set, fill_way};
+    unsent_write_index <= unsent_tail;
+    unsent_write_entry <= {fill_head_set, fill_way};
+    if (unsent_write) begin
+      unsent_queue[unsent_write_index] <= unsent_write_entry;
     end
-    sent_pop_entry <= unsent_queue[unsent_head];
   end
+
+  assign unsent_head_entry = (unsent_write && (unsent_write_index == unsent_head)) ? unsent_write_entry :
+                             unsent_queue[unsent_head];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -246,8 +276,12 @@ module tru_tracker
       unsent_tail <= '0;
       unsent_used <= '0;
       sent_pop_valid <= 1'b0;
+      sent_entry <= '0;
+      unsent_write <= 1'b0;
     end else begin
       sent_pop_valid <= sent_pop;
+      sent_entry <= entry_select(sent_pop, unsent_head_entry);
+      unsent_write <= fill_go;
       if (state == FLUSH_MARK) begin
         unsent_head <= unsent_tail;
         unsent_used <= '0;
@@ -321,6 +355,14 @@ module tru_tracker
   assign way_key[0] = way_word[0][54:25];
   assign way_key[1] = way_word[1][54:25];
 
+  // state of the set being read, as it will be after the launch edge
+  assign tap_valid_ways = entry_valid[{tap_set, 1'b0} +: 2];
+  assign tap_sent_ways = entry_sent[{tap_set, 1'b0} +: 2];
+  assign tap_retire_ways = way_take & {2{compare_retire && (compare_set == tap_set)}};
+  assign tap_free_ways = {answer_entry[0], !answer_entry[0]} & {2{answer_load && (answer_entry[7:1] == tap_set)}};
+  assign tap_fill_ways = way_wen & {2{fill_head_set == tap_set}};
+  assign tap_sent_mark = sent_entry[{tap_set, 1'b0} +: 2];
+
   // a way written by a fill at the edge that launches the read returns no valid word
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -331,12 +373,16 @@ module tru_tracker
     compare_key <= {tap_entry.requester_id, tap_entry.tag};
     compare_set <= tap_set;
     compare_retire <= tap_last;
-    compare_exclude <= way_wen & {2{fill_head_set == tap_set}};
+    compare_exclude <= tap_fill_ways;
+    compare_set_select <= set_select(tap_set);
   end
 
-  // macro read, key compare and way select reach the valid flops in one cycle, so updates to one set need no forwarding.
   // only sent entries match, because a stale completion must not free a request that is still held
-  assign compare_ways = entry_valid[{compare_set, 1'b0} +: 2] & entry_sent[{compare_set, 1'b0} +: 2];
+  // the set's valid and sent bits are registered at the launch edge with that edge's updates merged in, which keeps
+  // the valid bit mux out of the one-cycle macro read, key compare and way select
+  always_ff @(posedge clk) begin
+    compare_ways <= tap_valid_ways & (tap_sent_ways | tap_sent_mark) & ~(tap_retire_ways | tap_free_ways | tap_fill_ways);
+  end
 
   always_comb begin
     for (int w = 0; w < 2; w++) begin
@@ -347,8 +393,6 @@ module tru_tracker
   // way 0 wins a double match
   assign way_take[0] = way_hit[0];
   assign way_take[1] = way_hit[1] && !way_hit[0];
-
-  assign compare_set_select = set_select(compare_set);
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -375,7 +419,7 @@ module tru_tracker
       tick_prescale <= '0;
       tick_units <= '0;
       tick_now <= '0;
-      sweep_group <= '0;
+      sweep_group_select <= 32'd1;
     end else begin
       tick_prescale <= tick_prescale + 1'b1;
       if (tick_prescale == 6'd63) begin
@@ -386,30 +430,40 @@ module tru_tracker
           tick_units <= tick_units + 1'b1;
         end
       end
-      sweep_group <= sweep_group + 1'b1;
+      sweep_group_select <= {sweep_group_select[30:0], sweep_group_select[31]};
     end
   end
 
-  // sweep, eight entries a cycle
-  assign sweep_valid = entry_valid[{sweep_group, 3'b000} +: 8];
-  assign sweep_sent = entry_sent[{sweep_group, 3'b000} +: 8];
-  assign sweep_stamp = entry_stamp[{sweep_group, 5'b00000} +: 32];
+  // sweep, eight entries a cycle, selected by a one-hot group
+  always_comb begin
+    sweep_valid = '0;
+    sweep_sent = '0;
+    sweep_stamp = '0;
+    for (int g = 0; g < 32; g++) begin
+      sweep_valid |= {8{sweep_group_select[g]}} & entry_valid[8*g +: 8];
+      sweep_sent |= {8{sweep_group_select[g]}} & entry_sent[8*g +: 8];
+      sweep_stamp |= {32{sweep_group_select[g]}} & entry_stamp[32*g +: 32];
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       sweep_expired[k] = sweep_valid[k] && sweep_sent[k] && (4'(tick_now - sweep_stamp[4*k +: 4]) >= timeout_limit);
-    end
-    for (int g = 0; g < 32; g++) begin
-      sweep_group_select[g] = (sweep_group == 5'(g));
     end
     for (int e = 0; e < ENTRIES; e++) begin
       expire_entry[e] = sweep_group_select[e/8] && sweep_expired[e%8];
     end
   end
 
-  // pick an entry that waits for its ur
-  assign group_valid = entry_valid[{answer_group, 3'b000} +: 8];
-  assign group_waiting = ur_pending[{answer_group, 3'b000} +: 8];
+  // pick an entry that waits for its ur, the group kept in binary and one-hot
+  always_comb begin
+    group_valid = '0;
+    group_waiting = '0;
+    for (int g = 0; g < 32; g++) begin
+      group_valid |= {8{answer_group_select[g]}} & entry_valid[8*g +: 8];
+      group_waiting |= {8{answer_group_select[g]}} & ur_pending[8*g +: 8];
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
@@ -425,15 +479,22 @@ module tru_tracker
   end
 
   assign pick_go = !pick_valid && (group_pending != 8'd0);
-  assign pick_entry_onehot = entry_select(pick_go, {answer_group, pick_index});
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      pick_entry_onehot[e] = pick_go && answer_group_select[e/8] && (pick_index == 3'(e % 8));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       answer_group <= '0;
+      answer_group_select <= 32'd1;
       pick_valid <= 1'b0;
     end else begin
       if ((group_pending & ~(8'(pick_go) << pick_index)) == 8'd0) begin
         answer_group <= answer_group + 1'b1;
+        answer_group_select <= {answer_group_select[30:0], answer_group_select[31]};
       end
       pick_valid <= pick_go || (pick_valid && !answer_launch && !pick_collide);
     end
@@ -473,8 +534,11 @@ module tru_tracker
   end
 
   // entry state
-  assign fill_entry = entry_select(fill_go, {fill_head_set, fill_way});
-  assign sent_entry = entry_select(sent_pop_valid, sent_pop_entry);
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      fill_entry[e] = fill_go && fill_head_select[e/2] && (fill_way == 1'(e % 2));
+    end
+  end
   assign mark_entry = (state == FLUSH_MARK) ? (entry_valid & (~entry_sent | {ENTRIES{flush_sent}})) : '0;
 
   always_ff @(posedge clk) begin

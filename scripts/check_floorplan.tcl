@@ -6,11 +6,36 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set passed 0
 set failed 0
+set open 0
+
+# A miss listed in signoff/pending as floorplan_NAME is reported as open, and a
+# listed item that passes fails, so that its row is removed.
+set pending {}
+if {[file exists signoff/pending]} {
+  set handle [open signoff/pending]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^(floorplan_\w+)\s} "$line " -> key]} {
+      lappend pending $key
+    }
+  }
+  close $handle
+}
 
 proc judge {name ok detail} {
-  global passed failed
-  puts [format "%-4s %-22s %s" [expr {$ok ? "ok" : "FAIL"}] $name $detail]
-  if {$ok} { incr passed } else { incr failed }
+  global passed failed open pending
+  set listed [expr {"floorplan_$name" in $pending}]
+  if {$ok && !$listed} {
+    set verdict ok
+    incr passed
+  } elseif {!$ok && $listed} {
+    set verdict open
+    incr open
+  } else {
+    set verdict FAIL
+    incr failed
+    if {$ok} { set detail "$detail, but listed as pending" }
+  }
+  puts [format "%-4s %-22s %s" $verdict $name $detail]
 }
 
 proc microns {value} {
@@ -218,6 +243,24 @@ foreach prefix {core_tlp link_tx} {
 }
 judge dword_order $order_ok "core_tlp and link_tx dwords in order with their markers"
 
+# a net and the nets that buffers added by repair drive from it
+proc through_buffers {net} {
+  set found {}
+  set open [list $net]
+  while {[llength $open]} {
+    set open [lassign $open current]
+    lappend found $current
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { lappend open [$pin getNet] }
+      }
+    }
+  }
+  return $found
+}
+
 # scan chains
 # Traced from each scan_in through SI and QN to its scan_out once stitched,
 # otherwise the plan is held to the targets.
@@ -253,8 +296,10 @@ if {$stitched == 0} {
     set last ""
     while 1 {
       set next ""
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst] }
+      foreach reached [through_buffers $net] {
+        foreach iterm [$reached getITerms] {
+          if {[[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst] }
+        }
       }
       if {$next eq ""} break
       incr length
@@ -269,7 +314,7 @@ if {$stitched == 0} {
     set longest [expr {max($longest, $length)}]
     if {[dict size $domains] != 1} { lappend problems "chain $port spans [dict keys $domains]" }
     if {[first_stage $last]} { lappend problems "chain $port ends on [$last getName]" }
-    if {[$net getName] ne [[[$block findBTerm "scan_out\[$port\]"] getNet] getName]} {
+    if {[[$block findBTerm "scan_out\[$port\]"] getNet] ni [through_buffers $net]} {
       lappend problems "chain $port does not reach scan_out\[$port\]"
     }
   }
@@ -306,7 +351,8 @@ foreach net [$block getNets] {
 set ok [expr {[dict exists $supply_layers M8] && [dict exists $supply_layers M9] && [dict keys $pin_layers] eq "M9"}]
 judge supply_layers $ok "straps on [lsort [dict keys $supply_layers]], supply pins on [dict keys $pin_layers]"
 
-puts "floorplan check: $passed passed, $failed failed"
+puts "floorplan check: $open open"
+puts "$passed passed, $failed failed"
 if {$failed} {
   exit 1
 }

@@ -28,3 +28,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis; the RTL ties scan_out low"
+
+# scan shift at 100 MHz: every port, scan_in and scan_out included, gets 40% of the tclk period
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]

@@ -24,6 +24,8 @@ package tru_ref_model_pkg;
     real timeout_max_ns;
     bit tap_flood;
     int flood_urs;
+    bit reads_first;
+    realtime last_read_time;
 
     int errors;
     int ur_seen;
@@ -217,6 +219,7 @@ package tru_ref_model_pkg;
         end
         head.state = STATE_SENT;
         head.sent_time = presented;
+        last_read_time = presented;
         head.restart_time = presented;
         return head;
       end
@@ -226,6 +229,14 @@ package tru_ref_model_pkg;
         return null;
       end
       head = posted_queue.pop_front();
+
+      // with every credit high and no fill waiting, a read at its stamp goes before younger posted-ring TLPs,
+      // once two cycles have passed since the read before it started
+      if (reads_first && np_queue.size() > 0 && np_queue[0].state == STATE_HELD &&
+          np_queue[0].stamp <= head.posted_seq && presented - last_read_time > 2.5) begin
+        fail($sformatf("%s id %0d left before the older %s id %0d, whose stamp was reached", head.name, head.id,
+                       np_queue[0].name, np_queue[0].id));
+      end
       if (head.partial || head.malformed) begin
         fail($sformatf("%s id %0d, cut short or in error, went out whole without link_tx_abort", head.name,
                        head.id));

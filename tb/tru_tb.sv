@@ -12,6 +12,7 @@ module tru_tb;
   localparam int RESET_SYNC_CYCLES = 4;
   localparam int CREDIT_LAG = 4;
   localparam real WATCHDOG_NS = 200000.0;
+  localparam real TCLK_PERIOD_NS = 10.0;
 
   logic         cclk;
   logic         rst_core_n;
@@ -124,6 +125,8 @@ module tru_tb;
   bit tap_any_time;
   bit link_degraded;
   bit link_quiet_check;
+  bit clocks_from_tclk;
+  bit np_avail_high_check;
 
   // figures and counts
   longint core_cycle;
@@ -142,14 +145,31 @@ module tru_tb;
   int core_ready_low_cycles;
 
   // clocks
+  // in test mode the bench clocks follow tclk, so that each domain keeps its own bench process
+  task automatic run_tclk();
+    tclk = 1'b0;
+    forever begin
+      wait (clocks_from_tclk);
+      tclk = 1'b1;
+      #(TCLK_PERIOD_NS / 2.0);
+      tclk = 1'b0;
+      #(TCLK_PERIOD_NS / 2.0);
+    end
+  endtask
+
   task automatic run_cclk(real start_ns);
     cclk = 1'b0;
     #(start_ns);
     forever begin
-      cclk = 1'b1;
-      #(cclk_period / 2.0);
-      cclk = 1'b0;
-      #(cclk_period / 2.0);
+      if (clocks_from_tclk) begin
+        @(tclk, clocks_from_tclk);
+        cclk = tclk;
+      end else begin
+        cclk = 1'b1;
+        #(cclk_period / 2.0);
+        cclk = 1'b0;
+        #(cclk_period / 2.0);
+      end
     end
   endtask
 
@@ -159,11 +179,16 @@ module tru_tb;
     lclk_d = 1'b0;
     #(start_ns);
     forever begin
-      lclk_d = !lclk_d;
-      lclk_f = 1'b1;
-      #0.5;
-      lclk_f = 1'b0;
-      #0.5;
+      if (clocks_from_tclk) begin
+        @(tclk, clocks_from_tclk);
+        lclk_f = tclk;
+      end else begin
+        lclk_d = !lclk_d;
+        lclk_f = 1'b1;
+        #0.5;
+        lclk_f = 1'b0;
+        #0.5;
+      end
     end
   endtask
 
@@ -171,10 +196,15 @@ module tru_tb;
     pclk = 1'b0;
     #(start_ns);
     forever begin
-      pclk = 1'b1;
-      #5.0;
-      pclk = 1'b0;
-      #5.0;
+      if (clocks_from_tclk) begin
+        @(tclk, clocks_from_tclk);
+        pclk = tclk;
+      end else begin
+        pclk = 1'b1;
+        #5.0;
+        pclk = 1'b0;
+        #5.0;
+      end
     end
   endtask
 
@@ -261,6 +291,9 @@ module tru_tb;
       end
       for (int i = 0; i < count; i++) begin
         data[32 * (position + i) +: 32] = item.dwords[offset + i];
+        if (item.early_eop > 0 && offset + i == item.early_eop) begin
+          eop[position + i] = 1'b1;
+        end
       end
       beat_items.push_back(item);
       beat_starts.push_back(offset == 0);
@@ -362,6 +395,9 @@ module tru_tb;
     end
     if (core_accept_sampled && beat_has_np_start && !core_np_avail_sampled && !beat_forced) begin
       model.fail("bench: a non-posted start was offered while core_np_avail was low");
+    end
+    if (np_avail_high_check && !core_np_avail) begin
+      model.fail("core_np_avail low while contained");
     end
 
     // a completion stays unchanged until taken
@@ -558,8 +594,8 @@ module tru_tb;
 
   always @(posedge lclk_f) begin : link_side
     real period;
-    if (!link_degraded || lclk_d) begin
-      period = link_degraded ? 2.0 : 1.0;
+    if (clocks_from_tclk || !link_degraded || lclk_d) begin
+      period = clocks_from_tclk ? TCLK_PERIOD_NS : (link_degraded ? 2.0 : 1.0);
       link_cycle++;
       if (measure_throughput) begin
         throughput_cycles++;
@@ -1297,6 +1333,30 @@ module tru_tb;
     set_timeout(1563, 15);
   endtask
 
+  // reads between groups of short writes, all held until the link comes up with every credit high
+  task automatic case_read_at_stamp();
+    int groups[$];
+    begin_case("read_at_stamp");
+    groups = {5, 5, 5, 7, 5, 7, 7, 5, 9, 5, 6, 5};
+    want_link_up = 1'b0;
+    wait_link_cycles(10);
+    foreach (groups[i]) begin
+      for (int j = 0; j < groups[i]; j++) begin
+        send(factory.mwr(1, 1'b0));
+      end
+      send(factory.mrd(16'h0B00, factory.new_tag(), 1, 1'b0, 4'hF, 4'h0, 1'b0));
+    end
+    for (int j = 0; j < 4; j++) begin
+      send(factory.mwr(1, 1'b0));
+    end
+    wait_core_sent(2000, "read_at_stamp");
+    wait_core_cycles(50);
+    model.reads_first = 1'b1;
+    want_link_up = 1'b1;
+    wait_quiet(3000, "read_at_stamp");
+    model.reads_first = 1'b0;
+  endtask
+
   // 4 KB write at dword 13 of the smallest posted ring
   task automatic case_held_4k_unaligned();
     begin_case("held_4k_unaligned");
@@ -1352,6 +1412,17 @@ module tru_tb;
       send(item);
     end
     wait_quiet(5000, "split completions");
+
+    // the gaps fit the timeout only if every part restarts it
+    item = factory.mrd(16'h0100, factory.tag_in_set(16'h0100, 7'd53, 0), 32, 1'b0, 4'hF, 4'hF, 1'b0);
+    item.split_parts = 4;
+    item.respond_delay = 20;
+    item.split_gap = 170;
+    send(item);
+    item = factory.mrd(16'h0100, factory.tag_in_set(16'h0100, 7'd54, 0), 32, 1'b0, 4'hF, 4'hF, 1'b0);
+    item.respond = RESPOND_NONE;
+    send(item);
+    wait_quiet(5000, "split completions in set 53");
   endtask
 
   task automatic case_cpl_no_data();
@@ -1483,6 +1554,56 @@ module tru_tb;
     end
   endtask
 
+  // reads held behind a blocked posted write while earlier reads are sent and answered
+  task automatic case_held_past_timeout();
+    tlp_item early[$];
+    tlp_item held[$];
+    tlp_item item;
+    logic [6:0] early_sets[$];
+    logic [6:0] held_sets[$];
+    begin_case("held_past_timeout");
+    set_timeout(1, 4);
+    early_sets = {7'd5, 7'd21, 7'd37, 7'd101};
+    held_sets = {7'd94, 7'd94, 7'd13, 7'd13, 7'd53, 7'd77};
+    want_np_avail = 1'b0;
+    want_p_avail = 1'b0;
+    foreach (early_sets[i]) begin
+      item = factory.mrd(16'h0C00, factory.tag_in_set(16'h0C00, early_sets[i], 0), 1, 1'b0, 4'hF, 4'h0, 1'b0);
+      early.push_back(item);
+      send(item);
+    end
+    send(factory.mwr(8, 1'b0));
+    foreach (held_sets[i]) begin
+      item = factory.mrd(16'h0C00, factory.tag_in_set(16'h0C00, held_sets[i], i + 1), 1, 1'b0, 4'hF, 4'h0, 1'b0);
+      held.push_back(item);
+      send(item);
+    end
+    wait_core_sent(500, "held_past_timeout");
+    wait_core_cycles(50);
+    want_np_avail = 1'b1;
+    foreach (early[i]) begin
+      wait_quiet_sent(early[i]);
+    end
+
+    // past the latest timeout of the early reads
+    wait_core_cycles(700);
+    foreach (held[i]) begin
+      if (held[i].state != STATE_HELD) begin
+        model.fail($sformatf("read id %0d, held behind the posted write, ended %s", held[i].id,
+                             held[i].state.name()));
+      end
+    end
+
+    // the second way of set 94 must time out once sent
+    held[1].respond = RESPOND_NONE;
+    want_p_avail = 1'b1;
+    wait_quiet(3000, "held_past_timeout");
+    if (held[1].state != STATE_DONE_UR) begin
+      model.fail("the unanswered read in the second way of set 94 got no UR");
+    end
+    set_timeout(1563, 15);
+  endtask
+
   // a completion at the moment of timeout: one of the two takes effect
   task automatic case_retire_timeout_race();
     tlp_item item;
@@ -1568,6 +1689,15 @@ module tru_tb;
     if (count == 0) begin
       model.fail("DROP_COUNT is 0 after posted writes in containment");
     end
+
+    // two posted starts a beat, while refused requests need no ring space
+    np_avail_high_check = 1'b1;
+    for (int i = 0; i < 24; i++) begin
+      send(factory.mwr(1, 1'b0));
+    end
+    wait_core_sent(1000, "short writes in containment");
+    wait_core_cycles(10);
+    np_avail_high_check = 1'b0;
     want_link_up = 1'b1;
     release_containment("contain_timer");
     reg_write(REG_CONT_TIME, CONT_TIME_RESET);
@@ -1687,6 +1817,7 @@ module tru_tb;
     tlp_item first;
     tlp_item second;
     tlp_item third;
+    tlp_item queued[$];
     tlp_item item;
     begin_case("contain_fill_queue");
     first = factory.mrd(16'h0700, factory.tag_in_set(16'h0700, 7'd90, 0), 4, 1'b0, 4'hF, 4'hF, 1'b0);
@@ -1698,16 +1829,30 @@ module tru_tb;
     send(second);
     wait_quiet_sent(second);
     send(third);
+    queued.push_back(third);
+    for (int i = 0; i < 4; i++) begin
+      item = factory.mrd(16'h0700, factory.tag_in_set(16'h0700, 7'd90, 3 + i), 4, 1'b0, 4'hF, 4'hF, 1'b0);
+      queued.push_back(item);
+      send(item);
+    end
     wait_core_sent(500, "contain_fill_queue");
     wait_link_cycles(40);
+
+    // the core holds off the completions while the flush answers the queued fills
+    cpl_ready_pct = 0;
     item = factory.mwr(12, 1'b0);
     item.malformed = 1'b1;
     item.dwords[0][28:24] = 5'b11011;
     send(item);
     wait_status(STATUS_CONTAINED, 1'b1, 100, "contain_fill_queue");
+    wait_core_cycles(200);
+    cpl_ready_pct = 100;
     release_containment("contain_fill_queue");
-    if (third.state != STATE_DONE_UR) begin
-      model.fail($sformatf("the read with a queued fill ended %s, expected one UR", third.state.name()));
+    foreach (queued[i]) begin
+      if (queued[i].state != STATE_DONE_UR) begin
+        model.fail($sformatf("read id %0d with a queued fill ended %s, expected one UR", queued[i].id,
+                             queued[i].state.name()));
+      end
     end
     first.respond = RESPOND_NORMAL;
     second.respond = RESPOND_NORMAL;
@@ -1777,6 +1922,14 @@ module tru_tb;
 
     batch = {short_write()};
     framing_case("framing_errors eop before the end", batch);
+
+    // a write of eight dwords with eop bits at dwords 1 and 6
+    bad = factory.mwr(4, 1'b1);
+    bad.malformed = 1'b1;
+    bad.early_eop = 1;
+    void'(bad.dwords.pop_back());
+    batch = {bad};
+    framing_case("framing_errors eop at dword 1, then one with none open", batch);
 
     bad = factory.mwr(4, 1'b0);
     bad.malformed = 1'b1;
@@ -2193,6 +2346,59 @@ module tru_tb;
     wait_quiet(5000, "after the register tests");
   endtask
 
+  // test_mode changes only while the three resets are asserted
+  task automatic switch_test_mode(bit enable, real core_period_ns, logic [15:0] completer);
+    fork
+      reset_pulse(1'b1, 1'b1, 1'b1, 40.0);
+      begin
+        #10.0;
+        test_mode = enable;
+        clocks_from_tclk = enable;
+        cclk_period = core_period_ns;
+        model.cclk_period = core_period_ns;
+      end
+    join
+    want_link_up = 1'b1;
+    wait_core_ready(2000, "the resets around a test_mode change");
+    wait_core_cycles(100);
+    check_link_reset_outcome(1'b1, "test_mode change");
+    reg_write(REG_COMPLETER_ID, {16'h0, completer});
+    model.completer_id = completer;
+  endtask
+
+  // with scan_en 0, test_mode only moves every domain onto tclk
+  task automatic case_test_mode();
+    tlp_item lost;
+    logic [15:0] completer;
+    real core_period;
+    begin_case("test_mode functional on tclk");
+    wait_quiet(3000, "before test_mode");
+    completer = model.completer_id;
+    core_period = cclk_period;
+    switch_test_mode(1'b1, TCLK_PERIOD_NS, 16'h7E57);
+    reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID in test mode");
+    set_timeout(1, 4);
+    lost = factory.random_request();
+    lost.respond = RESPOND_NONE;
+    send(factory.mwr(20, 1'b1));
+    send(factory.random_read());
+    send(lost);
+    send(factory.cpl_out(4));
+    send(factory.random_request());
+    wait_quiet(3000, "traffic in test mode");
+    if (lost.state != STATE_DONE_UR) begin
+      model.fail("the unanswered request got no UR in test mode");
+    end
+    reg_expect(REG_STATUS, 32'h13F, 32'h120, "STATUS in test mode");
+    check_counters();
+
+    begin_case("test_mode back to functional");
+    switch_test_mode(1'b0, core_period, completer);
+    set_timeout(1563, 15);
+    send_random(20, 30);
+    wait_quiet(5000, "after test_mode");
+  endtask
+
   task automatic wait_quiet_sent(tlp_item item);
     int waited;
     waited = 0;
@@ -2219,6 +2425,7 @@ module tru_tb;
         case_np_shortage();
         case_set_conflict();
         case_duplicate_key();
+        case_read_at_stamp();
       end
       "hold": begin
         case_held_4k_unaligned();
@@ -2229,6 +2436,7 @@ module tru_tb;
         case_cpl_no_data();
         case_cpl_timeout();
         case_timeout_wrap();
+        case_held_past_timeout();
         case_fill_retire_same_set();
         case_retire_timeout_race();
         case_stale_completion();
@@ -2256,7 +2464,10 @@ module tru_tb;
         case_reset_core_no_resend();
       end
       "reset_min_length": case_reset_min_length();
-      "apb": case_apb_registers();
+      "apb": begin
+        case_apb_registers();
+        case_test_mode();
+      end
       default: model.fail($sformatf("bench: no run named %s", name));
     endcase
   endtask
@@ -2321,6 +2532,7 @@ module tru_tb;
       run_cclk(cclk_start);
       run_lclk(lclk_start);
       run_pclk(real'($urandom_range(1, 9999)) / 1000.0);
+      run_tclk();
     join_none
     $display("run %s seed %0d, cclk phase %0.3f ns, lclk phase %0.3f ns", test_name, seed, cclk_start, lclk_start);
 

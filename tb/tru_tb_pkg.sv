@@ -96,6 +96,7 @@ package tru_tb_pkg;
     bit extra_eop;
     bit error_after;
     bit ignore_np_avail;
+    int early_eop;
 
     // request fields, filled for non-posted TLPs
     logic [15:0] requester_id;
