@@ -177,3 +177,62 @@ Second review
      - The write counts do not move before the egress has stopped, and
        ``stop_req`` leaves reset high, so the clear starts at once.
      - ``reset_core_no_resend``
+
+Protocol models
+---------------
+
+The Murphi models of the messages and of the tracker pipeline found five more
+cases while they were written. Each is a case of the models, and the models
+pass with the rule in the last column but one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 19
+     - ``rst_link_n`` in the last step of a clear started by a framing error
+       reached cclk only after the clear, and the release left the egress held
+       for good while sent requests kept their entries.
+     - high
+     - A link cause during containment runs the clear again with the flush of
+       sent entries, and the release waits for it.
+     - ``fault_no_clear_restart`` of the messages model. No testbench case yet.
+   * - 20
+     - The link came back a few cycles after the containment timer fired. The
+       egress sent a held read before it saw ``stop_req``, the flush answered
+       every sent entry with a UR, and the real completion followed.
+     - high
+     - The timer cause must answer only the entries marked sent when it fired.
+       Not in the RTL yet: the tracker still answers every sent entry.
+     - ``fault_timer_answers_all`` of the messages model. Open, listed in the
+       README.
+   * - 21
+     - ``rst_link_n`` was asserted while a completion was still in the tap FIFO,
+       and the flush answered its request with a UR as well.
+     - high
+     - The flush of sent entries waits until the tap FIFO is empty, and the
+       FIFO's write side keeps what it holds through ``rst_link_n``. The RTL
+       keeps the entries, but the flush does not wait for the FIFO.
+     - ``fault_flush_before_tap`` of the messages model. Open, listed in the
+       README.
+   * - 22
+     - A completion retired an entry before the sent step reached cclk, and the
+       late step then marked the entry's next user as sent while it was held.
+     - high
+     - Only sent entries are compared. A completion that arrives before its
+       request's sent step may be ignored, so a window is stated.
+     - ``fault_answer_before_sent_step`` of the messages model, and
+       ``stale_completion``
+   * - 23
+     - A sweep launched at the edge of a retire answered the retired entry with
+       a UR.
+     - medium
+     - The UR read is cancelled when a retire matched the entry at its launch
+       edge.
+     - ``fault_sweep_no_recheck`` of the tracker pipeline model, and
+       ``retire_timeout_race``

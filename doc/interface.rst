@@ -472,8 +472,9 @@ rst_core_n 16 ns         Clears the splitter, tracker and completion synthesizer
                          UR. After the reset the ring clear runs, and no TLP held in
                          the hold buffer is sent. Containment does not start and no
                          release is needed.
-rst_link_n 32 ns         Clears the egress and the tap FIFO and cuts off the TLP on
-                         ``link_tx``. The core domain sees containment with cause link
+rst_link_n 32 ns         Clears the egress and cuts off the TLP on ``link_tx``. Tap
+                         headers already in the tap FIFO are still delivered to the
+                         tracker. The core domain sees containment with cause link
                          reset.
 rst_apb_n  160 ns        Returns the registers to their reset values. The unit keeps
                          the settings last written until each register is written
@@ -553,9 +554,9 @@ A retire and a timeout on one entry Exactly one takes effect. Either the request
 A completion after its request's UR It is ignored, unless the key is in use again by a newer
                                     request that has been sent, which it then retires.
 Tag reuse after a completion or UR  The new request is tracked on its own.
-Duplicate key (a request whose key  Both are tracked. Completions retire the matching sent
-matches a live request)             requests in the order the core delivered them, and each
-                                    times out with its own UR fields.
+Duplicate key (a request whose key  Both are tracked. Which of the matching sent requests a
+matches a live request)             completion retires is free. A request left over times out
+                                    with its own UR fields.
 A completion for a held request     It is ignored, because the request has not been sent.
 Counter clear against an increment  The event is counted or lost (see Registers), and is
                                     not counted twice.

@@ -118,7 +118,7 @@ Each entry's 64-bit word holds the 30-bit key, TC (3 bits), attributes (3), the
 locked flag, and the UR completion's Byte Count (12) and Lower Address (7),
 computed at fill time. That is 56 bits. The set index is the 7-bit fold of the
 key given in the interface specification (Request tracking and UR completions).
-Valid, sent, a 4-bit timestamp per entry and an age bit per set are flops.
+Valid, sent and a 4-bit timestamp per entry are flops.
 
 Fill
     The splitter hands over at most one fill a cycle, since non-posted lines
@@ -141,8 +141,8 @@ Retire
     cycle (about eight gates after the access), and the result clears the
     valid flop at the next edge, so back-to-back updates to one set need no
     forwarding. A way written by a fill at the edge that launched the read is
-    left out of the compare. When both ways match, the age bit picks the entry
-    filled earlier. A final completion frees the entry, and an earlier part of
+    left out of the compare. When both ways match (a duplicate key), way 0 is
+    taken. A final completion frees the entry, and an earlier part of
     a split completion restarts its timestamp.
 
 Sweep

@@ -36,7 +36,7 @@ flow_status=$?
 record flow-ci $flow_status
 
 if [ $flow_status -eq 0 ]; then
-  signoff run signoff/tru.toml --early build/tru/3_place.odb -j 4 --out "$out/signoff-early" >"$out/signoff-early.log" 2>&1
+  signoff run signoff/tru.toml --early build/tru/stitched.odb -j 4 --out "$out/signoff-early" >"$out/signoff-early.log" 2>&1
   record signoff-early $?
 
   make check-floorplan >"$out/check-floorplan.log" 2>&1
