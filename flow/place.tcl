@@ -7,9 +7,11 @@ set_wire_rc -clock -layer M5
 source flow/layers.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DH* DL*}
 
-# electrical repair and legal rows
+# electrical and setup repair, then legal rows
 estimate_parasitics -placement
 repair_design
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70
 global_connect
 detailed_placement
 optimize_mirroring
