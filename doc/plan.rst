@@ -411,8 +411,8 @@ them. The macros' M4 supply pins are reached by M5 straps over each macro, which
 are tied up to M8. The static IR drop limit is 3% per rail, which is 19 mV at
 0.63 V. It is shared as 9 mV for the straps and their via stacks and 10 mV for
 the rails between stacks. The figure rests on 1.2 mW per macro (12 mW for the
-ten) and on the cells' power at the workload's activity, which will be entered
-here from the workload run.
+ten) and on the cells' power at the workload's activity. The drop has not been
+computed yet, because the design has not been routed.
 
 Sizes and margins
 -----------------
@@ -437,8 +437,8 @@ Throughput
 In the workload, seven posted writes of 256 bytes with 4-dword headers (476
 dwords) and one read (4 dwords) fill 30 link beats. They need 29.75 posted lines
 and one non-posted line, 30.75 line reads, so the link can carry at most
-30 / 30.75 = 97.6% of its bytes. The goal is 95%. The measured figure will be
-entered here from the workload run.
+30 / 30.75 = 97.6% of its bytes. The goal is 95%. The workload run measures
+96.83% (run record of the bench, commit 854783c).
 
 Latency
 ~~~~~~~
@@ -454,8 +454,8 @@ Egress (choose, read, pack, output)      lclk           4
 Total                                                   11 to 12 of 14
 ======================================== ============== ====================
 
-This leaves two cycles of margin. The measured figure will be entered here
-from the latency run.
+This leaves two cycles of margin. The latency run measures 12 cycles (run
+record of the bench, commit 854783c).
 
 Tracker retire cycle
 ~~~~~~~~~~~~~~~~~~~~
@@ -562,15 +562,21 @@ The ordering and replay rules are model-checked in Murphi before the egress and
 tracker RTL, and ``make model`` runs the models outside CI. The message model
 holds the core, both rings, the egress, the link with its credits and
 ``link_up``, the tap, containment from each cause and the rate switch, with
-two posted-ring and two non-posted TLPs, rings of two lines and one tracker set.
+two posted-ring TLPs and three requests whose tags take two values, rings of
+one or two request lines and one tracker set of two ways. Three requests are
+the fewest at which a fill waits in the fill queue while both ways are busy.
+It runs four times with different budgets of events, so that each run stays
+under five minutes, and it leaves out cut-through and abort, packing, a reset
+of cclk alone and the second tracker set.
 It checks that no TLP is lost, duplicated or reordered, that every request gets
 exactly one completion, and that the unit does not deadlock. The pipeline model
 follows the tracker cycle by cycle, with its fill queue, unsent queue, retire
-read and compare, sweep and flushes, for one set and three keys. It leaves out
+read and compare, sweep and flushes, for two ways of one set, four requests
+and three keys. It leaves out
 data values, TLP sizes beyond one line, timestamps beyond two ticks and the
-register copies. The models' results and the decisions they forced will be
-entered here when they have run, and each counterexample becomes a testbench
-case.
+register copies. The models' sizes, run times and counterexamples are given
+with the models, and the rules that the counterexamples forced are rows 19 to
+23 of the review table.
 
 Project scripts
 ~~~~~~~~~~~~~~~
@@ -586,5 +592,4 @@ The project's own scripts cover what ``signoff`` does not measure:
   (at most 32% of cells) and chain lengths,
 * a floorplan check in CI on the placed design, with a density map by region.
 
-The figures of these runs will be entered in the table of runs as they are
-made.
+The figures of these runs stand in the table of runs.

@@ -1,7 +1,7 @@
 p1: first placement of the full RTL
 ====================================
 
-Run p1 took the RTL of commit 96dadaf through ``make place`` (synthesis, scan
+Run p1 took commit c738cc1 through ``make place`` (synthesis, scan
 flop swap, floorplan, power grid, timing-driven global placement, scan
 stitching, electrical repair and detailed placement). Timing was read at the
 SS corner with ideal clocks, scan flops in, 5% derates and 30 ps of setup

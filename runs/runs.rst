@@ -1,0 +1,19 @@
+Runs
+====
+
+Each run decided something, and each has its record in this folder. Timing is
+at the SS corner with 5% derates; before a clock tree it uses ideal clocks.
+
+===== ============ ================== ========= ========= ======== ========= ===== ========== ===================
+Run   Commit       Stage reached      WNS (ps)  TNS (ns)  Hold     Overflow  DRC   Area (um2) Record
+                                                          (ps)                     cells
+===== ============ ================== ========= ========= ======== ========= ===== ========== ===================
+s1    854783c      synthesis, lanes                                                15,038 to  ``synthesis.rst``
+                   1, 2 and 3                                                      17,135
+p1    c738cc1      detailed placement -181.9    -383.4    -7.9     0         n/a   13,111     ``p1.rst``
+p2    854783c      detailed placement -64.3     -11.1     -7.9     0         n/a   15,421     ``p2-p3.rst``
+p3    1c4ea7f      detailed placement -14.2     -0.08     -7.9     0         n/a   15,422     ``p2-p3.rst``
+===== ============ ================== ========= ========= ======== ========= ===== ========== ===================
+
+DRC is not applicable before routing. The function checks (bench, coverage and
+mutants) are recorded in ``bench.rst``.

@@ -10,17 +10,17 @@ The design is not signed off. It has been taken through detailed placement; cloc
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, full and degraded modes | 1.0 ns at SS, 5% OCV | worst setup slack -182 ps after placement, before timing repair | p1 (commit 96dadaf) |
+| Core clock, full mode | 1.0 ns at SS, 5% OCV | worst setup slack -14.2 ps after placement and setup repair, ideal clocks | p3 (commit 1c4ea7f) |
 | Link throughput on the workload | at least 95% | 96.83% | bench `+test=workload` (commit 854783c) |
 | Flow-through latency | at most 14 cycles | 12 cycles | bench `+test=latency` (commit 854783c) |
 | Rate switches without loss, duplication or reordering | 20 | 20 | bench `+test=rate_switch` (commit 854783c) |
 | Shortest pulse at the lclk mux output | at least 500 ps | 500 ps over 400 random switches | `tests/lclk_mux` (commit 7d13fcb) |
-| Synthesized size | about 50,000 cells | 88,576 cells at HDR_LANES 2 | p1 |
-| Utilization | 53% | 51.6% of the core after placement | p1 |
-| Aspect ratio | 1.5 | 1.499 (145.3 x 217.9 um die) | p1 |
-| SLVT share | at most 32% | 0% (RVT and LVT only) | p1 |
-| Global route overflow | none | none (26% of the routing resource used) | p1 |
-| Scan chains | 16 chains of at most 1,000 flops | 16 chains of up to 1,050 flops | p1 |
+| Synthesized size | about 50,000 cells | 101,785 cells at HDR_LANES 2 | s1, p3 |
+| Utilization | 53% | 51.2% of the core after placement | p3 |
+| Aspect ratio | 1.5 | 1.499 (156.0 x 233.8 um die) | p3 |
+| SLVT share | at most 32% | 0% (RVT and LVT only) | p3 |
+| Global route overflow | none | none (28% of the routing resource used) | p3 |
+| Scan chains | 16 chains of at most 1,000 flops | 16 chains, longest 1,246 flops | p3 |
 | Insertion delay, skew, lclk mode match | 350 ps, 80 ps, 25 ps | not measured: no clock tree yet | |
 | Static IR drop | 3% per rail | not measured | |
 | Sign-off in every mode | SIGNOFF PASS | not run beyond function checks | |
@@ -33,9 +33,9 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review tabl
 
 Open, with their causes:
 
-- Timing after placement misses the 1.0 ns clock. The first placement (run p1) had -182 ps, and the RTL has since been restructured where that run showed the long paths (tracker retire, egress parse, splitter slot select). Timing repair is not yet in the placement stage.
-- The synthesized netlist has about 89,000 cells against the planned 50,000. ASAP7 has no enable flip-flop, so each of the roughly 15,000 enabled flops costs a multiplexer. Clock gating in synthesis would remove most of them. HDR_LANES moves the count by under 7% (runs in `runs/synthesis.rst`).
-- 15,131 flops in three clock domains need 17 chains of at most 1,000 flops, and the unit has 16 scan ports.
+- Timing after placement is within 15 ps of the 1.0 ns clock (run p3, ideal clocks), down from -182 ps in the first placement (p1) after the RTL was restructured where p1 showed the long paths. The degraded and shift modes and the fast corner have been checked only by `signoff run --early`, which judges constraints and not slack.
+- The synthesized netlist has about 102,000 cells against the planned 50,000. ASAP7 has no enable flip-flop, so each of the roughly 15,000 enabled flops costs a multiplexer. Clock gating in synthesis would remove most of them. HDR_LANES moves the count by under 7% (runs in `runs/synthesis.rst`).
+- About 17,800 flops in three clock domains need 18 chains of at most 1,000 flops, and the unit has 16 scan ports. The miss stands in `signoff/pending`.
 - The messages model found two rules that the RTL does not yet follow: a containment started by the timer answers every sent request, including one sent in the few cycles after the timer fired, and the flush of sent requests does not wait for the tap FIFO to drain after `rst_link_n`. Both can give a request two completions in a narrow window (rows 20 and 21 of the review table).
 - Mutants: 28 of 30 and 17 of 20 were caught in the last run of the tree; the two survivors of the 'all' draw need better tests.
 
