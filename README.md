@@ -45,7 +45,7 @@ The project needs the tools of the `chip` machine image: `signoff` (the sign-off
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the lclk mux testbench, `signoff run signoff/tru.toml --only lock,design,bench,mutants`, the flow through placement, `signoff run --early` on the placed database, and the floorplan check with its fault case |
+| `make ci` | The test command: the lclk mux testbench, `signoff run signoff/tru.toml --only lock,design,bench,mutants`, the flow through placement, `signoff run --early` on the globally placed and stitched database, and the floorplan check with its fault case on the detailed placement |
 | `make place` | Synthesis, scan flop swap, floorplan, power grid, global placement, scan stitching and detailed placement into `build/tru/` |
 | `make model` | Both Murphi models (outside CI) |
 | `bash tb/run.sh [runs]` | The testbench under Verilator, run by run |
