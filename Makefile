@@ -17,6 +17,9 @@ export VT_LIST ?= RVT LVT
 export CLOCK_PERIOD_PS := 1000
 
 OPENROAD := openroad -threads 4 -no_init -exit
+# Detailed routing runs on eight threads, pinned so that runs repeat exactly.
+export ROUTE_THREADS := 8
+OPENROAD_ROUTE := openroad -threads $(ROUTE_THREADS) -no_init -exit
 YOSYS := yosys -q
 
 # content keys
@@ -33,6 +36,10 @@ PDN_KEY := $(FLOORPLAN_KEY) $(call key,flow/pdn.tcl)
 GLOBAL_KEY := $(PDN_KEY) $(call key,flow/global.tcl flow/layers.tcl $(CONSTRAINTS))
 STITCH_KEY := $(GLOBAL_KEY) $(call key,flow/stitch.tcl)
 PLACE_KEY := $(STITCH_KEY) $(call key,flow/place.tcl $(CONSTRAINTS))
+CTS_KEY := $(PLACE_KEY) $(call key,flow/cts.tcl)
+GROUTE_KEY := $(CTS_KEY) $(call key,flow/groute.tcl)
+DROUTE_KEY := $(GROUTE_KEY) $(call key,flow/droute.tcl)
+FINAL_KEY := $(DROUTE_KEY) $(call key,flow/finish.tcl scripts/stream_gds.sh)
 
 $(BUILD)/%.key: FORCE
 	@mkdir -p $(@D)
@@ -42,7 +49,7 @@ FORCE:
 
 .DEFAULT_GOAL := place
 
-.PHONY: synth scan floorplan pdn global stitch place picture ci flow-ci check-floorplan check-floorplan-fault
+.PHONY: synth scan floorplan pdn global stitch place cts groute droute final picture signoff check-floorplan-final lclk-mux ci flow-ci check-floorplan check-floorplan-fault
 
 synth: $(BUILD)/synth.v
 scan: $(BUILD)/scan.odb
@@ -51,6 +58,10 @@ pdn: $(BUILD)/pdn.odb
 global: $(BUILD)/global.odb
 stitch: $(BUILD)/stitched.odb
 place: $(BUILD)/placed.odb
+cts: $(BUILD)/cts.odb
+groute: $(BUILD)/groute.odb
+droute: $(BUILD)/droute.odb
+final: $(BUILD)/final.gds
 picture: $(BUILD)/placed.png
 
 $(BUILD)/synth.v: $(BUILD)/synth.key
@@ -74,9 +85,34 @@ $(BUILD)/stitched.odb: $(BUILD)/stitch.key $(BUILD)/global.odb
 $(BUILD)/placed.odb: $(BUILD)/place.key $(BUILD)/stitched.odb
 	$(OPENROAD) -log $(BUILD)/place.log flow/place.tcl
 
+$(BUILD)/cts.odb: $(BUILD)/cts.key $(BUILD)/placed.odb
+	$(OPENROAD) -log $(BUILD)/cts.log flow/cts.tcl
+
+$(BUILD)/groute.odb: $(BUILD)/groute.key $(BUILD)/cts.odb
+	$(OPENROAD) -log $(BUILD)/groute.log flow/groute.tcl
+
+$(BUILD)/droute.odb: $(BUILD)/droute.key $(BUILD)/groute.odb
+	$(OPENROAD_ROUTE) -log $(BUILD)/droute.log flow/droute.tcl
+
+$(BUILD)/final.odb: $(BUILD)/final.key $(BUILD)/droute.odb
+	$(OPENROAD) -log $(BUILD)/final.log flow/finish.tcl
+
+$(BUILD)/final.gds: $(BUILD)/final.odb
+	scripts/stream_gds.sh $(BUILD) > $(BUILD)/gds.log 2>&1
+
 # The picture needs a display, which xvfb-run (Debian package xvfb) provides.
 $(BUILD)/placed.png: $(BUILD)/placed.odb flow/picture.tcl
 	xvfb-run -a $(OPENROAD) -no_splash flow/picture.tcl
+
+# The whole layout to GDS, the sign-off command and the own checks, outside CI.
+signoff:
+	bash scripts/signoff.sh
+
+check-floorplan-final: $(BUILD)/final.odb
+	CHECK_DB=$< $(OPENROAD) -log $(BUILD)/check_floorplan_final.log scripts/check_floorplan.tcl
+
+lclk-mux:
+	bash tests/lclk_mux/run.sh
 
 # continuous integration
 ci:

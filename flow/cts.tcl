@@ -1,0 +1,256 @@
+source flow/kit.tcl
+read_db $build/placed.odb
+read_sdc constraints/flow.sdc
+
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+source flow/layers.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DH* DL*}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set report $build/reports/cts
+
+proc inst {name} {
+  set found [[ord::get_db_block] findInst $name]
+  if {$found eq "NULL"} {
+    error "no instance $name"
+  }
+  return $found
+}
+
+proc pin_center {name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# clock root cells
+# Larger LVT cells than the RTL's wrappers give, because their delay and output
+# slew count against the 350 ps insertion target in every mode.
+set db [ord::get_db]
+foreach {pattern master} {
+  u_clocks.u_lclk_or.u_cell OR3x4_ASAP7_75t_L
+  u_clocks.u_lclk_gate_?.u_cell ICGx2_ASAP7_75t_L
+  u_clocks.u_*_mux.u_cell AO22x2_ASAP7_75t_L
+} {
+  foreach cell [$block getInsts] {
+    if {![string match $pattern [$cell getName]]} continue
+    if {![$cell swapMaster [$db findMaster $master]]} {
+      error "[$cell getName] cannot take $master"
+    }
+  }
+}
+
+# test muxes at their clock pins
+# The input wire from a pin to the mux is driven by the port's driver alone,
+# so the mux stands beside the pin.
+set site [expr {round(0.054 * $dbu)}]
+set row [expr {round(0.270 * $dbu)}]
+set core [$block getCoreArea]
+foreach {name port} {u_clocks.u_cclk_mux.u_cell cclk u_clocks.u_pclk_mux.u_cell pclk} {
+  lassign [pin_center $port] x y
+  set x [expr {max([$core xMin], min($x, [$core xMax] - round(2.0 * $dbu))) / $site * $site}]
+  set y [expr {[$core yMin] + (max([$core yMin], min($y, [$core yMax] - $row)) - [$core yMin]) / $row * $row}]
+  [inst $name] setLocation $x $y
+}
+
+# lclk root at the east edge
+# The two gates sit one row either side of the OR3, which is level with the
+# midpoint of the lclk_f and lclk_d pins, so both inputs take equal routes and
+# the modes differ only by their gate arcs. The test gate sits beside the OR3.
+set full_y [lindex [pin_center lclk_f] 1]
+set degraded_y [lindex [pin_center lclk_d] 1]
+set middle [expr {[$core yMin] + (($full_y + $degraded_y) / 2 - [$core yMin]) / $row * $row}]
+set or_cell [inst u_clocks.u_lclk_or.u_cell]
+set or_x [expr {[$core xMax] - [[$or_cell getMaster] getWidth] - round(1.0 * $dbu)}]
+set or_x [expr {$or_x / $site * $site}]
+$or_cell setLocation $or_x $middle
+set gate_x [expr {$or_x + round(0.108 * $dbu)}]
+foreach {name y} [list u_clocks.u_lclk_gate_f.u_cell [expr {$middle - $row}] \
+  u_clocks.u_lclk_gate_d.u_cell [expr {$middle + $row}]] {
+  set gate [inst $name]
+  set x [expr {([$core xMax] - [[$gate getMaster] getWidth] - round(0.5 * $dbu)) / $site * $site}]
+  $gate setLocation $x $y
+}
+set test_gate [inst u_clocks.u_lclk_gate_t.u_cell]
+$test_gate setLocation [expr {($or_x - [[$test_gate getMaster] getWidth] - round(0.5 * $dbu)) / $site * $site}] $middle
+
+# The rate-switch flops and their clock muxes drive the gate enables and take
+# lclk_f and lclk_d too, so they join the root, and the clock inputs get no tree
+# of their own across the die.
+set switch_x [expr {$or_x - round(4.0 * $dbu)}]
+foreach cell [$block getInsts] {
+  set name [$cell getName]
+  if {![string match u_clocks.* $name] || [string match u_clocks.u_lclk_*.u_cell $name]} continue
+  if {[string match u_clocks.u_cclk_mux* $name] || [string match u_clocks.u_pclk_mux* $name]} continue
+  if {[regexp {^u_clocks\.u_(apb_reset|core_reset|link_reset|link_reset_core)_sync} $name]} continue
+  $cell setLocation $switch_x $middle
+}
+detailed_placement
+foreach name {u_clocks.u_lclk_or.u_cell u_clocks.u_lclk_gate_f.u_cell u_clocks.u_lclk_gate_d.u_cell u_clocks.u_lclk_gate_t.u_cell
+  u_clocks.u_cclk_mux.u_cell u_clocks.u_pclk_mux.u_cell} {
+  [inst $name] setPlacementStatus FIRM
+}
+
+# register file clocks off the tree
+# The tree builder would give the macros a tree of their own, clocked well
+# before the flops, so their pins are taken off here and hung on the register
+# tree afterwards.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin {wclk rclk} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    dict set macro_clocks [$inst getName]/$pin [$net getName]
+    $iterm disconnect
+  }
+}
+
+# trees
+# LVT buffers throughout, because the tree must reach the flops within the
+# 350 ps insertion target at SS. The trunk after each test mux gets a strong
+# buffer beside the mux, since the mux itself would drive the wire to the tree's
+# root.
+foreach {net mux} {clk_core u_clocks.u_cclk_mux.u_cell clk_apb u_clocks.u_pclk_mux.u_cell} {
+  set box [[inst $mux] getBBox]
+  insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net $net -buffer_name ${net}_trunk \
+    -location [list [expr {double([$box xMax]) / $dbu + 0.5}] [expr {double([$box yMin]) / $dbu}]]
+}
+
+clock_tree_synthesis -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none \
+  -delay_buffer_derate 0 -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+  -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# The builder balances the few rate-switch flops on lclk_f and lclk_d against
+# the whole lclk tree by a chain of delay buffers ahead of the gates, which adds
+# about 180 ps to every lclk flop. The gates stand beside the pins, so every
+# buffer on those two nets is taken out again.
+set removed 0
+foreach port {lclk_f lclk_d} {
+  set net [$block findNet $port]
+  set pending 1
+  while {$pending} {
+    set pending 0
+    foreach iterm [$net getITerms] {
+      set cell [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$cell getMaster] getName]]} continue
+      set output [[$cell getFirstOutput] getNet]
+      if {$output ne "NULL"} {
+        foreach load [$output getITerms] {
+          if {[$load getInst] eq $cell} continue
+          $load disconnect
+          $load connect $net
+        }
+      }
+      odb::dbInst_destroy $cell
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+      set pending 1
+      break
+    }
+  }
+}
+puts "removed $removed buffers on lclk_f and lclk_d"
+
+# macro clock pins on the register tree
+# Each pin goes onto the input net of the leaf buffer of its own tree nearest
+# to it, so it is clocked one buffer ahead of the registers there. That keeps
+# the macros' input hold cheap and leaves their read path the register's time.
+proc leaf_buffers {net} {
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set buffer [$iterm getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+
+    # dummy loads of the tree builder drive nothing
+    set output [$buffer getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+
+    set below [leaf_buffers [$output getNet]]
+    if {[llength $below]} {
+      lappend leaves {*}$below
+    } else {
+      lappend leaves [list $buffer $net]
+    }
+  }
+  return $leaves
+}
+
+set hung [open $report.macro_clocks.txt w]
+dict for {pin root_name} $macro_clocks {
+  lassign [split $pin /] macro_name pin_name
+  set macro [inst $macro_name]
+  set root [$block findNet $root_name]
+  set leaves [leaf_buffers $root]
+  if {[llength $leaves] == 0} {
+    error "no tree below $root_name for $pin"
+  }
+  set pin_box [[$macro findITerm $pin_name] getBBox]
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf buffer input
+    set box [$buffer getBBox]
+    set distance [expr {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $input
+      set best_distance $distance
+    }
+  }
+  [$macro findITerm $pin_name] connect $best
+
+  # Each macro pin gets a buffer of its own beside it, so that its large pin
+  # capacitance slows no register leaf, and it arrives with the leaves.
+  set location [list [expr {double([$pin_box xMin]) / $dbu}] [expr {double([$pin_box yMin]) / $dbu}]]
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [$best getName] -load_pins [get_pins $macro_name/$pin_name] \
+    -location $location -buffer_name [string map {. _} $macro_name]_${pin_name}_buffer
+  puts $hung [format "%-40s %-5s %-10s %-40s %6.1f um" $macro_name $pin_name $root_name [$best getName] \
+    [expr {double($best_distance) / $dbu}]]
+}
+close $hung
+write_db $build/cts_tree.odb
+
+# timing with the trees
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+estimate_parasitics -placement
+report_clock_skew -setup -digits 1 > $report.skew.txt
+report_worst_slack -max -digits 1 > $report.before_repair.txt
+report_worst_slack -min -digits 1 >> $report.before_repair.txt
+
+# setup and hold repair at both corners
+# Hold buffers may use the delay cells, which the stock list bars.
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70
+unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set before [llength [$block getInsts]]
+repair_timing -hold -hold_margin 5 -max_utilization 70 -max_buffer_percent 30
+set hold_buffers [expr {[llength [$block getInsts]] - $before}]
+global_connect
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1 > $report.timing.txt
+report_tns -digits 1 >> $report.timing.txt
+report_worst_slack -min -digits 1 >> $report.timing.txt
+report_tns -min -digits 1 >> $report.timing.txt
+set handle [open $report.timing.txt a]
+puts $handle "hold buffers $hold_buffers"
+close $handle
+report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $report.paths.txt
+report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $report.hold_paths.txt
+report_clock_skew -setup -digits 1 >> $report.skew.txt
+foreach name {before_repair timing} {
+  puts [read [set handle [open $report.$name.txt]]]
+  close $handle
+}
+
+write_db $build/cts.odb

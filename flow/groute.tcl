@@ -1,0 +1,52 @@
+source flow/kit.tcl
+read_db $build/cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+source flow/layers.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DH* DL*}
+unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+set block [ord::get_db_block]
+set report $build/reports/groute
+
+global_route -congestion_report_file $report.congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 > $report.before_repair.txt
+report_tns -digits 1 >> $report.before_repair.txt
+report_worst_slack -min -digits 1 >> $report.before_repair.txt
+
+# repair with routed wire lengths
+# New and resized cells are routed incrementally.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70
+set before [llength [$block getInsts]]
+repair_timing -hold -hold_margin 5 -max_utilization 70 -max_buffer_percent 30
+set hold_buffers [expr {[llength [$block getInsts]] - $before}]
+global_connect
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $report.congestion_final.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 > $report.timing.txt
+report_tns -digits 1 >> $report.timing.txt
+report_worst_slack -min -digits 1 >> $report.timing.txt
+report_tns -min -digits 1 >> $report.timing.txt
+set handle [open $report.timing.txt a]
+puts $handle "hold buffers $hold_buffers"
+close $handle
+report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $report.paths.txt
+report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $report.hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.electrical.txt
+foreach name {before_repair timing} {
+  puts [read [set handle [open $report.$name.txt]]]
+  close $handle
+}
+
+write_db $build/groute.odb

@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# every step runs to the end; the summary line counts them
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+build=build/tru
+out=build/signoff-run
+mkdir -p "$out"
+passed=0
+failed=0
+failures=""
+
+record() {
+  local name=$1
+  local status=$2
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "signoff: PASS $name"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "signoff: FAIL $name (exit $status, log $out/$name.log)"
+    tail -n 20 "$out/$name.log"
+  fi
+}
+
+# layout
+make final BUILD=$build >"$out/flow.log" 2>&1
+flow_status=$?
+record flow $flow_status
+if [ $flow_status -ne 0 ]; then
+  echo "signoff: the flow stopped, so nothing else was run"
+  exit 1
+fi
+
+# the sign-off command, then the own checks of what it does not measure
+signoff run signoff/tru.toml -j 8 >"$out/signoff.log" 2>&1
+record signoff $?
+tail -n 60 "$out/signoff.log"
+
+for target in check-floorplan-final check-clocks scan-shift four-state lclk-mux; do
+  make $target BUILD=$build >"$out/$target.log" 2>&1
+  record $target $?
+done
+
+[ -n "$failures" ] && echo "signoff: failed:$failures"
+echo "signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
