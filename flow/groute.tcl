@@ -19,17 +19,24 @@ report_tns -digits 1 >> $report.before_repair.txt
 report_worst_slack -min -digits 1 >> $report.before_repair.txt
 
 # repair with routed wire lengths
-# New and resized cells are routed incrementally.
-global_route -start_incremental
+# Each repair is made on the estimate of the whole route, and the new and
+# moved cells are then legalized and routed incrementally. Repairs made while
+# the incremental router is open can overflow its edge counts (GRT-0229).
 repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report.congestion_design.rpt
+
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70
 set before [llength [$block getInsts]]
 repair_timing -hold -hold_margin 5 -max_utilization 70 -max_buffer_percent 30
 set hold_buffers [expr {[llength [$block getInsts]] - $before}]
 global_connect
+global_route -start_incremental
 detailed_placement
-check_placement -verbose
 global_route -end_incremental -congestion_report_file $report.congestion_final.rpt
+check_placement -verbose
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1 > $report.timing.txt
