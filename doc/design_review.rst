@@ -197,29 +197,33 @@ pass with the rule in the last column but one.
    * - 19
      - ``rst_link_n`` in the last step of a clear started by a framing error
        reached cclk only after the clear, and the release left the egress held
-       for good while sent requests kept their entries.
+       for good while sent requests kept their entries. In the RTL the same
+       held egress also hung the last step of the clear, because ``stop_ack``
+       stayed high, and a link reset after a finished clear for the timer left
+       it held after the release.
      - high
-     - A link cause during containment runs the clear again with the flush of
-       sent entries, and the release waits for it.
+     - A link reset while contained, and a timer that fires after the flush
+       has begun, run the clear again with the flush of sent entries, and the
+       release waits for it. A clear that must run again ends its last step
+       once ``align_ack`` has fallen, without waiting for ``stop_ack``.
      - ``fault_no_clear_restart`` of the messages model. No testbench case yet.
    * - 20
      - The link came back a few cycles after the containment timer fired. The
        egress sent a held read before it saw ``stop_req``, the flush answered
        every sent entry with a UR, and the real completion followed.
      - high
-     - The timer cause must answer only the entries marked sent when it fired.
-       Not in the RTL yet: the tracker still answers every sent entry.
-     - ``fault_timer_answers_all`` of the messages model. Open, listed in the
-       README.
+     - The tracker marks the entries that are sent when the timer fires and
+       answers only those, in the flush, without counting them as timeouts.
+       An entry marked sent later stays tracked.
+     - ``fault_timer_answers_all`` of the messages model. No testbench case yet.
    * - 21
      - ``rst_link_n`` was asserted while a completion was still in the tap FIFO,
        and the flush answered its request with a UR as well.
      - high
-     - The flush of sent entries waits until the tap FIFO is empty, and the
-       FIFO's write side keeps what it holds through ``rst_link_n``. The RTL
-       keeps the entries, but the flush does not wait for the FIFO.
-     - ``fault_flush_before_tap`` of the messages model. Open, listed in the
-       README.
+     - The tap FIFO keeps its headers through ``rst_link_n`` and delivers
+       them. The flush of sent entries waits for the end of the link reset and
+       then for a cycle with no tap entry.
+     - ``fault_flush_before_tap`` of the messages model. No testbench case yet.
    * - 22
      - A completion retired an entry before the sent step reached cclk, and the
        late step then marked the entry's next user as sent while it was held.

@@ -179,12 +179,14 @@ Step cclk                                          lclk
                                                    hold buffer returns ``stop_ack``. The
                                                    non-posted read count is final.
 2    Waits until the synchronized sent count has
-     settled and the splitter is idle, pops every
-     sent entry from the unsent queue, then runs
-     ``flush_held``, a UR for every entry still in
-     the unsent queue and every fill in the fill
-     queue. For a link cause it also runs
-     ``flush_sent``, a UR for every sent entry.
+     settled, the splitter is idle and any link
+     reset has ended, pops every sent entry from
+     the unsent queue, then runs ``flush_held``, a
+     UR for every entry still in the unsent queue
+     and every fill in the fill queue. After a
+     link reset it also runs ``flush_sent``, a UR
+     for every sent entry, once the tap FIFO is
+     empty.
 3    Raises ``align_req``. Write addresses return  Read addresses return to the ring bases, the
      to the ring bases, the posted-accepted count  posted-sent count is cleared, and
      is cleared, and the completed-fill count is   ``align_ack`` is raised.
@@ -196,17 +198,47 @@ After step 3 the write and read counts of each ring are equal on both sides and
 have known values, so that no count is unknown after power-up. Each side
 ignores the other's counts from step 3 until the handshake is complete, so a
 count that moves in step 3 is never read while it moves. Stamps start again
-from zero on both sides. A link cause that comes while the unit is already
-contained after a framing error runs ``flush_sent`` alone, and a link reset
-while contained runs the whole clear again, because the egress has lost its
-counts.
+from zero on both sides.
+
+The timer answers the requests that are marked sent in the tracker when it
+fires. The tracker marks those entries at once and holds their URs until the
+flush in step 2, which the timer runs also when the unit is already contained.
+These URs are not counted as timeouts. The link can come back in the few
+cycles before the egress sees ``stop_req``, and a request sent then keeps its
+entry and is retired by its real completion or times out. A request sent
+before the link went down is always among the marked ones, because the timer
+needs at least 64 cycles of ``link_up`` low and a sent step reaches the tracker
+within about eight cycles.
+
+A link reset loses every request on the link, so its flush answers every sent
+entry. The tap FIFO keeps the headers that it holds through the reset (see
+Resets), and the flush waits for the end of the reset and for a cycle with no
+tap entry. A completion that entered the tap before the reset therefore
+retires its request, which then gets no UR.
+
+A link reset while the unit is contained, or a timer that fires after step 2
+has begun, runs the whole clear again with ``flush_sent``, at once if no clear
+is running and otherwise after the one in progress. RELEASE waits for it. The
+egress leaves a link reset stopped and lowers ``stopped`` only after it has
+seen ``stop_req`` rise and fall, so a clear that must run again ends step 4
+when ``align_ack`` has fallen, without waiting for ``stop_ack``.
+
+When a clear starts, ``stop_ack`` can still be high from the clear before. This
+happens when a reset of cclk lands in step 4 after the egress has seen
+``stop_req`` fall. The egress then starts again with both rings empty, sees
+``stop_req`` and stops. At degraded rate ``stop_ack`` is true again at most
+13 ns after ``stop_req`` rose (three lclk cycles through the synchronizer, two
+for the egress to stop and three cclk cycles back), and the 16 ns minimum of
+``rst_core_n`` covers that time. Step 2 also goes back to step 1 whenever
+``stop_ack`` falls before the flush.
 
 The causes and their effects on requests are these:
 
 ================= ================ ================ ==========================================
 Cause             Held requests    Sent requests    Notes
 ================= ================ ================ ==========================================
-Timer             UR               UR               ``link_up`` low past CONT_TIME
+Timer             UR               UR if sent when  ``link_up`` low past CONT_TIME
+                                   the timer fires
 Link reset        UR               UR               ``rst_link_n``, seen in cclk through a
                                                     synchronizer
 Framing error     UR               Tracked          Real completions still come over the link
@@ -229,11 +261,14 @@ starts at once and the egress sees no count move before it has stopped. This
 keeps the egress from reading old lines as new ones. After the clear the unit
 runs normally without a release.
 
-A reset of lclk alone clears the egress and the tap FIFO. The egress leaves
-reset stopped and starts no TLP until a ring clear has finished. The link reset
-is synchronized into cclk, where it starts containment with cause link reset.
-The tap FIFO is emptied on both sides by either reset, so that neither side
-reads a pointer that the other has reset.
+A reset of lclk alone clears the egress. The egress leaves reset stopped and
+starts no TLP until a ring clear has finished. The link reset is synchronized
+into cclk, where it starts containment with cause link reset. The write side of
+the tap FIFO takes no header during the reset but keeps those it holds, and the
+read side delivers them to the tracker before both pointers return to zero.
+A reset of cclk alone empties the tap FIFO. In both cases the pointers return
+to zero only while both sides hold, so that neither side reads a pointer that
+the other has reset.
 
 A reset of pclk alone returns the registers to their reset values, and the
 datapaths keep the copies last applied.

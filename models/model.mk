@@ -49,5 +49,6 @@ model-faults:
 	$(call model_fault,fault_flush_before_tap,$(MESSAGES),FLUSH_WAITS_FOR_TAP=false,stuck,second completion for one request)
 	$(call model_fault,fault_answer_before_sent_step,$(MESSAGES),ANSWER_AFTER_SENT_STEP=false,stuck,answered request tracked only until its retire)
 	$(call model_fault,fault_no_clear_restart,$(MESSAGES),$(TWO_EVENTS) CLEAR_RESTARTS=false,stuck,deadlock)
+	$(call model_fault,fault_restart_waits_for_ack,$(MESSAGES),$(TWO_EVENTS) RESTART_SKIPS_ACK=false,stuck,deadlock)
 	$(call model_fault,fault_no_excluded_way,$(PIPE),EXCLUDE_WRITTEN_WAY=false SENT_ONLY_COMPARE=false,stuttering,retire freed an entry filled at its launch edge)
 	$(call model_fault,fault_sweep_no_recheck,$(PIPE),SWEEP_RECHECKS_VALID=false,stuttering,sweep answered a retired entry)

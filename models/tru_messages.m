@@ -23,6 +23,7 @@ const
   LOST_MARK: true;
   ANSWER_AFTER_SENT_STEP: true;
   CLEAR_RESTARTS: true;
+  RESTART_SKIPS_ACK: true;
 
 type
   posted_id: 0..POSTED_TOTAL-1;
@@ -627,8 +628,9 @@ ruleset w: way_t do
 end;
 
 -- ring clear, cclk side
+-- stop_ack is the egress's stopped flag, which a link reset also raises
 rule "clear sees stop ack"
-  clear_phase = C_STOP & (egress_phase = E_STOP_ACK | egress_phase = E_ALIGN_ACK)
+  clear_phase = C_STOP & egress_phase != E_RUN
 ==>
 begin
   clear_phase := C_FLUSH;
@@ -675,8 +677,9 @@ begin
   clear_phase := C_LOWER;
 end;
 
+-- an egress held by a link reset keeps stop_ack high until the next clear, which need not wait for it
 rule "clear sees acks fall"
-  clear_phase = C_LOWER & egress_phase != E_STOP_ACK & egress_phase != E_ALIGN_ACK
+  clear_phase = C_LOWER & egress_phase != E_ALIGN_ACK & (egress_phase = E_RUN | (RESTART_SKIPS_ACK & clear_again))
 ==>
 begin
   if clear_again then

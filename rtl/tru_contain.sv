@@ -47,13 +47,13 @@ module tru_contain (
   logic        link_reset_last;
   logic [2:0]  cause_event;
   logic        any_event;
-  logic        sent_flushed;
-  logic        sent_flush_due;
+  logic        link_reset_event;
+  logic        flushing;
+  logic        sent_flush_pending;
   logic        release_go;
   logic        contained_next;
   logic [2:0]  cause_next;
   logic        flush_start;
-  logic        flush_link;
   logic [1:0]  settle_count;
 
   tru_sync #(.WIDTH(1), .STAGES(2)) u_link_up_sync (
@@ -91,12 +91,12 @@ module tru_contain (
     end
   end
 
-  assign cause_event = {framing_error, link_reset && !link_reset_last, timer_fire};
+  assign link_reset_event = link_reset && !link_reset_last;
+  assign cause_event = {framing_error, link_reset_event, timer_fire};
   assign any_event = (cause_event != 3'b000);
+  assign flushing = (state == CLEAR_FLUSH) || (state == CLEAR_ALIGN) || (state == CLEAR_FINISH);
 
-  // a link cause answers the sent entries, even when it comes after a clear for a framing error
-  assign sent_flush_due = (contain_cause[1:0] != 2'b00) && !sent_flushed;
-  assign release_go = release_pulse && contained && (state == CLEAR_IDLE) && !sent_flush_due &&
+  assign release_go = release_pulse && contained && (state == CLEAR_IDLE) && !sent_flush_pending &&
                       link_up_core && !link_reset && !any_event;
 
   assign contained_next = (contained && !release_go) || any_event;
@@ -107,7 +107,7 @@ module tru_contain (
     state_next = state;
     case (state)
       CLEAR_IDLE: begin
-        if ((any_event && !contained) || (contained && sent_flush_due)) begin
+        if ((any_event && !contained) || timer_fire || sent_flush_pending) begin
           state_next = CLEAR_STOP;
         end
       end
@@ -116,8 +116,12 @@ module tru_contain (
           state_next = CLEAR_SETTLE;
         end
       end
+      // stop_ack can be left over from the clear before, until the egress has seen stop_req fall and rise again.
+      // every tap header written before a link reset has crossed by the time the reset ends.
       CLEAR_SETTLE: begin
-        if ((settle_count == 2'(SETTLE_CYCLES - 1)) && splitter_idle) begin
+        if (!stop_ack) begin
+          state_next = CLEAR_STOP;
+        end else if ((settle_count == 2'(SETTLE_CYCLES - 1)) && splitter_idle && !link_reset) begin
           state_next = CLEAR_FLUSH;
         end
       end
@@ -131,8 +135,11 @@ module tru_contain (
           state_next = CLEAR_FINISH;
         end
       end
+      // an egress reset after it last saw stop_req stays stopped until the next clear, so stop_ack may stay high
       CLEAR_FINISH: begin
-        if (!stop_ack && !align_ack) begin
+        if (!align_ack && sent_flush_pending) begin
+          state_next = CLEAR_STOP;
+        end else if (!align_ack && !stop_ack) begin
           state_next = CLEAR_IDLE;
         end
       end
@@ -143,7 +150,6 @@ module tru_contain (
   end
 
   assign flush_start = (state == CLEAR_SETTLE) && (state_next == CLEAR_FLUSH);
-  assign flush_link = (cause_next[1:0] != 2'b00);
 
   always_ff @(posedge clk) begin
     if (rst || (state != CLEAR_SETTLE)) begin
@@ -167,7 +173,7 @@ module tru_contain (
       hold_input <= 1'b1;
       contained <= 1'b0;
       contain_cause <= '0;
-      sent_flushed <= 1'b0;
+      sent_flush_pending <= 1'b0;
       ev_contain <= 1'b0;
     end else begin
       state <= state_next;
@@ -175,9 +181,13 @@ module tru_contain (
                   (state_next == CLEAR_FLUSH) || (state_next == CLEAR_ALIGN);
       align_req <= (state_next == CLEAR_ALIGN);
       flush_held <= (state_next == CLEAR_FLUSH) || (state_next == CLEAR_ALIGN) || (state_next == CLEAR_FINISH);
+      // flush_sent while flush_held is low tells the tracker to answer the entries sent when the timer fired. a request
+      // that the egress sends before it sees stop_req keeps its entry.
       if (flush_start) begin
-        flush_sent <= flush_link;
-      end else if (state_next == CLEAR_IDLE) begin
+        flush_sent <= sent_flush_pending || timer_fire;
+      end else if (timer_fire && !flushing) begin
+        flush_sent <= 1'b1;
+      end else if ((state_next == CLEAR_IDLE) || (flushing && (state_next == CLEAR_STOP))) begin
         flush_sent <= 1'b0;
       end
       align_write <= (state == CLEAR_ALIGN) && align_ack;
@@ -186,10 +196,11 @@ module tru_contain (
       hold_input <= (state_next != CLEAR_IDLE) && !contained_next;
       contained <= contained_next;
       contain_cause <= cause_next;
-      if (release_go) begin
-        sent_flushed <= 1'b0;
-      end else if (flush_start && flush_link) begin
-        sent_flushed <= 1'b1;
+      // a link reset, or a timer after the flush has begun, needs a clear that answers every sent entry
+      if (link_reset_event || (timer_fire && flushing)) begin
+        sent_flush_pending <= 1'b1;
+      end else if (flush_start) begin
+        sent_flush_pending <= 1'b0;
       end
       ev_contain <= any_event && !contained;
     end

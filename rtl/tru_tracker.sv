@@ -29,6 +29,7 @@ module tru_tracker
 
   typedef enum logic [2:0] {
     FLUSH_IDLE,
+    FLUSH_LOST,
     FLUSH_CATCH_UP,
     FLUSH_DISCARD,
     FLUSH_MARK,
@@ -87,6 +88,7 @@ module tru_tracker
   logic [ENTRIES-1:0] pick_entry_onehot;
   logic [ENTRIES-1:0] free_entry;
   logic [ENTRIES-1:0] mark_entry;
+  logic               lost_mark;
 
   flush_state_t state;
   flush_state_t state_next;
@@ -254,7 +256,8 @@ module tru_tracker
   end
 
   // unsent queue
-  assign sent_step = (sent_seen != np_sent_count) && ((state == FLUSH_IDLE) || (state == FLUSH_CATCH_UP));
+  assign sent_step = (sent_seen != np_sent_count) &&
+                     ((state == FLUSH_IDLE) || (state == FLUSH_LOST) || (state == FLUSH_CATCH_UP));
   assign sent_pop = sent_step && (unsent_used != 8'd0);
 
   // the queue write is one cycle late to keep fill_go off its 1024 enables, so a pop of that slot takes the staged entry
@@ -311,8 +314,9 @@ module tru_tracker
                     (tap_byte_count <= tap_payload_bytes);
 
   assign pick_collide = match_valid && (match_entry == pick_entry);
+  // entries lost to the timer are answered in the drain, so they are not counted as timeouts
   assign answer_ready = pick_valid && !pick_collide && !answer_valid && (!ur_valid || ur_ready) &&
-                        (state != FLUSH_DISCARD);
+                        (state != FLUSH_LOST) && (state != FLUSH_CATCH_UP) && (state != FLUSH_DISCARD);
   assign answer_launch = answer_ready && (!tap_valid || (answer_wait == 3'd7));
 
   always_ff @(posedge clk) begin
@@ -524,7 +528,7 @@ module tru_tracker
       ev_timeout <= 1'b0;
     end else begin
       ur_valid <= answer_load || fill_discard || (ur_valid && !ur_ready);
-      ev_timeout <= answer_load && ((state == FLUSH_IDLE) || (state == FLUSH_CATCH_UP) || (state == FLUSH_DONE));
+      ev_timeout <= answer_load && ((state == FLUSH_IDLE) || (state == FLUSH_LOST) || (state == FLUSH_DONE));
     end
     if (answer_load) begin
       ur_info <= answer_entry[0] ? way_info[1] : way_info[0];
@@ -539,7 +543,9 @@ module tru_tracker
       fill_entry[e] = fill_go && fill_head_select[e/2] && (fill_way == 1'(e % 2));
     end
   end
-  assign mark_entry = (state == FLUSH_MARK) ? (entry_valid & (~entry_sent | {ENTRIES{flush_sent}})) : '0;
+  assign lost_mark = (state == FLUSH_IDLE) && flush_sent && !flush_held;
+  assign mark_entry = (state == FLUSH_MARK) ? (entry_valid & (~entry_sent | {ENTRIES{flush_sent}})) :
+                      lost_mark ? (entry_valid & entry_sent) : '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -565,6 +571,13 @@ module tru_tracker
       FLUSH_IDLE: begin
         if (flush_held) begin
           state_next = FLUSH_CATCH_UP;
+        end else if (flush_sent) begin
+          state_next = FLUSH_LOST;
+        end
+      end
+      FLUSH_LOST: begin
+        if (flush_held) begin
+          state_next = FLUSH_CATCH_UP;
         end
       end
       FLUSH_CATCH_UP: begin
@@ -572,8 +585,9 @@ module tru_tracker
           state_next = FLUSH_DISCARD;
         end
       end
+      // a completion already in the tap fifo retires its entry before the sent entries are answered
       FLUSH_DISCARD: begin
-        if (fill_used == 4'd0) begin
+        if ((fill_used == 4'd0) && !(flush_sent && tap_valid)) begin
           state_next = FLUSH_MARK;
         end
       end
