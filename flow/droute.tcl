@@ -5,8 +5,9 @@ set block [ord::get_db_block]
 set report $build/reports/droute
 
 # M1 carries only the cells' own pins and rails, and signals start on M2.
+source flow/layers.tcl
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $report.drc.rpt \
+detailed_route -output_drc $report.drc.rpt \
   -droute_end_iter 64 -verbose 1
 
 # antennas
@@ -15,7 +16,7 @@ check_antennas -report_file $report.antenna_first.rpt
 for {set round 0} {$round < 3} {incr round} {
   if {[check_antennas] == 0} break
   repair_antennas -ratio_margin 10
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $report.drc.rpt \
+  detailed_route -output_drc $report.drc.rpt \
     -droute_end_iter 64 -verbose 1
 }
 check_antennas -report_file $report.antenna.rpt
