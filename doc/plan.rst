@@ -96,6 +96,23 @@ not cover. If the core stalls in the middle of a TLP and the ring runs dry,
 ``link_tx_valid`` falls until the next line arrives. Because nothing waits for
 a whole TLP, no TLP size sets a minimum ring size.
 
+The egress reads one line a cycle from either ring. A line lands in an egress
+slot straight from the macro outputs, a cycle after its read, and the header
+fields of its 16 dwords are registered beside it. In the next cycle they are
+decoded into the place where a header at each dword would end. A read holds its
+slot for four cycles before the slot can be read into again, so four posted
+slots keep one posted line a cycle moving. Two non-posted slots of 12 dwords
+carry one read every two cycles. Each non-posted read takes a read cycle from
+the posted stream, which the throughput bound below counts.
+
+Headers are found in a table built a cycle ahead for the line that becomes head
+next. For every dword it gives the class, pad flag and end of a header there and
+of the header after it, and the whole lines that such a TLP leaves after its
+first. The table is kept in two copies, one for the head and one loading, so
+that moving the head does not switch the enables of the table. A registered
+one-hot cursor selects from it, and up to ``HDR_LANES`` headers are parsed in a
+cycle with no adder in the loop.
+
 The egress keeps a count of posted-ring TLPs sent, modulo 2^16, and looks at the
 head of each ring. It starts the older head when it may, and otherwise the
 other head when that may go. A non-posted head may go when the posted count has
@@ -366,12 +383,12 @@ because about two thirds of the logic runs on cclk. The spine between the
 columns is centred near x = 73 um. The west column is mirrored so that its pins,
 which lie on the macro's west side in R0, face east, and the east column keeps
 R0 so its pins face west. The channel of about 25 um between the columns holds
-the line write registers, the read capture registers and the count
-synchronizers. Write data from the splitter and read data to the egress cross
-the columns on M5 to M7, which the macros leave free. The two tracker macros
-stand at the north of the west region, mirrored about a small channel that
-holds the key compare and way select. The registers and reset logic lie along
-the south edge. The macros keep a 2 um halo, and the mouths of the channels get
+the line write registers and the count synchronizers. Write data from the
+splitter and read data to the egress slots, which capture it from the macro
+outputs, cross the columns on M5 to M7, which the macros leave free. The two
+tracker macros stand at the north of the west region, mirrored about a small
+channel that holds the key compare and way select. The registers and reset
+logic lie along the south edge. The macros keep a 2 um halo, and the mouths of the channels get
 partial placement blockages so that the placer does not choke them.
 
 The cell area per region follows from the cell budget (about 0.18 um2 per cell
@@ -437,8 +454,8 @@ Throughput
 In the workload, seven posted writes of 256 bytes with 4-dword headers (476
 dwords) and one read (4 dwords) fill 30 link beats. They need 29.75 posted lines
 and one non-posted line, 30.75 line reads, so the link can carry at most
-30 / 30.75 = 97.6% of its bytes. The goal is 95%. The workload run measures
-96.83% (run record of the bench, commit 854783c).
+30 / 30.75 = 97.6% of its bytes. The goal is 95%. With four posted slots in the
+egress the workload run measures 96.20%.
 
 Latency
 ~~~~~~~

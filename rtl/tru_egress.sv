@@ -29,9 +29,8 @@ module tru_egress
 );
 
   // the read-to-release loop takes four cycles, so four posted slots keep one line a cycle moving, and two read slots
-  // carry one read every two cycles. A fifth posted slot keeps a spare line for the read port cycles that read lines
-  // take from the posted stream.
-  localparam int POSTED_SLOTS = 5;
+  // carry one read every two cycles
+  localparam int POSTED_SLOTS = 4;
   localparam int NP_SLOTS = 2;
   localparam int SLOT_BITS = $clog2(POSTED_SLOTS);
   localparam int NP_SLOT_BITS = $clog2(NP_SLOTS);
@@ -40,6 +39,23 @@ module tru_egress
   localparam int REACH_SPAN = 2 * HDR_LANES;
   localparam int PAD_HOP = HDR_LANES > 1 ? HDR_LANES - 2 : 0;
 
+  // header fields of a dword
+  typedef struct packed {
+    logic       pad;
+    logic       completion;
+    logic       with_data;
+    logic       four_dword;
+    logic       digest;
+    logic [9:0] length;
+  } header_t;
+
+  // where a header at this dword would end
+  typedef struct packed {
+    logic       over;
+    logic       fits;
+    logic [3:0] low;
+  } dword_end_t;
+
   // what a header at this dword would give
   typedef struct packed {
     logic       pad;
@@ -47,7 +63,6 @@ module tru_egress
     logic       over;
     logic       fits;
     logic [3:0] low;
-    logic [6:0] rest_high;
   } dword_info_t;
 
   // posted tlp sent + m may follow the read
@@ -74,24 +89,53 @@ module tru_egress
     return result;
   endfunction
 
-  function automatic dword_info_t decode_dword(input logic [7:0] fmt_type, input logic digest, input logic [9:0] length,
-                                               input int position);
-    dword_info_t info;
+  // only a pad has this fmt and type, so the rest of the dword is not compared
+  function automatic header_t header_fields(input logic [31:0] dword);
+    header_t header;
+    header.pad = dword[31:24] == PAD_DWORD[31:24];
+    header.completion = dword[28:25] == 4'b0101;
+    header.with_data = dword[30];
+    header.four_dword = dword[29];
+    header.digest = dword[15];
+    header.length = dword[9:0];
+    return header;
+  endfunction
+
+  // dword after the tlp that a header at this position starts
+  function automatic logic [10:0] header_next(input header_t header, input int position);
     logic [10:0] data_dwords;
-    logic [10:0] next;
     data_dwords = '0;
-    if (fmt_type[6]) begin
-      data_dwords = {length == 10'd0, length};
+    if (header.with_data) begin
+      data_dwords = {header.length == 10'd0, header.length};
     end
-    next = 11'(position + 3) + 11'(fmt_type[5]) + 11'(digest) + data_dwords;
-    // only a pad has this fmt and type, so the rest of the dword is not compared
-    info.pad = fmt_type == PAD_DWORD[31:24];
-    info.completion = fmt_type[4:1] == 4'b0101;
-    info.over = next >= 11'd16;
-    info.fits = next <= 11'd16;
-    info.low = next[3:0];
-    info.rest_high = next[10:4] - 7'd1;
+    return 11'(position + 3) + 11'(header.four_dword) + 11'(header.digest) + data_dwords;
+  endfunction
+
+  function automatic dword_end_t decode_end(input header_t header, input int position);
+    dword_end_t tail;
+    logic [10:0] next;
+    next = header_next(header, position);
+    tail.over = next >= 11'd16;
+    tail.fits = next <= 11'd16;
+    tail.low = next[3:0];
+    return tail;
+  endfunction
+
+  function automatic dword_info_t decode_dword(input header_t header, input dword_end_t tail);
+    dword_info_t info;
+    info.pad = header.pad;
+    info.completion = header.completion;
+    info.over = tail.over;
+    info.fits = tail.fits;
+    info.low = tail.low;
     return info;
+  endfunction
+
+  // whole lines left after the one that holds the header
+  function automatic logic [6:0] rest_lines(input header_t header, input int position);
+    logic [10:0] next;
+    next = header_next(header, position);
+    return next[10:4] - 7'd1;
   endfunction
 
   logic stopping;
@@ -108,16 +152,23 @@ module tru_egress
   logic [1:0] read_np_pending;
 
   logic [LINE_BITS-1:0]          p_line [POSTED_SLOTS];
+  header_t [LINE_DWORDS-1:0]     arrival_header;
+  dword_end_t [LINE_DWORDS-1:0]  arrival_end;
   dword_info_t [LINE_DWORDS-1:0] arrival_info;
   logic [LINE_DWORDS-1:0]        arrival_pad_after;
-  dword_info_t [LINE_DWORDS-1:0] p_info [POSTED_SLOTS];
+  dword_end_t [LINE_DWORDS-1:0]  p_end [POSTED_SLOTS];
   logic [LINE_DWORDS-1:0]        p_pad_after [POSTED_SLOTS];
+  logic [LINE_BITS-1:0]          next_line;
+  header_t [LINE_DWORDS-1:0]     line_header;
+  dword_end_t [LINE_DWORDS-1:0]  line_end;
   dword_info_t [LINE_DWORDS-1:0] line_info;
+  logic [6:0]                    line_rest [LINE_DWORDS];
   logic [LINE_DWORDS-1:0]        line_pad_after;
+  logic [POSTED_SLOTS-1:0]       p_capture_slot;
   logic [POSTED_SLOTS-1:0]       p_write_slot;
   logic [POSTED_SLOTS-1:0]       p_read_slot;
   logic [POSTED_SLOTS-1:0]       p_next_slot;
-  logic [SLOT_BITS-1:0]          p_stored;
+  logic [SLOT_BITS:0]            p_stored;
   logic [SLOT_BITS:0]            p_used;
   logic [LINE_BITS-1:0]          head_line;
   logic                          head_valid;
@@ -125,10 +176,11 @@ module tru_egress
   logic [POSTED_SLOTS:0]         decode_select;
   logic [POSTED_SLOTS:0]         decode_select_step;
   logic [POSTED_SLOTS-1:0]       p_read_step;
-  logic [SLOT_BITS-1:0]          p_stored_next;
+  logic [SLOT_BITS:0]            p_stored_next;
   dword_info_t                   hop_info [HDR_LANES][LINE_DWORDS];
   logic [LINE_DWORDS-1:0]        hop_pad;
   dword_info_t                   head_table [2][HDR_LANES][LINE_DWORDS];
+  logic [6:0]                    head_rest [2][LINE_DWORDS];
   logic [LINE_DWORDS-1:0]        head_pad [2];
   logic                          head_side;
   logic [LINE_DWORDS-1:0]        cursor_hot;
@@ -137,6 +189,7 @@ module tru_egress
   logic [3:0]            np_size [NP_SLOTS];
   logic [STAMP_BITS-1:0] np_stamp [NP_SLOTS];
   logic [3:0]            line_np_size;
+  logic [NP_SLOT_BITS-1:0] np_capture_ptr;
   logic [NP_SLOT_BITS:0] np_write_ptr;
   logic [NP_SLOT_BITS:0] np_read_ptr;
   logic [NP_SLOT_BITS:0] np_used;
@@ -145,7 +198,6 @@ module tru_egress
   logic                  np_head_valid;
   logic                  np_second_valid;
   logic [REACH_SPAN-1:0] reach_now [NP_SLOTS];
-  logic [REACH_SPAN-1:0] reach_arrival;
   logic [HDR_LANES-1:0]  reach [NP_SLOTS];
   logic [HDR_LANES:0]    sent_shift;
   logic [COUNT_BITS-1:0] np_started_next;
@@ -160,7 +212,7 @@ module tru_egress
   logic [STAMP_BITS-1:0] sent_plus [HDR_LANES+1];
   logic [STAMP_BITS-1:0] next_sent;
   logic [SLOT_BITS:0]    p_used_step;
-  logic [SLOT_BITS-1:0]  p_stored_step;
+  logic [SLOT_BITS:0]    p_stored_step;
   logic [NP_SLOT_BITS:0] np_used_step;
 
   logic                  p_want;
@@ -178,6 +230,7 @@ module tru_egress
   logic [3:0]            cursor [HDR_LANES+1];
   logic                  live [HDR_LANES+1];
   dword_info_t           lane_info [HDR_LANES+1];
+  logic [6:0]            lane_rest [HDR_LANES];
   logic [HDR_LANES-1:0]  start;
   logic [3:0]            stop_cursor;
   logic                  pop;
@@ -250,7 +303,7 @@ module tru_egress
   assign rd_en = (p_want || np_want) && !rst;
 
   assign p_used_step = p_used + (SLOT_BITS+1)'(rd_en && !rd_np);
-  assign p_stored_step = p_stored + SLOT_BITS'(rd_valid && !read_np_pending[1]);
+  assign p_stored_step = p_stored + (SLOT_BITS+1)'(read_pending[1] && !read_np_pending[1]);
   assign np_used_step = np_used + (NP_SLOT_BITS+1)'(rd_en && rd_np);
 
   always_ff @(posedge clk) begin
@@ -274,10 +327,21 @@ module tru_egress
   end
 
   // arriving line decode
-  // A pad_after bit holds the pad flag of the header that follows the one at its dword.
+  // A line lands in its slot straight from the macro output, and its header fields are registered beside it, so the
+  // decode starts from a register a cycle later. A pad_after bit holds the pad flag of the header that follows the one
+  // at its dword.
+  always_ff @(posedge clk) begin
+    if (rd_valid) begin
+      for (int i = 0; i < LINE_DWORDS; i++) begin
+        arrival_header[i] <= header_fields(rd_line[32*i +: 32]);
+      end
+    end
+  end
+
   always_comb begin
     for (int i = 0; i < LINE_DWORDS; i++) begin
-      arrival_info[i] = decode_dword(rd_line[32*i+24 +: 8], rd_line[32*i+15], rd_line[32*i +: 10], i);
+      arrival_end[i] = decode_end(arrival_header[i], i);
+      arrival_info[i] = decode_dword(arrival_header[i], arrival_end[i]);
     end
     for (int i = 0; i < LINE_DWORDS; i++) begin
       arrival_pad_after[i] = arrival_info[arrival_info[i].low].pad;
@@ -285,31 +349,43 @@ module tru_egress
   end
 
   // next head line, stored or arriving
-  // Every posted slot keeps its line decoded, and the select is a registered one-hot, so no adder sits on this path.
+  // Every posted slot keeps where a header at each dword would end, and the select is a registered one-hot, so no
+  // adder sits on the hop path. The flags and the lines left are formed from the selected line itself.
   always_comb begin
-    line_info = arrival_info & {$bits(line_info){decode_select[POSTED_SLOTS]}};
+    next_line = '0;
+    line_end = arrival_end & {$bits(line_end){decode_select[POSTED_SLOTS]}};
     line_pad_after = arrival_pad_after & {LINE_DWORDS{decode_select[POSTED_SLOTS]}};
     for (int i = 0; i < POSTED_SLOTS; i++) begin
-      line_info = line_info | (p_info[i] & {$bits(line_info){decode_select[i]}});
+      next_line = next_line | (p_line[i] & {LINE_BITS{decode_select[i]}});
+      line_end = line_end | (p_end[i] & {$bits(line_end){decode_select[i]}});
       line_pad_after = line_pad_after | (p_pad_after[i] & {LINE_DWORDS{decode_select[i]}});
+    end
+    for (int p = 0; p < LINE_DWORDS; p++) begin
+      line_header[p] = header_fields(next_line[32*p +: 32]);
+      line_header[p] = line_header[p] | (arrival_header[p] & {$bits(header_t){decode_select[POSTED_SLOTS]}});
+      line_info[p] = decode_dword(line_header[p], line_end[p]);
+      line_rest[p] = rest_lines(line_header[p], p);
     end
   end
 
   assign line_np_size = 4'd3 + 4'(rd_line[29]) + 4'(rd_line[15]) + (rd_line[30] ? rd_line[3:0] : 4'd0);
 
   // line stores
+  // The slot is taken when the read is issued, so it is free a cycle before the decode of its line is ready.
   always_ff @(posedge clk) begin
     for (int i = 0; i < POSTED_SLOTS; i++) begin
-      if (rd_valid && !read_np_pending[1] && p_write_slot[i]) begin
+      if (rd_valid && !read_np_pending[0] && p_capture_slot[i]) begin
         p_line[i] <= rd_line;
-        p_info[i] <= arrival_info;
+      end
+      if (read_pending[1] && !read_np_pending[1] && p_write_slot[i]) begin
+        p_end[i] <= arrival_end;
         p_pad_after[i] <= arrival_pad_after;
       end
     end
-    if (rd_valid && read_np_pending[1]) begin
-      np_data[np_write_ptr[NP_SLOT_BITS-1:0]] <= rd_line[NP_BITS-1:0];
-      np_size[np_write_ptr[NP_SLOT_BITS-1:0]] <= line_np_size;
-      np_stamp[np_write_ptr[NP_SLOT_BITS-1:0]] <= rd_line[32*(LINE_DWORDS-1) +: STAMP_BITS];
+    if (rd_valid && read_np_pending[0]) begin
+      np_data[np_capture_ptr] <= rd_line[NP_BITS-1:0];
+      np_size[np_capture_ptr] <= line_np_size;
+      np_stamp[np_capture_ptr] <= rd_line[32*(LINE_DWORDS-1) +: STAMP_BITS];
     end
   end
 
@@ -342,6 +418,7 @@ module tru_egress
     for (int k = 0; k < 2; k++) begin
       if (!head_valid || head_side != 1'(k)) begin
         head_table[k] <= hop_info;
+        head_rest[k] <= line_rest;
         head_pad[k] <= hop_pad;
       end
     end
@@ -378,15 +455,10 @@ module tru_egress
     end
   end
 
-  assign reach_arrival = reach_flags(posted_sent, rd_line[32*(LINE_DWORDS-1) +: STAMP_BITS]);
-
+  // a read's stamp is stored as it lands, a cycle before the read counts as written
   always_ff @(posedge clk) begin
     for (int i = 0; i < NP_SLOTS; i++) begin
-      if (rd_valid && read_np_pending[1] && np_write_ptr[NP_SLOT_BITS-1:0] == NP_SLOT_BITS'(i)) begin
-        reach[i] <= shift_flags(reach_arrival, sent_shift);
-      end else begin
-        reach[i] <= shift_flags(reach_now[i], sent_shift);
-      end
+      reach[i] <= shift_flags(reach_now[i], sent_shift);
     end
   end
 
@@ -401,6 +473,7 @@ module tru_egress
     for (int j = 0; j <= HDR_LANES; j++) begin
       lane_info[j] = '0;
     end
+    lane_rest[0] = '0;
     for (int k = 0; k < 2; k++) begin
       for (int p = 0; p < LINE_DWORDS; p++) begin
         if (head_side == 1'(k) && cursor_hot[p]) begin
@@ -408,8 +481,16 @@ module tru_egress
             lane_info[j] = lane_info[j] | head_table[k][j][p];
           end
           lane_info[HDR_LANES].pad = lane_info[HDR_LANES].pad | head_pad[k][p];
+          lane_rest[0] = lane_rest[0] | head_rest[k][p];
         end
       end
+    end
+  end
+
+  // later lanes index the lines left by the lane before, because only the parse end waits for them
+  always_comb begin
+    for (int j = 1; j < HDR_LANES; j++) begin
+      lane_rest[j] = head_rest[head_side][lane_info[j-1].low];
     end
   end
 
@@ -483,7 +564,7 @@ module tru_egress
       end
       for (int j = 0; j < HDR_LANES; j++) begin
         if (start[j] && lane_info[j].over) begin
-          next_end = {lane_info[j].rest_high, lane_info[j].low};
+          next_end = {lane_rest[j], lane_info[j].low};
           next_in_tlp = !lane_info[j].fits;
         end
       end
@@ -576,7 +657,7 @@ module tru_egress
 
   always_comb begin
     decode_select_step = '0;
-    if (p_stored_next > SLOT_BITS'(1)) begin
+    if (p_stored_next > (SLOT_BITS+1)'(1)) begin
       decode_select_step[POSTED_SLOTS-1:0] = {p_read_step[POSTED_SLOTS-2:0], p_read_step[POSTED_SLOTS-1]};
     end else begin
       decode_select_step[POSTED_SLOTS] = 1'b1;
@@ -585,21 +666,29 @@ module tru_egress
 
   always_ff @(posedge clk) begin
     if (rst || stopped) begin
+      p_capture_slot <= POSTED_SLOTS'(1);
       p_write_slot <= POSTED_SLOTS'(1);
       p_read_slot <= POSTED_SLOTS'(1);
       decode_select <= (POSTED_SLOTS+1)'(1) << POSTED_SLOTS;
       head_side <= 1'b0;
       p_stored <= '0;
       p_used <= '0;
+      np_capture_ptr <= '0;
       np_write_ptr <= '0;
       np_read_ptr <= '0;
       np_used <= '0;
       p_release <= 1'b0;
     end else begin
-      if (rd_valid && !read_np_pending[1]) begin
+      if (rd_valid && !read_np_pending[0]) begin
+        p_capture_slot <= {p_capture_slot[POSTED_SLOTS-2:0], p_capture_slot[POSTED_SLOTS-1]};
+      end
+      if (read_pending[1] && !read_np_pending[1]) begin
         p_write_slot <= {p_write_slot[POSTED_SLOTS-2:0], p_write_slot[POSTED_SLOTS-1]};
       end
-      if (rd_valid && read_np_pending[1]) begin
+      if (rd_valid && read_np_pending[0]) begin
+        np_capture_ptr <= np_capture_ptr + 1'b1;
+      end
+      if (read_pending[1] && read_np_pending[1]) begin
         np_write_ptr <= np_write_ptr + 1'b1;
       end
       if (advance && pop) begin

@@ -283,24 +283,22 @@ module tru_hold_buffer
       fill_count_link <= gray_to_bin(fill_gray_link);
   end
 
-  // line reads, one macro cycle and then the capture register
-  logic                 read_pending;
+  // line reads
+  // The macro output is registered and holds until the next read, so the egress captures each line there and the
+  // unit keeps no capture register of its own.
   logic [6:0]           read_addr;
   logic [LINE_BITS-1:0] read_data;
 
   assign read_addr = rd_np ? np_read_addr : p_read_addr;
 
   always_ff @(posedge clk_link) begin
-    if (rst_link) begin
-      read_pending <= 1'b0;
+    if (rst_link)
       rd_valid <= 1'b0;
-    end else begin
-      read_pending <= rd_en;
-      rd_valid <= read_pending;
-    end
-    if (read_pending)
-      rd_line <= read_data;
+    else
+      rd_valid <= rd_en;
   end
+
+  assign rd_line = read_data;
 
   // macro k holds bits 64k+63 to 64k of every line
   tru_sram_128x64 u_line_sram_0 (
