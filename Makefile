@@ -137,3 +137,4 @@ check-floorplan-fault: $(BUILD)/placed.odb
 -include models/model.mk
 -include tb/bench.mk
 -include tests/tests.mk
+include scripts/checks.mk

@@ -118,7 +118,7 @@ foreach {net mux} {clk_core u_clocks.u_cclk_mux.u_cell clk_apb u_clocks.u_pclk_m
     -location [list [expr {double([$box xMax]) / $dbu + 0.5}] [expr {double([$box yMin]) / $dbu}]]
 }
 
-clock_tree_synthesis -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none \
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none \
   -delay_buffer_derate 0 -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
   -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
@@ -156,9 +156,9 @@ foreach port {lclk_f lclk_d} {
 puts "removed $removed buffers on lclk_f and lclk_d"
 
 # macro clock pins on the register tree
-# Each pin goes onto the input net of the leaf buffer of its own tree nearest
-# to it, so it is clocked one buffer ahead of the registers there. That keeps
-# the macros' input hold cheap and leaves their read path the register's time.
+# Each pin is clocked one buffer ahead of the registers nearest to it. That
+# keeps the macros' input hold cheap and leaves their read path the register's
+# time.
 proc leaf_buffers {net} {
   set leaves {}
   foreach iterm [$net getITerms] {
@@ -199,6 +199,18 @@ dict for {pin root_name} $macro_clocks {
     if {$best eq "" || $distance < $best_distance} {
       set best $input
       set best_distance $distance
+    }
+  }
+
+  # The pin's own buffer takes the place of the leaf buffer, so the pin goes one
+  # level further up, onto the input of the buffer that drives that leaf's net.
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      foreach input [[$iterm getInst] getITerms] {
+        if {[$input isInputSignal]} {
+          set best [$input getNet]
+        }
+      }
     }
   }
   [$macro findITerm $pin_name] connect $best

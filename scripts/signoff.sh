@@ -38,7 +38,7 @@ signoff run signoff/tru.toml -j 8 >"$out/signoff.log" 2>&1
 record signoff $?
 tail -n 60 "$out/signoff.log"
 
-for target in check-floorplan-final check-clocks scan-shift four-state lclk-mux; do
+for target in check-floorplan-final check-clocks check-clocks-final scan-shift four-state lclk-mux; do
   make $target BUILD=$build >"$out/$target.log" 2>&1
   record $target $?
 done
