@@ -201,7 +201,9 @@ pass with the rule in the last column but one.
      - high
      - A link cause during containment runs the clear again with the flush of
        sent entries, and the release waits for it.
-     - ``fault_no_clear_restart`` of the messages model. No testbench case yet.
+     - ``fault_no_clear_restart`` of the messages model, and
+       ``contain_link_reset_in_clear``, which fails on the RTL because a link
+       reset late in the clear leaves the egress stopped after the release.
    * - 20
      - The link came back a few cycles after the containment timer fired. The
        egress sent a held read before it saw ``stop_req``, the flush answered
@@ -209,8 +211,9 @@ pass with the rule in the last column but one.
      - high
      - The timer cause must answer only the entries marked sent when it fired.
        Not in the RTL yet: the tracker still answers every sent entry.
-     - ``fault_timer_answers_all`` of the messages model. Open, listed in the
-       README.
+     - ``fault_timer_answers_all`` of the messages model, and
+       ``contain_timer_link_back``, which fails on the RTL. Open, listed in
+       the README.
    * - 21
      - ``rst_link_n`` was asserted while a completion was still in the tap FIFO,
        and the flush answered its request with a UR as well.
@@ -218,8 +221,8 @@ pass with the rule in the last column but one.
      - The flush of sent entries waits until the tap FIFO is empty, and the
        FIFO's write side keeps what it holds through ``rst_link_n``. The RTL
        keeps the entries, but the flush does not wait for the FIFO.
-     - ``fault_flush_before_tap`` of the messages model. Open, listed in the
-       README.
+     - ``fault_flush_before_tap`` of the messages model, and
+       ``contain_link_reset_tap``. Open, listed in the README.
    * - 22
      - A completion retired an entry before the sent step reached cclk, and the
        late step then marked the entry's next user as sent while it was held.

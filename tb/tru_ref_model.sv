@@ -16,6 +16,9 @@ package tru_ref_model_pkg;
     int posted_accepted;
     bit window_open;
     cause_e window_cause;
+    bit link_back_known;
+    bit link_back_strict;
+    realtime link_back_time;
     bit core_reset_window;
 
     logic [15:0] completer_id;
@@ -336,6 +339,11 @@ package tru_ref_model_pkg;
           waited = $realtime - request.restart_time;
           if (window_open && (window_cause == CAUSE_TIMER || window_cause == CAUSE_LINK_RESET)) begin
             request.lost_with_link = 1'b1;
+            // containment had started before the link came back, so this request was not sent on the lost link
+            if (link_back_strict && request.sent_time > link_back_time) begin
+              fail($sformatf("UR for %s id %0d, sent %0.1f ns after the link came back in containment, as if lost with the link",
+                             request.name, request.id, request.sent_time - link_back_time));
+            end
           end else begin
             timeouts++;
             if (waited < timeout_min_ns) begin
@@ -394,7 +402,7 @@ package tru_ref_model_pkg;
       np_queue.delete();
       if (window_cause == CAUSE_TIMER || window_cause == CAUSE_LINK_RESET) begin
         foreach (requests[id]) begin
-          if (requests[id].state == STATE_SENT) begin
+          if (requests[id].state == STATE_SENT && !(link_back_known && requests[id].sent_time > link_back_time)) begin
             fail($sformatf("%s id %0d was on the link when it was lost and got no UR by the release",
                            requests[id].name, id));
             requests[id].state = STATE_DONE_UR;
@@ -404,7 +412,17 @@ package tru_ref_model_pkg;
       end
       window_open = 1'b0;
       window_cause = CAUSE_NONE;
+      link_back_known = 1'b0;
+      link_back_strict = 1'b0;
       epoch++;
+    endfunction
+
+    // a window opened for a containment that did not start
+    function void window_cancel();
+      window_open = 1'b0;
+      window_cause = CAUSE_NONE;
+      link_back_known = 1'b0;
+      link_back_strict = 1'b0;
     endfunction
 
     // a core reset drops every request without a UR, as the core itself does
@@ -414,6 +432,8 @@ package tru_ref_model_pkg;
       live_keys.delete();
       window_open = 1'b0;
       window_cause = CAUSE_NONE;
+      link_back_known = 1'b0;
+      link_back_strict = 1'b0;
     endfunction
 
     // from the end of a core reset no held TLP may be sent, only the one in progress may end

@@ -1381,6 +1381,73 @@ module tru_tb;
     random_traffic(100, 20, 20, 50);
   endtask
 
+  // posted TLPs fill the 8-line posted ring with the link down, so the core stalls at each offset of a line
+  task automatic case_held_ring_full();
+    int count;
+    begin_case("held_ring_full");
+    set_split(8);
+    for (int length = 1; length <= 20; length++) begin
+      want_link_up = 1'b0;
+      wait_link_cycles(10);
+      count = 300 / (length + 4) + 2;
+      for (int i = 0; i < count; i++) begin
+        send(factory.mwr(length, i % 3 == 0));
+      end
+      wait_core_cycles(200);
+      if (core_idle()) begin
+        model.fail($sformatf("%0d writes of %0d dwords all taken with the link down and SPLIT 8", count, length));
+      end
+      want_link_up = 1'b1;
+      wait_quiet(5000, "held_ring_full");
+    end
+    set_split(64);
+  endtask
+
+  // short posted-ring TLPs with idle cycles between them, so that lines are written early with pads at every offset
+  task automatic case_short_posted();
+    tlp_item item;
+    begin_case("short_posted");
+
+    // a write that ends at dword 3 of a line, a completion without data at dword 4 and short writes behind it,
+    // with payload dwords that decode as a pad at dword 2 and as a header at dword 15
+    for (int variant = 0; variant < 4; variant++) begin
+      want_link_up = variant[0];
+      item = variant[1] ? factory.mwr(16, 1'b1) : factory.mwr(17, 1'b0);
+      item.dwords[18] = 32'hFF00_0000;
+      send(item);
+      send(factory.cpl_out(0));
+      send(factory.mwr(1, 1'b0));
+      item = factory.mwr(2, 1'b0);
+      item.dwords[4] = 32'h0000_0000;
+      send(item);
+      wait_core_sent(200, "short_posted");
+      wait_core_cycles(20);
+      want_link_up = 1'b1;
+      wait_quiet(2000, "short_posted");
+    end
+
+    core_idle_pct = 40;
+    for (int i = 0; i < 600; i++) begin
+      case ($urandom_range(0, 5))
+        0: item = factory.cpl_out(0);
+        1: item = factory.cpl_out($urandom_range(1, 3));
+        2: item = factory.msg(1'b0, 0);
+        3: item = factory.mwr($urandom_range(1, 3), 1'b0);
+        4: item = factory.mwr(1, 1'b1);
+        default: item = factory.msg(1'b1, $urandom_range(1, 2));
+      endcase
+      send(item);
+      if (i % 100 == 50) begin
+        wait_core_sent(2000, "short_posted");
+        want_link_up = 1'b0;
+        wait_link_cycles(100);
+        want_link_up = 1'b1;
+      end
+    end
+    wait_quiet(10000, "short_posted");
+    core_idle_pct = 0;
+  endtask
+
   task automatic case_small_np_ring();
     begin_case("small_np_ring");
     set_split(120);
@@ -1891,6 +1958,262 @@ module tru_tb;
     end
   endtask
 
+  // reads of one requester with consecutive tags, so that no set takes more than two of them
+  function automatic tlp_item spread_read();
+    int length;
+    length = $urandom_range(1, 32);
+    return factory.mrd(16'h0E00, factory.new_tag(), length, $urandom_range(0, 1), 4'($urandom_range(1, 15)),
+                       length == 1 ? 4'h0 : 4'($urandom_range(1, 15)), 1'b0);
+  endfunction
+
+  // a release written while a second clear runs is ignored, so it is written again until it takes
+  task automatic release_when_taken(string what);
+    logic [31:0] status;
+    wait_status(STATUS_CONTAINED, 1'b1, 200, what);
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      wait_status(STATUS_CLEARING, 1'b0, 200, what);
+      if (model.errors > 0) begin
+        return;
+      end
+      reg_write(REG_CTRL, 32'h3);
+      wait_core_cycles(300);
+      reg_read(REG_STATUS, status);
+      if (!status[STATUS_CONTAINED]) begin
+        contain_counted++;
+        model.window_end();
+        return;
+      end
+    end
+    model.fail($sformatf("still contained after eight releases with the link up (%s)", what));
+  endtask
+
+  // a link reset at each point of the clear that a framing error started, and after it
+  task automatic case_contain_link_reset_in_clear();
+    tlp_item reads[$];
+    tlp_item item;
+    begin_case("contain_link_reset_in_clear");
+    for (int offset = 0; offset < 24; offset++) begin
+      reads.delete();
+      for (int i = 0; i < 3; i++) begin
+        item = spread_read();
+        item.respond = RESPOND_NONE;
+        reads.push_back(item);
+        send(item);
+      end
+      send(factory.mwr(6, 1'b0));
+      foreach (reads[i]) begin
+        wait_quiet_sent(reads[i]);
+      end
+      send(short_write());
+      wait_core_sent(500, "contain_link_reset_in_clear");
+      wait_core_cycles(5 * offset);
+      #(real'($urandom_range(0, 999)) / 1000.0);
+      reset_pulse(1'b0, 1'b1, 1'b0, 0.0);
+      want_link_up = 1'b1;
+      wait_core_cycles(300);
+      reg_expect(REG_STATUS, 32'h0F, 32'h0D, "framing and link reset causes");
+      release_when_taken("contain_link_reset_in_clear");
+      foreach (reads[i]) begin
+        if (reads[i].state != STATE_DONE_UR) begin
+          model.fail($sformatf("offset %0d: read id %0d, sent before the link reset, ended %s", offset, reads[i].id,
+                               reads[i].state.name()));
+        end
+      end
+      send(factory.mwr(12, 1'b1));
+      send(spread_read());
+      send(factory.cpl_out(2));
+      wait_quiet(3000, "contain_link_reset_in_clear traffic after the release");
+
+      // a unit that failed here stays stuck, so later offsets would only repeat the failure
+      if (model.errors > 0) begin
+        break;
+      end
+    end
+  endtask
+
+  // the link returns around the moment the containment timer fires
+  // reads queued for a busy set fill the fill queue, so core_np_avail is low until the unit is contained
+  task automatic case_contain_timer_link_back();
+    tlp_item busy[$];
+    tlp_item ready_reads[$];
+    tlp_item item;
+    logic [31:0] status;
+    logic [13:0] tag;
+    realtime fall_time;
+    realtime back_time;
+    realtime contained_time;
+    real limit_ns;
+    bit contained_seen;
+    int skip;
+    int low_cycles;
+    int late_reads;
+    begin_case("contain_timer_link_back");
+    reg_write(REG_CONT_TIME, 32'd3);
+    limit_ns = 192.0 * cclk_period;
+    late_reads = 0;
+    skip = 0;
+    for (int offset = -4; offset < 12; offset++) begin
+      wait_quiet(3000, "contain_timer_link_back");
+
+      // both entries of set 60 sent and waiting
+      busy.delete();
+      for (int i = 0; i < 2; i++) begin
+        item = factory.mrd(16'h0F00, factory.tag_in_set(16'h0F00, 7'd60, skip), 1, 1'b0, 4'hF, 4'h0, 1'b0);
+        item.respond = RESPOND_NONE;
+        skip++;
+        busy.push_back(item);
+        send(item);
+      end
+      foreach (busy[i]) begin
+        wait_quiet_sent(busy[i]);
+      end
+
+      // with the link down, reads to other sets first, then reads to set 60 until core_np_avail stays low
+      want_link_up = 1'b0;
+      fall_time = $realtime;
+      tap_queue.delete();
+      ready_reads.delete();
+      while (ready_reads.size() < 3) begin
+        tag = factory.new_tag();
+        if (tracker_set({16'h0E00, tag}) != 7'd60) begin
+          item = factory.mrd(16'h0E00, tag, 2, 1'b0, 4'hF, 4'hF, 1'b0);
+          ready_reads.push_back(item);
+          send(item);
+        end
+      end
+      wait_core_sent(200, "contain_timer_link_back");
+      low_cycles = 0;
+      while (low_cycles < 20) begin
+        if (core_np_avail) begin
+          send(factory.mrd(16'h0F00, factory.tag_in_set(16'h0F00, 7'd60, skip), 1, 1'b0, 4'hF, 4'h0, 1'b0));
+          skip++;
+          wait_core_sent(200, "contain_timer_link_back");
+          low_cycles = 0;
+        end else begin
+          @(posedge cclk);
+          low_cycles++;
+        end
+      end
+      if ($realtime > fall_time + limit_ns - 8.0 * cclk_period) begin
+        model.fail("bench: the fill queue filled too late for the containment time");
+      end
+
+      // the window opens before the earliest time the timer may fire
+      while ($realtime < fall_time + limit_ns - 4.0 * cclk_period) begin
+        @(posedge cclk);
+      end
+      model.window_begin(CAUSE_TIMER);
+      contained_seen = 1'b0;
+      while ($realtime < fall_time + limit_ns + real'(offset) * cclk_period) begin
+        @(posedge cclk);
+        if (core_np_avail && !contained_seen) begin
+          contained_seen = 1'b1;
+          contained_time = $realtime;
+        end
+      end
+      want_link_up = 1'b1;
+      back_time = $realtime;
+      for (int i = 0; i < 24 && !contained_seen; i++) begin
+        @(posedge cclk);
+        if (core_np_avail) begin
+          contained_seen = 1'b1;
+          contained_time = $realtime;
+        end
+      end
+
+      // core_np_avail was launched one cycle before it was seen, and the unit was contained from then on
+      model.link_back_known = 1'b1;
+      model.link_back_time = back_time;
+      if (contained_seen && contained_time - cclk_period > back_time) begin
+        model.link_back_time = contained_time - cclk_period;
+      end
+      model.link_back_strict = contained_seen;
+      wait_core_cycles(300);
+      reg_read(REG_STATUS, status);
+      foreach (ready_reads[i]) begin
+        if (ready_reads[i].sent_time > model.link_back_time && ready_reads[i].state != STATE_HELD && contained_seen) begin
+          late_reads++;
+        end
+      end
+      if (status[STATUS_CONTAINED]) begin
+        release_containment("contain_timer_link_back");
+      end else begin
+        if (contained_seen) begin
+          model.fail("core_np_avail rose with the fill queue full, but the unit is not contained");
+        end
+        model.window_cancel();
+        foreach (busy[i]) begin
+          busy[i].respond = RESPOND_NORMAL;
+          schedule_completions(busy[i]);
+        end
+      end
+    end
+    $display("%t %0d reads sent after the link came back in containment", $realtime, late_reads);
+    if (late_reads == 0) begin
+      model.fail("no read was sent after the link came back in containment, so the rule went unchecked");
+    end
+    wait_quiet(3000, "contain_timer_link_back");
+    reg_write(REG_CONT_TIME, CONT_TIME_RESET);
+  endtask
+
+  // completions taken on the tap just before a link reset still retire their requests
+  task automatic case_contain_link_reset_tap();
+    tlp_item answered[$];
+    tlp_item lost[$];
+    tlp_item item;
+    begin_case("contain_link_reset_tap");
+    for (int gap = 1; gap <= 8; gap++) begin
+      answered.delete();
+      lost.delete();
+      for (int i = 0; i < 8; i++) begin
+        item = spread_read();
+        item.respond = RESPOND_NONE;
+        answered.push_back(item);
+        send(item);
+      end
+      for (int i = 0; i < 2; i++) begin
+        item = spread_read();
+        item.respond = RESPOND_NONE;
+        lost.push_back(item);
+        send(item);
+      end
+      foreach (answered[i]) begin
+        wait_quiet_sent(answered[i]);
+      end
+      foreach (lost[i]) begin
+        wait_quiet_sent(lost[i]);
+      end
+
+      // eight final completions back to back, the last one gap cycles before rst_link_n falls
+      foreach (answered[i]) begin
+        answered[i].respond = RESPOND_NORMAL;
+        answered[i].respond_delay = 2 + i;
+        schedule_completions(answered[i]);
+      end
+      while (tap_queue.size() > 0) begin
+        @(posedge lclk_f);
+      end
+      wait_link_cycles(gap);
+      #(real'($urandom_range(0, 999)) / 1000.0);
+      reset_pulse(1'b0, 1'b1, 1'b0, 0.0);
+      want_link_up = 1'b1;
+      release_containment("contain_link_reset_tap");
+      foreach (answered[i]) begin
+        if (answered[i].state != STATE_DONE_REAL) begin
+          model.fail($sformatf("gap %0d: read id %0d, whose completion was on the tap before the link reset, ended %s",
+                               gap, answered[i].id, answered[i].state.name()));
+        end
+      end
+      foreach (lost[i]) begin
+        if (lost[i].state != STATE_DONE_UR) begin
+          model.fail($sformatf("gap %0d: read id %0d, lost with the link, ended %s", gap, lost[i].id,
+                               lost[i].state.name()));
+        end
+      end
+      wait_quiet(3000, "contain_link_reset_tap");
+    end
+  endtask
+
   // framing faults and the tap
   task automatic framing_case(string name, tlp_item batch[$]);
     logic [31:0] count_before;
@@ -1956,6 +2279,15 @@ module tru_tb;
     bad.malformed = 1'b1;
     batch = {factory.mwr(1, 1'b0), factory.mwr(1, 1'b0), bad};
     framing_case("framing_errors three sops", batch);
+
+    // the third start is a read that runs into the next beat, behind a read that is still in the splitter
+    for (int shift = 0; shift < 2; shift++) begin
+      core_max_sops = 3;
+      bad = factory.mrd(16'h0100, factory.new_tag(), 1, 1'b0, 4'hF, 4'h0, 1'b0);
+      bad.malformed = 1'b1;
+      batch = {factory.mrd(16'h0100, factory.new_tag(), 1, 1'b0, 4'hF, 4'h0, 1'b0), factory.mwr(8 + shift, 1'b0), bad};
+      framing_case($sformatf("framing_errors three sops, the third a read from dword %0d", 14 + shift), batch);
+    end
 
     bad = factory.mwr(4, 1'b0);
     bad.malformed = 1'b1;
@@ -2342,6 +2674,28 @@ module tru_tb;
     want_link_up = 1'b1;
     wait_core_cycles(300);
     reg_expect(REG_STATUS, 32'h180, 32'h100, "STATUS with the link up");
+
+    // the copy loop stops in a core reset, and a register reset must not bring back a copy taken before it
+    begin_case("apb_registers STATUS in a core reset");
+    wait_quiet(3000, "before the core and APB resets");
+    core_abandon();
+    model.core_reset();
+    clear_counts();
+    rst_core_n = 1'b0;
+    rst_apb_n = 1'b0;
+    #(RESET_CORE_NS);
+    want_link_up = 1'b0;
+    #(RESET_APB_NS);
+    rst_apb_n = 1'b1;
+    wait_core_cycles(400);
+    reg_expect(REG_STATUS, 32'h10F, 32'h000, "STATUS with link_up low during a core reset");
+    model.core_reset_released(1'b0, 32'h0);
+    rst_core_n = 1'b1;
+    want_link_up = 1'b1;
+    wait_core_ready(1200, "the core reset");
+    model.completer_id = 16'h0000;
+    wait_core_cycles(300);
+    reg_expect(REG_STATUS, 32'h10F, 32'h100, "STATUS after the core reset");
     send_random(20, 30);
     wait_quiet(5000, "after the register tests");
   endtask
@@ -2430,6 +2784,8 @@ module tru_tb;
       "hold": begin
         case_held_4k_unaligned();
         case_small_np_ring();
+        case_held_ring_full();
+        case_short_posted();
       end
       "tracker": begin
         case_split_cpl();
@@ -2449,6 +2805,9 @@ module tru_tb;
         case_contain_framing();
         case_contain_fill_queue();
         case_framing_while_sending();
+        case_contain_link_reset_tap();
+        case_contain_timer_link_back();
+        case_contain_link_reset_in_clear();
       end
       "errors": begin
         case_framing_errors();
