@@ -206,7 +206,8 @@ pass with the rule in the last column but one.
        has begun, run the clear again with the flush of sent entries, and the
        release waits for it. A clear that must run again ends its last step
        once ``align_ack`` has fallen, without waiting for ``stop_ack``.
-     - ``fault_no_clear_restart`` of the messages model. No testbench case yet.
+     - ``fault_no_clear_restart`` of the messages model, and
+       ``contain_link_reset_in_clear``
    * - 20
      - The link came back a few cycles after the containment timer fired. The
        egress sent a held read before it saw ``stop_req``, the flush answered
@@ -215,7 +216,8 @@ pass with the rule in the last column but one.
      - The tracker marks the entries that are sent when the timer fires and
        answers only those, in the flush, without counting them as timeouts.
        An entry marked sent later stays tracked.
-     - ``fault_timer_answers_all`` of the messages model. No testbench case yet.
+     - ``fault_timer_answers_all`` of the messages model, and
+       ``contain_timer_link_back``
    * - 21
      - ``rst_link_n`` was asserted while a completion was still in the tap FIFO,
        and the flush answered its request with a UR as well.
@@ -223,7 +225,8 @@ pass with the rule in the last column but one.
      - The tap FIFO keeps its headers through ``rst_link_n`` and delivers
        them. The flush of sent entries waits for the end of the link reset and
        then for a cycle with no tap entry.
-     - ``fault_flush_before_tap`` of the messages model. No testbench case yet.
+     - ``fault_flush_before_tap`` of the messages model, and
+       ``contain_link_reset_tap``
    * - 22
      - A completion retired an entry before the sent step reached cclk, and the
        late step then marked the entry's next user as sent while it was held.
