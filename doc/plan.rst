@@ -288,7 +288,19 @@ to zero only while both sides hold, so that neither side reads a pointer that
 the other has reset.
 
 A reset of pclk alone returns the registers to their reset values, and the
-datapaths keep the copies last applied.
+datapaths keep the copies last applied. A write whose copy has not been taken
+in cclk when the reset is seen there is not applied.
+
+The pclk half of the register handshakes is unknown until the pclk reset has
+reached it. The cclk side therefore takes no copy and starts no status snapshot
+while the synchronized pclk reset is high, and both handshakes start from idle
+when it falls, whatever the order in which the resets end. The copy request is
+already low in cclk at that time. A pclk reset asserted together with the core
+reset can reach cclk up to two pclk periods (20 ns) after the assertion, which
+is later than the end of a core reset of minimum length. The copy side of cclk
+therefore stays held for 8 cycles after the core reset ends, and a pclk reset
+seen in that time counts as a reset of both, so the copies in cclk and lclk
+return to their defaults.
 
 Registers and copies
 ~~~~~~~~~~~~~~~~~~~~

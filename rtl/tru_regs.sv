@@ -102,6 +102,8 @@ module tru_regs
 
   logic                apb_reset_core;
   logic                link_reset_core;
+  logic [3:0]          core_settle_count;
+  logic                config_hold_core;
   logic                config_reset_core;
   logic                split_reset_core;
   logic                config_request_core;
@@ -331,16 +333,32 @@ module tru_regs
     .q   ({apb_reset_core, link_reset_core})
   );
 
+  // a pclk reset asserted with the core reset reaches this domain up to two
+  // pclk periods after the assertion, later than a core reset of minimum
+  // length ends. the copy side therefore stays held for 8 cycles more.
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      core_settle_count <= '0;
+    end else if (~core_settle_count[3]) begin
+      core_settle_count <= core_settle_count + 4'd1;
+    end
+  end
+
+  assign config_hold_core = rst_core | ~core_settle_count[3];
+
   // the copies return to defaults only when both sides are reset, since a
   // reset of either alone must leave them as last applied. the split copies
   // also wait for the link side, so that cclk and lclk always agree.
-  assign config_reset_core = rst_core & apb_reset_core;
+  assign config_reset_core = config_hold_core & apb_reset_core;
   assign split_reset_core = config_reset_core & link_reset_core;
 
-  assign config_capture = config_request_core & ~config_ack & ~rst_core;
+  // the request and the held copy are unknown until the pclk reset has
+  // reached them, so nothing is taken while that reset is seen here. the
+  // request is low before the synchronized reset falls.
+  assign config_capture = config_request_core & ~config_ack & ~config_hold_core & ~apb_reset_core;
 
   always_ff @(posedge clk_core) begin
-    if (rst_core) begin
+    if (config_hold_core | apb_reset_core) begin
       config_ack <= 1'b0;
     end else begin
       config_ack <= config_request_core;
@@ -434,7 +452,7 @@ module tru_regs
 
   tru_sync #(.WIDTH(2)) u_reset_sync_link (
     .clk (clk_link),
-    .d   ({rst_apb, rst_core}),
+    .d   ({rst_apb, ~core_settle_count[3]}),
     .q   ({apb_reset_link, core_reset_link})
   );
 
@@ -462,10 +480,12 @@ module tru_regs
     .q   (status_ack_core)
   );
 
-  assign status_load = ~rst_core & ~status_request & ~status_ack_core;
+  // the loop restarts from idle after either reset, since its pclk half
+  // can come out of reset later than this one.
+  assign status_load = ~rst_core & ~apb_reset_core & ~status_request & ~status_ack_core;
 
   always_ff @(posedge clk_core) begin
-    if (rst_core) begin
+    if (rst_core | apb_reset_core) begin
       status_request <= 1'b0;
     end else if (status_load) begin
       status_request <= 1'b1;
