@@ -372,8 +372,12 @@ TLP is sent twice and the order rules hold for every TLP sent.
 
 Containment clears the hold buffer. Every request still held in it, and every
 request whose tracker entry still waits in the fill queue, gets a UR. When the
-cause is the link (the timer or a link reset), every request already sent gets
-a UR too, because its completion is lost with the link. After a framing error
+cause is a link reset, every request already sent gets a UR too, because its
+completion is lost with the link. When the cause is the timer, every request
+sent when the timer fires gets a UR. A request sent after that, before the
+egress has stopped, stays tracked and is retired by its completion or times
+out. A completion that is in the tap FIFO when ``rst_link_n`` falls is
+delivered and retires its request. After a framing error
 with the link up, sent requests stay tracked and are retired or time out as
 usual. A link cause that occurs while the unit is already contained after a
 framing error answers the sent requests in the same way. With
