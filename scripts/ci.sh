@@ -24,7 +24,7 @@ record() {
 }
 
 # function checks beside the flow
-signoff run signoff/tru.toml --only lock,design,bench,mutants -j 6 --out "$out/signoff-function" \
+signoff run signoff/tru.toml --only lock,design,bench,coverage,mutants -j 6 --out "$out/signoff-function" \
   >"$out/signoff-function.log" 2>&1 &
 function_job=$!
 
