@@ -76,6 +76,15 @@ second write for a cycle in the splitter. ``core_np_avail`` counts those held
 writes against the non-posted ring, so that a backlog of line writes lowers it
 before it lowers ``core_tlp_ready``.
 
+The held writes wait in four request slots. A request is shifted as it is
+captured, so that its slot holds it from its first dword, and a slot needs only
+12 dwords and the stamp. The line is then read out of the head slot without a
+further shift. Four slots cover the beat at the port, which is not decoded when
+``core_np_avail`` is set for the next cycle, and the beat that the next grant
+admits, each with up to ``HDR_LANES`` starts. With fewer slots
+``core_np_avail`` could not stay high in consecutive cycles, as the interface
+specification requires while the unit is contained.
+
 The split register divides the 128 lines into a posted ring of SPLIT lines
 (8 to 120) at the bottom of the address space and a non-posted ring above it.
 Each ring has a write line count in cclk and a read line count in lclk, both

@@ -30,6 +30,7 @@ module tru_splitter
   output logic                  ev_framing
 );
 
+  // the beat at the port is not decoded yet, so a grant reserves slots for it and for the next beat
   localparam int SLOTS = 4;
 
   // a posted line can come from each of the five beats not yet seen in p_lines_free, plus one flush
@@ -535,22 +536,29 @@ module tru_splitter
   logic        slot_complete [SLOTS];
   logic        slot_dead [SLOTS];
   logic        slot_refuse [SLOTS];
-  logic [3:0]  slot_start [SLOTS];
-  logic [3:0]  slot_size [SLOTS];
   logic [15:0] slot_stamp [SLOTS];
-  logic [31:0] slot_data [SLOTS][16];
+  logic [31:0] slot_data [SLOTS][NP_MAX_DWORDS];
   logic [1:0]  head;
   logic [1:0]  tail;
   logic [2:0]  slot_count;
+  logic [3:0]  open_start;
 
   logic        lane_cont;
   logic        lane_a;
   logic        lane_b;
   logic        a_first;
-  logic [15:0] a_mask;
   logic [1:0]  cont_slot;
   logic [1:0]  b_slot;
-  logic [15:0] capture [SLOTS];
+  logic [15:0] first_at;
+  logic [15:0] second_at;
+  logic [15:0] open_before;
+  logic [31:0] first_word [NP_MAX_DWORDS];
+  logic [31:0] second_word [NP_MAX_DWORDS];
+  logic [31:0] cont_word [NP_MAX_DWORDS];
+  logic [NP_MAX_DWORDS-1:0] cont_keep;
+  logic        take_first [SLOTS];
+  logic        take_second [SLOTS];
+  logic        take_cont [SLOTS];
   logic        pop_write;
   logic        pop_skip;
   logic        pop;
@@ -567,17 +575,35 @@ module tru_splitter
     lane_a = r2_valid && r2_np_grant && (first_np || second_np);
     lane_b = r2_valid && r2_np_grant && first_np && second_np;
     a_first = first_np;
-    a_mask = a_first ? r2_in_first : r2_in_second;
     cont_slot = tail - 2'd1;
     b_slot = tail + 2'd1;
     for (int i = 0; i < SLOTS; i++) begin
-      capture[i] = '0;
-      if (lane_a && tail == 2'(i))
-        capture[i] = capture[i] | a_mask;
-      if (lane_b && b_slot == 2'(i))
-        capture[i] = capture[i] | r2_in_second;
-      if (lane_cont && cont_slot == 2'(i))
-        capture[i] = capture[i] | r2_in_cont;
+      take_first[i] = lane_a && tail == 2'(i) && a_first;
+      take_second[i] = (lane_a && tail == 2'(i) && !a_first) || (lane_b && b_slot == 2'(i));
+      take_cont[i] = lane_cont && cont_slot == 2'(i);
+    end
+
+    // requests are stored from slot dword 0
+    // a request that starts here moves down by its start, which needs no wrap inside its first beat, and
+    // the end of the open request moves up by the dwords that it had in the previous beat
+    for (int k = 0; k < 16; k++) begin
+      first_at[k] = (r2_pos_first == 4'(k));
+      second_at[k] = (r2_pos_second == 4'(k));
+      open_before[k] = (open_start == 4'(16 - k));
+    end
+    for (int j = 0; j < NP_MAX_DWORDS; j++) begin
+      first_word[j] = '0;
+      second_word[j] = '0;
+      cont_word[j] = '0;
+      cont_keep[j] = 1'b0;
+      for (int k = 0; j + k < 16; k++) begin
+        first_word[j] = first_word[j] | (r2_data[32*(j + k) +: 32] & {32{first_at[k] && r2_in_first[j + k]}});
+        second_word[j] = second_word[j] | (r2_data[32*(j + k) +: 32] & {32{second_at[k] && r2_in_second[j + k]}});
+      end
+      for (int k = 1; k <= j; k++) begin
+        cont_word[j] = cont_word[j] | (r2_data[32*(j - k) +: 32] & {32{open_before[k] && r2_in_cont[j - k]}});
+        cont_keep[j] = cont_keep[j] | (open_before[k] && r2_in_cont[j - k]);
+      end
     end
 
     // a refused request may wait on refuse_ready, so only one is in flight at a time
@@ -587,11 +613,13 @@ module tru_splitter
     pop = pop_write || pop_skip;
   end
 
+  // a starting request clears the rest of its slot, so the line needs no length mask
   always_ff @(posedge clk) begin
     for (int i = 0; i < SLOTS; i++) begin
-      for (int k = 0; k < 16; k++) begin
-        if (capture[i][k])
-          slot_data[i][k] <= r2_data[32*k +: 32];
+      for (int j = 0; j < NP_MAX_DWORDS; j++) begin
+        if (take_first[i] || take_second[i] || (take_cont[i] && cont_keep[j]))
+          slot_data[i][j] <= (first_word[j] & {32{take_first[i]}}) | (second_word[j] & {32{take_second[i]}})
+                           | (cont_word[j] & {32{take_cont[i]}});
       end
       if (rst) begin
         slot_valid[i] <= 1'b0;
@@ -600,16 +628,12 @@ module tru_splitter
         slot_dead[i] <= a_first ? error_first : error_second;
         slot_complete[i] <= (a_first ? r2_found_first : r2_found_second) || (a_first ? error_first : error_second);
         slot_refuse[i] <= a_first ? refuse_first : refuse_second;
-        slot_start[i] <= a_first ? r2_pos_first : r2_pos_second;
-        slot_size[i] <= a_first ? size_first[3:0] : size_second[3:0];
         slot_stamp[i] <= a_first ? posted_count : posted_count + {15'd0, r2_has_first && first_write};
       end else if (lane_b && b_slot == 2'(i)) begin
         slot_valid[i] <= 1'b1;
         slot_dead[i] <= error_second;
         slot_complete[i] <= r2_found_second || error_second;
         slot_refuse[i] <= refuse_second;
-        slot_start[i] <= r2_pos_second;
-        slot_size[i] <= size_second[3:0];
         slot_stamp[i] <= posted_count;
       end else if (lane_cont && cont_slot == 2'(i)) begin
         slot_complete[i] <= 1'b1;
@@ -633,6 +657,12 @@ module tru_splitter
     end
   end
 
+  // only the last TLP of a beat can stay open
+  always_ff @(posedge clk) begin
+    if (r2_valid && r2_has_first)
+      open_start <= r2_has_second ? r2_pos_second : r2_pos_first;
+  end
+
   // third stage registers, posted dwords already packed at dword 0
   logic         r3_valid;
   logic [31:0]  r3_packed [16];
@@ -653,7 +683,7 @@ module tru_splitter
 
   // rotation to the fill point
   logic [31:0] rotated [16];
-  logic [31:0] cur_line [16];
+  logic [31:0] cur_line [15];
   logic [3:0]  fill;
   logic        posted_open;
   logic [4:0]  posted_in;
@@ -684,9 +714,11 @@ module tru_splitter
     posted_write = !cut && (full || flush);
 
     // cur_line holds pads beyond the fill point, so a line is one choice a dword
-    for (int k = 0; k < 16; k++) begin
+    // a line is written in the cycle that fills its dword 15, so cur_line has no dword 15
+    for (int k = 0; k < 15; k++) begin
       posted_line[k] = rotated_here[k] ? rotated[k] : cur_line[k];
     end
+    posted_line[15] = rotated_here[15] ? rotated[15] : PAD_DWORD;
   end
 
   always_ff @(posedge clk) begin
@@ -704,7 +736,7 @@ module tru_splitter
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 16; k++) begin
+    for (int k = 0; k < 15; k++) begin
       if (rst || cut || flush || (full && !rotated_wrap[k]))
         cur_line[k] <= PAD_DWORD;
       else if (rotated_here[k] || rotated_wrap[k])
@@ -712,76 +744,36 @@ module tru_splitter
     end
   end
 
-  // head selects
-  // the slot, rotation and length of the head request are registered one-hot, so the line multiplexer
-  // starts from flops. Both candidates for the next head are decoded, and the late pop only picks one.
-  logic [1:0]       head_step;
-  logic [3:0]       start_stay;
-  logic [3:0]       start_step;
-  logic [3:0]       size_stay;
-  logic [3:0]       size_step;
+  // head select, one-hot so that the line multiplexer starts from flops
   logic [SLOTS-1:0] head_select;
-  logic [15:0]      head_rotate;
-  logic [15:0]      head_keep;
-
-  always_comb begin
-    head_step = head + 2'd1;
-    start_stay = slot_start[head];
-    size_stay = slot_size[head];
-    start_step = slot_start[head_step];
-    size_step = slot_size[head_step];
-
-    if (lane_a && tail == head) begin
-      start_stay = a_first ? r2_pos_first : r2_pos_second;
-      size_stay = a_first ? size_first[3:0] : size_second[3:0];
-    end else if (lane_b && b_slot == head) begin
-      start_stay = r2_pos_second;
-      size_stay = size_second[3:0];
-    end
-
-    if (lane_a && tail == head_step) begin
-      start_step = a_first ? r2_pos_first : r2_pos_second;
-      size_step = a_first ? size_first[3:0] : size_second[3:0];
-    end else if (lane_b && b_slot == head_step) begin
-      start_step = r2_pos_second;
-      size_step = size_second[3:0];
-    end
-  end
+  logic [31:0]      head_data [NP_MAX_DWORDS];
+  logic [15:0]      head_stamp;
+  logic [31:0]      np_line [16];
 
   always_ff @(posedge clk) begin
     if (rst)
       head_select <= SLOTS'(1);
     else if (pop)
       head_select <= {head_select[SLOTS-2:0], head_select[SLOTS-1]};
-    for (int k = 0; k < 16; k++) begin
-      head_rotate[k] <= pop ? (start_step == 4'(k)) : (start_stay == 4'(k));
-      head_keep[k] <= (k < NP_MAX_DWORDS) && (pop ? 4'(k) < size_step : 4'(k) < size_stay);
-    end
   end
-
-  // the head request, turned to dword 0
-  logic [31:0] head_data [16];
-  logic [15:0] head_stamp;
-  logic [31:0] np_line [16];
 
   always_comb begin
     head_stamp = '0;
-    for (int k = 0; k < 16; k++) begin
-      head_data[k] = '0;
+    for (int j = 0; j < NP_MAX_DWORDS; j++) begin
+      head_data[j] = '0;
     end
     for (int i = 0; i < SLOTS; i++) begin
       head_stamp = head_stamp | (slot_stamp[i] & {16{head_select[i]}});
-      for (int k = 0; k < 16; k++) begin
-        head_data[k] = head_data[k] | (slot_data[i][k] & {32{head_select[i]}});
+      for (int j = 0; j < NP_MAX_DWORDS; j++) begin
+        head_data[j] = head_data[j] | (slot_data[i][j] & {32{head_select[i]}});
       end
     end
 
     for (int j = 0; j < 16; j++) begin
       np_line[j] = 32'd0;
-      for (int k = 0; k < 16; k++) begin
-        np_line[j] = np_line[j] | (head_data[(j + k) & 15] & {32{head_rotate[k]}});
-      end
-      np_line[j] = np_line[j] & {32{head_keep[j]}};
+    end
+    for (int j = 0; j < NP_MAX_DWORDS; j++) begin
+      np_line[j] = head_data[j];
     end
     np_line[15] = {16'd0, head_stamp};
   end
