@@ -82,6 +82,7 @@ module tru_tracker
 
   logic [ENTRIES-1:0] fill_entry;
   logic [ENTRIES-1:0] sent_entry;
+  logic [7:0]         sent_index;
   logic [ENTRIES-1:0] retire_entry;
   logic [ENTRIES-1:0] restart_entry;
   logic [ENTRIES-1:0] expire_entry;
@@ -192,6 +193,8 @@ module tru_tracker
 
   // fill queue head
   assign fill_push = fill_valid && !rst;
+  assign fill_head_select = set_select(fill_head_set);
+
   always_comb begin
     fill_head_ways = '0;
     for (int s = 0; s < TRACKER_SETS; s++) begin
@@ -217,7 +220,7 @@ module tru_tracker
   assign fill_stay_set = (fill_push && (fill_tail == fill_head)) ? fill_push_set : fill_queue_set[fill_head];
   assign fill_step_set = (fill_push && (fill_tail == fill_head + 3'd1)) ? fill_push_set : fill_queue_set[fill_head + 3'd1];
 
-  // the head's set is kept in flops of its own, also as a one-hot, so that the pop decision is not behind a valid bit mux
+  // the head's set has flops of its own to keep the queue's read mux out of the pop decision
   always_ff @(posedge clk) begin
     if (fill_push) begin
       fill_queue[fill_tail] <= fill_info;
@@ -225,10 +228,8 @@ module tru_tracker
     end
     if (fill_pop) begin
       fill_head_set <= fill_step_set;
-      fill_head_select <= set_select(fill_step_set);
     end else begin
       fill_head_set <= fill_stay_set;
-      fill_head_select <= set_select(fill_stay_set);
     end
   end
 
@@ -261,7 +262,6 @@ module tru_tracker
   assign sent_pop = sent_step && (unsent_used != 8'd0);
 
   // the queue write is one cycle late to keep fill_go off its 1024 enables, so a pop of that slot takes the staged entry
-  // the popped entry is decoded before its flops, because a plain read register is folded into the queue's address side
   always_ff @(posedge clk) begin
     unsent_write_index <= unsent_tail;
     unsent_write_entry <= {fill_head_set, fill_way};
@@ -279,11 +279,9 @@ module tru_tracker
       unsent_tail <= '0;
       unsent_used <= '0;
       sent_pop_valid <= 1'b0;
-      sent_entry <= '0;
       unsent_write <= 1'b0;
     end else begin
       sent_pop_valid <= sent_pop;
-      sent_entry <= entry_select(sent_pop, unsent_head_entry);
       unsent_write <= fill_go;
       if (state == FLUSH_MARK) begin
         unsent_head <= unsent_tail;
@@ -295,6 +293,15 @@ module tru_tracker
       end
     end
   end
+
+  // the popped entry is loaded under an enable, because a plain read register is folded into the queue's address side
+  always_ff @(posedge clk) begin
+    if (sent_pop) begin
+      sent_index <= unsent_head_entry;
+    end
+  end
+
+  assign sent_entry = entry_select(sent_pop_valid, sent_index);
 
   // the sent count jumps during a ring clear, so it is copied, not followed, until the clear ends
   always_ff @(posedge clk) begin
@@ -365,7 +372,7 @@ module tru_tracker
   assign tap_retire_ways = way_take & {2{compare_retire && (compare_set == tap_set)}};
   assign tap_free_ways = {answer_entry[0], !answer_entry[0]} & {2{answer_load && (answer_entry[7:1] == tap_set)}};
   assign tap_fill_ways = way_wen & {2{fill_head_set == tap_set}};
-  assign tap_sent_mark = sent_entry[{tap_set, 1'b0} +: 2];
+  assign tap_sent_mark = {sent_index[0], !sent_index[0]} & {2{sent_pop_valid && (sent_index[7:1] == tap_set)}};
 
   // a way written by a fill at the edge that launches the read returns no valid word
   always_ff @(posedge clk) begin
@@ -378,7 +385,6 @@ module tru_tracker
     compare_set <= tap_set;
     compare_retire <= tap_last;
     compare_exclude <= tap_fill_ways;
-    compare_set_select <= set_select(tap_set);
   end
 
   // only sent entries match, because a stale completion must not free a request that is still held
@@ -397,6 +403,9 @@ module tru_tracker
   // way 0 wins a double match
   assign way_take[0] = way_hit[0];
   assign way_take[1] = way_hit[1] && !way_hit[0];
+
+  // decoded from the set flops to run beside the macro read
+  assign compare_set_select = set_select(compare_set);
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
