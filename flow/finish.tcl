@@ -6,7 +6,8 @@ set report $build/reports/finish
 
 # fill
 # Fillers only, because decaps placed after routing can break spacing to wires.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Each threshold voltage has its own, since the implant layers differ.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 global_connect
 check_placement -verbose
 
