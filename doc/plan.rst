@@ -423,7 +423,15 @@ Scan replaces every flop by an ``SDFHx*`` cell after synthesis. Chains stay
 inside one functional domain and are stitched by placement, at most 1,000 flops
 each, on ``scan_in[15:0]`` and ``scan_out[15:0]``, so the 16 chains hold up to
 16,000 flops. No chain ends on the first stage
-of a synchronizer.
+of a synchronizer. The frozen RTL has the following flops and chains:
+
+====== ======= ======= ===============
+Domain Flops   Chains  Longest chain
+====== ======= ======= ===============
+cclk   8,960   9       996
+lclk   5,637   6       940
+pclk   273     1       273
+====== ======= ======= ===============
 
 Floorplan
 ---------
@@ -666,3 +674,13 @@ The project's own scripts cover what ``signoff`` does not measure:
 * a floorplan check in CI on the placed design, with a density map by region.
 
 The figures of these runs stand in the table of runs.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 42248b1. Its synthesis gives 93,687 cells and
+14,870 flops, and the floorplan sized from it is a die of 150.120 um by
+225.180 um with a core of 147.960 um by 223.020 um, which cells and macros fill
+to 53.0% once the cells have grown by the planned tenth (48.9% as
+synthesized). A later change of the RTL needs a reason from a report, a review
+or a failing test.
