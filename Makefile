@@ -49,7 +49,7 @@ FORCE:
 
 .DEFAULT_GOAL := place
 
-.PHONY: synth scan floorplan pdn global stitch place cts groute droute final picture signoff check-floorplan-final lclk-mux ci flow-ci check-floorplan check-floorplan-fault
+.PHONY: synth scan floorplan pdn global stitch place cts groute droute final picture picture-final signoff check-floorplan-final lclk-mux ci flow-ci check-floorplan check-floorplan-fault
 
 synth: $(BUILD)/synth.v
 scan: $(BUILD)/scan.odb
@@ -63,6 +63,7 @@ groute: $(BUILD)/groute.odb
 droute: $(BUILD)/droute.odb
 final: $(BUILD)/final.gds
 picture: $(BUILD)/placed.png
+picture-final: $(BUILD)/final.png
 
 $(BUILD)/synth.v: $(BUILD)/synth.key
 	$(YOSYS) -l $(BUILD)/synth.log -c flow/synth.tcl
@@ -101,8 +102,8 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 	scripts/stream_gds.sh $(BUILD) > $(BUILD)/gds.log 2>&1
 
 # The picture needs a display, which xvfb-run (Debian package xvfb) provides.
-$(BUILD)/placed.png: $(BUILD)/placed.odb flow/picture.tcl
-	xvfb-run -a $(OPENROAD) -no_splash flow/picture.tcl
+$(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
+	PICTURE_STAGE=$* xvfb-run -a $(OPENROAD) -no_splash flow/picture.tcl
 
 # The whole layout to GDS, the sign-off command and the own checks, outside CI.
 signoff:

@@ -1,6 +1,8 @@
-read_db $::env(BUILD)/placed.odb
+set stage $::env(PICTURE_STAGE)
+read_db $::env(BUILD)/$stage.odb
 
-# cells and macros without the supply straps
+# cells, macros and signal wires without the supply straps or fill
 save_image -width 640 \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $::env(BUILD)/placed.png
+  -display_option {{Instances/Physical/Fill cell} false} \
+  $::env(BUILD)/$stage.png
