@@ -150,21 +150,29 @@ proc bus {name width} {
   return $pins
 }
 
+# Each pin is exactly one wire wide and centred on a track of its layer, so
+# that the wire which meets it forms a rectangle. The upper layers allow
+# rectangles only, and square pins of 0.1 um broke that rule at every pin.
+set tracks [dict create M4 {0.012 0.048 0.024} M5 {0.012 0.048 0.024} M6 {0.016 0.064 0.032} M7 {0.016 0.064 0.032}]
+
 proc place_edge {edge pins layers} {
-  global width height margin
+  global width height margin tracks
   set count [llength $pins]
   set span [expr {($edge eq "south" ? $width : $height) - 2 * $margin}]
   set step [expr {$span / ($count + 1)}]
+  set depth 0.192
   set i 0
   foreach pin $pins {
     set layer [lindex $layers [expr {$i % 2}]]
+    lassign [dict get $tracks $layer] offset pitch wire
     set along [expr {$margin + ($i + 1) * $step}]
+    set along [expr {$offset + round(($along - $offset) / $pitch) * $pitch}]
     switch $edge {
-      west { set location [list 0 $along] }
-      east { set location [list $width $along] }
-      south { set location [list $along 0] }
+      west { set location [list 0 $along]; set size [list $depth $wire] }
+      east { set location [list $width $along]; set size [list $depth $wire] }
+      south { set location [list $along 0]; set size [list $wire $depth] }
     }
-    place_pin -pin_name $pin -layer $layer -location $location -pin_size {0.1 0.1} -force_to_die_boundary
+    place_pin -pin_name $pin -layer $layer -location $location -pin_size $size -force_to_die_boundary
     incr i
   }
 }

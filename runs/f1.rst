@@ -1,0 +1,101 @@
+f1: first pass through the clock tree, routing and GDS
+======================================================
+
+Run f1 took the p3 placement (RTL of commit e2b2a9a, 111,171 cells) through
+``flow/cts.tcl``, ``flow/groute.tcl``, ``flow/droute.tcl`` and
+``flow/finish.tcl`` as they stand at commit 0961cb4 (clock tree), f2aa465
+(global route), 53b28a0 (detailed route) and c1593bf (fill), and then through
+a whole ``signoff`` run. The flow scripts were written for this pass, so the
+run also decided several of their settings. Timing in the flow is read at
+SS and FF with 5% derates and estimated parasitics, on the main mode (full
+rate) only.
+
+Clock tree
+----------
+
+The first tree missed both targets by far. Arrivals at SS, from the first
+tree's database:
+
+=============== ============================ ============================
+Domain          first tree (ps)              final tree (ps)
+=============== ============================ ============================
+cclk            381 to 519, most near 400    286 to 328, mean 301
+lclk            523 to 599 (egress), mean    282 to 321, mean 299
+                542
+=============== ============================ ============================
+
+The lclk path showed the cause at once::
+
+   1    1.2   10.6   23.4   82.4 ^ delaybuf_1_lclk_f/Y (BUFx12_ASAP7_75t_L)
+   ...
+   1    1.3   10.6   23.4  176.0 ^ delaybuf_5_lclk_f/Y (BUFx12_ASAP7_75t_L)
+   1    2.2   11.5   24.0  200.1 ^ clkbuf_1_1__f_lclk_f/Y (BUFx12_ASAP7_75t_L)
+   1    0.8    9.2   17.1  217.2 ^ u_clocks.u_lclk_gate_f.u_cell/GCLK (ICGx2_ASAP7_75t_L)
+
+The tree builder treats ``lclk_f`` as one clock with two sinks, the rate-switch
+logic and the gate, and balanced the few switch flops against the whole lclk
+tree by six delay buffers ahead of the gate. ``-delay_buffer_derate 0`` did not
+stop it, so the stage now takes every buffer off the ``lclk_f`` and ``lclk_d``
+nets after the tree is built. The gates and the switch logic stand beside the
+pins, so the nets are short.
+
+The cclk path had 73 ps on the wire from the ``cclk`` pin to the test mux,
+which placement had put 100 um away, and the weak mux then drove the trunk to
+the tree's root. The muxes now stand at their pins with a BUFx16f after each.
+The macro clock pins, first hung straight on a leaf's input net, loaded one net
+with 116 fF and made its leaves 145 ps slow. Each pin now has a buffer of its
+own. The root cells take larger LVT masters (OR3x4, ICGx2, AO22x2).
+
+``make check-clocks`` on the f1 tree gave:
+
+=============================== ============ ========= ========
+Item                            Figure       Target    Result
+=============================== ============ ========= ========
+insertion cclk (mean)           301.2 ps     350 ps    pass
+insertion lclk, full            299.2 ps     350 ps    pass
+insertion lclk, degraded        299.0 ps     350 ps    pass
+lclk mode match                 0.2 ps       25 ps     pass
+spread cclk, lclk, pclk         42, 39, 7 ps 80 ps     pass
+SLVT share                      0%           32%       pass
+register-file clock pins        9 of 20 up   at or     fail
+                                to 16.7 ps   before
+                                late         the mean
+=============================== ============ ========= ========
+
+The pin miss came from the pin's own buffer, which takes the place of the
+leaf buffer, so the pin arrived with the registers under its branch rather
+than ahead of them. Commit f65bfd4 hangs the pin one level higher. That is
+not in f1.
+
+Timing through the flow
+-----------------------
+
+=============================== ========= ========= ========= =========
+Step                            WNS (ps)  TNS (ps)  hold (ps) hold
+                                                              buffers
+=============================== ========= ========= ========= =========
+placement, ideal clocks (p3)    -14.2     -76       -7.9      0
+tree, before repair             -145.2              -75.2
+tree, after repair              -0.9      -3.5      3.6       1,089
+global route, before repair     -66.3     -11,042   -1.2
+global route, after repair      -5.3      -6.4      4.0       138
+=============================== ========= ========= ========= =========
+
+The first global route stopped with ``GRT-0229`` (an edge usage of 65535)
+while ``repair_timing`` ran with the incremental router open. Repairs now come
+first and the incremental window only legalizes and routes the new cells, as
+in the stock flow. Global route had no overflow. Use by layer:
+
+=========== ====== ====== ====== ====== ====== ======
+Layer       M2     M3     M4     M5     M6     M7
+=========== ====== ====== ====== ====== ====== ======
+used        43%    56%    20%    24%    7%     2%
+=========== ====== ====== ====== ====== ====== ======
+
+Detailed route
+--------------
+
+The first detailed route, with up to 64 iterations, fell from 35,888 markers
+to 274 by its 11th iteration and then by only a few an iteration, at about
+two minutes each (267 at the 19th). It was stopped, and the stage now ends
+after 20 iterations.
