@@ -99,3 +99,63 @@ The first detailed route, with up to 64 iterations, fell from 35,888 markers
 to 274 by its 11th iteration and then by only a few an iteration, at about
 two minutes each (267 at the 19th). It was stopped, and the stage now ends
 after 20 iterations.
+
+The second run ended after 20 iterations with 267 markers: 258 rect-only
+markers on M5, M6 and M7, 7 spacing markers and 2 shorts on M3::
+
+   Viol/Layer          M3     M5     M6     M7
+   Metal Spacing        6      1      0      0
+   Rect Only            0     90      6    162
+   Short                2      0      0      0
+
+Every rect-only marker lies where a wire meets a pin, for example
+``net:apb_paddr[2] bbox = (31.3440, 0.0760) - (31.3680, 0.1240) on Layer M5``.
+The pins were 0.1 um squares, wider than any wire of their layers, so the
+joint of pin and wire is not a rectangle. Commit 657b3ac makes each pin one
+wire wide on its track. The M3 markers are signal wires against VDD and VSS
+next to the stacked vias that join the M2 rails to the M7 straps; they were
+not diagnosed further. No antenna violation was found (ASAP7 has no antenna
+rules). Fill placed 531,586 fillers and the GDS streamed with the register
+files as empty cells.
+
+Sign-off
+--------
+
+``signoff run signoff/tru.toml`` ran whole on the f1 database and GDS. The
+checks that failed, with their first lines:
+
+============ ==============================================================
+Check        Result
+============ ==============================================================
+structure    63 constant outputs and 84 unread inputs not listed under
+             ``[[allow]]``
+crossings    809 crossings in 55 groups with no ``[[crossing]]`` entry
+gatesim      ``test=resets`` fails on the synthesized (seeds 2 and 3) and
+             final (seed 3) netlists: ``core_tlp_ready still low 1200 cycles
+             after the core reset`` after a reset of all domains together in
+             mid-traffic
+lvs          1 short, VDD to ``_087773_`` and ``_087897_``
+drc          M5.AUX.3 (14), M6.AUX.3 (4) and M7.AUX.3 (32) bends at pins,
+             M6.W.2 (7), V7.M7.EN.1 (3)
+electrical   22 pins over 0.32 ns of slew at SS, worst 0.73 ns at the tclk
+             inputs of the rate-switch clock muxes; 80 ports with no buffer
+slack        full mode setup -39 ps at SS (56 endpoints); degraded mode setup
+             -366 ps from ``link_up`` to its cclk synchronizer; hold -5 ps at
+             FF on 10 scan paths; shift mode hold -129 ps at SS from
+             ``scan_in`` to the first flop of the chains
+rtl          9 outputs, 5,563 registers and 114 macro inputs of the final
+             netlist not proved equal to the RTL, while ``equiv`` passed
+============ ==============================================================
+
+Passed: lock, design, size, bench, coverage, mutants, equiv, placement,
+macros, grid, parasitics, corners and power. The full-mode setup miss is in the
+splitter (``open_posted`` to ``r3_packed``), 34 ps worse than the flow's last
+estimate at global route. The degraded-mode miss comes from the constraints:
+``link_up`` carries the link ports' input delay of 40% of the lclk period,
+which in the degraded mode is 800 ps and counts inside the 1 ns bound of the
+crossing to cclk. The shift-mode hold miss comes from the flow's SDC, which
+takes no hold on the scan ports, so the flow repaired none. The tclk wire to
+the rate-switch muxes, which the clock tree stage moved to the east edge, has
+no buffer. The gate-level reset failure does not occur in the RTL run of the
+same bench; the synthesized netlist of the frozen RTL fails the same case at seed 2, and its
+cause was not found in this pass. Every miss stands in ``signoff/pending``.

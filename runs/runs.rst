@@ -13,7 +13,13 @@ s1    854783c      synthesis, lanes                                             
 p1    c738cc1      detailed placement -181.9    -383.4    -7.9     0         n/a   13,111     ``p1.rst``
 p2    854783c      detailed placement -64.3     -11.1     -7.9     0         n/a   15,421     ``p2-p3.rst``
 p3    1c4ea7f      detailed placement -14.2     -0.08     -7.9     0         n/a   15,422     ``p2-p3.rst``
+f1    e2b2a9a      GDS and signoff    -39       -0.45     -5.2     0         327   15,422     ``f1.rst``
+      RTL, flow                                                                    before
+      c1593bf                                                                      the tree
+p4    42248b1      clock tree         -1.3      -0.001    4.0      n/a       n/a   14,087     ``p4.rst``
 ===== ============ ================== ========= ========= ======== ========= ===== ========== ===================
 
+Run f1's timing figures are signoff's, on extracted parasitics, for the full
+mode at SS (setup) and FF (hold), and its DRC figure counts the router's 267 markers and the 60 of the KLayout deck. The figures of p4 are the flow's after the clock tree.
 DRC is not applicable before routing. The function checks (bench, coverage and
 mutants) are recorded in ``bench.rst``.
