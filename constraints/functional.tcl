@@ -90,12 +90,15 @@ set_false_path -hold -from $asynchronous
 # scan ports
 # Outside shift mode scan_en, scan_in and scan_out are static. They are put on
 # cclk only so that OpenSTA times them, their wires are held to the shift
-# clock's period, and their hold is checked in shift mode.
+# clock's period, and their hold is checked in shift mode. The hold of scan_in
+# stays checked here as well, because the flow times this mode alone and must
+# repair the shift mode's hold at the first flop of each chain, which sees the
+# same tree and the same zero input delay.
 set scan_inputs [get_ports {scan_en scan_in*}]
 set_input_delay 0 -clock cclk $scan_inputs
 set_output_delay 0 -clock cclk [get_ports scan_out*]
 set_max_delay 10000 -ignore_clock_latency -from $scan_inputs
-set_false_path -hold -from $scan_inputs
+set_false_path -hold -from [get_ports scan_en]
 set_max_delay 10000 -ignore_clock_latency -to [get_ports scan_out*]
 set_false_path -hold -to [get_ports scan_out*]
 
@@ -117,6 +120,13 @@ proc bound_crossing {period launch capture} {
 # and link through synchronizers. Each path is held to one period of the faster clock.
 bound_crossing $period cclk lclk
 bound_crossing $period lclk cclk
+
+# link_up is a link port on lclk, whose budget of 40% of the period reaches
+# the egress. Its copy into cclk goes through the two-flop synchronizer in the
+# containment unit alone, where that budget has no meaning, so the path is
+# cut there. In the degraded mode the budget (800 ps) would otherwise count
+# inside the 1 ns bound of the crossing.
+set_false_path -from [get_ports link_up] -to [get_clocks cclk]
 
 # Register copies cross from the APB clock to both others, and counters and
 # status come back from cclk alone, all by handshake. Each path is held to one
