@@ -154,7 +154,9 @@ estimate at global route. The degraded-mode miss comes from the constraints:
 ``link_up`` carries the link ports' input delay of 40% of the lclk period,
 which in the degraded mode is 800 ps and counts inside the 1 ns bound of the
 crossing to cclk. The shift-mode hold miss comes from the flow's SDC, which
-takes no hold on the scan ports, so the flow repaired none. The tclk wire to
+took no hold on the scan ports, so the flow repaired none. Commit f617c2c
+keeps the hold of ``scan_in`` checked and cuts ``link_up``'s path into cclk at
+its synchronizer; neither change has been through a routed run yet. The tclk wire to
 the rate-switch muxes, which the clock tree stage moved to the east edge, has
 no buffer. The gate-level reset failure does not occur in the RTL run of the
 same bench; the synthesized netlist of the frozen RTL fails the same case at seed 2, and its
