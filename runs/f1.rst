@@ -145,10 +145,25 @@ slack        full mode setup -39 ps at SS (56 endpoints); degraded mode setup
              ``scan_in`` to the first flop of the chains
 rtl          9 outputs, 5,563 registers and 114 macro inputs of the final
              netlist not proved equal to the RTL, while ``equiv`` passed
+routing      the router's markers again (258 rect-only at the pins, 7
+             spacing), and 2 shorts to VDD on M3
+clocks       clock slew 75.6 ps at TT against 60 ps on 7 of 17,808 clock pins
+ir           static drop 3.65% on VDD and 3.69% on VSS against 3%
+record       no recorded run in ``runs/signoff.csv``
 ============ ==============================================================
 
+The verdict::
+
+   SIGNOFF FAIL tru (not signed off): 17 passed; failed: gatesim, rtl, structure, crossings,
+   routing, ir, drc, lvs, slack, clocks, electrical, record; not applicable: frozen, antenna,
+   rebuilt, levels, faults
+
+The whole run took about 46 minutes at ``-j 8``, most of it in the timing
+audits of the three modes at SS.
+
 Passed: lock, design, size, bench, coverage, mutants, equiv, placement,
-macros, grid, parasitics, corners and power. The full-mode setup miss is in the
+macros, grid, parasitics, corners, power (115 mW), exceptions, constrained,
+sdc and goals. The full-mode setup miss is in the
 splitter (``open_posted`` to ``r3_packed``), 34 ps worse than the flow's last
 estimate at global route. The degraded-mode miss comes from the constraints:
 ``link_up`` carries the link ports' input delay of 40% of the lclk period,
@@ -158,6 +173,8 @@ took no hold on the scan ports, so the flow repaired none. Commit f617c2c
 keeps the hold of ``scan_in`` checked and cuts ``link_up``'s path into cclk at
 its synchronizer; neither change has been through a routed run yet. The tclk wire to
 the rate-switch muxes, which the clock tree stage moved to the east edge, has
-no buffer. The gate-level reset failure does not occur in the RTL run of the
+no buffer. The IR drop follows from the grid's pitch: straps and via stacks
+stand 21.6 um apart, so the M1 and M2 rails carry the current up to 10.8 um.
+The gate-level reset failure does not occur in the RTL run of the
 same bench; the synthesized netlist of the frozen RTL fails the same case at seed 2, and its
 cause was not found in this pass. Every miss stands in ``signoff/pending``.
