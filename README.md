@@ -27,8 +27,8 @@ The design is not signed off. Its first pass reached GDS and a whole `signoff` r
 | Scan chains | 16 chains of at most 1,000 flops | 16 chains, longest 996 flops | p4 |
 | Global route overflow | none | none | f1 |
 | DRC and LVS | no marker beyond a stock block's | 60 DRC markers in 5 rules, 1 LVS short | f1 |
-| Static IR drop | 3% per rail | see `runs/f1.rst` | f1 |
-| Sign-off in every mode | SIGNOFF PASS | SIGNOFF FAIL, items in `signoff/pending` | f1 |
+| Static IR drop | 3% per rail | 3.65% on VDD, 3.69% on VSS | f1 |
+| Sign-off in every mode | SIGNOFF PASS | SIGNOFF FAIL: 17 checks passed, 12 failed, every failed item in `signoff/pending` | f1 |
 
 Runs are described in `runs/`. The figures of the bench come from the `signoff` bench check, which runs `tb/` under Verilator. The register files have a typical view only, so every timing figure that includes them is an estimate.
 
@@ -40,7 +40,7 @@ Open, with their causes (each stands in `signoff/pending` with its figure):
 
 - The crossings and the constant outputs and unread inputs are not yet described in `signoff/tru.toml`.
 - The gate-level bench fails one reset case (all domains reset together in mid-traffic), while the RTL passes it. The cause is not found.
-- Run f1 left 39 ps of setup in the full mode, a constraint fault on `link_up` in the degraded mode, hold at the scan inputs in shift mode, an unbuffered tclk wire, no port buffers, 258 markers at square pins (the pins are now one wire wide), a few routing markers next to supply via stacks and one LVS short there.
+- Run f1 left 39 ps of setup in the full mode, a constraint fault on `link_up` in the degraded mode and hold at the scan inputs in shift mode (both constraints mended since, not yet rerun), an unbuffered tclk wire, no port buffers, 258 markers at square pins (the pins are now one wire wide, not yet routed), a few routing markers next to supply via stacks and one LVS short there, 3.7% of IR drop from a strap pitch of 21.6 um, and 7 clock pins over the slew limit.
 - The four-state power-up run reads STATUS.RINGS_EMPTY unknown, because the hold buffer's write counts are never reset by design.
 - The size is about 94,000 cells against the planned 50,000. ASAP7 has no enable flip-flop, so each enabled flop costs a multiplexer. Clock gating in synthesis would remove most of them and was not tried.
 - The tracker's UR pick-index mutant survives: it changes only the order of UR completions, which the specification leaves free.
