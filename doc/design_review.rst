@@ -107,14 +107,16 @@ First review
      - medium
      - The lclk root is one level of gating (three ICGs into an OR3, faster Vt
        allowed), about 80 ps, and the lclk tree is budgeted at 270 ps.
-     - Insertion-delay measure at SS in each mode, and the 25 ps match
+     - ``make check-clocks``: in run p4 cclk 304 ps, lclk 296 ps and 295 ps,
+       1.1 ps apart
    * - 12
      - About 800 timed macro inputs need 50 ps of hold each at every corner,
        which the cell budget left out (up to 4,000 buffers).
      - medium
      - The macro clock pins are connected at or before the mean register
        arrival, and the cell budget counts hold buffers.
-     - Hold-buffer count after clock tree and repair, in the run record
+     - Hold-buffer count after the tree: 1,089 in run f1 and 712 in run p4,
+       with the macro pins 15 to 106 ps ahead of the register mean in p4
 
 Second review
 -------------
