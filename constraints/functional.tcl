@@ -121,13 +121,6 @@ proc bound_crossing {period launch capture} {
 bound_crossing $period cclk lclk
 bound_crossing $period lclk cclk
 
-# link_up is a link port on lclk, whose budget of 40% of the period reaches
-# the egress. Its copy into cclk goes through the two-flop synchronizer in the
-# containment unit alone, where that budget has no meaning, so the path is
-# cut there. In the degraded mode the budget (800 ps) would otherwise count
-# inside the 1 ns bound of the crossing.
-set_false_path -from [get_ports link_up] -to [get_clocks cclk]
-
 # Register copies cross from the APB clock to both others, and counters and
 # status come back from cclk alone, all by handshake. Each path is held to one
 # period of the faster clock.

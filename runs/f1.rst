@@ -170,8 +170,12 @@ estimate at global route. The degraded-mode miss comes from the constraints:
 which in the degraded mode is 800 ps and counts inside the 1 ns bound of the
 crossing to cclk. The shift-mode hold miss comes from the flow's SDC, which
 took no hold on the scan ports, so the flow repaired none. Commit f617c2c
-keeps the hold of ``scan_in`` checked and cuts ``link_up``'s path into cclk at
-its synchronizer; neither change has been through a routed run yet. The tclk wire to
+keeps the hold of ``scan_in`` checked, which has not been through a routed
+run yet. The same commit cut ``link_up``'s path into cclk at its
+synchronizer, but ``signoff run --early`` then failed the constrained check
+(``lclk to cclk: no bound on the paths to
+u_contain.u_link_up_sync.sync_stage1``), so the cut was taken out again and
+the degraded-mode miss stays open. The tclk wire to
 the rate-switch muxes, which the clock tree stage moved to the east edge, has
 no buffer. The IR drop follows from the grid's pitch: straps and via stacks
 stand 21.6 um apart, so the M1 and M2 rails carry the current up to 10.8 um.

@@ -40,7 +40,7 @@ Open, with their causes (each stands in `signoff/pending` with its figure):
 
 - The crossings and the constant outputs and unread inputs are not yet described in `signoff/tru.toml`.
 - The gate-level bench fails one reset case (all domains reset together in mid-traffic), while the RTL passes it. The cause is not found.
-- Run f1 left 39 ps of setup in the full mode, a constraint fault on `link_up` in the degraded mode and hold at the scan inputs in shift mode (both constraints mended since, not yet rerun), an unbuffered tclk wire, no port buffers, 258 markers at square pins (the pins are now one wire wide, not yet routed), a few routing markers next to supply via stacks and one LVS short there, 3.7% of IR drop from a strap pitch of 21.6 um, and 7 clock pins over the slew limit.
+- Run f1 left 39 ps of setup in the full mode, a constraint fault on `link_up` in the degraded mode (open), hold at the scan inputs in shift mode (constraint mended since, not yet rerun), an unbuffered tclk wire, no port buffers, 258 markers at square pins (the pins are now one wire wide, not yet routed), a few routing markers next to supply via stacks and one LVS short there, 3.7% of IR drop from a strap pitch of 21.6 um, and 7 clock pins over the slew limit.
 - The four-state power-up run reads STATUS.RINGS_EMPTY unknown, because the hold buffer's write counts are never reset by design.
 - The size is about 94,000 cells against the planned 50,000. ASAP7 has no enable flip-flop, so each enabled flop costs a multiplexer. Clock gating in synthesis would remove most of them and was not tried.
 - The tracker's UR pick-index mutant survives: it changes only the order of UR completions, which the specification leaves free.
