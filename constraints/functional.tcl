@@ -121,6 +121,12 @@ proc bound_crossing {period launch capture} {
 bound_crossing $period cclk lclk
 bound_crossing $period lclk cclk
 
+# link_up is launched outside the block at the end of its lclk input budget,
+# and only the wire from the port to the cclk synchronizer lies inside. Its
+# bound therefore counts one cclk period from the port.
+set_max_delay [expr {[dict get $period cclk] + $budget}] -ignore_clock_latency \
+  -from [get_ports link_up] -to [get_clocks cclk]
+
 # Register copies cross from the APB clock to both others, and counters and
 # status come back from cclk alone, all by handshake. Each path is held to one
 # period of the faster clock.

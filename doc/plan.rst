@@ -487,13 +487,19 @@ M7. Signals use M1 to M7.
 Power grid
 ~~~~~~~~~~
 
-The cell rails are on M1 and M2, the straps on M8 and M9, and via stacks join
-them. The macros' M4 supply pins are reached by M5 straps over each macro, which
-are tied up to M8. The static IR drop limit is 3% per rail, which is 19 mV at
-0.63 V. It is shared as 9 mV for the straps and their via stacks and 10 mV for
-the rails between stacks. The figure rests on 1.2 mW per macro (12 mW for the
-ten) and on the cells' power at the workload's activity. The drop has not been
-computed yet, because the design has not been routed.
+The cell rails are on M1 and M2. Pairs of M7 straps, 0.544 um wide, stand
+10.8 um apart and reach the rails through via stacks at every crossing, so no
+rail carries its current further than 5.4 um. M8 and M9 straps, 1.6 um wide,
+stand at the same pitch, and the M9 straps are the supply pins. The macros' M4
+supply pins are reached by M5 straps over each macro, which are tied up to M8 by
+stacks of four cut rows, because a stack as tall as the M8 strap leaves an M6
+pad taller than the 0.64 um that M6 allows.
+
+The static IR drop limit is 3% per rail, which is 21 mV at the 0.7 V of the
+sign-off analysis. Run f1, with every strap 21.6 um apart, read 25.6 mV on VDD
+and 25.8 mV on VSS, at the densest flops of the egress and beside the
+hold-buffer columns. Halving the pitch halves the current that each strap and
+each stack carries.
 
 Sizes and margins
 -----------------

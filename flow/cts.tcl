@@ -92,6 +92,51 @@ foreach name {u_clocks.u_lclk_or.u_cell u_clocks.u_lclk_gate_f.u_cell u_clocks.u
   [inst $name] setPlacementStatus FIRM
 }
 
+# test inputs to the clock roots
+# tclk and test_mode reach the muxes and gates at three edges of the die, and
+# case analysis keeps repair_design off both nets. Each distant group of loads
+# gets a buffer beside it, and the port a buffer beside its pin.
+proc buffer_static_input {port} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {20 * $dbu}]
+  lassign [pin_center $port] pin_x pin_y
+
+  set groups {}
+  foreach iterm [[$block findNet $port] getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set found -1
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [lindex $groups $i] group_x group_y
+      if {abs($group_x - $x) + abs($group_y - $y) < $reach} {
+        set found $i
+        break
+      }
+    }
+    if {$found < 0} {
+      lappend groups [list $x $y [list $pin]]
+    } else {
+      lset groups $found 2 end+1 $pin
+    }
+  }
+
+  set index 0
+  foreach group $groups {
+    lassign $group x y pins
+    if {abs($x - $pin_x) + abs($y - $pin_y) < 1.5 * $reach} continue
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $port -load_pins [get_pins $pins] \
+      -buffer_name ${port}_group_$index -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr index
+  }
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net $port -buffer_name ${port}_port \
+    -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu + 1.0}]]
+}
+buffer_static_input tclk
+buffer_static_input test_mode
+
 # register file clocks off the tree
 # The tree builder would give the macros a tree of their own, clocked well
 # before the flops, so their pins are taken off here and hung on the register
@@ -154,6 +199,17 @@ foreach port {lclk_f lclk_d} {
   }
 }
 puts "removed $removed buffers on lclk_f and lclk_d"
+
+# clock port buffers
+# Each clock port meets one buffer beside its pin, ahead of the mux or gates
+# there. lclk_f and lclk_d get the same cell, so the modes stay matched.
+foreach port {cclk pclk lclk_f lclk_d} {
+  lassign [pin_center $port] x y
+  set x [expr {max([$core xMin] + $dbu, min($x, [$core xMax] - 2 * $dbu))}]
+  set y [expr {max([$core yMin] + $dbu, min($y, [$core yMax] - $dbu))}]
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net $port -buffer_name ${port}_port \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
 
 # macro clock pins on the register tree
 # Each pin is clocked one buffer ahead of the registers nearest to it. That

@@ -30,7 +30,7 @@ global_route -end_incremental -congestion_report_file $report.congestion_design.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70
 set before [llength [$block getInsts]]
-repair_timing -hold -hold_margin 5 -max_utilization 70 -max_buffer_percent 30
+repair_timing -hold -hold_margin 10 -max_utilization 70 -max_buffer_percent 30
 set hold_buffers [expr {[llength [$block getInsts]] - $before}]
 global_connect
 global_route -start_incremental

@@ -9,13 +9,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # cell rails, straps and via stacks
 # The rails run parallel to M8, so thin M7 straps take them up through stacked
-# vias, and the M8 and M9 straps carry the current.
+# vias, and the M8 and M9 straps carry the current. A pitch of 10.8 um keeps
+# the drop along the rails and the M7 straps within the 3% limit.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
 
 # The default via arrays break the spacing of V6 cuts and of the M8 to M9
@@ -31,7 +32,10 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -cells fakeregfile_128
   -halo {2 2 2 2} -grid_over_boundary
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.4 -offset 0.6
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078}
+
+# A stack from M5 to M8 as tall as the M8 strap leaves M6 pads taller than the
+# 0.64 um that M6 allows, so each keeps four rows of cuts.
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4 -max_columns 4
 
 pdngen
 

@@ -7,6 +7,11 @@ set_wire_rc -clock -layer M5
 source flow/layers.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DH* DL*}
 
+# port buffers
+# Every switching port meets a buffer of its own. The test inputs under case
+# analysis are skipped here and buffered with the clock roots.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
 # electrical and setup repair, then legal rows
 estimate_parasitics -placement
 repair_design
