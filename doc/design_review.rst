@@ -245,3 +245,47 @@ pass with the rule in the last column but one.
        edge.
      - ``fault_sweep_no_recheck`` of the tracker pipeline model, and
        ``retire_timeout_race``
+
+Open findings
+-------------
+
+Two cases were found after the RTL freeze, one by reading the crossings and
+one by runs of the testbench from random register values. Neither is fixed in
+the RTL, and neither has a directed testbench case yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Possible fix
+     - Seen in
+   * - 24
+     - At the end of a ring clear, ``align_req`` falls on the cclk edge that
+       starts the fill count's jump, and the link side takes ``fill_gray``
+       again two lclk cycles after it sees the fall. At full rate the margin
+       is only the difference of the two path delays, so a jump of several
+       bits can be caught while it changes, and the link side holds a wrong
+       fill count for one cycle. No harm was found, because the egress has
+       cleared its non-posted slots and takes no new line before
+       ``align_ack`` has fallen, but this breaks the rule that each side
+       ignores moving counts until the handshake is complete.
+     - low
+     - Hold the link side's copy one or two cycles longer, or move the fill
+       count at the step of the clear that the specification gives.
+     - reading of the crossings of ``fill_gray``
+   * - 25
+     - At power-up the rate-switch flops start at random values, so lclk may
+       not run until the switch's own reset has finished, about 8 to 10 ns
+       after time 0. Until then the link reset synchronizer holds a random
+       value, and ``link_tx_valid`` was high at 9.3 ns while ``rst_link_n``
+       was low, against the rule that no port offers a transfer in reset.
+     - medium
+     - Gate ``link_tx_valid`` with ``rst_link_n`` itself, or state in the
+       specification the lclk_f cycles that the link domain needs to enter
+       reset at power-up.
+     - RTL testbench from random register values, seed 63 of 64
+       (``+verilator+rand+reset+2``), and the gate-level run of the
+       synthesized netlist at seed 7

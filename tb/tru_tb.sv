@@ -2428,7 +2428,12 @@ module tru_tb;
     reset_pulse(core, link, apb, 0.0);
 
     // accesses in the first cycle after the reset inputs rise
+    // core_tlp_ready is watched from the end of the reset, because with the link still down the queued traffic can
+    // fill the posted ring, and lower the ready again, before the register reads below have finished
     fork
+      if (core) begin
+        wait_core_ready(1200, "the core reset");
+      end
       if (link) begin
         tap_any_time = 1'b1;
         add_stray_header(link_cycle + 1);
@@ -2444,9 +2449,6 @@ module tru_tb;
         reg_expect(REG_COMPLETER_ID, 32'hFFFF, 32'h0, "COMPLETER_ID after the APB reset");
       end
     join
-    if (core) begin
-      wait_core_ready(1200, "the core reset");
-    end
     if (link) begin
       want_link_up = 1'b1;
       wait_core_cycles(100);
