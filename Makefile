@@ -39,7 +39,8 @@ PLACE_KEY := $(STITCH_KEY) $(call key,flow/place.tcl $(CONSTRAINTS))
 CTS_KEY := $(PLACE_KEY) $(call key,flow/cts.tcl)
 GROUTE_KEY := $(CTS_KEY) $(call key,flow/groute.tcl)
 DROUTE_KEY := $(GROUTE_KEY) $(call key,flow/droute.tcl)
-FINAL_KEY := $(DROUTE_KEY) $(call key,flow/finish.tcl scripts/stream_gds.sh)
+ECO_KEY := $(DROUTE_KEY) $(call key,flow/eco.tcl)
+FINAL_KEY := $(ECO_KEY) $(call key,flow/finish.tcl scripts/stream_gds.sh)
 
 $(BUILD)/%.key: FORCE
 	@mkdir -p $(@D)
@@ -49,7 +50,7 @@ FORCE:
 
 .DEFAULT_GOAL := place
 
-.PHONY: synth scan floorplan pdn global stitch place cts groute droute final picture picture-final signoff check-floorplan-final lclk-mux ci flow-ci check-floorplan check-floorplan-fault
+.PHONY: synth scan floorplan pdn global stitch place cts groute droute eco final picture picture-final signoff check-floorplan-final lclk-mux ci flow-ci check-floorplan check-floorplan-fault
 
 synth: $(BUILD)/synth.v
 scan: $(BUILD)/scan.odb
@@ -61,6 +62,7 @@ place: $(BUILD)/placed.odb
 cts: $(BUILD)/cts.odb
 groute: $(BUILD)/groute.odb
 droute: $(BUILD)/droute.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.gds
 picture: $(BUILD)/placed.png
 picture-final: $(BUILD)/final.png
@@ -95,7 +97,10 @@ $(BUILD)/groute.odb: $(BUILD)/groute.key $(BUILD)/cts.odb
 $(BUILD)/droute.odb: $(BUILD)/droute.key $(BUILD)/groute.odb
 	$(OPENROAD_ROUTE) -log $(BUILD)/droute.log flow/droute.tcl
 
-$(BUILD)/final.odb: $(BUILD)/final.key $(BUILD)/droute.odb
+$(BUILD)/eco.odb: $(BUILD)/eco.key $(BUILD)/droute.odb
+	$(OPENROAD_ROUTE) -log $(BUILD)/eco.log flow/eco.tcl
+
+$(BUILD)/final.odb: $(BUILD)/final.key $(BUILD)/eco.odb
 	$(OPENROAD) -log $(BUILD)/final.log flow/finish.tcl
 
 $(BUILD)/final.gds: $(BUILD)/final.odb

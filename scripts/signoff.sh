@@ -34,7 +34,8 @@ if [ $flow_status -ne 0 ]; then
 fi
 
 # the sign-off command, then the own checks of what it does not measure
-signoff run signoff/tru.toml -j 8 >"$out/signoff.log" 2>&1
+# SIGNOFF_ARGS=--record renews runs/signoff.csv, which is then committed
+signoff run signoff/tru.toml -j 8 ${SIGNOFF_ARGS:-} >"$out/signoff.log" 2>&1
 record signoff $?
 tail -n 60 "$out/signoff.log"
 

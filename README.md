@@ -53,8 +53,8 @@ The project needs the tools of the `chip` machine image: `signoff` (the sign-off
 |---|---|
 | `make ci` | The test command: the lclk mux testbench, `signoff run signoff/tru.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the globally placed and stitched database, and the floorplan check with its fault case on the detailed placement |
 | `make place` | Synthesis, scan flop swap, floorplan, power grid, global placement, scan stitching and detailed placement into `build/tru/` |
-| `make final` | The same, then the clock tree, global and detailed routing, fill and GDS (`build/tru/final.odb`, `final.gds`) |
-| `make signoff` | `make final`, then `signoff run signoff/tru.toml` in every mode and the project's own checks: floorplan, clock targets, scan shift, four-state power-up and lclk mux (outside CI, several hours) |
+| `make final` | The same, then the clock tree, global and detailed routing, the ECO stage (setup and hold repair on extracted parasitics of the routed design, and incremental routing), fill and GDS (`build/tru/final.odb`, `final.gds`) |
+| `make signoff` | `make final`, then `signoff run signoff/tru.toml` (with `SIGNOFF_ARGS=--record` it renews `runs/signoff.csv`) in every mode and the project's own checks: floorplan, clock targets, scan shift, four-state power-up and lclk mux (outside CI, several hours) |
 | `make check-clocks` | Insertion delay, lclk mode match, skew, register-file clock pins and SLVT share on the clock-tree database |
 | `make scan-shift`, `make four-state` | The scan shift simulation through every chain and the four-state power-up run |
 | `make model` | Both Murphi models (outside CI) |
