@@ -2319,6 +2319,63 @@ module tru_tb;
     wait_quiet(5000, "non-posted start without core_np_avail");
   endtask
 
+  // a read started without core_np_avail at dword 14 or 15 runs into the next beat, while the two reads taken two
+  // beats earlier still wait behind posted line writes. Its discarded dwords must not reach either read.
+  task automatic case_discarded_read_continuation();
+    tlp_item reads[$];
+    tlp_item bad;
+    logic [31:0] count_before;
+    logic [31:0] count;
+    real spacing;
+    begin_case("discarded_read_continuation");
+    core_gap_pct = 0;
+    core_idle_pct = 0;
+    for (int variant = 0; variant < 2; variant++) begin
+      wait_quiet(3000, "discarded_read_continuation");
+      wait_core_cycles(300);
+      reg_read(REG_FRAMING_COUNT, count_before);
+
+      // beat 0 ends a write at dword 8 and holds both reads, beat 1 is one whole write
+      reads.delete();
+      reads.push_back(factory.mrd(16'h0A00, factory.new_tag(), 1, 1'b0, 4'hF, 4'h0, 1'b0));
+      reads.push_back(factory.mrd(16'h0A00, factory.new_tag(), 2, 1'b1, 4'hF, 4'hF, 1'b0));
+      send(factory.mwr(38, 1'b0));
+      send(reads[0]);
+      send(reads[1]);
+      send(factory.mwr(13, 1'b0));
+
+      // beat 2 ends with the read in error, one or two of its dwords there and the rest in beat 3
+      bad = factory.mrd(16'h0B00, factory.new_tag(), 1, variant[0], 4'hF, 4'h0, 1'b0);
+      bad.malformed = 1'b1;
+      bad.ignore_np_avail = 1'b1;
+      bad.dwords[bad.dwords.size() - 1][6:2] = ~reads[1].dwords[3][6:2];
+      send(factory.mwr(12 - variant, 1'b0));
+      send(bad);
+      wait_core_sent(500, "discarded_read_continuation");
+
+      spacing = bad.first_beat_time - reads[0].first_beat_time;
+      if (reads[1].first_beat_time != reads[0].first_beat_time || spacing < 1.5 * cclk_period ||
+          spacing > 2.5 * cclk_period) begin
+        model.fail($sformatf("bench: the read in error started %0.1f ns after the two reads, not two beats", spacing));
+      end
+      wait_status(STATUS_CONTAINED, 1'b1, 100, "discarded_read_continuation");
+      reg_expect(REG_STATUS, 32'h0F, 32'h09, "discarded_read_continuation");
+      release_containment("discarded_read_continuation");
+      wait_quiet(5000, "discarded_read_continuation");
+      foreach (reads[i]) begin
+        if (reads[i].state != STATE_DONE_REAL && reads[i].state != STATE_DONE_UR) begin
+          model.fail($sformatf("read id %0d, taken before the read in error, ended %s", reads[i].id,
+                               reads[i].state.name()));
+        end
+      end
+      wait_core_cycles(300);
+      reg_read(REG_FRAMING_COUNT, count);
+      if (count[15:0] != count_before[15:0] + 1) begin
+        model.fail($sformatf("FRAMING_COUNT went from %0d to %0d", count_before[15:0], count[15:0]));
+      end
+    end
+  endtask
+
   // cclk slower than lclk lets the tap outrun the FIFO; changed only while the unit is idle
   task automatic set_cclk_period(real period_ns);
     @(posedge cclk);
@@ -2813,6 +2870,7 @@ module tru_tb;
       end
       "errors": begin
         case_framing_errors();
+        case_discarded_read_continuation();
         case_tap_overflow();
       end
       "resets": begin
