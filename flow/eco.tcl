@@ -25,6 +25,8 @@ report_worst_slack -max -digits 1 > $report.before.txt
 report_tns -digits 1 >> $report.before.txt
 report_worst_slack -min -digits 1 >> $report.before.txt
 report_tns -min -digits 1 >> $report.before.txt
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $report.before_paths.txt
 
 # every net's pins and places before the repair
 proc net_pins {net} {
@@ -47,10 +49,12 @@ foreach inst [$block getInsts] {
 
 # repairs on the extracted parasitics
 # The global router is started on the routed database first, because the
-# repairs report each change to it. Buffer removal and pin swaps are left out:
-# the first fails on the routes of a merged net (RSZ-0074) and the second
-# crashes on routed nets. The margins cover the difference between this
-# extraction, with estimates on the new wires, and the sign-off extraction.
+# repairs report each change to it. Setup is repaired by cell sizes and
+# thresholds alone: moves that buffer or split a net build it from global
+# routes that the routed database lacks (RSZ-0074), and pin swaps crashed on
+# routed nets. Hold buffers go in at the load pins. The margins cover the
+# difference between this extraction, with estimates on the new wires, and the
+# sign-off extraction.
 global_route -start_incremental
 global_route -end_incremental
 estimate_parasitics -placement
@@ -58,10 +62,9 @@ read_spef -corner slow $build/eco_routed.spef
 read_spef -corner fast $build/eco_routed.spef
 set start [llength [$block getInsts]]
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 75 \
-  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  -sequence "vt_swap,sizeup"
 set cells [llength [$block getInsts]]
-repair_timing -hold -hold_margin 5 -max_utilization 75 -max_buffer_percent 5 \
-  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+repair_timing -hold -hold_margin 5 -max_utilization 75 -max_buffer_percent 5
 set hold_buffers [expr {[llength [$block getInsts]] - $cells}]
 
 # Only new and resized cells are legalized. Every other cell is locked where it
