@@ -28,99 +28,50 @@ report_tns -min -digits 1 >> $report.before.txt
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $report.before_paths.txt
 
-# every net's pins and places before the repair
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
-  }
-  return [lsort $pins]
-}
-set before [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  dict set before [$net getName] [net_pins $net]
-}
-set status [dict create]
-foreach inst [$block getInsts] {
-  dict set status [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName]]
-}
-
 # repairs on the extracted parasitics
-# The global router is started on the routed database first, because the
-# repairs report each change to it. Setup is repaired by cell sizes and
-# thresholds alone: moves that buffer or split a net build it from global
-# routes that the routed database lacks (RSZ-0074), and pin swaps crashed on
-# routed nets. Hold buffers go in at the load pins. The margins cover the
-# difference between this extraction, with estimates on the new wires, and the
-# sign-off extraction.
+# Only threshold voltages are swapped. The RVT and LVT cells of one function
+# share their pins and outline, so the routed wires stay as they are. Moves
+# that size, buffer or split cells need the design routed again, and the
+# global router, started on a routed database, wrote broken guides that
+# stopped the detailed router. It is started and ended once all the same,
+# because a swap reports to it and crashes while it is idle. The margin covers
+# the difference between this extraction and the sign-off extraction.
 global_route -start_incremental
 global_route -end_incremental
 estimate_parasitics -placement
 read_spef -corner slow $build/eco_routed.spef
 read_spef -corner fast $build/eco_routed.spef
-set start [llength [$block getInsts]]
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 75 \
-  -sequence "vt_swap,sizeup"
-set cells [llength [$block getInsts]]
-repair_timing -hold -hold_margin 5 -max_utilization 75 -max_buffer_percent 5
-set hold_buffers [expr {[llength [$block getInsts]] - $cells}]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence "vt_swap" -skip_pin_swap
 
-# Only new and resized cells are legalized. Every other cell is locked where it
-# was routed.
-set locked {}
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $status $name] && [dict get $status $name] eq [list PLACED [[$inst getMaster] getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  if {![dict exists $masters $name]} {
+    error "the repair added $name"
   }
-}
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report.congestion.rpt
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
-
-# Each net whose pins, cells or places changed loses its wires and is routed
-# again.
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  set old [dict get $masters $name]
+  set new [[$inst getMaster] getName]
+  if {$old eq $new} continue
+  if {[regsub {_ASAP7_75t_[RLS]+$} $old {}] ne [regsub {_ASAP7_75t_[RLS]+$} $new {}]} {
+    error "the repair resized $name from $old to $new"
   }
-  incr rerouted
+  incr swapped
 }
-detailed_route -output_drc $report.drc.rpt -droute_end_iter 20 -drc_report_iter_step 5 -verbose 1
-
-# antennas on the new wires
-for {set round 0} {$round < 3} {incr round} {
-  if {[check_antennas] == 0} break
-  repair_antennas -ratio_margin 10
-  detailed_route -output_drc $report.drc.rpt -droute_end_iter 20 -drc_report_iter_step 5 -verbose 1
+if {[llength [$block getInsts]] != [dict size $masters]} {
+  error "the repair removed cells"
 }
-check_antennas -report_file $report.antenna.rpt
 
-# timing after the repair
-extract $build/eco_final.spef
-read_spef -corner slow $build/eco_final.spef
-read_spef -corner fast $build/eco_final.spef
+# timing after the repair, on the same wires
 report_worst_slack -max -digits 1 > $report.timing.txt
 report_tns -digits 1 >> $report.timing.txt
 report_worst_slack -min -digits 1 >> $report.timing.txt
 report_tns -min -digits 1 >> $report.timing.txt
 set handle [open $report.timing.txt a]
-puts $handle "hold buffers $hold_buffers"
-puts $handle "setup repair cells [expr {$cells - $start}]"
-puts $handle "nets routed again $rerouted"
+puts $handle "cells swapped to a faster threshold $swapped"
 close $handle
 report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $report.paths.txt
@@ -129,6 +80,11 @@ report_checks -path_delay min -corner fast -group_path_count 3 -format full_cloc
 foreach name {before timing} {
   puts [read [set handle [open $report.$name.txt]]]
   close $handle
+}
+
+# The routes stay, and the guides that the idle global router rewrote go.
+foreach net [$block getNets] {
+  $net clearGuides
 }
 
 write_db $build/eco.odb
