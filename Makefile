@@ -39,7 +39,7 @@ PLACE_KEY := $(STITCH_KEY) $(call key,flow/place.tcl $(CONSTRAINTS))
 CTS_KEY := $(PLACE_KEY) $(call key,flow/cts.tcl)
 GROUTE_KEY := $(CTS_KEY) $(call key,flow/groute.tcl)
 DROUTE_KEY := $(GROUTE_KEY) $(call key,flow/droute.tcl)
-ECO_KEY := $(DROUTE_KEY) $(call key,flow/eco.tcl)
+ECO_KEY := $(DROUTE_KEY) $(call key,flow/eco.tcl flow/eco_apply.tcl)
 FINAL_KEY := $(ECO_KEY) $(call key,flow/finish.tcl scripts/stream_gds.sh)
 
 $(BUILD)/%.key: FORCE
@@ -99,6 +99,7 @@ $(BUILD)/droute.odb: $(BUILD)/droute.key $(BUILD)/groute.odb
 
 $(BUILD)/eco.odb: $(BUILD)/eco.key $(BUILD)/droute.odb
 	$(OPENROAD_ROUTE) -log $(BUILD)/eco.log flow/eco.tcl
+	$(OPENROAD) -log $(BUILD)/eco_apply.log flow/eco_apply.tcl
 
 $(BUILD)/final.odb: $(BUILD)/final.key $(BUILD)/eco.odb
 	$(OPENROAD) -log $(BUILD)/final.log flow/finish.tcl

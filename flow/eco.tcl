@@ -31,11 +31,12 @@ report_checks -path_delay max -corner slow -group_path_count 5 -format full_cloc
 # repairs on the extracted parasitics
 # Only threshold voltages are swapped. The RVT and LVT cells of one function
 # share their pins and outline, so the routed wires stay as they are. Moves
-# that size, buffer or split cells need the design routed again, and the
-# global router, started on a routed database, wrote broken guides that
-# stopped the detailed router. It is started and ended once all the same,
-# because a swap reports to it and crashes while it is idle. The margin covers
-# the difference between this extraction and the sign-off extraction.
+# that size, buffer or split cells need the design routed again. The repair
+# runs in this session, which needs the global router started (a swap crashes
+# it while idle), and the router then drops the wires of nets whose guides it
+# cannot read. So this session only writes the list of swaps, and
+# flow/eco_apply.tcl makes them on the routed database. The margin covers the
+# difference between this extraction and the sign-off extraction.
 global_route -start_incremental
 global_route -end_incremental
 estimate_parasitics -placement
@@ -65,26 +66,14 @@ if {[llength [$block getInsts]] != [dict size $masters]} {
   error "the repair removed cells"
 }
 
-# timing after the repair, on the same wires
-report_worst_slack -max -digits 1 > $report.timing.txt
-report_tns -digits 1 >> $report.timing.txt
-report_worst_slack -min -digits 1 >> $report.timing.txt
-report_tns -min -digits 1 >> $report.timing.txt
-set handle [open $report.timing.txt a]
-puts $handle "cells swapped to a faster threshold $swapped"
+set handle [open $build/eco_swaps.txt w]
+foreach inst [$block getInsts] {
+  set new [[$inst getMaster] getName]
+  if {[dict get $masters [$inst getName]] ne $new} {
+    puts $handle "[$inst getName] $new"
+  }
+}
 close $handle
-report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1 > $report.paths.txt
-report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1 > $report.hold_paths.txt
-foreach name {before timing} {
-  puts [read [set handle [open $report.$name.txt]]]
-  close $handle
-}
-
-# The routes stay, and the guides that the idle global router rewrote go.
-foreach net [$block getNets] {
-  $net clearGuides
-}
-
-write_db $build/eco.odb
+report_worst_slack -max -digits 1 > $report.repaired.txt
+report_worst_slack -min -digits 1 >> $report.repaired.txt
+puts "swaps $swapped"
