@@ -29,8 +29,11 @@ while {[gets $handle line] >= 0} {
   incr swapped
 }
 close $handle
+write_db $build/eco.odb
 
 # timing on the wires of the routed database
+# The database is written first, because the extraction rewrites the wires
+# without the router's patches (21,268 M2 minimum-area markers in run f2).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/eco_final.spef
@@ -49,5 +52,3 @@ report_checks -path_delay min -corner fast -group_path_count 3 -format full_cloc
   -fields {slew cap fanout} -digits 1 > $report.hold_paths.txt
 puts [read [set handle [open $report.timing.txt]]]
 close $handle
-
-write_db $build/eco.odb
