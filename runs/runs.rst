@@ -17,9 +17,18 @@ f1    e2b2a9a      GDS and signoff    -39       -0.45     -5.2     0         327
       RTL, flow                                                                    before
       c1593bf                                                                      the tree
 p4    42248b1      clock tree         -1.3      -0.001    4.0      n/a       n/a   14,087     ``p4.rst``
+f2    42248b1      GDS and signoff    +2.1      0         -7.4     0         see   14,244     ``f2.rst``
+      RTL, flow                                                          record
+      1789e6c to
+      8fdc746
 ===== ============ ================== ========= ========= ======== ========= ===== ========== ===================
 
 Run f1's timing figures are signoff's, on extracted parasitics, for the full
 mode at SS (setup) and FF (hold), and its DRC figure counts the router's 267 markers and the 60 of the KLayout deck. The figures of p4 are the flow's after the clock tree.
 DRC is not applicable before routing. The function checks (bench, coverage and
 mutants) are recorded in ``bench.rst``.
+
+Run f2's timing figures are signoff's for the full mode at SS (setup) and FF
+(hold). ``signoff.csv`` holds the figures that ``signoff run --record`` wrote
+in run f2 (``make signoff SIGNOFF_ARGS=--record``); the sign-off command
+compares later runs with it.

@@ -2,48 +2,49 @@
 
 `tru` is the link-recovery transaction rescue unit of one x8 port of a CXL switch. While the link is up it passes TLPs from the switch core to the flit layer with a short fixed latency. While the link retrains it holds them in an 8 KB hold buffer of eight SRAM macros, and replays them in PCIe order once the link returns at 64 or 32 GT/s. A 256-entry request tracker in two more macros follows every non-posted request until its completion is seen on a tap of the receive path, and answers requests that time out or are lost with the link by Unsupported Request completions. The block is written in SystemVerilog and implemented in ASAP7 at a 1.0 GHz core clock with the project's own Yosys and OpenROAD scripts.
 
-![tru after detailed routing, run f1](runs/f1_final.png)
+![tru after routing and fill, run f2](runs/f2_final.png)
 
-The design is not signed off. Its first pass reached GDS and a whole `signoff` run (run f1, on the netlist of commit e2b2a9a), which failed on the items listed in `signoff/pending`. The RTL is frozen at commit 42248b1, whose netlist has been taken through the clock tree (run p4) but not yet routed.
+The design is not signed off. The frozen RTL (commit 42248b1) reached GDS and a whole `signoff` run with `make signoff` (run f2). Setup is met in every mode and corner, and the misses that remain stand in `signoff/pending` with their figures and causes.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup, full mode, SS | 0 ps | -39 ps on 56 endpoints after routing (`signoff` slack); -1.3 ps after the clock tree on the frozen RTL | f1; p4 (commit 42248b1) |
-| Setup, degraded mode, SS | 0 ps | -366 ps, one constraint fault on `link_up` (see `signoff/pending`) | f1 |
-| Hold, FF | 0 ps | -5 ps on 10 scan paths; shift mode -129 ps at the scan inputs | f1 |
-| Insertion delay at SS | 350 ps | cclk 304 ps, lclk 296 ps (full) and 295 ps (degraded), means over the registers | p4, `make check-clocks` |
-| lclk mode match | 25 ps | 1.1 ps | p4 |
-| Skew per domain | 80 ps | cclk 38 ps, lclk 42 ps, pclk 5 ps (spread of register arrivals) | p4 |
+| Setup, full and degraded modes, SS | 0 ps | met (`signoff` slack, extracted parasitics); +5.0 ps in the flow's extraction after the ECO | f2 |
+| Hold, FF | 0 ps | -7.4 ps at one input path (core_tlp_eop[14]); shift mode -65 ps on 257 crossing paths into synchronizers | f2 |
+| Insertion delay at SS | 350 ps | cclk 337.5 ps, lclk 304.7 ps (full) and 305.2 ps (degraded), means over the registers | f2, `make check-clocks` |
+| lclk mode match | 25 ps | 0.5 ps | f2 |
+| Skew per domain | 80 ps | cclk 46.6 ps, lclk 39.4 ps, pclk 4.9 ps (spread of register arrivals) | f2 |
 | Link throughput on the workload | at least 95% | 96.20% | bench `+test=workload` (commit 42248b1) |
 | Flow-through latency | at most 14 cycles | 12 cycles | bench `+test=latency` (commit 42248b1) |
 | Rate switches without loss, duplication or reordering | 20 | 20 | bench `+test=rate_switch` (commit 42248b1) |
 | Shortest pulse at the lclk mux output | at least 500 ps | 500 ps over 400 random switches | `tests/lclk_mux` (commit 7d13fcb) |
 | Synthesized size | about 50,000 cells | 93,687 cells | commit 42248b1 |
-| Utilization | 53% | 53.0% planned, 51.2% after placement | p4 |
+| Utilization | 53% | 53.0% planned, 51.5% after placement | f2 |
 | Outline | rectangle, 1.5 times as tall as wide | die 150.120 x 225.180 um, core 147.960 x 223.020 um | p4 |
 | SLVT share | at most 32% | 0% (RVT and LVT only) | f1, p4 |
 | Scan chains | 16 chains of at most 1,000 flops | 16 chains, longest 996 flops | p4 |
-| Global route overflow | none | none | f1 |
-| DRC and LVS | no marker beyond a stock block's | 60 DRC markers in 5 rules, 1 LVS short | f1 |
-| Static IR drop | 3% per rail | 3.65% on VDD, 3.69% on VSS | f1 |
-| Sign-off in every mode | SIGNOFF PASS | SIGNOFF FAIL: 17 checks passed, 12 failed, every failed item in `signoff/pending` | f1 |
+| Global route overflow | none | none | f2 |
+| DRC and LVS | no marker beyond a stock block's | DRC: 20,609 markers in 4 rules of M2, M3 and V1, and 26 short M2 pieces missing from the GDS, after the ECO wrote wires without the router's patches (mended in commit 5545b13); LVS: no short and no open; router: 2 M3 spacing markers | f2 |
+| Static IR drop | 3% per rail | 1.42% on VDD, 1.38% on VSS | f2 |
+| Sign-off in every mode | SIGNOFF PASS | SIGNOFF FAIL: 22 checks passed, rtl, drc, lvs and electrical failed, routing and slack open; every miss in `signoff/pending` | f2 |
 
 Runs are described in `runs/`. The figures of the bench come from the `signoff` bench check, which runs `tb/` under Verilator. The register files have a typical view only, so every timing figure that includes them is an estimate.
 
 ## Status
 
-The RTL is frozen at commit 42248b1. A later change of the RTL needs a reason from a report, a review or a failing test. The clock tree, routing, fill and GDS stages and `make signoff` exist and ran once end to end on the earlier netlist (run f1). The frozen netlist was placed and given its clock tree (run p4) in this state of the scripts, but not routed.
+The RTL is frozen at commit 42248b1. A later change of the RTL needs a reason from a report, a review or a failing test. `make signoff` ran from a clean checkout to GDS and a whole `signoff` run (run f2, `runs/f2.rst`).
 
 Open, with their causes (each stands in `signoff/pending` with its figure):
 
-- The crossings and the constant outputs and unread inputs are not yet described in `signoff/tru.toml`.
-- The gate-level bench fails one reset case (all domains reset together in mid-traffic), while the RTL passes it. The cause is not found.
-- Run f1 left 39 ps of setup in the full mode, a constraint fault on `link_up` in the degraded mode (open), hold at the scan inputs in shift mode (constraint mended since, not yet rerun), an unbuffered tclk wire, no port buffers, 258 markers at square pins (the pins are now one wire wide, not yet routed), a few routing markers next to supply via stacks and one LVS short there, 3.7% of IR drop from a strap pitch of 21.6 um, and 7 clock pins over the slew limit.
+- Hold: one input path misses by 7 ps at FF, because the ECO stage swaps thresholds only and cannot add a buffer. In shift mode, paths that cross between domains in function (into synchronizer first stages) are timed on tclk and miss by up to 65 ps, because the flow repairs hold in the full mode only.
+- Slew: the inverted test_mode net (test_mode_n) is driven across the die by one INVx1, up to 0.62 ns at SS. The clock tree stage buffers tclk and test_mode but not this copy.
+- DRC and routing: the ECO of run f2 wrote its database after an extraction that re-encodes the wires, which lost the router's patches (21,268 minimum-area and 20,609 deck markers, 26 M2 pieces missing from the GDS). Commit 5545b13 writes the database first; that is not yet through a run. The router itself leaves 2 M3 spacing markers next to supply via stacks.
+- The rtl check does not prove 4,705 registers of the final netlist equal to the RTL, while equiv passes. Not diagnosed yet.
 - The four-state power-up run reads STATUS.RINGS_EMPTY unknown, because the hold buffer's write counts are never reset by design.
 - The size is about 94,000 cells against the planned 50,000. ASAP7 has no enable flip-flop, so each enabled flop costs a multiplexer. Clock gating in synthesis would remove most of them and was not tried.
 - The tracker's UR pick-index mutant survives: it changes only the order of UR completions, which the specification leaves free.
+- Two findings of `doc/design_review.rst` (rows 24 and 25) are open: the fill count's margin at the end of the align handshake, and `link_tx_valid` at power-up before lclk runs.
 
 ## Building and testing
 
