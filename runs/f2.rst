@@ -151,3 +151,17 @@ checked. The scan shift run on the final netlist passes (14,870 flops on
 16 chains, each shifted through with its expected inversion), and so does the
 lclk mux testbench. The four-state run fails as listed (``RINGS_EMPTY``
 unknown).
+
+Run f3
+------
+
+Run f3 made the ECO again with commit 5545b13 (the database written before
+the timing extraction), from run f2's detailed route, then fill, GDS and a
+whole ``signoff --record`` run. The GDS stream gave no warning, and the layout
+checks came back to the router's result: LVS and the deck found nothing to
+judge beyond stock blocks' rules, and the routing check found the router's 2
+M3 spacing markers. Every other figure equals run f2's. The verdict was
+SIGNOFF FAIL only because the pending rows for drc and lvs had nothing left
+under them; with those rows removed, every remaining miss (routing, slack,
+electrical, rtl) is open on its row. The own checks gave the same results as
+in run f2.

@@ -21,6 +21,9 @@ f2    42248b1      GDS and signoff    +2.1      0         -7.4     0         see
       RTL, flow                                                          record
       1789e6c to
       8fdc746
+f3    42248b1      ECO again, GDS     +2.1      0         -7.4     0         2     14,244     ``f2.rst``
+      RTL, flow    and signoff
+      5545b13
 ===== ============ ================== ========= ========= ======== ========= ===== ========== ===================
 
 Run f1's timing figures are signoff's, on extracted parasitics, for the full
@@ -30,5 +33,5 @@ mutants) are recorded in ``bench.rst``.
 
 Run f2's timing figures are signoff's for the full mode at SS (setup) and FF
 (hold). ``signoff.csv`` holds the figures that ``signoff run --record`` wrote
-in run f2 (``make signoff SIGNOFF_ARGS=--record``); the sign-off command
+in run f3 (``make signoff SIGNOFF_ARGS=--record``); the sign-off command
 compares later runs with it.

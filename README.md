@@ -4,7 +4,7 @@
 
 ![tru after routing and fill, run f2](runs/f2_final.png)
 
-The design is not signed off. The frozen RTL (commit 42248b1) reached GDS and a whole `signoff` run with `make signoff` (run f2). Setup is met in every mode and corner, and the misses that remain stand in `signoff/pending` with their figures and causes.
+The design is not signed off. The frozen RTL (commit 42248b1) reached GDS and a whole `signoff` run with `make signoff` (run f2, with the ECO made again in run f3). Setup is met in every mode and corner, and the misses that remain stand in `signoff/pending` with their figures and causes.
 
 ## Targets and results
 
@@ -25,9 +25,9 @@ The design is not signed off. The frozen RTL (commit 42248b1) reached GDS and a 
 | SLVT share | at most 32% | 0% (RVT and LVT only) | f1, p4 |
 | Scan chains | 16 chains of at most 1,000 flops | 16 chains, longest 996 flops | p4 |
 | Global route overflow | none | none | f2 |
-| DRC and LVS | no marker beyond a stock block's | DRC: 20,609 markers in 4 rules of M2, M3 and V1, and 26 short M2 pieces missing from the GDS, after the ECO wrote wires without the router's patches (mended in commit 5545b13); LVS: no short and no open; router: 2 M3 spacing markers | f2 |
-| Static IR drop | 3% per rail | 1.42% on VDD, 1.38% on VSS | f2 |
-| Sign-off in every mode | SIGNOFF PASS | SIGNOFF FAIL: 22 checks passed, rtl, drc, lvs and electrical failed, routing and slack open; every miss in `signoff/pending` | f2 |
+| DRC and LVS | no marker beyond a stock block's | DRC and LVS pass; router: 2 M3 spacing markers next to supply via stacks | f3 |
+| Static IR drop | 3% per rail | 1.42% on VDD, 1.38% on VSS | f2, f3 |
+| Sign-off in every mode | SIGNOFF PASS | not met: 22 checks pass; routing, slack, electrical and rtl are open on their rows in `signoff/pending` (run f3's verdict was FAIL only on the drc and lvs rows it made stale, removed since) | f3 |
 
 Runs are described in `runs/`. The figures of the bench come from the `signoff` bench check, which runs `tb/` under Verilator. The register files have a typical view only, so every timing figure that includes them is an estimate.
 
@@ -39,7 +39,7 @@ Open, with their causes (each stands in `signoff/pending` with its figure):
 
 - Hold: one input path misses by 7 ps at FF, because the ECO stage swaps thresholds only and cannot add a buffer. In shift mode, paths that cross between domains in function (into synchronizer first stages) are timed on tclk and miss by up to 65 ps, because the flow repairs hold in the full mode only.
 - Slew: the inverted test_mode net (test_mode_n) is driven across the die by one INVx1, up to 0.62 ns at SS. The clock tree stage buffers tclk and test_mode but not this copy.
-- DRC and routing: the ECO of run f2 wrote its database after an extraction that re-encodes the wires, which lost the router's patches (21,268 minimum-area and 20,609 deck markers, 26 M2 pieces missing from the GDS). Commit 5545b13 writes the database first; that is not yet through a run. The router itself leaves 2 M3 spacing markers next to supply via stacks.
+- Routing: the router leaves 2 M3 spacing markers next to supply via stacks. (Run f2's ECO wrote its database after an extraction that re-encodes the wires and lost the router's patches; commit 5545b13 mended it, and run f3 passed DRC and LVS.)
 - The rtl check does not prove 4,705 registers of the final netlist equal to the RTL, while equiv passes. Not diagnosed yet.
 - The four-state power-up run reads STATUS.RINGS_EMPTY unknown, because the hold buffer's write counts are never reset by design.
 - The size is about 94,000 cells against the planned 50,000. ASAP7 has no enable flip-flop, so each enabled flop costs a multiplexer. Clock gating in synthesis would remove most of them and was not tried.
