@@ -87,3 +87,9 @@ max = 14
 [[goal]]
 figure = "bench_rate_switches"
 min = 20
+
+# Outline declared at the RTL freeze: 53% utilization in a rectangle 1.5 times
+# as tall as wide, die 150.120 x 225.180 um.
+[[goal]]
+figure = "die_area_um2"
+max = 33805
