@@ -23,8 +23,21 @@ if {[dict size $line_macros] != 8 || [dict size $way_macros] != 2} {
 }
 
 # die size
-# Cells grow by about a tenth through repair, the clock trees and hold buffers,
-# and the core is sized so that they and the macros fill 53% of it.
+# The outline is fixed at the RTL freeze, so that the place a parent floorplan
+# reserves does not move with synthesis. It was sized for the frozen netlist's
+# cells, grown by a tenth through repair, the clock trees and hold buffers, and
+# the macros to fill 53% of the core, 1.5 times as tall as wide, with the core
+# four rows inside the die.
+set width 150.120
+set height 225.180
+set row 0.270
+set margin [expr {4 * $row}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $width $height] \
+  -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
+source $platform/openRoad/make_tracks.tcl
+
+# utilization that the outline gives
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -37,32 +50,17 @@ foreach inst [$block getInsts] {
   }
 }
 set growth 1.10
-set utilization 0.53
-set aspect 1.5
-set core_area [expr {($cell_area * $growth + $macro_area) / $utilization}]
-
-# The die is 1.5 times as tall as wide, and the core sits a margin of four
-# rows inside it, so the width solves (w - 2m)(1.5w - 2m) = core area.
-set row 0.270
-set site 0.054
-set margin [expr {4 * $row}]
-set width [expr {(5 * $margin + sqrt(25 * $margin ** 2 - 6 * (4 * $margin ** 2 - $core_area))) / 3}]
-set width [expr {round($width / $site) * $site}]
-set height [expr {round($aspect * $width / $row) * $row}]
-initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 $width $height] \
-  -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
-source $platform/openRoad/make_tracks.tcl
+set core_area [expr {($width - 2 * $margin) * ($height - 2 * $margin)}]
 
 set report [open $build/reports/floorplan.txt w]
 puts $report "cell area after scan     [format %9.1f $cell_area] um2"
 puts $report "growth to routing        [format %9.2f $growth]"
 puts $report "macro area               [format %9.1f $macro_area] um2"
-puts $report "core area at 53%         [format %9.1f $core_area] um2"
 puts $report "die                      [format %.3f $width] x [format %.3f $height] um"
 puts $report "core                     [format %.3f [expr {$width - 2 * $margin}]] x [format %.3f [expr {$height - 2 * $margin}]] um"
-puts $report "core utilization planned [format %5.1f [expr {100 * ($cell_area * $growth + $macro_area) / (($width - 2 * $margin) * ($height - 2 * $margin))}]]%"
-puts $report "core utilization now     [format %5.1f [expr {100 * ($cell_area + $macro_area) / (($width - 2 * $margin) * ($height - 2 * $margin))}]]%"
+puts $report "core area                [format %9.1f $core_area] um2"
+puts $report "core utilization planned [format %5.1f [expr {100 * ($cell_area * $growth + $macro_area) / $core_area}]]%"
+puts $report "core utilization now     [format %5.1f [expr {100 * ($cell_area + $macro_area) / $core_area}]]%"
 close $report
 puts [exec cat $build/reports/floorplan.txt]
 
