@@ -36,10 +36,10 @@ PDN_KEY := $(FLOORPLAN_KEY) $(call key,flow/pdn.tcl)
 GLOBAL_KEY := $(PDN_KEY) $(call key,flow/global.tcl flow/layers.tcl $(CONSTRAINTS))
 STITCH_KEY := $(GLOBAL_KEY) $(call key,flow/stitch.tcl)
 PLACE_KEY := $(STITCH_KEY) $(call key,flow/place.tcl $(CONSTRAINTS))
-CTS_KEY := $(PLACE_KEY) $(call key,flow/cts.tcl)
+CTS_KEY := $(PLACE_KEY) $(call key,flow/cts.tcl flow/cts_shift.tcl constraints/shift.sdc)
 GROUTE_KEY := $(CTS_KEY) $(call key,flow/groute.tcl)
 DROUTE_KEY := $(GROUTE_KEY) $(call key,flow/droute.tcl)
-ECO_KEY := $(DROUTE_KEY) $(call key,flow/eco.tcl flow/eco_apply.tcl)
+ECO_KEY := $(DROUTE_KEY) $(call key,flow/extract.tcl flow/eco.tcl flow/modes.tcl constraints/shift.sdc constraints/degraded.sdc)
 FINAL_KEY := $(ECO_KEY) $(call key,flow/finish.tcl scripts/stream_gds.sh)
 
 $(BUILD)/%.key: FORCE
@@ -90,6 +90,7 @@ $(BUILD)/placed.odb: $(BUILD)/place.key $(BUILD)/stitched.odb
 
 $(BUILD)/cts.odb: $(BUILD)/cts.key $(BUILD)/placed.odb
 	$(OPENROAD) -log $(BUILD)/cts.log flow/cts.tcl
+	$(OPENROAD) -log $(BUILD)/cts_shift.log flow/cts_shift.tcl
 
 $(BUILD)/groute.odb: $(BUILD)/groute.key $(BUILD)/cts.odb
 	$(OPENROAD) -log $(BUILD)/groute.log flow/groute.tcl
@@ -97,9 +98,22 @@ $(BUILD)/groute.odb: $(BUILD)/groute.key $(BUILD)/cts.odb
 $(BUILD)/droute.odb: $(BUILD)/droute.key $(BUILD)/groute.odb
 	$(OPENROAD_ROUTE) -log $(BUILD)/droute.log flow/droute.tcl
 
+# The ECO repairs the full mode, then the shift mode's hold, each on the
+# extraction of the database before it, and reports every mode at the end.
 $(BUILD)/eco.odb: $(BUILD)/eco.key $(BUILD)/droute.odb
-	$(OPENROAD_ROUTE) -log $(BUILD)/eco.log flow/eco.tcl
-	$(OPENROAD) -log $(BUILD)/eco_apply.log flow/eco_apply.tcl
+	EXTRACT_DB=$(BUILD)/droute.odb EXTRACT_SPEF=$(BUILD)/droute.spef \
+	  $(OPENROAD) -log $(BUILD)/extract_droute.log flow/extract.tcl
+	ECO_MODE=full ECO_DB=$(BUILD)/droute.odb ECO_SPEF=$(BUILD)/droute.spef ECO_OUT=$(BUILD)/eco_full.odb \
+	  $(OPENROAD_ROUTE) -log $(BUILD)/eco_full.log flow/eco.tcl
+	EXTRACT_DB=$(BUILD)/eco_full.odb EXTRACT_SPEF=$(BUILD)/eco_full.spef \
+	  $(OPENROAD) -log $(BUILD)/extract_eco_full.log flow/extract.tcl
+	ECO_MODE=shift ECO_DB=$(BUILD)/eco_full.odb ECO_SPEF=$(BUILD)/eco_full.spef ECO_OUT=$(BUILD)/eco.odb \
+	  $(OPENROAD_ROUTE) -log $(BUILD)/eco_shift.log flow/eco.tcl
+	EXTRACT_DB=$(BUILD)/eco.odb EXTRACT_SPEF=$(BUILD)/eco.spef \
+	  $(OPENROAD) -log $(BUILD)/extract_eco.log flow/extract.tcl
+	for mode in full degraded shift; do \
+	  MODE=$$mode $(OPENROAD) -log $(BUILD)/modes_$$mode.log flow/modes.tcl || exit 1; \
+	done
 
 $(BUILD)/final.odb: $(BUILD)/final.key $(BUILD)/eco.odb
 	$(OPENROAD) -log $(BUILD)/final.log flow/finish.tcl

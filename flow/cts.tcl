@@ -291,9 +291,17 @@ report_clock_skew -setup -digits 1 > $report.skew.txt
 report_worst_slack -max -digits 1 > $report.before_repair.txt
 report_worst_slack -min -digits 1 >> $report.before_repair.txt
 
+# nets held by case analysis
+# repair_design passes over a net that case analysis holds constant, and the
+# flow's constraints hold test_mode and tclk. Their copies, such as the inverted
+# test_mode at the clock muxes, cross the die and switch in the other modes, so
+# the electrical repair is made with that case analysis lifted.
+unset_case_analysis [get_ports {test_mode tclk}]
+repair_design -slew_margin 15 -cap_margin 10
+set_case_analysis 0 [get_ports {test_mode tclk}]
+
 # setup and hold repair at both corners
 # Hold buffers may use the delay cells, which the stock list bars.
-repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70
 unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set before [llength [$block getInsts]]
@@ -321,4 +329,4 @@ foreach name {before_repair timing} {
   close $handle
 }
 
-write_db $build/cts.odb
+write_db $build/cts_full.odb

@@ -1,79 +1,144 @@
 source flow/kit.tcl
-read_db $build/droute.odb
+set mode $::env(ECO_MODE)
+read_db $::env(ECO_DB)
 set ::clock_tree_built 1
-read_sdc constraints/flow.sdc
+read_sdc [dict get {full constraints/flow.sdc shift constraints/shift.sdc} $mode]
 
 source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
 source flow/layers.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DH* DL*}
 unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set_thread_count $::env(ROUTE_THREADS)
 
 set block [ord::get_db_block]
-set report $build/reports/eco
+set report $build/reports/eco_$mode
 
-# parasitics of the routed wires
-proc extract {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $spef
-}
-extract $build/eco_routed.spef
-read_spef -corner slow $build/eco_routed.spef
-read_spef -corner fast $build/eco_routed.spef
+# timing on the routed wires
+# The repair estimates the nets that it makes from placement, and reads the
+# rest from the extraction.
+global_route -start_incremental
+estimate_parasitics -placement
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF)
 report_worst_slack -max -digits 1 > $report.before.txt
 report_tns -digits 1 >> $report.before.txt
 report_worst_slack -min -digits 1 >> $report.before.txt
 report_tns -min -digits 1 >> $report.before.txt
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $report.before_paths.txt
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $report.before_hold_paths.txt
+
+# cells as routed
+set placed [dict create]
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
 
 # repairs on the extracted parasitics
-# Only threshold voltages are swapped. The RVT and LVT cells of one function
-# share their pins and outline, so the routed wires stay as they are. Moves
-# that size, buffer or split cells need the design routed again. The repair
-# runs in this session, which needs the global router started (a swap crashes
-# it while idle), and the router then drops the wires of nets whose guides it
-# cannot read. So this session only writes the list of swaps, and
-# flow/eco_apply.tcl makes them on the routed database. The margin covers the
-# difference between this extraction and the sign-off extraction.
-global_route -start_incremental
-global_route -end_incremental
-estimate_parasitics -placement
-read_spef -corner slow $build/eco_routed.spef
-read_spef -corner fast $build/eco_routed.spef
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+# The shift mode is repaired for hold alone, since its paths have most of the
+# 10 ns period to spare. Buffers are not removed, so that every cell of the
+# routed database keeps its wires unless a repair touches it.
+if {$mode eq "full"} {
+  unset_case_analysis [get_ports {test_mode tclk}]
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports {test_mode tclk}]
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap -skip_buffer_removal
 }
-repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence "vt_swap" -skip_pin_swap
+repair_timing -hold -hold_margin 5 -max_buffer_percent 2 -skip_pin_swap -skip_buffer_removal
 
-set swapped 0
+# new and changed cells
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $masters $name]} {
-    error "the repair added $name"
+  if {![dict exists $placed $name]} {
+    lappend changed $inst
+    continue
   }
-  set old [dict get $masters $name]
-  set new [[$inst getMaster] getName]
-  if {$old eq $new} continue
-  if {[regsub {_ASAP7_75t_[RLS]+$} $old {}] ne [regsub {_ASAP7_75t_[RLS]+$} $new {}]} {
-    error "the repair resized $name from $old to $new"
+  lassign [dict get $placed $name] master location
+  set new_master [[$inst getMaster] getName]
+  if {$new_master eq $master} continue
+
+  # A swap to another threshold keeps the pins and outline, and so the wires.
+  set same_footprint [expr {[regsub {_ASAP7_75t_[RLS]+$} $master {}] eq [regsub {_ASAP7_75t_[RLS]+$} $new_master {}]}]
+  if {!$same_footprint} {
+    lappend changed $inst
   }
-  incr swapped
 }
-if {[llength [$block getInsts]] != [dict size $masters]} {
+if {[dict size $placed] > [llength [$block getInsts]]} {
   error "the repair removed cells"
 }
 
-set handle [open $build/eco_swaps.txt w]
+# legal rows for the changed cells alone
+set locked {}
 foreach inst [$block getInsts] {
-  set new [[$inst getMaster] getName]
-  if {[dict get $masters [$inst getName]] ne $new} {
-    puts $handle "[$inst getName] $new"
+  if {[lsearch -exact $changed $inst] >= 0 || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Every net on a new or changed cell is routed again.
+set rerouted [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set rerouted [$net getName] $net
   }
 }
+dict for {name net} $rerouted {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+global_connect
+
+set handle [open $report.changes.txt w]
+puts $handle "cells added or resized [llength $changed], nets routed again [dict size $rerouted]"
+foreach inst $changed {
+  puts $handle "[$inst getName] [[$inst getMaster] getName]"
+}
 close $handle
-report_worst_slack -max -digits 1 > $report.repaired.txt
-report_worst_slack -min -digits 1 >> $report.repaired.txt
-puts "swaps $swapped"
+puts [exec cat $report.changes.txt | head -n 1]
+
+# The router can stop on a pin without access (DRT-1231) on a net that the
+# repair did not touch. That net's wires are destroyed and the route is run once
+# more.
+if {[llength $changed] > 0} {
+  if {[catch {detailed_route -output_drc $report.drc.rpt -droute_end_iter 20 -verbose 1} message]} {
+    puts "detailed_route stopped: $message"
+    if {![string match *1231* $message]} {
+      error $message
+    }
+    set nets {}
+    foreach word [regexp -all -inline {[^ ]+} $message] {
+      set name [lindex [split $word /] 0]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          lappend nets [$net getName]
+        }
+      }
+    }
+    if {[llength $nets] == 0} {
+      error "no net found in: $message"
+    }
+    puts "routing again after destroying the wires of [join $nets {, }]"
+    detailed_route -output_drc $report.drc.rpt -droute_end_iter 20 -verbose 1
+  }
+  check_antennas -report_file $report.antenna.rpt
+}
+
+write_db $::env(ECO_OUT)

@@ -22,7 +22,10 @@ report_worst_slack -min -digits 1 >> $report.before_repair.txt
 # Each repair is made on the estimate of the whole route, and the new and
 # moved cells are then legalized and routed incrementally. Repairs made while
 # the incremental router is open can overflow its edge counts (GRT-0229).
-repair_design
+# Case analysis is lifted from the test inputs, as at the clock tree stage.
+unset_case_analysis [get_ports {test_mode tclk}]
+repair_design -slew_margin 15 -cap_margin 10
+set_case_analysis 0 [get_ports {test_mode tclk}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report.congestion_design.rpt

@@ -14,7 +14,7 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 
 # electrical and setup repair, then legal rows
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 15 -cap_margin 10
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70
 global_connect
