@@ -302,7 +302,7 @@ set_case_analysis 0 [get_ports {test_mode tclk}]
 
 # setup and hold repair at both corners
 # Hold buffers may use the delay cells, which the stock list bars.
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70
+repair_timing -setup -setup_margin 15 -repair_tns 100 -max_utilization 70
 unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set before [llength [$block getInsts]]
 repair_timing -hold -hold_margin 5 -max_utilization 70 -max_buffer_percent 30

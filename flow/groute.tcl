@@ -31,7 +31,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $report.congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70
+# Run f3's extraction read setup 65 ps worse than this estimate, so the repair
+# leaves a margin for the ECO to spend.
+repair_timing -setup -setup_margin 15 -repair_tns 100 -max_utilization 70
 set before [llength [$block getInsts]]
 repair_timing -hold -hold_margin 10 -max_utilization 70 -max_buffer_percent 30
 set hold_buffers [expr {[llength [$block getInsts]] - $before}]

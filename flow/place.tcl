@@ -16,7 +16,7 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 estimate_parasitics -placement
 repair_design -slew_margin 15 -cap_margin 10
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 70
 global_connect
 detailed_placement
 optimize_mirroring
