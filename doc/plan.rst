@@ -577,6 +577,14 @@ Clocks and resets                          under 1,000
 Total in synthesis                         about 50,000
 ========================================== ===========
 
+The estimate above is the statement of work's. The frozen RTL synthesizes to
+93,687 cells (commit 42248b1). The kit has no flip-flop with an enable, so each
+of the about 15,000 enabled flops is mapped to a flip-flop and a multiplexer,
+and one step of ``HDR_LANES`` moves the total by about 10% (Synthesis size by
+``HDR_LANES``, in the run records). ``HDR_LANES`` stays 2, the value that gives
+the two TLPs a cycle that the requirements name. Clock gating in synthesis is
+not part of this release.
+
 The flow adds hold buffers on the 80 timed inputs of each macro (up to 4,000 if
 the macro clocks are not connected early), the clock trees and repair, about
 10% of the area.

@@ -19,7 +19,7 @@ The design is not signed off. The frozen RTL (commit 42248b1) reached GDS and a 
 | Flow-through latency | at most 14 cycles | 12 cycles | bench `+test=latency` (commit 42248b1) |
 | Rate switches without loss, duplication or reordering | 20 | 20 | bench `+test=rate_switch` (commit 42248b1) |
 | Shortest pulse at the lclk mux output | at least 500 ps | 500 ps over 400 random switches | `tests/lclk_mux` (commit 7d13fcb) |
-| Synthesized size | about 50,000 cells | 93,687 cells | commit 42248b1 |
+| Synthesized size | about 50,000 cells (the statement of work's estimate) | 93,687 cells, for the reason under Status | commit 42248b1 |
 | Utilization | 53% | 53.0% planned, 51.5% after placement | f2 |
 | Outline | rectangle, 1.5 times as tall as wide | die 150.120 x 225.180 um, core 147.960 x 223.020 um | p4 |
 | SLVT share | at most 32% | 0% (RVT and LVT only) | f1, p4 |
@@ -42,7 +42,7 @@ Open, with their causes (each stands in `signoff/pending` with its figure):
 - Routing: the router leaves 2 M3 spacing markers next to supply via stacks. (Run f2's ECO wrote its database after an extraction that re-encodes the wires and lost the router's patches; commit 5545b13 mended it, and run f3 passed DRC and LVS.)
 - The rtl check does not prove 4,705 registers of the final netlist equal to the RTL, while equiv passes. Not diagnosed yet.
 - The four-state power-up run reads STATUS.RINGS_EMPTY unknown, because the hold buffer's write counts are never reset by design.
-- The size is about 94,000 cells against the planned 50,000. ASAP7 has no enable flip-flop, so each enabled flop costs a multiplexer. Clock gating in synthesis would remove most of them and was not tried.
+- The size is 93,687 cells in synthesis against the statement of work's estimate of about 50,000. The kit has no flip-flop with an enable, so each enabled flop costs a multiplexer, and one step of `HDR_LANES` moves the total by about 10%. `HDR_LANES` stays 2, which gives the two TLPs a cycle that the requirements name. Clock gating in synthesis is not part of this release.
 - The tracker's UR pick-index mutant survives: it changes only the order of UR completions, which the specification leaves free.
 - Two findings of `doc/design_review.rst` (rows 24 and 25) are open: the fill count's margin at the end of the align handshake, and `link_tx_valid` at power-up before lclk runs.
 
