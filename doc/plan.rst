@@ -487,10 +487,14 @@ M7. Signals use M1 to M7.
 Power grid
 ~~~~~~~~~~
 
-The cell rails are on M1 and M2. Pairs of M7 straps, 0.544 um wide, stand
-10.8 um apart and reach the rails through via stacks at every crossing, so no
-rail carries its current further than 5.4 um. M8 and M9 straps, 1.6 um wide,
-stand at the same pitch, and the M9 straps are the supply pins. The macros' M4
+The cell rails are on M1 and M2. The requirements put the supply straps on M8
+and M9, but M8 runs parallel to the rails and cannot take them up. Pairs of M7
+straps, 0.544 um wide and 0.544 um apart, therefore stand every 10.8 um and
+reach the rails through via stacks at every crossing, so no rail carries its
+current further than 5.4 um. They carry supply on a signal layer and take 19 of
+the 169 M7 tracks in each 10.8 um (about 11%, counting the spacing to the
+nearest signal wire). M8 and M9 straps, 1.6 um wide, stand at the same pitch,
+and the M9 straps are the supply pins. The macros' M4
 supply pins are reached by M5 straps over each macro, which are tied up to M8 by
 stacks of four cut rows, because a stack as tall as the M8 strap leaves an M6
 pad taller than the 0.64 um that M6 allows.
