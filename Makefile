@@ -50,7 +50,7 @@ FORCE:
 
 .DEFAULT_GOAL := place
 
-.PHONY: synth scan floorplan pdn global stitch place cts groute droute eco final picture picture-final signoff check-floorplan-final lclk-mux ci flow-ci check-floorplan check-floorplan-fault
+.PHONY: synth scan floorplan pdn global stitch place cts groute droute eco final picture picture-final signoff check-floorplan-final check-floorplan-final-fault lclk-mux ci flow-ci check-floorplan check-floorplan-fault
 
 synth: $(BUILD)/synth.v
 scan: $(BUILD)/scan.odb
@@ -131,6 +131,13 @@ signoff:
 
 check-floorplan-final: $(BUILD)/final.odb
 	CHECK_DB=$< $(OPENROAD) -log $(BUILD)/check_floorplan_final.log scripts/check_floorplan.tcl
+
+# The check must fail on a copy whose pclk chain is stitched to end on a
+# synchronizer first stage, behind the port buffers that placement added.
+check-floorplan-final-fault: $(BUILD)/final.odb
+	$(OPENROAD) -log $(BUILD)/chain_fault.log scripts/fault_chain_end.tcl
+	! CHECK_DB=$(BUILD)/chain_fault.odb $(OPENROAD) -log $(BUILD)/check_chain_fault.log scripts/check_floorplan.tcl
+	grep -q '^FAIL scan_chains  *chain 15 ends on .*sync_stage1' $(BUILD)/check_chain_fault.log
 
 lclk-mux:
 	bash tests/lclk_mux/run.sh

@@ -436,11 +436,14 @@ pclk   273     1       273
 Floorplan
 ---------
 
-The die is a rectangle 1.5 times as tall as wide, sized for 53% utilization
-from the first synthesis. The ten macros are ``fakeregfile_128x64``, each
-8.36 um by 33.6 um (281 um2, 2,810 um2 together). With 9,000 um2 of cells after
-repair, the core area is (9,000 + 2,810) / 0.53 = 22,280 um2, so the width is
-the square root of 22,280 / 1.5, about 122 um, and the height about 183 um.
+The die is a rectangle 1.5 times as tall as wide, fixed at the RTL freeze at
+150.120 um by 225.180 um, with the core four rows (1.08 um) inside it, 147.960
+um by 223.020 um. It was sized from the frozen netlist: 13,342 um2 of cells
+after scan, grown by a tenth through repair, the clock trees and hold buffers,
+and 2,809 um2 of macros ``fakeregfile_128x64`` (each 8.36 um by 33.6 um) fill
+53% of the core. Utilization is the area of the cells and macros over that of
+the core, without well taps, fill and decaps. The outline no longer follows
+synthesis, so that the place that a parent floorplan reserves does not move.
 
 The hold-buffer macros stand in two columns of four, east of the middle,
 because about two thirds of the logic runs on cclk. The spine between the

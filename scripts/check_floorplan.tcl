@@ -52,17 +52,27 @@ set die_height [microns [$die dy]]
 # Placement comes before the clock trees and hold buffers, which the floorplan
 # sized at a tenth of the cell area, so the placed figure may sit up to 4 points
 # below the target and 2 above it.
+# Well taps, fill and decaps hold no logic and stay out of the figure. They are
+# known by their LEF class (CORE WELLTAP, CORE SPACER, ENDCAP), under which
+# ASAP7 files its TAPCELL, FILLER and DECAP cells.
 set cell_area 0.0
+set physical_only 0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set type [$master getType]
+  if {$type in {CORE_WELLTAP CORE_SPACER} || [string match ENDCAP* $type]} {
+    incr physical_only
+    continue
+  }
   set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend macros $inst
   }
 }
 set utilization [expr {100 * $cell_area / ([microns [$core dx]] * [microns [$core dy]])}]
-judge utilization [expr {$utilization >= 49 && $utilization <= 55}] [format "%.1f%% of the core (53, -4/+2)" $utilization]
+judge utilization [expr {$utilization >= 49 && $utilization <= 55}] \
+  [format "%.1f%% of the core (53, -4/+2), %d taps and fill left out" $utilization $physical_only]
 set aspect [expr {$die_height / $die_width}]
 judge aspect [expr {abs($aspect - 1.5) <= 0.01}] [format "%.3f (1.5 +/- 0.01), die %.3f x %.3f um" $aspect $die_width $die_height]
 
@@ -243,8 +253,28 @@ foreach prefix {core_tlp link_tx} {
 }
 judge dword_order $order_ok "core_tlp and link_tx dwords in order with their markers"
 
-# a net and the nets that buffers added by repair drive from it
-proc through_buffers {net} {
+# A cell with one signal input and one signal output passes the chain on. Such
+# are the port buffers, the repair and hold buffers and any inverter.
+proc repeater {master} {
+  global repeaters
+  set name [$master getName]
+  if {![info exists repeaters($name)]} {
+    set inputs 0
+    set outputs 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      switch [$mterm getIoType] {
+        INPUT { incr inputs }
+        OUTPUT { incr outputs }
+      }
+    }
+    set repeaters($name) [expr {![$master isBlock] && $inputs == 1 && $outputs == 1}]
+  }
+  return $repeaters($name)
+}
+
+# a net and the nets that repeaters drive from it
+proc through_repeaters {net} {
   set found {}
   set open [list $net]
   while {[llength $open]} {
@@ -252,10 +282,9 @@ proc through_buffers {net} {
     lappend found $current
     foreach iterm [$current getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
-      foreach pin [$inst getITerms] {
-        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { lappend open [$pin getNet] }
-      }
+      if {![$iterm isInputSignal] || ![repeater [$inst getMaster]]} continue
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend open [$output getNet] }
     }
   }
   return $found
@@ -295,13 +324,18 @@ if {$stitched == 0} {
     set domains {}
     set last ""
     while 1 {
-      set next ""
-      foreach reached [through_buffers $net] {
-        foreach iterm [$reached getITerms] {
-          if {[[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst] }
+      set reached {}
+      foreach branch [through_repeaters $net] {
+        foreach iterm [$branch getITerms] {
+          if {[[$iterm getMTerm] getName] eq "SI"} { lappend reached [$iterm getInst] }
         }
       }
-      if {$next eq ""} break
+      if {[llength $reached] > 1} {
+        lappend problems "chain $port forks to [join [lmap inst $reached { $inst getName }] { and }]"
+        break
+      }
+      if {![llength $reached]} break
+      set next [lindex $reached 0]
       incr length
       dict set domains [scan_domain $next] 1
       set last $next
@@ -314,14 +348,27 @@ if {$stitched == 0} {
     set longest [expr {max($longest, $length)}]
     if {[dict size $domains] != 1} { lappend problems "chain $port spans [dict keys $domains]" }
     if {[first_stage $last]} { lappend problems "chain $port ends on [$last getName]" }
-    if {[[$block findBTerm "scan_out\[$port\]"] getNet] ni [through_buffers $net]} {
+    if {[[$block findBTerm "scan_out\[$port\]"] getNet] ni [through_repeaters $net]} {
       lappend problems "chain $port does not reach scan_out\[$port\]"
     }
   }
   if {$seen != [llength $scan_flops]} { lappend problems "$seen of [llength $scan_flops] flops on chains" }
   if {$longest > 1000} { lappend problems "longest chain $longest" }
-  judge scan_chains [expr {![llength $problems]}] \
-    [expr {[llength $problems] ? [lindex $problems 0] : "$chains chains, longest $longest, one family each"}]
+
+  # The end rule above knows the first stages by name, so it fails when none is
+  # found rather than pass on a renamed synchronizer.
+  set first_stages 0
+  foreach inst $scan_flops {
+    if {[first_stage $inst]} { incr first_stages }
+  }
+  if {$first_stages == 0} { lappend problems "no synchronizer first stage found by name" }
+
+  judge scan_chains [expr {![llength $problems]}] [expr {[llength $problems] ?
+    "[lindex $problems 0][expr {[llength $problems] > 1 ? ", [llength $problems] problems in all" : ""}]" :
+    "$chains chains, longest $longest, one family each, none ends on one of $first_stages first stages"}]
+  foreach problem [lrange $problems 1 end] {
+    puts "     $problem"
+  }
 }
 
 # layers

@@ -188,3 +188,11 @@ reason = "the split copy holds while split_link_request is high and is taken in 
 scheme = "qualified"
 from = ["u_regs.held_status", "u_regs.held_counts"]
 reason = "the snapshot holds from status_request until its acknowledge has fallen and is taken in pclk in the first cycle of the synchronized request"
+
+# own checks
+[[fault]]
+name = "chain_ends_on_first_stage"
+build = "FAULT_DB=build/tru/final.odb openroad -threads 4 -no_init -exit scripts/fault_chain_end.tcl"
+command = "CHECK_DB=build/tru/final.odb openroad -threads 4 -no_init -exit scripts/check_floorplan.tcl"
+says = "chain 15 ends on"
+needs = ["build/tru/final.odb"]
