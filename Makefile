@@ -98,17 +98,18 @@ $(BUILD)/groute.odb: $(BUILD)/groute.key $(BUILD)/cts.odb
 $(BUILD)/droute.odb: $(BUILD)/droute.key $(BUILD)/groute.odb
 	$(OPENROAD_ROUTE) -log $(BUILD)/droute.log flow/droute.tcl
 
-# The ECO repairs the full mode, then the shift mode's hold, each on the
-# extraction of the database before it, and reports every mode at the end.
+# The ECO repairs the full mode in two rounds, then the shift mode's hold, each
+# on the extraction of the database before it, and reports every mode at the
+# end. A round that finds nothing to repair routes nothing.
+eco_round = EXTRACT_DB=$(BUILD)/$(1).odb EXTRACT_SPEF=$(BUILD)/$(1).spef \
+	  $(OPENROAD) -log $(BUILD)/extract_$(1).log flow/extract.tcl && \
+	ECO_MODE=$(2) ECO_DB=$(BUILD)/$(1).odb ECO_SPEF=$(BUILD)/$(1).spef ECO_OUT=$(BUILD)/$(3).odb \
+	  $(OPENROAD_ROUTE) -log $(BUILD)/$(3).log flow/eco.tcl
+
 $(BUILD)/eco.odb: $(BUILD)/eco.key $(BUILD)/droute.odb
-	EXTRACT_DB=$(BUILD)/droute.odb EXTRACT_SPEF=$(BUILD)/droute.spef \
-	  $(OPENROAD) -log $(BUILD)/extract_droute.log flow/extract.tcl
-	ECO_MODE=full ECO_DB=$(BUILD)/droute.odb ECO_SPEF=$(BUILD)/droute.spef ECO_OUT=$(BUILD)/eco_full.odb \
-	  $(OPENROAD_ROUTE) -log $(BUILD)/eco_full.log flow/eco.tcl
-	EXTRACT_DB=$(BUILD)/eco_full.odb EXTRACT_SPEF=$(BUILD)/eco_full.spef \
-	  $(OPENROAD) -log $(BUILD)/extract_eco_full.log flow/extract.tcl
-	ECO_MODE=shift ECO_DB=$(BUILD)/eco_full.odb ECO_SPEF=$(BUILD)/eco_full.spef ECO_OUT=$(BUILD)/eco.odb \
-	  $(OPENROAD_ROUTE) -log $(BUILD)/eco_shift.log flow/eco.tcl
+	$(call eco_round,droute,full,eco_full1)
+	$(call eco_round,eco_full1,full,eco_full2)
+	$(call eco_round,eco_full2,shift,eco)
 	EXTRACT_DB=$(BUILD)/eco.odb EXTRACT_SPEF=$(BUILD)/eco.spef \
 	  $(OPENROAD) -log $(BUILD)/extract_eco.log flow/extract.tcl
 	for mode in full degraded shift; do \

@@ -12,13 +12,14 @@ unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 set_thread_count $::env(ROUTE_THREADS)
 
 set block [ord::get_db_block]
-set report $build/reports/eco_$mode
+set report $build/reports/[file rootname [file tail $::env(ECO_OUT)]]
 
 # timing on the routed wires
-# The repair estimates the nets that it makes from placement, and reads the
-# rest from the extraction.
+# The repair estimates the nets that it changes from their global routes, and
+# reads the rest from the extraction. On run f3's route, an estimate from
+# placement alone left the first round 32 ps short of what it reported.
 global_route -start_incremental
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 read_spef -corner slow $::env(ECO_SPEF)
 read_spef -corner fast $::env(ECO_SPEF)
 report_worst_slack -max -digits 1 > $report.before.txt
@@ -44,7 +45,7 @@ if {$mode eq "full"} {
   unset_case_analysis [get_ports {test_mode tclk}]
   repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 0 [get_ports {test_mode tclk}]
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap -skip_buffer_removal
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap -skip_buffer_removal
 }
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2 -skip_pin_swap -skip_buffer_removal
 
