@@ -2,8 +2,7 @@ source flow/kit.tcl
 read_db $build/placed.odb
 read_sdc constraints/flow.sdc
 
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+source flow/rc.tcl
 source flow/layers.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DH* DL*}
 

@@ -4,8 +4,7 @@ read_db $::env(ECO_DB)
 set ::clock_tree_built 1
 read_sdc [dict get {full constraints/flow.sdc shift constraints/shift.sdc} $mode]
 
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+source flow/rc.tcl
 source flow/layers.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DH* DL*}
 unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

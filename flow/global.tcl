@@ -5,8 +5,7 @@ read_sdc constraints/flow.sdc
 # parasitics
 # Clock wires are estimated on M5, which the tree will use, rather than at the
 # platform's average of 51 ohm/um.
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+source flow/rc.tcl
 source flow/layers.tcl
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DH* DL*}

@@ -22,8 +22,7 @@ if {[info exists ::env(CHECK_MODE)]} {
   read_sdc constraints/$mode.sdc
 
   # parasitics
-  source $platform/setRC.tcl
-  set_wire_rc -clock -layer M5
+  source flow/rc.tcl
   set method placement
   foreach net [[ord::get_db_block] getNets] {
     if {[llength [$net getGuides]] || [$net getWire] ne "NULL"} {
