@@ -234,6 +234,7 @@ module tru
   tru_hold_buffer u_hold_buffer (
     .clk_core           (clk_core),
     .rst_core           (rst_core),
+    .link_reset_core    (link_reset_core),
     .wr_en              (wr_en),
     .wr_np              (wr_np),
     .wr_line            (wr_line),

@@ -3,6 +3,7 @@ module tru_hold_buffer
 (
   input  logic                  clk_core,
   input  logic                  rst_core,
+  input  logic                  link_reset_core,
   input  logic                  wr_en,
   input  logic                  wr_np,
   input  logic [LINE_BITS-1:0]  wr_line,
@@ -63,8 +64,9 @@ module tru_hold_buffer
 
   assign line_addr = wr_np ? np_write_addr : p_write_addr;
 
-  // write counts move with the macro write and are never reset, so that a core reset alone
-  // shows the link side no change before the ring clear
+  // write counts move with the macro write, and only a reset of both domains clears them. a core reset
+  // alone must show the link side no change before the ring clear, while with both resets asserted the
+  // egress is in reset before the change has crossed.
   logic [COUNT_BITS-1:0] p_write_count;
   logic [COUNT_BITS-1:0] np_write_count_next;
   logic [COUNT_BITS-1:0] p_write_count_next;
@@ -76,10 +78,20 @@ module tru_hold_buffer
   assign np_write_count_next = np_write_count + {7'd0, wr_en && wr_np};
 
   always_ff @(posedge clk_core) begin
-    p_write_count <= p_write_count_next;
-    np_write_count <= np_write_count_next;
-    p_write_gray <= bin_to_gray(p_write_count_next);
-    np_write_gray <= bin_to_gray(np_write_count_next);
+    if (rst_core && link_reset_core) begin
+      p_write_count <= '0;
+      np_write_count <= '0;
+      p_write_gray <= '0;
+      np_write_gray <= '0;
+    end else begin
+      p_write_count <= p_write_count_next;
+      np_write_count <= np_write_count_next;
+      p_write_gray <= bin_to_gray(p_write_count_next);
+      np_write_gray <= bin_to_gray(np_write_count_next);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
     fill_gray <= bin_to_gray(fill_count);
   end
 
@@ -151,6 +163,7 @@ module tru_hold_buffer
   logic [COUNT_BITS-1:0] p_write_link;
   logic [COUNT_BITS-1:0] np_write_link;
   logic                  align_req_link;
+  logic                  core_reset_link;
 
   tru_sync #(.WIDTH(COUNT_BITS)) u_sync_p_write (
     .clk (clk_link),
@@ -180,6 +193,12 @@ module tru_hold_buffer
     .clk (clk_link),
     .d   (align_req),
     .q   (align_req_link)
+  );
+
+  tru_sync u_sync_core_reset (
+    .clk (clk_link),
+    .d   (rst_core),
+    .q   (core_reset_link)
   );
 
   assign p_write_link = gray_to_bin(p_write_gray_link);
@@ -253,14 +272,23 @@ module tru_hold_buffer
     end
   end
 
-  // like the write counts these are never reset, and the align sets them
+  // the align sets these to the write counts, and like those only a reset of both domains clears them
   always_ff @(posedge clk_link) begin
-    p_prefetch <= p_prefetch_next;
-    np_prefetch <= np_prefetch_next;
-    p_release_count <= p_release_next;
-    np_release_count <= np_release_next;
-    p_release_gray <= bin_to_gray(p_release_next);
-    np_release_gray <= bin_to_gray(np_release_next);
+    if (rst_link && core_reset_link) begin
+      p_prefetch <= '0;
+      np_prefetch <= '0;
+      p_release_count <= '0;
+      np_release_count <= '0;
+      p_release_gray <= '0;
+      np_release_gray <= '0;
+    end else begin
+      p_prefetch <= p_prefetch_next;
+      np_prefetch <= np_prefetch_next;
+      p_release_count <= p_release_next;
+      np_release_count <= np_release_next;
+      p_release_gray <= bin_to_gray(p_release_next);
+      np_release_gray <= bin_to_gray(np_release_next);
+    end
   end
 
   assign np_sent_count_link = np_release_count;
@@ -275,7 +303,7 @@ module tru_hold_buffer
     end
   end
 
-  // the fill count jumps at the align on the core side, so it is held until that has crossed
+  // the fill count jumps on the core side while align_req is high, so the copy is held until that has crossed
   always_ff @(posedge clk_link) begin
     if (rst_link)
       fill_count_link <= '0;
