@@ -270,6 +270,7 @@ module tru
   tru_egress u_egress (
     .clk                (clk_link),
     .rst                (rst_link),
+    .rst_link_n         (rst_link_n),
     .link_tx_valid      (link_tx_valid),
     .link_tx_ready      (link_tx_ready),
     .link_tx_data       (link_tx_data),

@@ -3,6 +3,7 @@ module tru_egress
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  rst_link_n,
   output logic                  link_tx_valid,
   input  logic                  link_tx_ready,
   output logic [511:0]          link_tx_data,
@@ -251,6 +252,8 @@ module tru_egress
   logic [15:0]           out_sop;
   logic [15:0]           out_eop;
   logic                  out_abort;
+  logic                  out_offered;
+  logic                  outputs_off;
 
   // link state and credits, sampled
   // The interface allows four cycles from a sample to the beat, and a registered copy keeps the input delay off the
@@ -645,11 +648,17 @@ module tru_egress
   end
 
   // the reset is synchronous, so its first cycle must not show the old beat
-  assign link_tx_valid = out_valid && !rst;
-  assign link_tx_sop = rst ? '0 : out_sop;
-  assign link_tx_eop = rst ? '0 : out_eop;
-  assign link_tx_abort = out_abort && !rst;
-  assign np_release = link_tx_valid && link_tx_ready && out_np;
+  assign out_offered = out_valid && !rst;
+
+  // at power-up lclk may not run until the clock switch has left reset, and the synchronized reset can hold any value
+  // until then, so the reset input itself holds the outputs low. np_release stays on out_offered to keep that
+  // asynchronous input out of every register but the synchronizers.
+  assign outputs_off = rst || !rst_link_n;
+  assign link_tx_valid = out_offered && rst_link_n;
+  assign link_tx_sop = outputs_off ? '0 : out_sop;
+  assign link_tx_eop = outputs_off ? '0 : out_eop;
+  assign link_tx_abort = out_abort && !outputs_off;
+  assign np_release = out_offered && link_tx_ready && out_np;
 
   // ring pointers and counts
   assign p_read_step = advance && pop ? p_next_slot : p_read_slot;
