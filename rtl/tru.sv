@@ -378,4 +378,9 @@ module tru
   // scan chains are stitched after placement
   assign scan_out = '0;
 
+  // the fill count moves by more than one only while the link side holds its copy
+  fill_jump_in_align: assert property (@(posedge clk_core) disable iff (rst_core || !rst_core_n)
+    ($past(fill_count) != $past(fill_count, 2)) && ($past(fill_count) != COUNT_BITS'($past(fill_count, 2) + 1'b1)) |->
+      $past(align_req) && align_req);
+
 endmodule

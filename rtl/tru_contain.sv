@@ -27,12 +27,16 @@ module tru_contain (
   // cycles from stop_ack until the sent count crossing back is final
   localparam int SETTLE_CYCLES = 4;
 
+  // cycles from align_ack until fill_gray holds the jumped fill count, plus one
+  localparam int FILL_CYCLES = 3;
+
   typedef enum logic [2:0] {
     CLEAR_IDLE,
     CLEAR_STOP,
     CLEAR_SETTLE,
     CLEAR_FLUSH,
     CLEAR_ALIGN,
+    CLEAR_FILL,
     CLEAR_FINISH
   } clear_state_t;
 
@@ -94,7 +98,8 @@ module tru_contain (
   assign link_reset_event = link_reset && !link_reset_last;
   assign cause_event = {framing_error, link_reset_event, timer_fire};
   assign any_event = (cause_event != 3'b000);
-  assign flushing = (state == CLEAR_FLUSH) || (state == CLEAR_ALIGN) || (state == CLEAR_FINISH);
+  assign flushing = (state == CLEAR_FLUSH) || (state == CLEAR_ALIGN) || (state == CLEAR_FILL) ||
+                    (state == CLEAR_FINISH);
 
   assign release_go = release_pulse && contained && (state == CLEAR_IDLE) && !sent_flush_pending &&
                       link_up_core && !link_reset && !any_event;
@@ -132,6 +137,13 @@ module tru_contain (
       end
       CLEAR_ALIGN: begin
         if (align_ack) begin
+          state_next = CLEAR_FILL;
+        end
+      end
+      // the fill count jumps here, and align_req stays high until its Gray copy has settled, because the link side
+      // takes that copy again once it sees align_req fall
+      CLEAR_FILL: begin
+        if (settle_count == 2'(FILL_CYCLES - 1)) begin
           state_next = CLEAR_FINISH;
         end
       end
@@ -152,7 +164,7 @@ module tru_contain (
   assign flush_start = (state == CLEAR_SETTLE) && (state_next == CLEAR_FLUSH);
 
   always_ff @(posedge clk) begin
-    if (rst || (state != CLEAR_SETTLE)) begin
+    if (rst || ((state != CLEAR_SETTLE) && (state != CLEAR_FILL))) begin
       settle_count <= '0;
     end else if (settle_count != 2'(SETTLE_CYCLES - 1)) begin
       settle_count <= settle_count + 1'b1;
@@ -178,9 +190,10 @@ module tru_contain (
     end else begin
       state <= state_next;
       stop_req <= (state_next == CLEAR_STOP) || (state_next == CLEAR_SETTLE) ||
-                  (state_next == CLEAR_FLUSH) || (state_next == CLEAR_ALIGN);
-      align_req <= (state_next == CLEAR_ALIGN);
-      flush_held <= (state_next == CLEAR_FLUSH) || (state_next == CLEAR_ALIGN) || (state_next == CLEAR_FINISH);
+                  (state_next == CLEAR_FLUSH) || (state_next == CLEAR_ALIGN) || (state_next == CLEAR_FILL);
+      align_req <= (state_next == CLEAR_ALIGN) || (state_next == CLEAR_FILL);
+      flush_held <= (state_next == CLEAR_FLUSH) || (state_next == CLEAR_ALIGN) || (state_next == CLEAR_FILL) ||
+                    (state_next == CLEAR_FINISH);
       // flush_sent while flush_held is low tells the tracker to answer the entries sent when the timer fired. a request
       // that the egress sends before it sees stop_req keeps its entry.
       if (flush_start) begin
