@@ -177,8 +177,12 @@ Second review
        the egress saw the count move and could send an old TLP again.
      - high
      - The write counts do not move before the egress has stopped, and
-       ``stop_req`` leaves reset high, so the clear starts at once.
-     - ``reset_core_no_resend``
+       ``stop_req`` leaves reset high, so the clear starts at once. The
+       counts of both sides are cleared only while the core and link resets
+       are both asserted, as at power-up, when the egress is already in
+       reset. A core reset alone leaves them as they are.
+     - ``reset_core_no_resend``, and the four-state power-up run for the
+       cleared counts
 
 Protocol models
 ---------------
@@ -246,12 +250,12 @@ pass with the rule in the last column but one.
      - ``fault_sweep_no_recheck`` of the tracker pipeline model, and
        ``retire_timeout_race``
 
-Open findings
--------------
+After the RTL freeze
+--------------------
 
 Two cases were found after the RTL freeze, one by reading the crossings and
-one by runs of the testbench from random register values. Neither is fixed in
-the RTL, and neither has a directed testbench case yet.
+one by runs of the testbench from random register values. Both are fixed in
+the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -260,8 +264,8 @@ the RTL, and neither has a directed testbench case yet.
    * - No.
      - Failing case
      - Severity
-     - Possible fix
-     - Seen in
+     - Fix
+     - Covered by
    * - 24
      - At the end of a ring clear, ``align_req`` falls on the cclk edge that
        starts the fill count's jump, and the link side takes ``fill_gray``
@@ -273,9 +277,12 @@ the RTL, and neither has a directed testbench case yet.
        ``align_ack`` has fallen, but this breaks the rule that each side
        ignores moving counts until the handshake is complete.
      - low
-     - Hold the link side's copy one or two cycles longer, or move the fill
-       count at the step of the clear that the specification gives.
-     - reading of the crossings of ``fill_gray``
+     - ``align_req`` stays high for three cycles after ``align_ack``, until
+       ``fill_gray`` holds the new count, so the fill count moves only while
+       the link side holds its copy. An assertion in the RTL checks that
+       every jump of the count falls in that window.
+     - ``contain_fill_jump`` (a jump of four at a cclk period of 1.25 ns),
+       and ``contain_fill_queue``
    * - 25
      - At power-up the rate-switch flops start at random values, so lclk may
        not run until the switch's own reset has finished, about 8 to 10 ns
@@ -283,9 +290,9 @@ the RTL, and neither has a directed testbench case yet.
        value, and ``link_tx_valid`` was high at 9.3 ns while ``rst_link_n``
        was low, against the rule that no port offers a transfer in reset.
      - medium
-     - Gate ``link_tx_valid`` with ``rst_link_n`` itself, or state in the
-       specification the lclk_f cycles that the link domain needs to enter
-       reset at power-up.
-     - RTL testbench from random register values, seed 63 of 64
-       (``+verilator+rand+reset+2``), and the gate-level run of the
-       synthesized netlist at seed 7
+     - ``rst_link_n`` itself holds ``link_tx_valid``, ``link_tx_sop``,
+       ``link_tx_eop`` and ``link_tx_abort`` low, whatever the state of the
+       link domain. The release counts still follow the synchronized reset.
+     - ``reset_link_offered`` (a beat held by ``link_tx_ready`` low when the
+       reset falls), and the testbench's check of ``link_tx_valid`` in every
+       cycle with ``rst_link_n`` low

@@ -86,7 +86,9 @@ scan_in        in     16    tclk  Scan chain inputs
 scan_out       out    16    tclk  Scan chain outputs
 ============== ====== ===== ===== ==========================================================
 
-No output depends combinationally on an input. In functional operation
+No output depends combinationally on an input, except that ``rst_link_n``
+low holds ``link_tx_valid``, ``link_tx_sop``, ``link_tx_eop`` and
+``link_tx_abort`` low. In functional operation
 ``test_mode`` and ``scan_en`` are 0 and ``scan_out`` is undefined. With
 ``test_mode`` at 1 and ``scan_en`` at 0 the unit works as in functional
 operation, except that ``tclk`` clocks every register in place of ``cclk``,
@@ -465,8 +467,12 @@ Each reset input is asynchronous and is synchronized in its own domain, so the
 logic behind it enters reset and leaves it up to four cycles of the domain's
 clock after the input changes. The domain's clock must run while its reset is
 asserted. No port takes or offers a transfer while the logic behind it is in
-reset. At power-up the three resets are asserted together, every register
-takes its reset value, and the split in use is 64 lines.
+reset. ``link_tx_valid`` is low whenever ``rst_link_n`` is low, from the
+moment it falls and whatever state the link domain starts in. At power-up the
+three resets are asserted together, every register takes its reset value, and
+the split in use is 64 lines. The ring counts are cleared only while the core
+and link resets are both asserted, so every output and status bit is known
+once the ring clear that follows power-up has finished.
 
 ========== ============= ===============================================================
 Reset      Minimum       Effect when asserted alone

@@ -217,6 +217,9 @@ Step cclk                                          lclk
      to the ring bases, the posted-accepted count  posted-sent count is cleared, and
      is cleared, and the completed-fill count is   ``align_ack`` is raised.
      set equal to the non-posted write count.
+     ``align_req`` stays high for three cycles
+     after ``align_ack``, until the Gray copy of
+     the fill count holds the new value.
 4    Both requests fall                            Both acknowledges fall
 ==== ============================================= ============================================
 
@@ -278,7 +281,10 @@ Resets
 
 The three resets are asynchronous at their ports. Each passes a two-flop
 synchronizer in its own domain, and the logic behind it uses a synchronous
-reset, because no ASAP7 scan flop has an asynchronous one.
+reset, because no ASAP7 scan flop has an asynchronous one. ``rst_link_n``
+also holds the ``link_tx`` valid, sop, eop and abort outputs low through a
+gate, because at power-up lclk may not run until the lclk switch has left
+reset, and until then the synchronized link reset can hold any value.
 
 A reset of cclk alone clears the splitter, tracker, completion synthesizer and
 containment state. The write counts seen by lclk do not change before the
@@ -286,6 +292,15 @@ egress has stopped, and ``stop_req`` comes out of reset high, so the clear
 starts at once and the egress sees no count move before it has stopped. This
 keeps the egress from reading old lines as new ones. After the clear the unit
 runs normally without a release.
+
+The ring counts of both sides (write, read and release counts) are cleared
+only while the core and link resets are both asserted, as at power-up. Each
+side sees the other's reset through a synchronizer of its own. The egress is
+in reset before a cleared write count has crossed into lclk. The cleared
+release counts reach cclk while the link reset lasts, and the flush and align
+that read them wait for its end. Without this the
+counts would stay unknown in four-state simulation, and the power-up clear
+could not finish.
 
 A reset of lclk alone clears the egress. The egress leaves reset stopped and
 starts no TLP until a ring clear has finished. The link reset is synchronized
@@ -653,6 +668,10 @@ reset_min_length         Each reset at its minimum length, alone and together, a
 reset_rings_after_wrap   Each reset alone after more than 256 lines at SPLIT 80
 reset_core_order         A core reset, then posted writes and a read
 reset_core_no_resend     A core reset with both rings empty after traffic
+reset_link_offered       A link reset while the flit layer holds a beat, which must be
+                         withdrawn at once
+contain_fill_jump        A link reset that discards four queued fills, at a cclk period of
+                         1.25 ns, so the fill count jumps at the align
 reset_first_access       A transfer on each interface in the first cycle after each reset
 apb_registers            Register map, strobes, errors, SPLIT, RELEASE and the counters
 ======================== ======================================================================

@@ -84,7 +84,7 @@ reason = "the last flop of each chain drives scan_out, which is read only in sca
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_link_n", "rst_apb_n"]
-reason = "each reset input meets only the first stages of its reset synchronizers"
+reason = "each reset input meets only the first stages of its reset synchronizers, and rst_link_n also gates the link_tx valid, sop, eop and abort outputs, which is a path to ports and not to a register"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -112,7 +112,7 @@ reason = "the degraded side reports its synchronized link reset to the full side
 [[crossing]]
 scheme = "reset"
 from = ["u_clocks.u_core_reset_sync.q", "u_clocks.u_link_reset_sync.q", "u_clocks.u_apb_reset_sync.q"]
-reason = "the register copies and the tap FIFO see the reset of another domain through a synchronizer of their own"
+reason = "the register copies, the tap FIFO and the hold buffer's ring counts see the reset of another domain through a synchronizer of their own"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -138,7 +138,7 @@ reason = "Gray release counts, with the top bit shared as for the write counts. 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_hold_buffer.fill_gray"]
-reason = "Gray count of completed fills, which moves by at most one a cycle except at the align. The link side holds its copy until two cycles after align_req falls"
+reason = "Gray count of completed fills, which moves by at most one a cycle except at the align, where it moves while align_req is still high and the link side holds its copy"
 
 # ring clear handshakes
 [[crossing]]

@@ -441,7 +441,6 @@ module tru_tb;
   bit history_np[256];
   bit history_cpl[256];
   bit history_up[256];
-  int link_reset_cycles;
 
   bit link_open;
   logic [31:0] link_seen[$];
@@ -651,13 +650,10 @@ module tru_tb;
         model.fail("link_tx_valid high while traffic is held for a rate change");
       end
       if (!rst_link_n) begin
-        link_reset_cycles++;
         link_pending = 1'b0;
-      end else begin
-        link_reset_cycles = 0;
       end
-      if (link_reset_cycles > RESET_SYNC_CYCLES && link_tx_valid) begin
-        model.fail("link_tx_valid high in link reset");
+      if (!rst_link_n && link_tx_valid) begin
+        model.fail("link_tx_valid high while rst_link_n is low");
       end
     end
   end
@@ -1938,6 +1934,43 @@ module tru_tb;
     set_timeout(1563, 15);
   endtask
 
+  // queued fills discarded by a link reset make the fill count jump by several at the align, here with cclk slower
+  // than lclk, where the link side takes the count again soonest after align_req falls
+  task automatic case_contain_fill_jump();
+    tlp_item item;
+    tlp_item queued[$];
+    begin_case("contain_fill_jump");
+    wait_quiet(3000, "before contain_fill_jump");
+    set_cclk_period(1.25);
+    for (int i = 0; i < 2; i++) begin
+      item = factory.mrd(16'h0710, factory.tag_in_set(16'h0710, 7'd33, i), 1, 1'b0, 4'hF, 4'h0, 1'b0);
+      item.respond = RESPOND_NONE;
+      send(item);
+      wait_quiet_sent(item);
+    end
+    for (int i = 2; i < 6; i++) begin
+      item = factory.mrd(16'h0710, factory.tag_in_set(16'h0710, 7'd33, i), 1, 1'b0, 4'hF, 4'h0, 1'b0);
+      queued.push_back(item);
+      send(item);
+    end
+    wait_core_sent(500, "contain_fill_jump");
+    wait_link_cycles(40);
+    reset_pulse(1'b0, 1'b1, 1'b0, 0.0);
+    want_link_up = 1'b1;
+    wait_core_cycles(100);
+    check_link_reset_outcome(1'b0, "contain_fill_jump");
+    foreach (queued[i]) begin
+      if (queued[i].state != STATE_DONE_UR) begin
+        model.fail($sformatf("read id %0d with a queued fill ended %s, expected one UR", queued[i].id,
+                             queued[i].state.name()));
+      end
+    end
+    send(factory.random_read());
+    send_random(10, 50);
+    wait_quiet(5000, "contain_fill_jump");
+    set_cclk_period(1.0);
+  endtask
+
   task automatic case_framing_while_sending();
     tlp_item first;
     tlp_item second;
@@ -2537,6 +2570,38 @@ module tru_tb;
     reset_case("reset_link mid-TLP", 1'b0, 1'b1, 1'b0, 1'b1);
   endtask
 
+  // the flit layer holds a beat when the link reset falls, so the beat must be withdrawn at once
+  task automatic case_reset_link_offered();
+    int waited;
+    begin_case("reset_link_offered");
+    link_ready_pct = 0;
+    send(factory.mwr(64, 1'b1));
+    waited = 0;
+    while (!link_tx_valid && waited < 500) begin
+      @(posedge lclk_f);
+      waited++;
+    end
+    if (!link_tx_valid) begin
+      model.fail("no beat offered for the link reset");
+    end
+    wait_link_cycles(3);
+    #(real'($urandom_range(0, 999)) / 1000.0);
+    fork
+      reset_pulse(1'b0, 1'b1, 1'b0, 0.0);
+      begin
+        #0.01;
+        if (link_tx_valid) begin
+          model.fail("link_tx_valid still high just after rst_link_n fell");
+        end
+      end
+    join
+    link_ready_pct = 100;
+    want_link_up = 1'b1;
+    wait_core_cycles(100);
+    check_link_reset_outcome(1'b0, "reset_link_offered");
+    wait_quiet(5000, "reset_link_offered");
+  endtask
+
   task automatic case_reset_apb();
     reset_case("reset_apb mid-traffic", 1'b0, 1'b0, 1'b1, 1'b0);
   endtask
@@ -2863,6 +2928,7 @@ module tru_tb;
         case_contain_link_reset();
         case_contain_framing();
         case_contain_fill_queue();
+        case_contain_fill_jump();
         case_framing_while_sending();
         case_contain_link_reset_tap();
         case_contain_timer_link_back();
@@ -2877,6 +2943,7 @@ module tru_tb;
         case_reset_rings_after_wrap();
         case_reset_core();
         case_reset_link();
+        case_reset_link_offered();
         case_reset_apb();
         case_reset_together();
         case_reset_core_order();

@@ -41,10 +41,8 @@ Open, with their causes (each stands in `signoff/pending` with its figure):
 - Slew: the inverted test_mode net (test_mode_n) is driven across the die by one INVx1, up to 0.62 ns at SS. The clock tree stage buffers tclk and test_mode but not this copy.
 - Routing: the router leaves 2 M3 spacing markers next to supply via stacks. (Run f2's ECO wrote its database after an extraction that re-encodes the wires and lost the router's patches; commit 5545b13 mended it, and run f3 passed DRC and LVS.)
 - The rtl check does not prove 4,705 registers of the final netlist equal to the RTL, while equiv passes. Not diagnosed yet.
-- The four-state power-up run reads STATUS.RINGS_EMPTY unknown, because the hold buffer's write counts are never reset by design.
 - The size is 93,687 cells in synthesis against the statement of work's estimate of about 50,000. The kit has no flip-flop with an enable, so each enabled flop costs a multiplexer, and one step of `HDR_LANES` moves the total by about 10%. `HDR_LANES` stays 2, which gives the two TLPs a cycle that the requirements name. Clock gating in synthesis is not part of this release.
 - The tracker's UR pick-index mutant survives: it changes only the order of UR completions, which the specification leaves free.
-- Two findings of `doc/design_review.rst` (rows 24 and 25) are open: the fill count's margin at the end of the align handshake, and `link_tx_valid` at power-up before lclk runs.
 
 ## Building and testing
 
