@@ -45,8 +45,21 @@ read_slang --keep-hierarchy --ignore-assertions --top tru \
 setattr -unset init
 hierarchy -check -top tru
 
+# arrays as plain registers
+# Arrays are mapped to one register per word before synthesis. Otherwise the
+# memory passes widen them into rows (cur_line[1][0] is then word 8) and fold
+# read registers into the array, and the proof against the RTL pairs registers
+# by those names.
+yosys proc
+memory_collect
+memory_map
+opt_clean
+
 # generic synthesis, hierarchy kept for the counts by unit
-synth -top tru -noabc
+# State machines keep their RTL encoding. The one-hot recode names a state bit
+# after the output that it equals (u_contain.flush_held and others), which
+# leaves those registers without a partner in the proof against the RTL.
+synth -top tru -noabc -nofsm
 opt -purge
 
 # register names
