@@ -30,16 +30,16 @@ key = $(shell cat $(1) | sha256sum | cut -c1-16)
 CONSTRAINTS := constraints/flow.sdc constraints/full.sdc constraints/functional.tcl
 
 SYNTH_KEY := $(call key,$(DESIGN_JSON) $(DESIGN_FILES) flow/synth.tcl) $(HDR_LANES) $(VT_LIST)
-SCAN_KEY := $(SYNTH_KEY) $(call key,flow/kit.tcl flow/scan.tcl flow/scan_chains.tcl)
+SCAN_KEY := $(SYNTH_KEY) $(call key,flow/kit.tcl flow/liberty.tcl flow/scan.tcl flow/scan_chains.tcl)
 FLOORPLAN_KEY := $(SCAN_KEY) $(call key,flow/floorplan.tcl)
 PDN_KEY := $(FLOORPLAN_KEY) $(call key,flow/pdn.tcl)
 GLOBAL_KEY := $(PDN_KEY) $(call key,flow/global.tcl flow/layers.tcl $(CONSTRAINTS))
 STITCH_KEY := $(GLOBAL_KEY) $(call key,flow/stitch.tcl)
 PLACE_KEY := $(STITCH_KEY) $(call key,flow/place.tcl $(CONSTRAINTS))
-CTS_KEY := $(PLACE_KEY) $(call key,flow/cts.tcl flow/cts_shift.tcl constraints/shift.sdc)
+CTS_KEY := $(PLACE_KEY) $(call key,flow/cts.tcl flow/cts_shift.tcl flow/domains.tcl constraints/shift.sdc)
 GROUTE_KEY := $(CTS_KEY) $(call key,flow/groute.tcl)
 DROUTE_KEY := $(GROUTE_KEY) $(call key,flow/droute.tcl)
-ECO_KEY := $(DROUTE_KEY) $(call key,flow/extract.tcl flow/eco.tcl flow/modes.tcl constraints/shift.sdc constraints/degraded.sdc)
+ECO_KEY := $(DROUTE_KEY) $(call key,flow/extract.tcl flow/eco.tcl flow/domains.tcl flow/modes.tcl constraints/shift.sdc constraints/degraded.sdc)
 FINAL_KEY := $(ECO_KEY) $(call key,flow/finish.tcl scripts/stream_gds.sh)
 
 $(BUILD)/%.key: FORCE

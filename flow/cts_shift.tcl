@@ -16,7 +16,8 @@ set report $build/reports/cts_shift
 # stand at opposite edges. Paths that cross between the two trees in function
 # are timed on one clock, and the D pins' hold check stands while scan_en
 # selects the scan input, so they need hold buffers of their own. The margin
-# covers the extraction, which read hold 11 ps worse than global route.
+# covers the extraction, which read hold 11 ps worse than global route. The
+# report before the repair covers every path.
 estimate_parasitics -placement
 with_output_to_variable setup {
   check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
@@ -28,6 +29,8 @@ report_worst_slack -max -digits 1 > $report.before_repair.txt
 report_worst_slack -min -digits 1 >> $report.before_repair.txt
 report_tns -min -digits 1 >> $report.before_repair.txt
 
+source flow/domains.tcl
+shift_hold_scope
 set before [llength [$block getInsts]]
 repair_timing -hold -hold_margin 20 -max_utilization 70 -max_buffer_percent 30
 set hold_buffers [expr {[llength [$block getInsts]] - $before}]

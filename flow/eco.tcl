@@ -46,6 +46,10 @@ if {$mode eq "full"} {
   set_case_analysis 0 [get_ports {test_mode tclk}]
   repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap -skip_buffer_removal
 }
+if {$mode eq "shift"} {
+  source flow/domains.tcl
+  shift_hold_scope
+}
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2 -skip_pin_swap -skip_buffer_removal
 
 # new and changed cells
