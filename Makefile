@@ -167,3 +167,85 @@ check-floorplan-fault: $(BUILD)/placed.odb
 -include tb/bench.mk
 -include tests/tests.mk
 include scripts/checks.mk
+
+# hand-off views
+HANDOFF := $(BUILD)/handoff
+HANDOFF_REPORT := $(BUILD)/reports/handoff
+MODES := full degraded shift
+CORNERS := ss ff
+HANDOFF_KEY := $(FINAL_KEY) $(call key,flow/handoff.tcl)
+HANDOFF_SDC_KEY := $(HANDOFF_KEY) $(call key,flow/handoff_sdc.tcl flow/corner.tcl flow/liberty.tcl constraints/full.sdc constraints/degraded.sdc constraints/shift.sdc constraints/functional.tcl /opt/signoff/sdc.tcl)
+HANDOFF_MODEL_KEY := $(HANDOFF_SDC_KEY) $(call key,flow/handoff_model.tcl)
+HANDOFF_SDC := $(MODES:%=$(HANDOFF)/tru_%.sdc)
+HANDOFF_LIB := $(foreach mode,full degraded,$(CORNERS:%=$(HANDOFF)/tru_$(mode)_%.lib))
+HANDOFF_VIEWS := $(HANDOFF)/tru.gds $(HANDOFF)/tru_ss.spef $(HANDOFF_SDC) $(HANDOFF_LIB)
+COMMITTED_VIEWS := $(HANDOFF)/tru.lef $(HANDOFF_LIB) $(HANDOFF_SDC) $(HANDOFF)/manifest.txt
+
+.PHONY: handoff views check-handoff check-handoff-fault check-abstract check-abstract-fault
+
+handoff: $(HANDOFF)/manifest.txt
+
+# The netlists, the abstract and both corners' parasitics come from one session.
+$(HANDOFF)/tru_ss.spef: $(BUILD)/handoff.key $(BUILD)/final.odb
+	$(OPENROAD) -log $(BUILD)/handoff.log flow/handoff.tcl
+
+$(HANDOFF)/tru.gds: $(BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/tru_%.sdc: $(BUILD)/handoff_sdc.key $(HANDOFF)/tru_ss.spef
+	MODE=$* CORNERS="$(CORNERS)" $(OPENROAD) -log $(BUILD)/handoff_sdc_$*.log flow/handoff_sdc.tcl
+
+# one session a mode and corner
+$(HANDOFF)/tru_%.lib: $(BUILD)/handoff_model.key $(HANDOFF_SDC)
+	MODE=$(word 1,$(subst _, ,$*)) CORNERS=$(word 2,$(subst _, ,$*)) \
+	  $(OPENROAD) -log $(BUILD)/handoff_model_$*.log flow/handoff_model.tcl
+
+$(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS)
+	scripts/manifest.sh $(HANDOFF) > $@
+
+# The abstract, the timing models, the constraints and the manifest are
+# committed, and signoff compares the first three with a new build.
+views: handoff
+	mkdir -p views
+	cp $(COMMITTED_VIEWS) views/
+
+# Both constraints of each mode are timed alike at each corner, and the worst
+# setup and hold slack of each capture clock must agree within 0.5 ps.
+$(HANDOFF_REPORT)/own_%.slack: $(HANDOFF)/tru_ss.spef FORCE
+	@mkdir -p $(@D)
+	MODE=$(word 1,$(subst _, ,$*)) CORNERS=$(word 2,$(subst _, ,$*)) SDC=constraints/$(word 1,$(subst _, ,$*)).sdc SLACKS=$@ \
+	  $(OPENROAD) -log $(HANDOFF_REPORT)/own_$*.log scripts/slack_endpoints.tcl
+
+$(HANDOFF_REPORT)/handoff_%.slack: $(HANDOFF_SDC) FORCE
+	@mkdir -p $(@D)
+	MODE=$(word 1,$(subst _, ,$*)) CORNERS=$(word 2,$(subst _, ,$*)) SDC=$(HANDOFF)/tru_$(word 1,$(subst _, ,$*)).sdc SLACKS=$@ \
+	  $(OPENROAD) -log $(HANDOFF_REPORT)/handoff_$*.log scripts/slack_endpoints.tcl
+
+check-handoff: $(foreach mode,$(MODES),$(CORNERS:%=$(HANDOFF_REPORT)/own_$(mode)_%.slack) $(CORNERS:%=$(HANDOFF_REPORT)/handoff_$(mode)_%.slack))
+	tclsh scripts/compare_slack.tcl $(HANDOFF_REPORT) > $(HANDOFF_REPORT)/slack.txt || { cat $(HANDOFF_REPORT)/slack.txt; false; }
+	cat $(HANDOFF_REPORT)/slack.txt
+
+# The check must fail on a copy of the full mode's constraints whose cclk
+# setup uncertainty is 1 ps larger.
+check-handoff-fault: $(HANDOFF_REPORT)/own_full_ss.slack
+	mkdir -p $(HANDOFF_REPORT)/fault
+	sed 's/^set_clock_uncertainty -setup 30.000000 cclk$$/set_clock_uncertainty -setup 31.000000 cclk/' \
+	  $(HANDOFF)/tru_full.sdc > $(HANDOFF_REPORT)/fault/tru_full.sdc
+	! cmp -s $(HANDOFF)/tru_full.sdc $(HANDOFF_REPORT)/fault/tru_full.sdc
+	cp $< $(HANDOFF_REPORT)/fault/own_full_ss.slack
+	MODE=full CORNERS=ss SDC=$(HANDOFF_REPORT)/fault/tru_full.sdc SLACKS=$(HANDOFF_REPORT)/fault/handoff_full_ss.slack \
+	  $(OPENROAD) -log $(HANDOFF_REPORT)/fault/handoff_full_ss.log scripts/slack_endpoints.tcl
+	! tclsh scripts/compare_slack.tcl $(HANDOFF_REPORT)/fault full_ss > $(HANDOFF_REPORT)/fault/slack.txt
+	cat $(HANDOFF_REPORT)/fault/slack.txt
+	grep -q '^full .* SS .* FAIL' $(HANDOFF_REPORT)/fault/slack.txt
+
+check-abstract: $(HANDOFF)/tru_ss.spef
+	$(OPENROAD) -log $(HANDOFF_REPORT)/check_abstract.log scripts/check_abstract.tcl
+
+# The check must fail on a copy whose apb_paddr[0] pin is moved to M4.
+check-abstract-fault: $(HANDOFF)/tru_ss.spef
+	sed '/^  PIN apb_paddr\[0\]$$/,/^  END apb_paddr\[0\]$$/s/LAYER M5 ;/LAYER M4 ;/' $(HANDOFF)/tru.lef > $(HANDOFF_REPORT)/fault.lef
+	! cmp -s $(HANDOFF)/tru.lef $(HANDOFF_REPORT)/fault.lef
+	! CHECK_LEF=$(HANDOFF_REPORT)/fault.lef $(OPENROAD) -log $(HANDOFF_REPORT)/check_abstract_fault.log scripts/check_abstract.tcl
+	grep -q '^FAIL pins .*apb_paddr\[0\] differs' $(HANDOFF_REPORT)/check_abstract_fault.log

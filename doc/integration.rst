@@ -2,7 +2,7 @@ Integration notes
 =================
 
 The transaction rescue unit (``tru``) is delivered as one hard block in ASAP7,
-about 122 um wide and 183 um tall, with core ports on the west edge, link ports
+150.12 um wide and 225.18 um tall, with core ports on the west edge, link ports
 on the east edge, and registers, rate select and test ports on the south edge.
 It is placed between the switch core's port FIFO and the flit layer of one x8
 port, and the chip holds 32 of them. The behaviour at the ports is given in the
@@ -101,19 +101,56 @@ M1 to M7.
 Views
 -----
 
-``make handoff`` builds the views from a clean checkout into ``build/tru/``:
+``make handoff`` builds the views from the final database into
+``build/tru/handoff/``. ``make views`` copies the abstract, the timing models
+and the constraints into ``views/``, where they are committed, together with
+``views/manifest.txt``, which gives the size and SHA-256 of every file of the
+hand-off. The GDS, the netlists and the parasitics are not committed. The
+sign-off compares each committed view with the one built in its run.
 
-================ =========================================================
-View             Contents
-================ =========================================================
-GDS              Routed layout with the macros merged
-LEF              Abstract with pins, obstructions and power straps
-Liberty          Timing model of the ports in each functional mode, at SS
-                 and FF
-Netlist          Routed Verilog netlist with scan chains
-SPEF             Extracted parasitics of the routed design
-SDC              The three mode files below
-================ =========================================================
+======================== ==========================================================
+File                     Contents
+======================== ==========================================================
+``tru.gds``              Routed layout with fill. The register file cells are
+                         empty, because the kit ships only their abstract.
+``tru_lvs.v``            Routed netlist with supply pins, fill and taps, for LVS
+``tru.v``                Routed netlist without supply pins or physical cells, for
+                         simulation and timing
+``tru_ss.spef``,         Parasitics extracted from the routed layout with the kit's
+``tru_ff.spef``          rules and via resistances, as the sign-off extracts them.
+                         The kit has one set of rules, so both files hold the same
+                         extraction.
+``tru.lef``              Abstract: the outline, each signal pin as placed on its
+                         edge (M4 and M6 on the west and east edges, M5 and M7 on
+                         the south edge), VDD and VSS on the M9 straps, and each
+                         layer that holds a shape blocked over the whole block
+``tru_full_ss.lib``,     Timing models of the full and the degraded mode at SS and
+``tru_full_ff.lib``,     FF
+``tru_degraded_ss.lib``,
+``tru_degraded_ff.lib``
+``tru_full.sdc``,        The mode constraints below with every figure resolved,
+``tru_degraded.sdc``,    in ps and fF
+``tru_shift.sdc``
+======================== ==========================================================
+
+The port budgets of the mode constraints are measured from the register that
+lies nearest the mean clock arrival of its domain at both corners, and the
+resolved files name its clock pin as the reference pin of each input and output
+delay. ``make check-handoff`` times the block with the mode file and with its
+resolved copy in every mode at both corners, and the worst setup and hold
+slack of each capture clock must agree within 0.5 ps. Because one reference
+pin serves both corners, single port paths can differ by more (up to 2.2 ps in
+shift mode at SS).
+
+The timing models are written from the resolved constraints without their
+driving cells, because the model writer would count the clock port's driver
+into every arc. The chip adds its own drivers. Each model is written in a
+session that holds its corner alone. The area that the models give is the
+placed cell area (16,992 um2), not the outline.
+
+Note that M8 and M9 are blocked whole as well, the M9 supply pins included,
+because every layer that holds a shape is blocked. The chip's grid reaches the
+block through those pins.
 
 ========== ============================= ==================================================
 Mode       Constraints                   Use

@@ -33,13 +33,17 @@ if [ $flow_status -ne 0 ]; then
   exit 1
 fi
 
+# hand-off views, which the sign-off compares with the committed ones
+make handoff BUILD=$build >"$out/handoff.log" 2>&1
+record handoff $?
+
 # the sign-off command, then the own checks of what it does not measure
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, which is then committed
 signoff run signoff/tru.toml -j 8 ${SIGNOFF_ARGS:-} >"$out/signoff.log" 2>&1
 record signoff $?
 tail -n 60 "$out/signoff.log"
 
-for target in check-floorplan-final check-clocks check-clocks-final scan-shift four-state lclk-mux; do
+for target in check-floorplan-final check-clocks check-clocks-final scan-shift four-state lclk-mux check-abstract check-handoff; do
   make $target BUILD=$build >"$out/$target.log" 2>&1
   record $target $?
 done

@@ -7,6 +7,19 @@ synth = "build/tru/synth.v"
 odb = "build/tru/final.odb"
 gds = "build/tru/final.gds"
 
+# hand-off views, committed by make views
+[[rebuilt]]
+committed = "views/tru.lef"
+built = "build/tru/handoff/tru.lef"
+
+[[rebuilt]]
+committed = "views/tru_*.lib"
+built = "build/tru/handoff/tru_*.lib"
+
+[[rebuilt]]
+committed = "views/tru_*.sdc"
+built = "build/tru/handoff/tru_*.sdc"
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
