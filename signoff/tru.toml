@@ -202,10 +202,18 @@ scheme = "qualified"
 from = ["u_regs.held_status", "u_regs.held_counts"]
 reason = "the snapshot holds from status_request until its acknowledge has fallen and is taken in pclk in the first cycle of the synchronized request"
 
-# own checks
+# own checks seen to fail
 [[fault]]
 name = "chain_ends_on_first_stage"
 build = "FAULT_DB=build/tru/final.odb openroad -threads 4 -no_init -exit scripts/fault_chain_end.tcl"
 command = "CHECK_DB=build/tru/final.odb openroad -threads 4 -no_init -exit scripts/check_floorplan.tcl"
 says = "chain 15 ends on"
 needs = ["build/tru/final.odb"]
+
+# The SS model of the full mode is replaced by the FF one, which the timing
+# model check must refuse at SS.
+[[fault]]
+name = "model_corner_swapped"
+build = "cp build/tru/handoff/tru_full_ff.lib build/tru/handoff/tru_full_ss.lib"
+command = "make check-model"
+says = "FAIL model full SS: the model is characterized at 0.77 V"

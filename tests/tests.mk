@@ -22,3 +22,24 @@ four-state:
 four-state-fault:
 	! tests/four_state/run.sh build/tests/four_state_fault +skip_reset=link
 	grep -q '^FAIL link_tx_valid unknown' build/tests/four_state_fault/sim.log
+
+.PHONY: lclk-mux-routed lclk-mux-routed-fault bench-netlist bench-netlist-fault
+
+# the clock switch of the final database with its delays at SS and FF
+lclk-mux-routed: $(BUILD)/final.odb
+	tests/lclk_mux/run_routed.sh $< $(TIMING_MODEL_SPEF)
+
+# Without the allowance for the rise and fall asymmetry the first check of the
+# running clock must fail at SS, which a run without the delays would pass.
+lclk-mux-routed-fault: $(BUILD)/final.odb
+	! tests/lclk_mux/run_routed.sh $< $(TIMING_MODEL_SPEF) +distortion_ps=0 > build/lclk_mux/routed_fault.log 2>&1
+	grep -q '^FAIL: lclk_f during power-up reset' build/lclk_mux/routed/sim_ss.log
+
+# the rate-switch run on the final netlist
+bench-netlist: $(BUILD)/final.odb
+	tb/run_netlist.sh $(BUILD)/final.v rate_switch
+
+# a bound of 600 ps must be reported broken at the lclk root
+bench-netlist-fault: $(BUILD)/final.odb
+	! NETLIST_BUILD=build/tb_netlist_fault NETLIST_PLUSARGS=+min_pulse_ps=600 tb/run_netlist.sh $(BUILD)/final.v rate_switch
+	grep -q '^LCLK FAIL: low pulse of 0.500 ns' build/tb_netlist_fault/rate_switch.log

@@ -34,6 +34,7 @@ module lclk_mux_tb;
   int switches;
   int link_resets;
   int lead_ps;
+  longint distortion_ps;
 
   int switch_count;
   int reset_count;
@@ -95,6 +96,12 @@ module lclk_mux_tb;
   initial begin
     lead_ps = 50;
     void'($value$plusargs("lead_ps=%d", lead_ps));
+
+    // With the routed delays the high and low phases at the root differ from the
+    // input clock's by the rise and fall asymmetry of the path, which the
+    // plusarg allows. A pulse cut by the switch falls far below that.
+    distortion_ps = 0;
+    void'($value$plusargs("distortion_ps=%d", distortion_ps));
     lclk_d = 1'b0;
     #(2000 - lead_ps);
     forever begin
@@ -125,7 +132,8 @@ module lclk_mux_tb;
       end
 
       // switch time, from rate_sel to the rising edge of the first pulse of the new clock
-      if (clk_link == 1'b0 && switch_start_ps >= 0 && width_ps == switch_half_ps) begin
+      if (clk_link == 1'b0 && switch_start_ps >= 0 && width_ps >= switch_half_ps - distortion_ps &&
+          width_ps <= switch_half_ps + distortion_ps) begin
         if (now_ps - width_ps - switch_start_ps > longest_switch_ps) begin
           longest_switch_ps = now_ps - width_ps - switch_start_ps;
         end
@@ -143,7 +151,7 @@ module lclk_mux_tb;
         if (clk_link == 1'b1 && (shortest_low_ps == 0 || width_ps < shortest_low_ps)) begin
           shortest_low_ps = width_ps;
         end
-        if (width_ps < MIN_PULSE_PS) begin
+        if (width_ps < MIN_PULSE_PS - distortion_ps) begin
           $display("FAIL: %0s pulse of %0d ps at clk_link ending at %0d ps (switch %0d, rate_sel %0b)",
                    clk_link ? "low" : "high", width_ps, now_ps, switch_count, rate_sel);
           $fatal(1, "pulse under %0d ps", MIN_PULSE_PS);
@@ -157,7 +165,8 @@ module lclk_mux_tb;
   task automatic check_settled(input longint half_ps, input string what);
     longint now_ps;
     now_ps = longint'($time);
-    if (now_ps - last_edge_ps > 2 * half_ps || last_high_ps != half_ps) begin
+    if (now_ps - last_edge_ps > 2 * half_ps || last_high_ps < half_ps - distortion_ps ||
+        last_high_ps > half_ps + distortion_ps) begin
       $display("FAIL: %s at %0d ps: last edge at %0d ps, last high pulse %0d ps, expected %0d ps",
                what, now_ps, last_edge_ps, last_high_ps, half_ps);
       $fatal(1, "selected clock not running");
@@ -238,8 +247,8 @@ module lclk_mux_tb;
     #100000;
     check_settled(TCLK_HALF_PS, "tclk in shift mode");
 
-    $display("switches %0d, link resets %0d, settled checks %0d, lclk_d lead %0d ps",
-             switch_count, reset_count, settled_checks, lead_ps);
+    $display("switches %0d, link resets %0d, settled checks %0d, lclk_d lead %0d ps, distortion allowed %0d ps",
+             switch_count, reset_count, settled_checks, lead_ps, distortion_ps);
     $display("shortest high pulse %0d ps, shortest low pulse %0d ps", shortest_high_ps, shortest_low_ps);
     $display("longest switch from a settled clock %0d ps", longest_switch_ps);
     $display("PASS");
