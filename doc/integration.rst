@@ -81,7 +81,9 @@ The core-side budget reflects the distance to the crossbar, and the link-side
 budget an abutting flit layer. In degraded mode the link ports are timed to
 ``lclk_d``, the clock that the flit layer runs on at that rate. ``rate_sel``,
 ``test_mode`` and the resets have no budget, since they are asynchronous or
-static. No output depends combinationally on an input.
+static. Two outputs depend combinationally on inputs, as the interface
+specification states: the link beat markers on ``rst_link_n``, and
+``apb_pslverr`` on ``apb_psel`` and ``apb_penable``.
 
 The flit layer must allow for TLPs that start in the four lclk cycles after it
 lowers ``link_p_avail``, ``link_np_avail`` or ``link_cpl_avail``, take every

@@ -86,9 +86,10 @@ scan_in        in     16    tclk  Scan chain inputs
 scan_out       out    16    tclk  Scan chain outputs
 ============== ====== ===== ===== ==========================================================
 
-No output depends combinationally on an input, except that ``rst_link_n``
-low holds ``link_tx_valid``, ``link_tx_sop``, ``link_tx_eop`` and
-``link_tx_abort`` low. In functional operation
+No output depends combinationally on an input, with two exceptions.
+``rst_link_n`` low holds ``link_tx_valid``, ``link_tx_sop``, ``link_tx_eop``
+and ``link_tx_abort`` low, and ``apb_pslverr`` is the held error flag gated by
+``apb_psel`` and ``apb_penable``. In functional operation
 ``test_mode`` and ``scan_en`` are 0 and ``scan_out`` is undefined. With
 ``test_mode`` at 1 and ``scan_en`` at 0 the unit works as in functional
 operation, except that ``tclk`` clocks every register in place of ``cclk``,
