@@ -14,11 +14,13 @@ set block [ord::get_db_block]
 set report $build/reports/[file rootname [file tail $::env(ECO_OUT)]]
 
 # timing on the routed wires
-# The repair estimates the nets that it changes from their global routes, and
-# reads the rest from the extraction. On run f3's route, an estimate from
-# placement alone left the first round 32 ps short of what it reported.
+# The repair estimates the nets that it changes from placement, and reads the
+# rest from the extraction. An estimate from global routes stops the repair
+# (RSZ-0074) on the nets that repair_design has split. On run f3's route the
+# placement estimate left the first round 32 ps short of what it reported, so
+# the setup margin is 20 ps and a second round follows on a new extraction.
 global_route -start_incremental
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 read_spef -corner slow $::env(ECO_SPEF)
 read_spef -corner fast $::env(ECO_SPEF)
 report_worst_slack -max -digits 1 > $report.before.txt
@@ -44,7 +46,7 @@ if {$mode eq "full"} {
   unset_case_analysis [get_ports {test_mode tclk}]
   repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 0 [get_ports {test_mode tclk}]
-  repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap -skip_buffer_removal
+  repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_pin_swap -skip_buffer_removal
 }
 if {$mode eq "shift"} {
   source flow/domains.tcl
