@@ -22,6 +22,8 @@ export ROUTE_THREADS := 8
 OPENROAD_ROUTE := openroad -threads $(ROUTE_THREADS) -no_init -exit
 YOSYS := yosys -q
 
+comma := ,
+
 # content keys
 # A stage is redone when the content of its inputs changes. The checkout is laid
 # anew between sessions while build/ is kept, so file dates say nothing.
@@ -103,12 +105,12 @@ $(BUILD)/droute.odb: $(BUILD)/droute.key $(BUILD)/groute.odb
 # end. A round that finds nothing to repair routes nothing.
 eco_round = EXTRACT_DB=$(BUILD)/$(1).odb EXTRACT_SPEF=$(BUILD)/$(1).spef \
 	  $(OPENROAD) -log $(BUILD)/extract_$(1).log flow/extract.tcl && \
-	ECO_MODE=$(2) ECO_DB=$(BUILD)/$(1).odb ECO_SPEF=$(BUILD)/$(1).spef ECO_OUT=$(BUILD)/$(3).odb \
+	$(4) ECO_MODE=$(2) ECO_DB=$(BUILD)/$(1).odb ECO_SPEF=$(BUILD)/$(1).spef ECO_OUT=$(BUILD)/$(3).odb \
 	  $(OPENROAD_ROUTE) -log $(BUILD)/$(3).log flow/eco.tcl
 
 $(BUILD)/eco.odb: $(BUILD)/eco.key $(BUILD)/droute.odb
 	$(call eco_round,droute,full,eco_full1)
-	$(call eco_round,eco_full1,full,eco_full2)
+	$(call eco_round,eco_full1,full,eco_full2,ECO_SETUP_MOVES=vt_swap$(comma)sizeup)
 	$(call eco_round,eco_full2,shift,eco)
 	EXTRACT_DB=$(BUILD)/eco.odb EXTRACT_SPEF=$(BUILD)/eco.spef \
 	  $(OPENROAD) -log $(BUILD)/extract_eco.log flow/extract.tcl

@@ -46,7 +46,14 @@ if {$mode eq "full"} {
   unset_case_analysis [get_ports {test_mode tclk}]
   repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 0 [get_ports {test_mode tclk}]
-  repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_pin_swap -skip_buffer_removal
+  # In a round after the first, the global router's trees of some nets that
+  # the first round split are broken, and buffering on them stops the repair
+  # (RSZ-0074 in run f4). Such a round sizes cells and swaps thresholds only.
+  set moves {}
+  if {[info exists ::env(ECO_SETUP_MOVES)]} {
+    set moves [list -sequence $::env(ECO_SETUP_MOVES)]
+  }
+  repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_pin_swap -skip_buffer_removal {*}$moves
 }
 if {$mode eq "shift"} {
   source flow/domains.tcl
