@@ -87,6 +87,12 @@ set asynchronous [get_ports {rst_core_n rst_link_n rst_apb_n rate_sel}]
 set_max_delay 1000 -ignore_clock_latency -from $asynchronous
 set_false_path -hold -from $asynchronous
 
+# rst_link_n also holds the link beat markers low, asynchronously. The flit
+# layer takes the same reset, and at its release the synchronized reset holds
+# the markers low for two more lclk cycles, so no edge of rst_link_n launches a
+# value that the flit layer samples on lclk.
+set_false_path -from [get_ports rst_link_n] -to [get_ports {link_tx_valid link_tx_sop* link_tx_eop* link_tx_abort}]
+
 # scan ports
 # Outside shift mode scan_en, scan_in and scan_out are static. They are put on
 # cclk only so that OpenSTA times them, their wires are held to the shift

@@ -9,6 +9,38 @@ port, and the chip holds 32 of them. The behaviour at the ports is given in the
 interface specification (Interface of the transaction rescue unit), and the
 floorplan and clocking in the specification (Transaction rescue unit).
 
+Pins
+----
+
+Every signal pin is one wire wide, centred on a track of its layer at the die
+edge, and the pins of an edge alternate between two layers, so that each
+layer's pitch is twice the spacing below. Pins are spread evenly along the
+core's span of their edge (147.96 um on the south edge, 223.02 um on the west
+and east edges).
+
+====== ======= ====== =============== ==================================================
+Edge   Layers  Pins   Spacing         Order (south to north, or west to east)
+====== ======= ====== =============== ==================================================
+west   M4, M6  679    0.328 um        ``core_tlp`` dwords 0 to 7 (32 data bits, then
+                                      ``sop`` and ``eop`` of the dword), ``cclk``,
+                                      ``rst_core_n``, dwords 8 to 15,
+                                      ``core_tlp_valid``, ``core_tlp_ready``,
+                                      ``core_np_avail``, ``core_cpl_data[0:127]``,
+                                      ``core_cpl_valid``, ``core_cpl_ready``
+east   M4, M6  683    0.326 um        ``link_tx`` dwords 0 to 7, ``lclk_f``,
+                                      ``rst_link_n``, ``lclk_d``, dwords 8 to 15,
+                                      ``link_tx_valid``, ``link_tx_ready``,
+                                      ``link_tx_abort``, ``link_p_avail``,
+                                      ``link_np_avail``, ``link_cpl_avail``,
+                                      ``link_up``, ``tap_valid``, ``tap_hdr[0:127]``
+south  M5, M7  126    1.165 um        ``scan_in[0:15]``, ``tclk``, ``test_mode``,
+                                      ``scan_en``, the APB inputs and outputs,
+                                      ``pclk``, ``rst_apb_n``, ``rate_sel``,
+                                      ``scan_out[0:15]``
+====== ======= ====== =============== ==================================================
+
+The exact positions are those of the abstract (``views/tru.lef``).
+
 Clocks
 ------
 
