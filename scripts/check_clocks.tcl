@@ -22,6 +22,8 @@ if {[info exists ::env(CHECK_MODE)]} {
   read_sdc constraints/$mode.sdc
 
   # parasitics
+  # A routed database is measured on its extraction, since the estimate from
+  # global routes reads the clock wires' capacitance about a fifth high.
   source flow/rc.tcl
   set method placement
   foreach net [[ord::get_db_block] getNets] {
@@ -30,7 +32,12 @@ if {[info exists ::env(CHECK_MODE)]} {
       break
     }
   }
-  estimate_parasitics -$method
+  if {[info exists ::env(CHECK_SPEF)]} {
+    set method extraction
+    read_spef $::env(CHECK_SPEF)
+  } else {
+    estimate_parasitics -$method
+  }
   puts "measure parasitics $method"
   sta::worst_slack_cmd max
 
