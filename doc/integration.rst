@@ -56,7 +56,20 @@ tclk       100 MHz     Scan shift                                            not
 ========== =========== ===================================================== ==============
 
 The core's port FIFO and the flit layer are balanced to the insertion figures
-above, measured at SS from the block's clock pin to its registers. For lclk the
+above, which are the limits at SS from the block's clock pin to its registers.
+Run f4's final database, measured on its extraction at SS (``make
+check-clocks-final``), gives the means below. The FF corner was not measured.
+
+========================= =========== =========== ===========
+Clock                     Mean        Earliest    Latest
+========================= =========== =========== ===========
+cclk                      330.0 ps    312.3 ps    358.8 ps
+lclk, full (lclk_f)       330.1 ps    306.1 ps    357.2 ps
+lclk, degraded (lclk_d)   331.6 ps    307.6 ps    358.7 ps
+pclk                      175.8 ps    170.2 ps    179.4 ps
+========================= =========== =========== ===========
+
+The two link modes differ by 1.5 ps. For lclk the
 figure includes the unit's clock mux, and the two link clocks are matched
 within 25 ps so that the flit layer needs one balance for both rates. The skew
 inside each domain is at most 80 ps. Both link clocks must run whenever the
@@ -131,6 +144,42 @@ block keeps its static IR drop within 3% per rail at 0.63 V, assuming 1.2 mW
 per macro, so the chip grid above it must hold its own share of the chip's
 limit at the block's straps, since the drops add. Signals inside the block use
 M1 to M7.
+
+Scan
+----
+
+Scan shift runs on ``tclk`` at 100 MHz with ``test_mode`` and ``scan_en`` at
+1. The 16 chains run from ``scan_in[k]`` to ``scan_out[k]``, each holding flops
+of one clock tree only, at most 1,000 of them (994 in run f4, 14,856 scan flops
+in all). The kit's scan flop has only an inverting output, so a chain inverts
+where its number of flops is odd (``make scan-shift`` prints the sense of each
+chain). No chain ends on a synchronizer's first stage.
+
+Known misses
+------------
+
+Run f4 is not signed off. Each miss stands in ``signoff/pending`` with its
+figure and cause.
+
+======================= ==========================================================
+Miss                    Effect at integration
+======================= ==========================================================
+Shift-mode port hold    ``scan_in`` into the first flops of chains on the lclk
+                        tree, and some ``tap_hdr`` inputs, miss hold by up to
+                        82 ps at SS in shift mode, and 15 outputs by up to 12.6 ps
+                        at FF. The tester's scan inputs need that much more hold,
+                        or the chip's wires into them that much more delay.
+LVS and routing         One M3 short to VSS and one M3 spacing marker next to
+                        supply via stacks. The GDS of run f4 must not be taped
+                        out as it stands.
+Timing models           The models miss the flat block by more than 5 ps and have
+                        no link-side arcs, so the chip's timing must use the
+                        netlist and SPEF of the block.
+rtl check               Registers of the tracker are not proved equal to the
+                        RTL by the sign-off's own proof. Equivalence between
+                        synthesis and the final netlist passes, and the bench
+                        passes on the final netlist.
+======================= ==========================================================
 
 Views
 -----

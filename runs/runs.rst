@@ -24,6 +24,9 @@ f2    42248b1      GDS and signoff    +2.1      0         -7.4     0         see
 f3    42248b1      ECO again, GDS     +2.1      0         -7.4     0         2     14,244     ``f2.rst``
       RTL, flow    and signoff
       5545b13
+f4    c5515b9      GDS and signoff    +4.8      0         +10.3    0         1     14,247     ``f4.rst``
+      RTL 383177d,
+      ECO 7d67bee
 ===== ============ ================== ========= ========= ======== ========= ===== ========== ===================
 
 Run f1's timing figures are signoff's, on extracted parasitics, for the full
@@ -35,3 +38,8 @@ Run f2's timing figures are signoff's for the full mode at SS (setup) and FF
 (hold). ``signoff.csv`` holds the figures that ``signoff run --record`` wrote
 in run f3 (``make signoff SIGNOFF_ARGS=--record``); the sign-off command
 compares later runs with it.
+
+Run f4's timing figures are signoff's for the full mode at SS (setup) and FF
+(hold), its DRC figure the one short that the routing and LVS checks found,
+and its area the cell area after placement. ``signoff.csv`` now holds run f4's
+figures.

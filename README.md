@@ -2,47 +2,50 @@
 
 `tru` is the link-recovery transaction rescue unit of one x8 port of a CXL switch. While the link is up it passes TLPs from the switch core to the flit layer with a short fixed latency. While the link retrains it holds them in an 8 KB hold buffer of eight SRAM macros, and replays them in PCIe order once the link returns at 64 or 32 GT/s. A 256-entry request tracker in two more macros follows every non-posted request until its completion is seen on a tap of the receive path, and answers requests that time out or are lost with the link by Unsupported Request completions. The block is written in SystemVerilog and implemented in ASAP7 at a 1.0 GHz core clock with the project's own Yosys and OpenROAD scripts.
 
-![tru after routing and fill, run f2](runs/f2_final.png)
+![tru after routing and fill, run f4](runs/f4_final.png)
 
-The design is not signed off. The frozen RTL (commit 42248b1) reached GDS and a whole `signoff` run with `make signoff` (run f2, with the ECO made again in run f3). Setup is met in every mode and corner, and the misses that remain stand in `signoff/pending` with their figures and causes.
+The design is not signed off. The RTL with its last changes (commits 662a990, 9a55207 and 383177d) reached GDS with `make final` and a whole `signoff` run in run f4 (`runs/f4.rst`). Setup and hold are met in the full and degraded modes at every corner, and the slew, capacitance and fanout limits hold in every mode. The misses that remain stand in `signoff/pending` with their figures and causes.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup, full and degraded modes, SS | 0 ps | met (`signoff` slack, extracted parasitics); +5.0 ps in the flow's extraction after the ECO | f2 |
-| Hold, FF | 0 ps | -7.4 ps at one input path (core_tlp_eop[14]); shift mode -65 ps on 257 crossing paths into synchronizers | f2 |
-| Insertion delay at SS | 350 ps | cclk 337.5 ps, lclk 304.7 ps (full) and 305.2 ps (degraded), means over the registers | f2, `make check-clocks` |
-| lclk mode match | 25 ps | 0.5 ps | f2 |
-| Skew per domain | 80 ps | cclk 46.6 ps, lclk 39.4 ps, pclk 4.9 ps (spread of register arrivals) | f2 |
-| Link throughput on the workload | at least 95% | 96.20% | bench `+test=workload` (commit 42248b1) |
-| Flow-through latency | at most 14 cycles | 12 cycles | bench `+test=latency` (commit 42248b1) |
-| Rate switches without loss, duplication or reordering | 20 | 20 | bench `+test=rate_switch` (commit 42248b1) |
-| Shortest pulse at the lclk mux output | at least 500 ps | 500 ps over 400 random switches | `tests/lclk_mux` (commit 7d13fcb) |
-| Synthesized size | about 50,000 cells (the statement of work's estimate) | 93,687 cells, for the reason under Status | commit 42248b1 |
-| Utilization | 53% | 53.0% planned, 51.5% after placement | f2 |
-| Outline | rectangle, 1.5 times as tall as wide | die 150.120 x 225.180 um, core 147.960 x 223.020 um | p4 |
-| SLVT share | at most 32% | 0% (RVT and LVT only) | f1, p4 |
-| Scan chains | 16 chains of at most 1,000 flops | 16 chains, longest 996 flops | p4 |
-| Global route overflow | none | none | f2 |
-| DRC and LVS | no marker beyond a stock block's | DRC and LVS pass; router: 2 M3 spacing markers next to supply via stacks | f3 |
-| Static IR drop | 3% per rail | 1.42% on VDD, 1.38% on VSS | f2, f3 |
-| Sign-off in every mode | SIGNOFF PASS | not met: 22 checks pass; routing, slack, electrical and rtl are open on their rows in `signoff/pending` (run f3's verdict was FAIL only on the drc and lvs rows it made stale, removed since) | f3 |
+| Setup, full and degraded modes, SS | 0 ps | met (`signoff` slack on extracted parasitics); +4.8 ps in the flow's extraction after the ECO | f4 |
+| Hold, full and degraded modes | 0 ps | met at SS, TT and FF (+10.3 ps in the flow's extraction at FF) | f4 |
+| Hold, shift mode | 0 ps | -82 ps at SS and -51 ps at FF on scan_in and tap_hdr port paths (113 endpoints at FF), -12.6 ps on 15 outputs | f4 |
+| Slew, capacitance and fanout | Liberty limits | met in every mode and corner | f4 |
+| Insertion delay at SS | 350 ps | cclk 330.0 ps, lclk 330.1 ps (full) and 331.6 ps (degraded), means over the registers on the extraction | f4, `make check-clocks-final` |
+| lclk mode match | 25 ps | 1.5 ps | f4 |
+| Skew per domain | 80 ps | cclk 46.5 ps, lclk 51.1 ps, pclk 9.2 ps (spread of register arrivals) | f4 |
+| Link throughput on the workload | at least 95% | 96.2% | `signoff` bench, f4 |
+| Flow-through latency | at most 14 cycles | 12 cycles | `signoff` bench, f4 |
+| Rate switches without loss, duplication or reordering | 20 | 20 on the RTL and on the final netlist | `signoff` bench and `make bench-netlist`, f4 |
+| Shortest pulse at the lclk mux output | at least 500 ps | 500 ps on the RTL and the final netlist without delays; with the routed delays the steady lclk_f low phase reads 463 ps at SS (OR3 rise 30 ps, fall 63 ps), which the routed run allows for | `tests/lclk_mux`, f4 |
+| Synthesized size | about 50,000 cells (the statement of work's estimate) | 94,148 cells, for the reason under Status | f4 |
+| Utilization | 53% | 53.0% planned, 51.7% after placement, 52.4% final without fill | f4 |
+| Outline | die area at most 33,805 um2, 1.5 times as tall as wide | die 150.120 x 225.180 um (33,804 um2), core 147.960 x 223.020 um | f4 |
+| SLVT share | at most 32% | 0% (RVT 86.5%, LVT 13.5%) | f4 |
+| Scan chains | 16 chains of at most 1,000 flops | 16 chains, longest 994 flops, 14,856 scan flops shifted | f4, `make scan-shift` |
+| Global route overflow | none | none | f4 |
+| DRC and LVS | no marker beyond a stock block's | DRC passes; LVS fails on one M3 short to VSS next to a supply via stack | f4 |
+| Static IR drop | 3% per rail | 1.42% on VDD (9.93 mV), 1.38% on VSS | f4 |
+| Sign-off in every mode | SIGNOFF PASS | not met: SIGNOFF FAIL: 24 checks pass; lvs, slack and electrical failed, and rtl, routing and faults are open on their rows. The electrical failure was only the row that run f4 left with nothing under it, since removed, and the lvs and shift-mode slack misses now stand on rows of their own, so the same figures give SIGNOFF OPEN against the current pending list. No whole run was made after that change. | f4 |
 
-Runs are described in `runs/`. The figures of the bench come from the `signoff` bench check, which runs `tb/` under Verilator. The register files have a typical view only, so every timing figure that includes them is an estimate.
+Runs are described in `runs/`. The register files have a typical view only, so every timing figure that includes them is an estimate.
 
 ## Status
 
-The RTL is frozen at commit 42248b1. A later change of the RTL needs a reason from a report, a review or a failing test. `make signoff` ran from a clean checkout to GDS and a whole `signoff` run (run f2, `runs/f2.rst`).
+The last RTL changes of the release clear the ring counts while both the core and link resets are asserted, hold the link beat markers low by `rst_link_n` itself, and hold the fill count stable at the end of the align (review rows 18, 24 and 25). Run f4 took them through the flow to GDS and a whole `signoff` run.
 
 Open, with their causes (each stands in `signoff/pending` with its figure):
 
-- Hold: one input path misses by 7 ps at FF, because the ECO stage swaps thresholds only and cannot add a buffer. In shift mode, paths that cross between domains in function (into synchronizer first stages) are timed on tclk and miss by up to 65 ps, because the flow repairs hold in the full mode only.
-- Slew: the inverted test_mode net (test_mode_n) is driven across the die by one INVx1, up to 0.62 ns at SS. The clock tree stage buffers tclk and test_mode but not this copy.
-- Routing: the router leaves 2 M3 spacing markers next to supply via stacks. (Run f2's ECO wrote its database after an extraction that re-encodes the wires and lost the router's patches; commit 5545b13 mended it, and run f3 passed DRC and LVS.)
-- The rtl check does not prove 4,705 registers of the final netlist equal to the RTL, while equiv passes. Not diagnosed yet.
-- The size is 93,687 cells in synthesis against the statement of work's estimate of about 50,000. The kit has no flip-flop with an enable, so each enabled flop costs a multiplexer, and one step of `HDR_LANES` moves the total by about 10%. `HDR_LANES` stays 2, which gives the two TLPs a cycle that the requirements name. Clock gating in synthesis is not part of this release.
-- The tracker's UR pick-index mutant survives: it changes only the order of UR completions, which the specification leaves free.
+- LVS and routing: the ECO's router left one M3 short between a signal and VSS next to a via stack from the M2 rails to the M7 straps. The power grid was not changed against these stacks.
+- Hold in shift mode at the ports: the flow repairs shift-mode hold only between clock trees, and leaves port paths to the full mode, where scan_in into an lclk flop is a crossing that has no hold check.
+- The rtl check does not prove 1,925 registers, 114 macro inputs and 4 outputs of the final netlist equal to the RTL, while equiv passes. The check recodes the RTL's state machines one-hot and pairs registers by name, so the tracker's binary state differs from it, and the four merged `apb_prdata` bits have no partner.
+- The timing models that `write_timing_model` writes miss the flat block by more than 5 ps (no link-side arcs, since lclk is generated inside the block, derates left out, one clock-to-output arc per output), so `make check-model` fails.
+- The size is 94,148 cells in synthesis against the statement of work's estimate of about 50,000. The kit has no flip-flop with an enable, so each enabled flop costs a multiplexer, and one step of `HDR_LANES` moves the total by about 10%. `HDR_LANES` stays 2, which gives the two TLPs a cycle that the requirements name. Clock gating in synthesis is not part of this release.
+- Mutants: the tracker's UR pick-index mutant survives (the order of UR completions is free), and so does one that inverts `outputs_off` in the logic of `link_tx_abort`, for which the bench has no case yet.
+- The four-state power-up run passes on the RTL; it was not run on the final netlist.
 
 ## Building and testing
 
