@@ -94,7 +94,7 @@ just split. The ECO now estimates them from placement.
 Sign-off
 --------
 
-The whole ``signoff run signoff/tru.toml -j 8 --record`` took 48 minutes and
+The whole ``signoff run signoff/tru.toml -j 8 --record`` took 51 minutes and
 ended with SIGNOFF FAIL: 24 checks passed, lvs, slack and electrical failed,
 and rtl, routing and faults were open on their rows. ``runs/signoff.csv``
 holds its figures.
