@@ -100,9 +100,11 @@ $(BUILD)/groute.odb: $(BUILD)/groute.key $(BUILD)/cts.odb
 $(BUILD)/droute.odb: $(BUILD)/droute.key $(BUILD)/groute.odb
 	$(OPENROAD_ROUTE) -log $(BUILD)/droute.log flow/droute.tcl
 
-# The ECO repairs the full mode in two rounds, then the shift mode's hold, each
-# on the extraction of the database before it, and reports every mode at the
-# end. A round that finds nothing to repair routes nothing.
+# The ECO repairs the full mode, then the shift mode's hold, then the full mode
+# again by sizing alone, each round on the extraction of the database before
+# it, and reports every mode at the end. The last full round takes back setup
+# that shift hold buffers on port paths cost. A round that finds nothing to
+# repair routes nothing.
 eco_round = EXTRACT_DB=$(BUILD)/$(1).odb EXTRACT_SPEF=$(BUILD)/$(1).spef \
 	  $(OPENROAD) -log $(BUILD)/extract_$(1).log flow/extract.tcl && \
 	$(4) ECO_MODE=$(2) ECO_DB=$(BUILD)/$(1).odb ECO_SPEF=$(BUILD)/$(1).spef ECO_OUT=$(BUILD)/$(3).odb \
@@ -110,8 +112,8 @@ eco_round = EXTRACT_DB=$(BUILD)/$(1).odb EXTRACT_SPEF=$(BUILD)/$(1).spef \
 
 $(BUILD)/eco.odb: $(BUILD)/eco.key $(BUILD)/droute.odb
 	$(call eco_round,droute,full,eco_full1)
-	$(call eco_round,eco_full1,full,eco_full2,ECO_SETUP_MOVES=vt_swap$(comma)sizeup)
-	$(call eco_round,eco_full2,shift,eco)
+	$(call eco_round,eco_full1,shift,eco_shift)
+	$(call eco_round,eco_shift,full,eco,ECO_SETUP_MOVES=vt_swap$(comma)sizeup)
 	EXTRACT_DB=$(BUILD)/eco.odb EXTRACT_SPEF=$(BUILD)/eco.spef \
 	  $(OPENROAD) -log $(BUILD)/extract_eco.log flow/extract.tcl
 	for mode in full degraded shift; do \

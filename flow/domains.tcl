@@ -31,10 +31,12 @@ proc clock_domains {} {
   return $domains
 }
 
-# Hold in shift mode is repaired only where the functional modes do not
-# check it: between the trees, which cross through synchronizers or hop
-# between chains in function. Paths inside one tree and at the ports are
-# repaired in the full mode, where delay on them would cost setup at 1 GHz.
+# Hold in shift mode is repaired between the trees and at the ports. Paths
+# between trees cross through synchronizers or hop between chains in function,
+# with most of a period to spare. The ports count from the mean arrival of all
+# trees, so scan_in and tap inputs into the late lclk tree and the outputs of
+# the early pclk tree miss hold here only. Paths inside one tree are left to
+# the full mode, where delay on them would cost setup at 1 GHz.
 proc shift_hold_scope {} {
   set total 0
   dict for {root names} [clock_domains] {
@@ -43,7 +45,5 @@ proc shift_hold_scope {} {
     set_false_path -hold -from $cells -to $cells
     incr total [llength $names]
   }
-  set_false_path -hold -from [all_inputs]
-  set_false_path -hold -to [all_outputs]
-  puts "shift hold repair: paths inside $total clocked cells' own trees and at the ports left to the full mode"
+  puts "shift hold repair: paths inside $total clocked cells' own trees left to the full mode"
 }

@@ -125,9 +125,10 @@ puts [exec cat $report.changes.txt | head -n 1]
 
 # The router can stop on a pin without access (DRT-1231) on a net that the
 # repair did not touch. That net's wires are destroyed and the route is run once
-# more.
+# more. It gets 40 iterations, as the main route, since 20 left an M3 short
+# beside a supply via stack in run f4.
 if {[llength $changed] > 0} {
-  if {[catch {detailed_route -output_drc $report.drc.rpt -droute_end_iter 20 -verbose 1} message]} {
+  if {[catch {detailed_route -output_drc $report.drc.rpt -droute_end_iter 40 -verbose 1} message]} {
     puts "detailed_route stopped: $message"
     if {![string match *1231* $message]} {
       error $message
@@ -149,7 +150,7 @@ if {[llength $changed] > 0} {
       error "no net found in: $message"
     }
     puts "routing again after destroying the wires of [join $nets {, }]"
-    detailed_route -output_drc $report.drc.rpt -droute_end_iter 20 -verbose 1
+    detailed_route -output_drc $report.drc.rpt -droute_end_iter 40 -verbose 1
   }
   check_antennas -report_file $report.antenna.rpt
 }
