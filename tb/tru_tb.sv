@@ -443,6 +443,7 @@ module tru_tb;
   bit history_up[256];
 
   bit link_open;
+  int link_aborts;
   logic [31:0] link_seen[$];
   realtime link_start_time;
   bit link_start_credit_ok;
@@ -523,6 +524,7 @@ module tru_tb;
     tlp_item item;
     link_open = 1'b0;
     link_tlps++;
+    link_aborts += int'(aborted);
     if (!aborted && link_seen.size() != tlp_dwords(link_seen[0])) begin
       model.fail($sformatf("link_tx eop after %0d dwords, header %08h gives %0d", link_seen.size(), link_seen[0],
                            tlp_dwords(link_seen[0])));
@@ -633,8 +635,9 @@ module tru_tb;
                            link_tx_eop !== link_eop_sampled || link_tx_abort !== link_abort_sampled) && rst_link_n) begin
         model.fail("link_tx beat changed before it was taken");
       end
-      if (!link_tx_valid && (link_tx_sop != 0 || link_tx_eop != 0 || link_tx_abort) && rst_link_n) begin
-        model.fail("link_tx sop, eop or abort set while link_tx_valid is low");
+      if (!link_tx_valid && (link_tx_sop != 0 || link_tx_eop != 0 || link_tx_abort)) begin
+        model.fail($sformatf("link_tx sop %04h, eop %04h or abort %b set while link_tx_valid is low, rst_link_n %b",
+                             link_tx_sop, link_tx_eop, link_tx_abort, rst_link_n));
       end
       if (link_tx_valid && !link_pending) begin
         link_beat_first_cycle = link_cycle;
@@ -655,6 +658,15 @@ module tru_tb;
       if (!rst_link_n && link_tx_valid) begin
         model.fail("link_tx_valid high while rst_link_n is low");
       end
+    end
+  end
+
+  // the link reset input holds the beat outputs low by itself, so they fall with it
+  always @(negedge rst_link_n) begin
+    #0.01;
+    if (!rst_link_n && (link_tx_valid || link_tx_sop != 0 || link_tx_eop != 0 || link_tx_abort)) begin
+      model.fail($sformatf("link_tx not withdrawn as rst_link_n fell: valid %b, sop %04h, eop %04h, abort %b",
+                           link_tx_valid, link_tx_sop, link_tx_eop, link_tx_abort));
     end
   end
 
@@ -2602,6 +2614,80 @@ module tru_tb;
     wait_quiet(5000, "reset_link_offered");
   endtask
 
+  // a core reset while link_tx waits inside a posted write that the core has not finished, so the write must end
+  // with an abort beat; with hold set the flit layer keeps that beat until the link reset withdraws it
+  task automatic case_reset_core_abort(bit hold);
+    tlp_item write;
+    int aborts;
+    int waited;
+    begin_case(hold ? "reset_core_abort held into a link reset" : "reset_core_abort");
+    write = factory.mwr(256, 1'b1);
+    send(write);
+
+    // core stalls halfway through the write
+    waited = 0;
+    while (!(core_open == write && core_open_offset >= 96) && waited < 2000) begin
+      @(posedge cclk);
+      waited++;
+    end
+    core_idle_pct = 100;
+    if (waited >= 2000) begin
+      model.fail("the long write never reached its middle on the core stream");
+    end
+
+    // link_tx starts the write cut through and runs out of dwords
+    waited = 0;
+    while (!(link_open && model.same_prefix(link_seen, write, 4)) && waited < 2000) begin
+      @(posedge lclk_f);
+      waited++;
+    end
+    wait_link_cycles(40);
+    if (!(link_open && model.same_prefix(link_seen, write, 4))) begin
+      model.fail("the write is not in progress on link_tx for the core reset");
+    end
+
+    aborts = link_aborts;
+    if (hold) begin
+      link_ready_pct = 0;
+    end
+    #(real'($urandom_range(0, 999)) / 1000.0);
+    reset_pulse(1'b1, 1'b0, 1'b0, 0.0);
+    core_idle_pct = 0;
+
+    if (!hold) begin
+      wait_core_ready(1200, "the core reset");
+      wait_quiet(5000, "reset_core_abort");
+      if (link_aborts != aborts + 1) begin
+        model.fail($sformatf("the write cut short by the core reset ended with %0d abort beats on link_tx",
+                             link_aborts - aborts));
+      end
+      return;
+    end
+
+    waited = 0;
+    while (!(link_tx_valid && link_tx_abort) && waited < 2000) begin
+      @(posedge lclk_f);
+      waited++;
+    end
+    if (!(link_tx_valid && link_tx_abort)) begin
+      model.fail("no abort beat offered for the write cut short by the core reset");
+    end
+    if (link_tx_sop != 0 || $countones(link_tx_eop) != 1) begin
+      model.fail($sformatf("abort beat with sop %04h and eop %04h", link_tx_sop, link_tx_eop));
+    end
+    wait_link_cycles(3);
+    #(real'($urandom_range(0, 999)) / 1000.0);
+    reset_pulse(1'b0, 1'b1, 1'b0, 0.0);
+    link_ready_pct = 100;
+    want_link_up = 1'b1;
+    wait_core_cycles(100);
+    check_link_reset_outcome(1'b0, "reset_core_abort");
+    wait_quiet(5000, "reset_core_abort");
+    if (link_aborts != aborts) begin
+      model.fail("the abort beat cut off by the link reset was taken");
+    end
+  endtask
+
   task automatic case_reset_apb();
     reset_case("reset_apb mid-traffic", 1'b0, 1'b0, 1'b1, 1'b0);
   endtask
@@ -2944,6 +3030,8 @@ module tru_tb;
         case_reset_core();
         case_reset_link();
         case_reset_link_offered();
+        case_reset_core_abort(1'b0);
+        case_reset_core_abort(1'b1);
         case_reset_apb();
         case_reset_together();
         case_reset_core_order();
