@@ -39,7 +39,13 @@ south  M5, M7  126    1.165 um        ``scan_in[0:15]``, ``tclk``, ``test_mode``
                                       ``scan_out[0:15]``
 ====== ======= ====== =============== ==================================================
 
-The exact positions are those of the abstract (``views/tru.lef``).
+The spacings are means, since each pin lies on a track of its layer (0.316 to
+0.340 um on the west and east edges, 1.148 to 1.172 um on the south edge). The
+exact positions are those of the abstract (``views/tru.lef``).
+
+The block is placed in R0, with its origin on a grid of 1.728 um in x and
+8.64 um in y. That grid keeps every pin on its layer's track and the block's
+rows in step with the chip's. A mirrored or rotated copy moves the pin edges.
 
 Clocks
 ------
@@ -105,7 +111,10 @@ Port timing
 -----------
 
 The ports are timed in the two functional modes. Each input is assumed to be
-driven by a ``BUFx2_ASAP7_75t_R``.
+driven by a ``BUFx2_ASAP7_75t_R``. Budgets count from the mean clock arrival
+at the registers of the port's domain, on the block's side and on the chip's,
+so a chip that balances its registers to the insertion figures above meets the
+block with the budgets below. The minimum input and output delays are 0 ps.
 
 ================== ============ ============== ============== =========
 Ports              Clock        Input delay    Output delay   Load
@@ -124,10 +133,20 @@ degraded mode
 
 The core-side budget reflects the distance to the crossbar, and the link-side
 budget an abutting flit layer. In degraded mode the link ports are timed to
-``lclk_d``, the clock that the flit layer runs on at that rate. ``rate_sel``,
-``test_mode`` and the resets have no budget, since they are asynchronous or
-static. Two outputs depend combinationally on inputs, as the interface
-specification states: the link beat markers on ``rst_link_n``, and
+``lclk_d``, the clock that the flit layer runs on at that rate. Each clock
+carries an uncertainty of 3% of its period for setup and 8 ps for hold, and
+every path a derate of 5% (10% on the register file's arcs, whose view is
+typical only).
+
+``rate_sel``, ``test_mode`` and the resets are asynchronous or static and have
+no budget. Inside the block their wires to the synchronizers are held to 1 ns.
+``link_up`` is also sampled in cclk, through a synchronizer. The chip meets it
+with the lclk input budget alone, and inside the block the path from the port
+to that synchronizer is held to one cclk period plus that budget (1.4 ns in
+full mode, 1.8 ns in degraded mode). Outside shift mode ``scan_en`` and ``scan_in`` are
+held static by the chip, and the block holds their wires and those of
+``scan_out`` to 10 ns. Two outputs depend combinationally on inputs, as the
+interface specification states: the link beat markers on ``rst_link_n``, and
 ``apb_pslverr`` on ``apb_psel`` and ``apb_penable``.
 
 The flit layer must allow for TLPs that start in the four lclk cycles after it
@@ -139,11 +158,20 @@ is high.
 Power
 -----
 
-The block's power straps are on M8 and M9, and the chip connects to them. The
-block keeps its static IR drop within 3% per rail at 0.63 V, assuming 1.2 mW
-per macro, so the chip grid above it must hold its own share of the chip's
-limit at the block's straps, since the drops add. Signals inside the block use
-M1 to M7.
+The supply pins are the block's M9 straps, 1.6 um wide on a pitch of 10.8 um,
+with VDD and VSS alternating (VSS from x = 5.68 um, VDD from x = 8.88 um), each
+running from y = 1.071 um to 224.109 um. The M8 straps below them are inside the
+block and are no pins. M9 is blocked around the straps, so the chip reaches
+them from its pad layer through V9. In the parent netlist VDD and VSS are left
+out of the instance and joined by global connection, because the timing models
+list them as plain inputs.
+
+The block's static IR drop is limited to 3% per rail at 0.63 V, assuming
+1.2 mW per macro, and the drops of the block and the chip add at the straps.
+Run f4 measured 1.42% on VDD and 1.38% on VSS inside the block, fed at every
+strap, at a power of 111.6 mW in full mode at the sign-off's power corner. The
+chip grid must hold its drop at the straps within the chip's limit less the
+block's share. Signals inside the block use M1 to M7.
 
 Scan
 ----

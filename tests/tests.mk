@@ -43,3 +43,15 @@ bench-netlist: $(BUILD)/final.odb
 bench-netlist-fault: $(BUILD)/final.odb
 	! NETLIST_BUILD=build/tb_netlist_fault NETLIST_PLUSARGS=+min_pulse_ps=600 tb/run_netlist.sh $(BUILD)/final.v rate_switch
 	grep -q '^LCLK FAIL: low pulse of 0.500 ns' build/tb_netlist_fault/rate_switch.log
+
+.PHONY: handoff-parent handoff-parent-fault
+
+# two copies of the committed views in a parent floorplan, in every mode and
+# corner, following the integration notes
+handoff-parent:
+	tests/cases/handoff_parent/run.sh build/tests/handoff_parent
+
+# a copy moved 10 nm off its grid must leave block pins off their tracks
+handoff-parent-fault:
+	! OFFSET_DBU=10 tests/cases/handoff_parent/run.sh build/tests/handoff_parent_fault
+	grep -q '^FAIL: [0-9]* block pins off their parent track' build/tests/handoff_parent_fault/full_ss.log
