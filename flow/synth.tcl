@@ -55,6 +55,13 @@ memory_collect
 memory_map
 opt_clean
 
+# flops kept apart
+# Flops with the same next state are not merged (the ID bits of the read data,
+# a Gray count's top bit and the binary one, fill_used[0] and fill_free[0]).
+# The proof against the RTL fails every register that reads a merged flop
+# together with a state machine kept binary, as fill_go does in the tracker.
+setattr -set keep 1 {t:$*dff*}
+
 # generic synthesis, hierarchy kept for the counts by unit
 # State machines keep their RTL encoding. The one-hot recode names a state bit
 # after the output that it equals (u_contain.flush_held and others), which

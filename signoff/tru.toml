@@ -140,13 +140,13 @@ reason = "the tap FIFO's write side reports its hold for a reset to the read sid
 # ring counts
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_hold_buffer.p_write_gray", "u_hold_buffer.np_write_gray", "u_hold_buffer.p_write_count[7]", "u_hold_buffer.np_write_count[7]"]
-reason = "Gray write counts that move by at most one a cycle. The top bit of a Gray count equals the binary bit, so synthesis shares that flop with the count"
+from = ["u_hold_buffer.p_write_gray", "u_hold_buffer.np_write_gray"]
+reason = "Gray write counts that move by at most one a cycle"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_hold_buffer.p_release_gray", "u_hold_buffer.np_release_gray", "u_hold_buffer.p_release_count[7]", "u_hold_buffer.np_sent_count_link[7]"]
-reason = "Gray release counts, with the top bit shared as for the write counts. The align moves them in one step, so the core side ignores them from align_req until align_ack falls"
+from = ["u_hold_buffer.p_release_gray", "u_hold_buffer.np_release_gray"]
+reason = "Gray release counts. The align moves them in one step, so the core side ignores them from align_req until align_ack falls"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -167,8 +167,8 @@ reason = "Gray pointers of the tap FIFO"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap_fifo.drop_gray", "u_tap_fifo.drop_count[7]"]
-reason = "Gray count of dropped headers, whose top bit is the binary count's own flop"
+from = ["u_tap_fifo.drop_gray"]
+reason = "Gray count of dropped headers"
 
 [[crossing]]
 scheme = "synchroniser"
