@@ -179,7 +179,7 @@ MODES := full degraded shift
 CORNERS := ss ff
 HANDOFF_KEY := $(FINAL_KEY) $(call key,flow/handoff.tcl)
 HANDOFF_SDC_KEY := $(HANDOFF_KEY) $(call key,flow/handoff_sdc.tcl flow/corner.tcl flow/liberty.tcl constraints/full.sdc constraints/degraded.sdc constraints/shift.sdc constraints/functional.tcl /opt/signoff/sdc.tcl)
-HANDOFF_MODEL_KEY := $(HANDOFF_SDC_KEY) $(call key,flow/handoff_model.tcl)
+HANDOFF_MODEL_KEY := $(HANDOFF_SDC_KEY) $(call key,flow/handoff_model.tcl flow/model.tcl)
 HANDOFF_SDC := $(MODES:%=$(HANDOFF)/tru_%.sdc)
 HANDOFF_LIB := $(foreach mode,full degraded,$(CORNERS:%=$(HANDOFF)/tru_$(mode)_%.lib))
 HANDOFF_VIEWS := $(HANDOFF)/tru.gds $(HANDOFF)/tru_ss.spef $(HANDOFF_SDC) $(HANDOFF_LIB)

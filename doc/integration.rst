@@ -200,9 +200,11 @@ Shift-mode port hold    ``scan_in`` into the first flops of chains on the lclk
 LVS and routing         One M3 short to VSS and one M3 spacing marker next to
                         supply via stacks. The GDS of run f4 must not be taped
                         out as it stands.
-Timing models           The models miss the flat block by more than 5 ps and have
-                        no link-side arcs, so the chip's timing must use the
-                        netlist and SPEF of the block.
+Timing models           Each output carries one clock-to-output arc, the latest,
+                        so the models read hold at the outputs 25 to 315 ps
+                        better than the flat block does. The chip's hold at the
+                        block's outputs must be timed with the netlist and SPEF
+                        of the block.
 rtl check               Registers of the tracker are not proved equal to the
                         RTL by the sign-off's own proof. Equivalence between
                         synthesis and the final netlist passes, and the bench
@@ -258,6 +260,19 @@ driving cells, because the model writer would count the clock port's driver
 into every arc. The chip adds its own drivers. Each model is written in a
 session that holds its corner alone. The area that the models give is the
 placed cell area (16,992 um2), not the outline.
+
+The model writer leaves out set_timing_derate, so the 5% derates (10% on the
+register file) are read as scaled copies of the Liberty delay tables and of the
+SPEF resistances, late ones for the latest and early ones for the earliest
+paths. The arcs therefore hold the derates, and the chip must not derate the
+block's instance again. lclk is a generated clock inside the block, which would
+get no arcs, so the model session times the selected source (``lclk_f`` or
+``lclk_d``) through the mux in its place. The link-side arcs are related to that
+port, and its insertion delay includes the mux. Timed flat, the block credits
+its link inputs with the common part of the path from the link clock ports
+through the mux (12.3 ps at SS on a global-route trial), which a model cannot
+carry, so the models read the link inputs that much pessimistic. The model
+check gives the parent's link input budgets that credit before it compares.
 
 Note that M8 and M9 are blocked whole as well, the M9 supply pins included,
 because every layer that holds a shape is blocked. The chip's grid reaches the

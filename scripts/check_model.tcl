@@ -48,8 +48,8 @@ if {[catch {
   set reference [dict create]
   set handle [open $flat.reference]
   while {[gets $handle line] >= 0} {
-    lassign $line clock early late
-    dict set reference $clock [list $early $late]
+    lassign $line clock early late common
+    dict set reference $clock [list $early $late $common]
   }
   close $handle
   foreach clock {cclk lclk pclk} {

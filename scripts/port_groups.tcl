@@ -12,12 +12,21 @@ proc port_groups {} {
   return $groups
 }
 
+# link_up also meets the cclk synchronizer, whose path is bounded with
+# set_max_delay -ignore_clock_latency as the asynchronous inputs are, while a
+# model arc counts from the clock pin. Only its link-side captures are compared.
+set skipped_captures {link_up cclk}
+
 # worst slack of the paths that start at the inputs or end at the outputs
 # An empty result means that no path is constrained.
 proc worst_slack {direction ports side} {
   set through [expr {$direction eq "input" ? "-from" : "-to"}]
+  set bus [regsub {\[\d+\]$} [get_full_name [lindex $ports 0]] {}]
+  set skipped [expr {[dict exists $::skipped_captures $bus] ? [dict get $::skipped_captures $bus] : ""}]
   set worst ""
   foreach end [find_timing_paths $through $ports -path_delay $side -group_path_count 1] {
+    set capture [get_property $end endpoint_clock]
+    if {$capture ne "" && [get_name $capture] eq $skipped} continue
     set slack [get_property $end slack]
     if {$worst eq "" || $slack < $worst} {
       set worst $slack

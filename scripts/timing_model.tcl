@@ -1,24 +1,30 @@
 set platform $::env(PLATFORM_DIR)
 set mode $::env(MODEL_MODE)
 set corner $::env(MODEL_CORNER)
+set build $::env(MODEL_BUILD)
 
-# one corner per session
-# With a second corner loaded, a generated clock's latency mixes the two.
 source $platform/liberty_suppressions.tcl
+source flow/model.tcl
+
+# constraints for the model writer
+set input [open $::env(MODEL_SDC)]
+lassign [model_constraints [read $input]] text derates
+close $input
+set constraints [file rootname $::env(MODEL_LIB)].sdc
+set output [open $constraints w]
+puts $output $text
+close $output
+
+# one corner per session, late and early
+# With a second corner loaded, a generated clock's latency mixes the two.
 foreach vt {RVT LVT} {
   foreach family {INVBUF SIMPLE AO OA SEQ} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${corner}_nldm_*]] 0]
+    read_derated_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${corner}_nldm_*]] 0] $derates
   }
 }
-read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+read_derated_liberty $platform/lib/NLDM/fakeregfile_128x64.lib $derates
 read_db $::env(MODEL_DB)
-read_spef $::env(MODEL_SPEF)
+read_derated_parasitics $::env(MODEL_SPEF) $derates
 
-# The parent sets the drivers of the block's inputs itself, so the mode's
-# driving cells are left out and the model's input arcs follow the parent's slews.
-rename set_driving_cell {}
-proc set_driving_cell {args} {}
-set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
-
+read_sdc $constraints
 write_timing_model -library_name tru_${mode}_[string tolower $corner] -cell_name tru $::env(MODEL_LIB)

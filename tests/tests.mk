@@ -1,4 +1,4 @@
-.PHONY: scan-shift scan-shift-fault four-state four-state-fault
+.PHONY: scan-shift scan-shift-fault four-state four-state-fault four-state-netlist four-state-netlist-fault
 
 # scan shift through every chain, on the netlist of one flow stage
 SCAN_SHIFT_STAGE ?= final
@@ -22,6 +22,17 @@ four-state:
 four-state-fault:
 	! tests/four_state/run.sh build/tests/four_state_fault +skip_reset=link
 	grep -q '^FAIL link_tx_valid unknown' build/tests/four_state_fault/sim.log
+
+# the same run on the netlist of one flow stage
+FOUR_STATE_STAGE ?= final
+FOUR_STATE_DB := $(BUILD)/$(FOUR_STATE_STAGE).odb
+
+four-state-netlist: $(FOUR_STATE_DB)
+	NETLIST_DB=$< tests/four_state/run.sh build/tests/four_state_netlist
+
+four-state-netlist-fault: $(FOUR_STATE_DB)
+	! NETLIST_DB=$< tests/four_state/run.sh build/tests/four_state_netlist_fault +skip_reset=link
+	grep -q '^FAIL link_tx_valid unknown' build/tests/four_state_netlist_fault/sim.log
 
 .PHONY: lclk-mux-routed lclk-mux-routed-fault bench-netlist bench-netlist-fault
 

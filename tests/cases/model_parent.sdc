@@ -24,8 +24,8 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The model's clock-to-output arcs already hold the block's derates, so the
-# instance itself gets none.
+# The model's arcs already hold the block's derates, so the instance itself
+# gets none.
 set_timing_derate -early 1.0 -cell_delay [get_cells u_tru]
 set_timing_derate -late 1.0 -cell_delay [get_cells u_tru]
 
@@ -37,10 +37,12 @@ set_load 4 [get_ports -filter "direction == output" {link_* apb_* scan_out*}]
 # port budgets
 # The registers outside are clocked at the block's own register arrival (early
 # and late), to which the chip balances its trees, so each budget is moved by it.
+# On a generated clock the block credits its inputs with the spread of the
+# clock's source latency (common), which the parent takes off the budget.
 proc budget {clock reference inputs outputs input_delay output_delay} {
-  lassign [dict get $::reference $reference] early late
-  set_input_delay -clock $clock -max [expr {$input_delay + $late}] $inputs
-  set_input_delay -clock $clock -min $early $inputs
+  lassign [dict get $::reference $reference] early late common
+  set_input_delay -clock $clock -max [expr {$input_delay + $late - $common}] $inputs
+  set_input_delay -clock $clock -min [expr {$early + $common}] $inputs
   set_output_delay -clock $clock -max [expr {$output_delay - $late}] $outputs
   set_output_delay -clock $clock -min [expr {-$early}] $outputs
 }
@@ -63,6 +65,9 @@ set_max_delay 1000 -ignore_clock_latency -from $asynchronous
 set_false_path -hold -from $asynchronous
 set_max_delay [expr {1000 + $link_budget}] -ignore_clock_latency \
   -from [get_ports link_up] -to [get_clocks cclk]
+
+# rst_link_n clears the link beat markers asynchronously, as in the block
+set_false_path -from [get_ports rst_link_n] -to [get_ports {link_tx_valid link_tx_sop* link_tx_eop* link_tx_abort}]
 
 # scan ports, static in function
 set scan_inputs [get_ports {scan_en scan_in*}]

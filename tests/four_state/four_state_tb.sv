@@ -149,11 +149,13 @@ module four_state_tb;
   integer        k;
 
   // data buses count only while their valid or a read completion qualifies them
+  // scan_out carries the last flop of each chain and is undefined outside test
+  // mode, so it counts only while test_mode is not low
   wire [OUTPUTS-1:0] unknown = {
     apb_psel && apb_penable && apb_pready !== 1'b0 && ^apb_prdata === 1'bx,
     link_tx_valid !== 1'b0 && ^link_tx_data === 1'bx,
     core_cpl_valid !== 1'b0 && ^core_cpl_data === 1'bx,
-    ^scan_out === 1'bx,
+    test_mode !== 1'b0 && ^scan_out === 1'bx,
     ^apb_pslverr === 1'bx,
     ^apb_pready === 1'bx,
     ^link_tx_eop === 1'bx,
@@ -256,6 +258,7 @@ module four_state_tb;
     end else begin
       $display("core_tlp_ready never high");
     end
+    $display("scan_out at the end %b, test_mode %b", scan_out, test_mode);
     failures = 0;
     for (k = 0; k < OUTPUTS; k = k + 1) begin
       if (unknown_count[k] != 0) begin

@@ -1,0 +1,17 @@
+set platform $::env(PLATFORM_DIR)
+set mode $::env(MODEL_MODE)
+
+source $platform/liberty_suppressions.tcl
+foreach vt {RVT LVT} {
+  foreach family {INVBUF SIMPLE AO OA SEQ} {
+    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_SS_nldm_*]] 0]
+  }
+}
+read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+read_db $::env(MODEL_DB)
+read_spef $::env(MODEL_SPEF)
+
+# resolved constraints, which the model session rewrites
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+write_sdc -no_timestamp -digits 6 $::env(MODEL_SDC)

@@ -42,7 +42,7 @@ Open, with their causes (each stands in `signoff/pending` with its figure):
 - LVS and routing: the ECO's router left one M3 short between a signal and VSS next to a via stack from the M2 rails to the M7 straps. The power grid was not changed against these stacks.
 - Hold in shift mode at the ports: the flow repairs shift-mode hold only between clock trees, and leaves port paths to the full mode, where scan_in into an lclk flop is a crossing that has no hold check.
 - The rtl check does not prove 1,925 registers, 114 macro inputs and 4 outputs of the final netlist equal to the RTL, while equiv passes. The check recodes the RTL's state machines one-hot and pairs registers by name, so the tracker's binary state differs from it, and the four merged `apb_prdata` bits have no partner.
-- The timing models that `write_timing_model` writes miss the flat block by more than 5 ps (no link-side arcs, since lclk is generated inside the block, derates left out, one clock-to-output arc per output), so `make check-model` fails.
+- The timing models that `write_timing_model` writes carry one clock-to-output arc per output, the latest, so hold at the outputs reads 25 to 315 ps better than in the flat block and `make check-model` fails.
 - The size is 94,148 cells in synthesis against the statement of work's estimate of about 50,000. The kit has no flip-flop with an enable, so each enabled flop costs a multiplexer, and one step of `HDR_LANES` moves the total by about 10%. `HDR_LANES` stays 2, which gives the two TLPs a cycle that the requirements name. Clock gating in synthesis is not part of this release.
 - Mutants: two survive. The tracker's UR pick-index mutant changes only the order of UR completions, which the interface leaves free (Interface of the transaction rescue unit, Request tracking and UR completions). The one that drops `rst` from `outputs_off` in the egress shows only when `rst_link_n` is shorter than its synchronizer or lclk stops during the reset, which the minimum reset length and the running clock of the same document's Resets section rule out.
 - The four-state power-up run passes on the RTL; it was not run on the final netlist.
