@@ -34,6 +34,7 @@ module four_state_tb;
   wire         apb_pready;
   wire         apb_pslverr;
   wire [15:0]  scan_out;
+  wire         test_mode = 1'b0;
 
   // idle inputs, link up with credits and both receivers ready
   tru dut (
@@ -77,7 +78,7 @@ module four_state_tb;
     .apb_pslverr    (apb_pslverr),
     .rate_sel       (1'b0),
     .tclk           (1'b0),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_en        (1'b0),
     .scan_in        (16'd0),
     .scan_out       (scan_out)
