@@ -215,7 +215,11 @@ Views
 -----
 
 ``make handoff`` builds the views from the final database into
-``build/tru/handoff/``. ``make views`` copies the abstract, the timing models
+``build/tru/handoff/``. A clone holds no database, so in a clone the target
+first runs ``make final``, which takes two to three hours and up to 37 GB. A
+clone alone gives the committed abstract, timing models and resolved
+constraints, and the link-side ports and shift-mode hold can be timed on the
+netlist and SPEF only after ``make handoff``. ``make views`` copies the abstract, the timing models
 and the constraints into ``views/``, where they are committed, together with
 ``views/manifest.txt``, which gives the size and SHA-256 of every file of the
 hand-off. The GDS, the netlists and the parasitics are not committed. The
@@ -259,7 +263,25 @@ The timing models are written from the resolved constraints without their
 driving cells, because the model writer would count the clock port's driver
 into every arc. The chip adds its own drivers. Each model is written in a
 session that holds its corner alone. The area that the models give is the
-placed cell area (16,992 um2), not the outline.
+model writer's count of the block's cells, not the outline.
+
+The two functional models differ only in their link-side arcs, which are
+related to ``lclk_f`` in the full model and to ``lclk_d`` in the degraded one.
+There is no shift-mode model, so shift-mode timing at the chip uses the
+netlist, the SPEF and ``tru_shift.sdc``. The models list VDD and VSS as plain
+inputs. Outputs that are constant in function have no arc (56 bits of
+``core_cpl_data`` and the ID bits of ``apb_prdata``), and neither do the scan
+ports, which are static outside shift mode. ``rate_sel`` and the resets carry
+setup arcs to their synchronizers, which the chip need not meet, since their
+only bound is the block's own 1 ns.
+
+The resolved constraints apply to the block's netlist and SPEF, not to a chip
+that instances the abstract: they name the block's internal pins as reference
+pins and define lclk as a clock generated inside the block.
+
+The abstract blocks every layer from the die's south edge to 224.127 um, which
+covers every shape of the block. The strip of 1.053 um above it, at the north
+edge, holds no shape and is left open.
 
 The model writer leaves out set_timing_derate, so the 5% derates (10% on the
 register file) are read as scaled copies of the Liberty delay tables and of the
