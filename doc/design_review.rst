@@ -296,3 +296,56 @@ the RTL.
      - ``reset_link_offered`` (a beat held by ``link_tx_ready`` low when the
        reset falls), and the testbench's check of ``link_tx_valid`` in every
        cycle with ``rst_link_n`` low
+
+Hand-off trial
+--------------
+
+The committed views were loaded in a parent floorplan by the integration notes
+alone, two copies of the block with parent flops on their ports
+(``tests/cases/handoff_parent``, ``make handoff-parent``). The cases below were
+found there. Each is fixed in the integration notes or in the way the models
+are written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 26
+     - The link-side ports had no arc in the timing models, because lclk is a
+       clock generated at the mux output inside the block, and the models
+       left out the 5% derates.
+     - high
+     - The model session times ``lclk_f`` or ``lclk_d`` through the mux in
+       place of lclk, and reads derated copies of the Liberty delays and the
+       SPEF resistances. Each output keeps one clock-to-output arc, the
+       latest, which is a limit of the model writer.
+     - ``make check-model``, ``tests/cases/model_mux``
+   * - 27
+     - The notes did not say that ``make handoff`` in a clone first builds
+       the whole layout, that the link ports and shift-mode hold can only be
+       timed on the netlist and SPEF, or that the resolved constraints apply
+       to the block's netlist and not to the abstract.
+     - medium
+     - The Views section says so.
+     - the parent session
+   * - 28
+     - The notes gave no placement grid, no minimum delays, no uncertainty or
+       derate, no bound for ``link_up`` into cclk or for the scan ports in
+       function, and no geometry for the supply pins, and gave pin spacings
+       as exact.
+     - medium
+     - Pins, Port timing and Power give them. The block is placed in R0 on a
+       grid of 1.728 um by 8.64 um.
+     - the parent session's pin-track check and its fault case
+   * - 29
+     - The models list VDD and VSS as plain inputs, and constant outputs and
+       scan ports have no arc.
+     - low
+     - The notes say so, and the parent netlist leaves VDD and VSS out of
+       the instance and joins them by global connection.
+     - the parent session
