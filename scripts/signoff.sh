@@ -43,7 +43,7 @@ signoff run signoff/tru.toml -j 8 ${SIGNOFF_ARGS:-} >"$out/signoff.log" 2>&1
 record signoff $?
 tail -n 60 "$out/signoff.log"
 
-for target in check-floorplan-final check-clocks check-clocks-final scan-shift four-state lclk-mux lclk-mux-routed bench-netlist check-abstract check-handoff check-model; do
+for target in check-floorplan-final check-clocks check-clocks-final scan-shift four-state four-state-netlist lclk-mux lclk-mux-routed bench-netlist check-abstract check-handoff check-model handoff-parent; do
   make $target BUILD=$build >"$out/$target.log" 2>&1
   record $target $?
 done
