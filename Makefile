@@ -41,7 +41,7 @@ PLACE_KEY := $(STITCH_KEY) $(call key,flow/place.tcl $(CONSTRAINTS))
 CTS_KEY := $(PLACE_KEY) $(call key,flow/cts.tcl flow/cts_shift.tcl flow/domains.tcl constraints/shift.sdc)
 GROUTE_KEY := $(CTS_KEY) $(call key,flow/groute.tcl)
 DROUTE_KEY := $(GROUTE_KEY) $(call key,flow/droute.tcl)
-ECO_KEY := $(DROUTE_KEY) $(call key,flow/extract.tcl flow/eco.tcl flow/domains.tcl flow/modes.tcl constraints/shift.sdc constraints/degraded.sdc)
+ECO_KEY := $(DROUTE_KEY) $(call key,flow/extract.tcl flow/eco.tcl flow/eco_drc.tcl flow/domains.tcl flow/modes.tcl constraints/shift.sdc constraints/degraded.sdc)
 FINAL_KEY := $(ECO_KEY) $(call key,flow/finish.tcl scripts/stream_gds.sh)
 
 $(BUILD)/%.key: FORCE
@@ -104,7 +104,8 @@ $(BUILD)/droute.odb: $(BUILD)/droute.key $(BUILD)/groute.odb
 # again by sizing alone, each round on the extraction of the database before
 # it, and reports every mode at the end. The last full round takes back setup
 # that shift hold buffers on port paths cost. A round that finds nothing to
-# repair routes nothing.
+# repair routes nothing. The nets of any marker that the last route leaves are
+# routed again.
 eco_round = EXTRACT_DB=$(BUILD)/$(1).odb EXTRACT_SPEF=$(BUILD)/$(1).spef \
 	  $(OPENROAD) -log $(BUILD)/extract_$(1).log flow/extract.tcl && \
 	$(4) ECO_MODE=$(2) ECO_DB=$(BUILD)/$(1).odb ECO_SPEF=$(BUILD)/$(1).spef ECO_OUT=$(BUILD)/$(3).odb \
@@ -114,6 +115,8 @@ $(BUILD)/eco.odb: $(BUILD)/eco.key $(BUILD)/droute.odb
 	$(call eco_round,droute,full,eco_full1)
 	$(call eco_round,eco_full1,shift,eco_shift)
 	$(call eco_round,eco_shift,full,eco,ECO_SETUP_MOVES=vt_swap$(comma)sizeup)
+	DRC_DB=$(BUILD)/eco.odb DRC_REPORT=$(BUILD)/reports/eco.drc.rpt DRC_OUT=$(BUILD)/eco.odb \
+	  $(OPENROAD_ROUTE) -log $(BUILD)/eco_drc.log flow/eco_drc.tcl
 	EXTRACT_DB=$(BUILD)/eco.odb EXTRACT_SPEF=$(BUILD)/eco.spef \
 	  $(OPENROAD) -log $(BUILD)/extract_eco.log flow/extract.tcl
 	for mode in full degraded shift; do \

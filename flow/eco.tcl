@@ -12,6 +12,7 @@ set_thread_count $::env(ROUTE_THREADS)
 
 set block [ord::get_db_block]
 set report $build/reports/[file rootname [file tail $::env(ECO_OUT)]]
+file delete -force $report.drc.rpt
 
 # timing on the routed wires
 # The repair estimates the nets that it changes from placement, and reads the

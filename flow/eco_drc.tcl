@@ -10,8 +10,12 @@ set report $::env(DRC_REPORT)
 # A resized cell can leave markers on wires of nets that the round did not
 # reroute, and the incremental route keeps them to its last iteration (215 in
 # run f6). The wires of every signal net in a marker are destroyed and routed
-# again, up to twice.
+# again, up to twice. A round that changes nothing routes nothing and leaves no
+# report.
 proc marker_nets {report} {
+  if {![file exists $report]} {
+    return {0 {}}
+  }
   set handle [open $report]
   set text [read $handle]
   close $handle
@@ -42,7 +46,7 @@ for {set round 1} {$round <= 2} {incr round} {
   }
   global_route -end_incremental
   puts "routing again after destroying the wires of $destroyed nets"
-  set report $::env(DRC_OUT).drc$round.rpt
+  set report $build/reports/eco_drc$round.drc.rpt
   detailed_route -output_drc $report -droute_end_iter 40 -verbose 1
 }
 lassign [marker_nets $report] markers names
