@@ -63,19 +63,19 @@ tclk       100 MHz     Scan shift                                            not
 
 The core's port FIFO and the flit layer are balanced to the insertion figures
 above, which are the limits at SS from the block's clock pin to its registers.
-Run f4's final database, measured on its extraction at SS (``make
+Run f6's final database, measured on its extraction at SS (``make
 check-clocks-final``), gives the means below. The FF corner was not measured.
 
 ========================= =========== =========== ===========
 Clock                     Mean        Earliest    Latest
 ========================= =========== =========== ===========
-cclk                      330.0 ps    312.3 ps    358.8 ps
-lclk, full (lclk_f)       330.1 ps    306.1 ps    357.2 ps
-lclk, degraded (lclk_d)   331.6 ps    307.6 ps    358.7 ps
-pclk                      175.8 ps    170.2 ps    179.4 ps
+cclk                      325.2 ps    313.1 ps    347.2 ps
+lclk, full (lclk_f)       290.6 ps    276.6 ps    320.4 ps
+lclk, degraded (lclk_d)   291.0 ps    277.1 ps    320.8 ps
+pclk                      183.0 ps    178.4 ps    185.7 ps
 ========================= =========== =========== ===========
 
-The two link modes differ by 1.5 ps. For lclk the
+The two link modes differ by 0.4 ps. For lclk the
 figure includes the unit's clock mux, and the two link clocks are matched
 within 25 ps so that the flit layer needs one balance for both rates. The skew
 inside each domain is at most 80 ps. Both link clocks must run whenever the
@@ -168,8 +168,8 @@ list them as plain inputs.
 
 The block's static IR drop is limited to 3% per rail at 0.63 V, assuming
 1.2 mW per macro, and the drops of the block and the chip add at the straps.
-Run f4 measured 1.42% on VDD and 1.38% on VSS inside the block, fed at every
-strap, at a power of 111.6 mW in full mode at the sign-off's power corner. The
+Run f6 measured 1.42% on VDD and 1.39% on VSS inside the block, fed at every
+strap, at a power of 111.8 mW on the workload at the typical corner. The
 chip grid must hold its drop at the straps within the chip's limit less the
 block's share. Signals inside the block use M1 to M7.
 
@@ -178,7 +178,7 @@ Scan
 
 Scan shift runs on ``tclk`` at 100 MHz with ``test_mode`` and ``scan_en`` at
 1. The 16 chains run from ``scan_in[k]`` to ``scan_out[k]``, each holding flops
-of one clock tree only, at most 1,000 of them (994 in run f4, 14,856 scan flops
+of one clock tree only, at most 1,000 of them (995 in run f6, 14,869 scan flops
 in all). The kit's scan flop has only an inverting output, so a chain inverts
 where its number of flops is odd (``make scan-shift`` prints the sense of each
 chain). No chain ends on a synchronizer's first stage.
@@ -186,29 +186,23 @@ chain). No chain ends on a synchronizer's first stage.
 Known misses
 ------------
 
-Run f4 is not signed off. Each miss stands in ``signoff/pending`` with its
+Run f6 is not signed off. Each miss stands in ``signoff/pending`` with its
 figure and cause.
 
 ======================= ==========================================================
 Miss                    Effect at integration
 ======================= ==========================================================
-Shift-mode port hold    ``scan_in`` into the first flops of chains on the lclk
-                        tree, and some ``tap_hdr`` inputs, miss hold by up to
-                        82 ps at SS in shift mode, and 15 outputs by up to 12.6 ps
-                        at FF. The tester's scan inputs need that much more hold,
-                        or the chip's wires into them that much more delay.
-LVS and routing         One M3 short to VSS and one M3 spacing marker next to
-                        supply via stacks. The GDS of run f4 must not be taped
-                        out as it stands.
+Router markers          The last ECO round's router reported 215 markers beside
+                        resized cells. The sign-off's routing, DRC and LVS
+                        checks pass on the same GDS.
 Timing models           Each output carries one clock-to-output arc, the latest,
-                        so the models read hold at the outputs 25 to 315 ps
-                        better than the flat block does. The chip's hold at the
-                        block's outputs must be timed with the netlist and SPEF
-                        of the block.
-rtl check               Registers of the tracker are not proved equal to the
-                        RTL by the sign-off's own proof. Equivalence between
-                        synthesis and the final netlist passes, and the bench
-                        passes on the final netlist.
+                        so the models read hold at the outputs better than the
+                        flat block does. The chip's hold at the block's outputs
+                        must be timed with the netlist and SPEF of the block.
+Four-state run on the   ``core_cpl_valid`` stays unknown after reset on the final
+final netlist           netlist in the project's Icarus run, while the
+                        sign-off's gate simulation of the same netlist passes.
+                        The cause has not been traced.
 ======================= ==========================================================
 
 Views

@@ -3,7 +3,8 @@ Release 1.0 of the transaction rescue unit
 
 Release 1.0 is the hard block ``tru`` in ASAP7, built by ``make signoff`` from
 the RTL of commit 9a55207 and later (the last RTL changes of the release) and
-the flow of the release commit. It is not signed off. Run f4's whole ``signoff`` run ended SIGNOFF FAIL: 24 checks pass; lvs, slack and electrical failed, and rtl, routing and faults are open on their rows. The electrical failure was only the row that run f4 left with nothing under it, since removed, and the lvs and shift-mode slack misses now stand on rows of their own, so the same figures give SIGNOFF OPEN against the current pending list. No whole run was made after that change.
+the flow of commit 00d6ee8. It is not signed off. Run f6's whole ``signoff``
+run ended SIGNOFF FAIL: 25 checks passed; rtl, lvs, slack and routing failed only because nothing failed any more under their pending rows (removed since), and faults stayed open on the timing-model row, so the same figures give SIGNOFF OPEN against the current pending list.
 
 Contents
 --------
@@ -29,34 +30,31 @@ Integration notes                  Integration notes (``doc/integration.rst``)
 Figures
 -------
 
-The figures are those of run f4 (``runs/f4.rst``), from ``signoff`` on the
+The figures are those of run f6 (``runs/f6.rst``), from ``signoff`` on the
 extracted parasitics and from the project's own checks.
 
 =============================================== =================================
-Target                                          Run f4
+Target                                          Run f6
 =============================================== =================================
-Setup, full and degraded modes, every corner    met
-Hold, full and degraded modes, every corner     met
-Hold, shift mode                                -82 ps at SS on scan_in ports,
-                                                -12.6 ps at FF on 15 outputs
+Setup and hold, every mode and corner           met
 Slew, capacitance and fanout                    met in every mode and corner
-Insertion at SS (limit 350 ps)                  cclk 330.0 ps, lclk 330.1 ps full
-                                                and 331.6 ps degraded
-lclk mode match (limit 25 ps)                   1.5 ps
-Skew per domain (limit 80 ps)                   cclk 46.5 ps, lclk 51.1 ps,
-                                                pclk 9.2 ps
+Insertion at SS (limit 350 ps)                  cclk 325.2 ps, lclk 290.6 ps full
+                                                and 291.0 ps degraded
+lclk mode match (limit 25 ps)                   0.4 ps
+Skew per domain (limit 80 ps)                   cclk 34.1 ps, lclk 43.8 ps,
+                                                pclk 7.3 ps
 Link throughput (at least 95%)                  96.2%
 Latency (at most 14 cycles)                     12 cycles
 Rate switches on the RTL and the final netlist  20 without loss, duplication or
                                                 reordering
-Cells in synthesis                              94,148
+Cells in synthesis                              94,107
 Die                                             150.120 x 225.180 um
-Utilization, final without fill                 52.4%
+Utilization, final without fill                 52.5%
 SLVT share (at most 32%)                        0%
-DRC                                             pass
-LVS                                             one M3 short to VSS
-Static IR drop (at most 3%)                     1.42% VDD, 1.38% VSS
-Power                                           111.6 mW
+DRC, LVS and routing                            pass
+Router markers                                  215 after the last ECO round
+Static IR drop (at most 3%)                     1.42% on VDD (9.93 mV), 1.39% on VSS
+Power                                           111.8 mW
 =============================================== =================================
 
 Known misses
@@ -64,23 +62,23 @@ Known misses
 
 Each stands in ``signoff/pending`` with its figure and cause.
 
-- LVS and routing: one M3 short to VSS beside a supply via stack from M2 to
-  M7.
-- Hold in shift mode at the ports and outputs.
-- The rtl check: 1,925 registers, 114 macro inputs and 4 outputs not proved
-  equal to the RTL, while equiv passes.
-- The timing models miss the flat block by more than 5 ps (``make
-  check-model``).
-- Size: 94,148 cells against the statement of work's estimate of about 50,000.
-- Two surviving mutants of the egress's new reset gating, and the tracker's
-  pick-index mutant.
+- The router reported 215 markers after the last ECO round beside the cells
+  that it resized, which the sign-off's routing, DRC and LVS checks do not
+  find.
+- The timing models carry one clock-to-output arc per output (``make
+  check-model``), a limit of the model writer.
+- The four-state run fails on the final netlist (``core_cpl_valid`` unknown
+  after reset), while the sign-off's gate simulation passes.
+- Size: 94,107 cells against the statement of work's estimate of about 50,000.
+- Two surviving mutants, which no test within the interface specification can
+  reach.
 
 Rebuilding
 ----------
 
 The release rebuilds from a clean clone with the tools of the ``chip`` machine
 image. ``make final`` builds the database and GDS in about two and a half
-hours, most of it in detailed routing (one route needs up to 32 GB), and
+hours, most of it in detailed routing (one route needs up to 37 GB), and
 ``make signoff`` adds the hand-off views, the whole ``signoff`` run and the
 project's own checks. Every stage is redone when the content of its inputs
 changes.

@@ -27,6 +27,11 @@ f3    42248b1      ECO again, GDS     +2.1      0         -7.4     0         2  
 f4    c5515b9      GDS and signoff    +4.8      0         +10.3    0         1     14,247     ``f4.rst``
       RTL 383177d,
       ECO 7d67bee
+f5    371cd4f      detailed route     +11.1     0         +10.6    0         0     14,247     ``f6.rst``
+                   (global route
+                   figures)
+f6    e7e56d5      GDS and signoff    +17.9     0         +9.6     0         215   14,243     ``f6.rst``
+      ECO 00d6ee8
 ===== ============ ================== ========= ========= ======== ========= ===== ========== ===================
 
 Run f1's timing figures are signoff's, on extracted parasitics, for the full
@@ -43,3 +48,9 @@ Run f4's timing figures are signoff's for the full mode at SS (setup) and FF
 (hold), its DRC figure the one short that the routing and LVS checks found,
 and its area the cell area after placement. ``signoff.csv`` now holds run f4's
 figures.
+
+The timing figures of runs f5 and f6 are the flow's, at global route for f5
+and on the extraction after the ECO for f6 (full mode, SS for setup and FF for
+hold). The DRC figure of f6 counts the router's markers after the last ECO
+round. ``signoff.csv`` holds the figures that ``signoff run --record`` wrote in
+run f6.
