@@ -18,7 +18,7 @@ f1    e2b2a9a      GDS and signoff    -39       -0.45     -5.2     0         327
       c1593bf                                                                      the tree
 p4    42248b1      clock tree         -1.3      -0.001    4.0      n/a       n/a   14,087     ``p4.rst``
 f2    42248b1      GDS and signoff    +2.1      0         -7.4     0         see   14,244     ``f2.rst``
-      RTL, flow                                                          f2
+      RTL, flow                                                              f2
       1789e6c to
       8fdc746
 f3    42248b1      ECO again, GDS     +2.1      0         -7.4     0         2     14,244     ``f2.rst``
