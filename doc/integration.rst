@@ -195,10 +195,6 @@ Miss                    Effect at integration
 Router markers          The last ECO round's router reported 215 markers beside
                         resized cells. The sign-off's routing, DRC and LVS
                         checks pass on the same GDS.
-Timing models           Each output carries one clock-to-output arc, the latest,
-                        so the models read hold at the outputs better than the
-                        flat block does. The chip's hold at the block's outputs
-                        must be timed with the netlist and SPEF of the block.
 Four-state run on the   ``core_cpl_valid`` stays unknown after reset on the final
 final netlist           netlist in the project's Icarus run, while the
                         sign-off's gate simulation of the same netlist passes.
@@ -258,6 +254,18 @@ driving cells, because the model writer would count the clock port's driver
 into every arc. The chip adds its own drivers. Each model is written in a
 session that holds its corner alone. The area that the models give is the
 model writer's count of the block's cells, not the outline.
+
+Each clock-to-output and input-to-output arc of the model writer, which
+holds the latest delay, has a second arc between the same pins that holds the
+earliest, apart from the arcs of the resets, whose paths are false in hold. The
+second arc carries ``sdf_cond : "1'b1"``, because OpenSTA
+otherwise gives it the tables of the first, and its tables run over the input
+transition and the load. A tool that reads the models must keep both arcs and
+take the larger for setup and the smaller for hold, as OpenSTA does. The setup
+and hold arcs of the inputs are tables of the input's and the clock pin's
+transition. ``make check-model`` compares each model in a small parent with
+the flat block and its SPEF, and every group of ports must agree within 5 ps
+in setup and hold.
 
 The two functional models differ only in their link-side arcs, which are
 related to ``lclk_f`` in the full model and to ``lclk_d`` in the degraded one.

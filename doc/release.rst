@@ -65,8 +65,6 @@ Each stands in ``signoff/pending`` with its figure and cause.
 - The router reported 215 markers after the last ECO round beside the cells
   that it resized, which the sign-off's routing, DRC and LVS checks do not
   find.
-- The timing models carry one clock-to-output arc per output (``make
-  check-model``), a limit of the model writer.
 - The four-state run fails on the final netlist (``core_cpl_valid`` unknown
   after reset), while the sign-off's gate simulation passes.
 - Size: 94,107 cells against the statement of work's estimate of about 50,000.

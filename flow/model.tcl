@@ -168,3 +168,361 @@ proc model_constraints {text} {
   }
   return [list [join $lines \n] $derates]
 }
+
+# timing groups of the pins of one direction in a written model, each with
+# its pin, first and last line, related pin (if any), type and attribute lines
+proc timing_groups {lines direction} {
+  set groups {}
+  set group ""
+  set pin ""
+  set selected 0
+  for {set number 0} {$number < [llength $lines]} {incr number} {
+    set line [lindex $lines $number]
+    if {$group eq ""} {
+      if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+        set selected 0
+      } elseif {[regexp {^\s*direction\s*:\s*(\w+)\s*;} $line -> value]} {
+        set selected [expr {$value eq $direction}]
+      } elseif {$selected && [regexp {^\s*timing\s*\(\s*\)\s*\{} $line]} {
+        set group [dict create pin $pin first $number attributes {}]
+        set depth 1
+      }
+      continue
+    }
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$depth == 1 && [regexp {^\s*\w+\s*:} $line]} {
+      dict lappend group attributes $line
+    }
+    regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related
+    regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type
+    if {$depth == 0} {
+      if {![info exists type]} {
+        error "an arc of $pin has no type"
+      }
+      dict set group related [expr {[info exists related] ? $related : ""}]
+      dict set group type $type
+      dict set group last $number
+      lappend groups $group
+      unset -nocomplain related type
+      set group ""
+    }
+  }
+  return $groups
+}
+
+# earliest arcs of the outputs
+# write_timing_model takes each output arc from the latest arrival alone, so a
+# parent would read hold from the late path. Each arc gets a copy that holds
+# the earliest delay at each input transition (the kit's index) and load index
+# point, because a driven clock pin slows the block's tree by several ps.
+# OpenSTA gives a timing group the tables of the first group with the same
+# pins, type and condition, so the copy carries an sdf_cond of its own.
+# Input transitions and output loads are left at the last index point.
+proc add_early_arcs {path {transitions {5 10 20 40 80 160 320}}} {
+  set started [clock seconds]
+  set handle [open $path]
+  set lines [split [read $handle] \n]
+  close $handle
+
+  # load index of each output
+  set groups [timing_groups $lines output]
+  set indices [dict create]
+  foreach group $groups {
+    set pin [dict get $group pin]
+    foreach line [lrange $lines [dict get $group first] [dict get $group last]] {
+      if {[regexp {^\s*index_1\s*\(\s*"([^"]*)"} $line -> numbers]} {
+        set index [lmap value [split $numbers ,] {string trim $value}]
+        if {[dict exists $indices $pin] && [dict get $indices $pin] ne $index} {
+          error "$pin has arcs on more than one load index"
+        }
+        dict set indices $pin $index
+      }
+    }
+  }
+
+  # clock edges and their ports
+  set clocks [dict create]
+  foreach clock [all_clocks] {
+    lassign [$clock waveform] rise fall
+    dict set clocks [get_name $clock] [list $rise $fall [lmap source [$clock sources] {get_full_name $source}]]
+  }
+  set inputs [dict create]
+  foreach port [all_inputs] {
+    dict set inputs [get_full_name $port] $port
+  }
+  set ports [dict create]
+  foreach port [all_outputs] {
+    dict set ports [get_full_name $port] $port
+  }
+  foreach pin [dict keys $indices] {
+    set vertex($pin) [lindex [[sta::find_pin $pin] vertices] 0]
+  }
+
+  # outputs that an input reaches without a register
+  set through [dict create]
+  foreach group $groups {
+    if {[dict get $group type] eq "combinational"} {
+      dict lappend through [dict get $group related] [dict get $group pin]
+    }
+  }
+
+  # earliest arrival at each output, input transition and load
+  # Clock arcs count from the edge time, as write_timing_model does. Paths from
+  # inputs share a tag for each clock edge, so the arcs of an input are timed
+  # from that input alone.
+  set points [tcl::mathfunc::max {*}[lmap index [dict values $indices] {llength $index}]]
+  set transition_point 0
+  foreach transition $transitions {
+    set_input_transition $transition [all_inputs]
+    for {set point 0} {$point < $points} {incr point} {
+      set loads [dict create]
+      dict for {pin index} $indices {
+        if {$point < [llength $index]} {
+          dict lappend loads [lindex $index $point] [dict get $ports $pin]
+        }
+      }
+      dict for {load objects} $loads {
+        set_load -pin_load $load $objects
+      }
+      sta::find_timing
+      dict for {pin index} $indices {
+        if {$point >= [llength $index]} continue
+        foreach rf {rise fall} {
+          set slew($pin,$rf,$transition_point,$point) [sta::time_sta_ui [$vertex($pin) slew $rf min]]
+          set iterator [$vertex($pin) path_iterator $rf min]
+          while {[$iterator has_next]} {
+            set found [$iterator next]
+            if {![regexp { [\^v]min (\S+) ([\^v]) } [$found tag] -> clock edge] || ![dict exists $clocks $clock]} continue
+            lassign [dict get $clocks $clock] rise_time fall_time sources
+            set from [get_full_name [[$found start_path] pin]]
+            if {[dict exists $inputs $from] && $from ni $sources} continue
+            set type [expr {$edge eq "^" ? "rising_edge" : "falling_edge"}]
+            set delay [sta::time_sta_ui [expr {[$found arrival] - ($edge eq "^" ? $rise_time : $fall_time)}]]
+            foreach source $sources {
+              set name [join [list $pin $source $type $rf $transition_point $point] ,]
+              if {![info exists early($name)] || $delay < $early($name)} {
+                set early($name) $delay
+              }
+            }
+          }
+          $iterator finish
+        }
+      }
+      dict for {from outputs} $through {
+        foreach rf {rise fall} {
+          set ends [find_timing_paths -from [dict get $inputs $from] -${rf}_to [lmap output $outputs {dict get $ports $output}] \
+                      -path_delay min -group_path_count [llength $outputs] -endpoint_path_count 1]
+          foreach end $ends {
+            set found [$end path]
+            set delay [sta::time_sta_ui [expr {[$found arrival] - [[$found start_path] arrival]}]]
+            set name [join [list [get_full_name [$end pin]] $from combinational $rf $transition_point $point] ,]
+            if {![info exists early($name)] || $delay < $early($name)} {
+              set early($name) $delay
+            }
+          }
+        }
+      }
+    }
+    incr transition_point
+  }
+
+  # template of the early tables
+  set transition_index [join [lmap value $transitions {format %.5f $value}] ,]
+  set template [lsearch -regexp $lines {^\s*(type|cell)\s*\(}]
+  if {$template < 0} {
+    error "$path has no cell"
+  }
+  set text [lrange $lines 0 [expr {$template - 1}]]
+  lappend text "  lu_table_template(template_transition_load) \{" \
+    "    variable_1 : input_net_transition;" \
+    "    variable_2 : total_output_net_capacitance;" \
+    "    index_1(\"$transition_index\");" \
+    "    index_2(\"[join [lindex [dict values $indices] 0] ,]\");" \
+    "  \}"
+  set previous $template
+
+  # copies of the arcs with the earliest tables
+  set added 0
+  set missing {}
+  foreach group $groups {
+    dict with group {}
+    lappend text {*}[lrange $lines $previous $last]
+    set previous [expr {$last + 1}]
+    set index [dict get $indices $pin]
+    set tables {}
+    foreach rf {rise fall} {
+      set delays {}
+      set slews {}
+      for {set row 0} {$row < [llength $transitions]} {incr row} {
+        set delay_row {}
+        set slew_row {}
+        for {set point 0} {$point < [llength $index]} {incr point} {
+          set name [join [list $pin $related $type $rf $row $point] ,]
+          if {[info exists early($name)]} {
+            lappend delay_row [format %.5f $early($name)]
+            lappend slew_row [format %.5f $slew($pin,$rf,$row,$point)]
+          }
+        }
+        if {[llength $delay_row] < [llength $index]} break
+        lappend delays "\"[join $delay_row ,]\""
+        lappend slews "\"[join $slew_row ,]\""
+      }
+      if {[llength $delays] < [llength $transitions]} continue
+      foreach table [list cell_$rf ${rf}_transition] rows [list $delays $slews] {
+        lappend tables "        $table\(template_transition_load\) \{" \
+          "          index_1(\"$transition_index\");" \
+          "          index_2(\"[join $index ,]\");" \
+          "          values([join $rows ", \\\n                 "]);" \
+          "        \}"
+      }
+    }
+    if {$tables eq ""} {
+      lappend missing "$pin from $related"
+      continue
+    }
+    lappend text "      timing() \{" "        sdf_cond : \"1'b1\";" {*}$attributes {*}$tables "      \}"
+    incr added
+  }
+  lappend text {*}[lrange $lines $previous end]
+
+  set partial $path.[pid]
+  set handle [open $partial w]
+  puts -nonewline $handle [join $text \n]
+  close $handle
+  file rename -force $partial $path
+  puts "early arcs: $added of [llength $groups] output arcs, [llength $missing] without an early path, [expr {[clock seconds] - $started}] s"
+  foreach arc $missing {
+    puts "  no early path: $arc"
+  }
+}
+
+# setup and hold arcs of the inputs as tables of both transitions
+# write_timing_model gives each setup and hold arc a single value, found with
+# no transition at the input or at the clock pin, which can put a driven input
+# several ps off in hold at SS. The writer runs again at each pair of
+# transitions (the kit's index, thinned), and each value becomes a table of the
+# input's and the clock pin's transition.
+proc add_constraint_tables {path {transitions {5 20 80}}} {
+  set started [clock seconds]
+  set handle [open $path]
+  set lines [split [read $handle] \n]
+  close $handle
+  set groups [lmap group [timing_groups $lines input] {
+    expr {[regexp {^(setup|hold)_} [dict get $group type]] ? $group : [continue]}
+  }]
+
+  # clock ports and data inputs
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [$clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set data_ports {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $clock_ports} {
+      lappend data_ports $port
+    }
+  }
+  set clock_ports [get_ports [lsort -unique $clock_ports]]
+
+  # constraints at each pair of transitions
+  set grid $path.grid
+  set row 0
+  foreach data_transition $transitions {
+    set column 0
+    foreach clock_transition $transitions {
+      set_input_transition $data_transition $data_ports
+      set_input_transition $clock_transition $clock_ports
+      write_timing_model -library_name grid -cell_name grid $grid
+      set handle [open $grid]
+      set grid_lines [split [read $handle] \n]
+      close $handle
+      foreach group [timing_groups $grid_lines input] {
+        dict with group {}
+        set table ""
+        foreach line [lrange $grid_lines $first $last] {
+          regexp {^\s*(\w+_constraint)\s*\(} $line -> table
+          if {$table ne "" && [regexp {^\s*values\s*\(\s*"([^",]+)"\s*\)} $line -> value]} {
+            set constraint($pin,$related,$type,$table,$row,$column) [string trim $value]
+            set table ""
+          }
+        }
+      }
+      incr column
+    }
+    incr row
+  }
+  file delete $grid
+
+  # template of the constraint tables
+  set index [join [lmap value $transitions {format %.5f $value}] ,]
+  set template [lsearch -regexp $lines {^\s*(type|cell)\s*\(}]
+  if {$template < 0} {
+    error "$path has no cell"
+  }
+  set text [lrange $lines 0 [expr {$template - 1}]]
+  lappend text "  lu_table_template(template_constraint) \{" \
+    "    variable_1 : constrained_pin_transition;" \
+    "    variable_2 : related_pin_transition;" \
+    "    index_1(\"$index\");" \
+    "    index_2(\"$index\");" \
+    "  \}"
+  set previous $template
+
+  # arcs with tables in place of the single values
+  set replaced 0
+  set kept {}
+  set count [llength $transitions]
+  foreach group $groups {
+    dict with group {}
+    lappend text {*}[lrange $lines $previous [expr {$first - 1}]]
+    set previous [expr {$last + 1}]
+    set tables {}
+    foreach line [lrange $lines $first $last] {
+      if {[regexp {^\s*(\w+_constraint)\s*\(} $line -> table]} {
+        set rows {}
+        set complete 1
+        for {set row 0} {$row < $count} {incr row} {
+          set values {}
+          for {set column 0} {$column < $count} {incr column} {
+            set name $pin,$related,$type,$table,$row,$column
+            if {![info exists constraint($name)]} {
+              set complete 0
+              break
+            }
+            lappend values $constraint($name)
+          }
+          lappend rows "\"[join $values ,]\""
+        }
+        if {!$complete} {
+          set tables {}
+          break
+        }
+        lappend tables "        $table\(template_constraint\) \{" \
+          "          index_1(\"$index\");" \
+          "          index_2(\"$index\");" \
+          "          values([join $rows ", \\\n                 "]);" \
+          "        \}"
+      }
+    }
+    if {$tables eq ""} {
+      lappend kept "$pin from $related"
+      lappend text {*}[lrange $lines $first $last]
+      continue
+    }
+    lappend text "      timing() \{" {*}$attributes {*}$tables "      \}"
+    incr replaced
+  }
+  lappend text {*}[lrange $lines $previous end]
+
+  set partial $path.[pid]
+  set handle [open $partial w]
+  puts -nonewline $handle [join $text \n]
+  close $handle
+  file rename -force $partial $path
+  puts "constraint tables: $replaced of [llength $groups] input arcs, [llength $kept] kept, [expr {[clock seconds] - $started}] s"
+  foreach arc $kept {
+    puts "  single value kept: $arc"
+  }
+}

@@ -27,3 +27,7 @@ read_verilog tests/cases/model_mux/block.v
 link_design mux_block
 read_sdc $::env(MODEL_OUT).model.sdc
 write_timing_model -library_name mux_block_lib -cell_name mux_block $::env(MODEL_LIB)
+if {$::env(MODEL_FIX) ne "none"} {
+  add_constraint_tables $::env(MODEL_LIB)
+  add_early_arcs $::env(MODEL_LIB)
+}

@@ -16,6 +16,7 @@ read_sdc tests/cases/model_mux/block.sdc
 set_load 0.72 [get_ports core_out]
 foreach side {max min} {
   foreach edge {rise fall} {
+    puts "arrival $side $edge, no input transition"
     report_checks -${edge}_to [get_ports core_out] -path_delay $side -format end
   }
 }
@@ -29,3 +30,21 @@ close $handle
 regexp {pin\("core_out"\) \{.*?\n    \}\n} $text arcs
 puts "model arcs of core_out"
 puts $arcs
+
+# earliest arcs, read at the first transition point and at 0.72 fF
+if {$::env(MODEL_FIX) ne "none"} {
+  source flow/model.tcl
+  add_early_arcs $::env(MODEL_LIB)
+  set_input_transition 5 [get_ports cclk]
+  set_load 0.72 [get_ports core_out]
+  foreach edge {rise fall} {
+    puts "arrival min $edge, 5 ps at cclk"
+    report_checks -${edge}_to [get_ports core_out] -path_delay min -format end
+  }
+  set handle [open $::env(MODEL_LIB)]
+  set text [read $handle]
+  close $handle
+  regexp {pin\("core_out"\) \{.*?\n    \}\n} $text arcs
+  puts "model arcs of core_out with the earliest arcs"
+  puts $arcs
+}

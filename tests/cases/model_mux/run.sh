@@ -6,6 +6,14 @@ export MODEL_FIX=$2
 export PLATFORM_DIR=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
 export MODEL_BUILD=$out
 mkdir -p "$out"
+
+# arcs of core_out against its earliest and latest arrival
+MODEL_CORNER=SS MODEL_LIB=$out/outputs.lib \
+  nice openroad -threads 1 -no_init -exit -log $out/outputs.log tests/cases/model_mux/outputs.tcl >/dev/null
+echo "== core_out at 0.72 fF, no derates"
+grep -E '^(arrival|core_out \(output\))' $out/outputs.log | paste - - | awk '{print $1, $2, $3, $4, $5, $6, $7, $(NF-2)}'
+awk '/^model arcs/ {print} /sdf_cond|related_pin/ {print} /cell_(rise|fall)\(/ {print; table = 1} table && /index_|values|^ +"/ {print} /^ *}/ {table = 0}' $out/outputs.log
+
 for mode in full degraded; do
   for corner in SS FF; do
     name=$out/${mode}_$corner

@@ -35,13 +35,12 @@ Runs are described in `runs/`. The register files have a typical view only, so e
 
 ## Status
 
-The RTL is unchanged since its last changes (review rows 18, 24 and 25). Since run f4 the flow repairs shift-mode hold at the ports as well as between the clock trees, and synthesis keeps flops with equal next states apart, which lets the rtl check prove the final netlist equal to the RTL. Run f6 took both through the flow to GDS and a whole `signoff` run.
+The RTL is unchanged since its last changes (review rows 18, 24 and 25). Since run f4 the flow repairs shift-mode hold at the ports as well as between the clock trees, and synthesis keeps flops with equal next states apart, which lets the rtl check prove the final netlist equal to the RTL. Run f6 took both through the flow to GDS and a whole `signoff` run. Since then the timing models carry the earliest clock-to-output arcs and tables of the input transitions, and `make check-model` passes on run f6's final database (`runs/model.rst`).
 
 Open, with their causes (each stands in `signoff/pending` with its figure):
 
 - Router markers: the last ECO round resized cells by the hundred, and its route reported 215 markers on 112 nets beside them, which 40 iterations did not clear. The sign-off's routing, DRC and LVS checks found nothing on the same database and GDS. `flow/eco_drc.tcl` destroys and reroutes every net in a marker. On a copy of run f6's database it cleared all 215 in one round, and it is now the last step of the ECO stage, which no whole run has used yet.
 - The four-state power-up run passes on the RTL and failed on run f6's final netlist: `core_cpl_valid` and `core_cpl_data` stay unknown after reset, and `apb_prdata` during some reads. The cause has not been traced.
-- The timing models that `write_timing_model` writes carry one clock-to-output arc per output, the latest, so hold at the outputs reads better than in the flat block and `make check-model` fails (on run f6's final database every input group and the setup of every output group lie within 2 ps of the flat block, and output hold reads 31 to 151 ps better).
 - The size is 94,107 cells in synthesis against the statement of work's estimate of about 50,000. The kit has no flip-flop with an enable, so each enabled flop costs a multiplexer, and one step of `HDR_LANES` moves the total by about 10%. `HDR_LANES` stays 2, which gives the two TLPs a cycle that the requirements name. Clock gating in synthesis is not part of this release.
 - Mutants: two survive. The tracker's UR pick-index mutant changes only the order of UR completions, which the interface leaves free (Interface of the transaction rescue unit, Request tracking and UR completions). The one that drops `rst` from `outputs_off` in the egress shows only when `rst_link_n` is shorter than its synchronizer or lclk stops during the reset, which the minimum reset length and the running clock of the same document's Resets section rule out.
 - `scan_out` is unknown after reset outside test mode on the netlist, since 13 of the 16 chains end on registers without reset. The interface leaves it undefined there, and the four-state run counts it only in test mode.
