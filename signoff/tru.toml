@@ -217,3 +217,4 @@ name = "model_corner_swapped"
 build = "cp build/tru/handoff/tru_full_ff.lib build/tru/handoff/tru_full_ss.lib"
 command = "make check-model"
 says = "FAIL model full SS: the model is characterized at 0.77 V"
+needs = ["build/tru/final.odb", "build/tru/handoff/tru_ss.spef", "build/tru/handoff/tru_full_ss.lib", "build/tru/handoff/tru_full_ff.lib", "build/tru/handoff/tru_degraded_ss.lib", "build/tru/handoff/tru_degraded_ff.lib"]
