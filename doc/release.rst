@@ -1,10 +1,11 @@
 Release 1.0 of the transaction rescue unit
 ==========================================
 
-Release 1.0 is the hard block ``tru`` in ASAP7, built by ``make signoff`` from
-the RTL of commit 9a55207 and later (the last RTL changes of the release) and
-the flow of commit 00d6ee8. It is not signed off. Run f6's whole ``signoff``
-run ended SIGNOFF FAIL: 25 checks passed; rtl, lvs, slack and routing failed only because nothing failed any more under their pending rows (removed since), and faults stayed open on the timing-model row, so the same figures give SIGNOFF OPEN against the current pending list.
+Release 1.0 is the hard block ``tru`` in ASAP7, built by ``make signoff`` in
+run f7 from commit ae73a0f, with the model scripts of commit e27e349 and the
+fault list of commit 282e2db. Its whole ``signoff`` run ended SIGNOFF PASS, 30
+checks passed. The figures below that name run f6 were measured again in run
+f7 with the same values (``runs/f7.rst``).
 
 Contents
 --------
@@ -52,7 +53,7 @@ Die                                             150.120 x 225.180 um
 Utilization, final without fill                 52.5%
 SLVT share (at most 32%)                        0%
 DRC, LVS and routing                            pass
-Router markers                                  215 after the last ECO round
+Router markers                                  none (run f7)
 Static IR drop (at most 3%)                     1.42% on VDD (9.93 mV), 1.39% on VSS
 Power                                           111.8 mW
 =============================================== =================================
@@ -62,9 +63,6 @@ Known misses
 
 Each stands in ``signoff/pending`` with its figure and cause.
 
-- The router reported 215 markers after the last ECO round beside the cells
-  that it resized, which the sign-off's routing, DRC and LVS checks do not
-  find.
 - The four-state run fails on the final netlist (``core_cpl_valid`` unknown
   after reset), while the sign-off's gate simulation passes.
 - Size: 94,107 cells against the statement of work's estimate of about 50,000.

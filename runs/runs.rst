@@ -32,6 +32,8 @@ f5    371cd4f      detailed route     +11.1     0         +10.6    0         0  
                    figures)
 f6    e7e56d5      GDS and signoff    +17.9     0         +9.6     0         215   14,243     ``f6.rst``
       ECO 00d6ee8
+f7    ae73a0f,     GDS and signoff    +17.8     0         +9.6     0         0     14,510     ``f7.rst``
+      models e27e349
 ===== ============ ================== ========= ========= ======== ========= ===== ========== ===================
 
 Run f1's timing figures are signoff's, on extracted parasitics, for the full
@@ -54,3 +56,8 @@ and on the extraction after the ECO for f6 (full mode, SS for setup and FF for
 hold). The DRC figure of f6 counts the router's markers after the last ECO
 round. ``signoff.csv`` holds the figures that ``signoff run --record`` wrote in
 run f6.
+
+Run f7's timing figures are signoff's, for the full mode at SS (setup) and
+FF (hold), its DRC figure the router's markers after the ECO, and its area the
+sign-off's cell area. ``signoff.csv`` holds the figures of run f7's second
+whole ``signoff`` run.

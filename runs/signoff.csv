@@ -7,11 +7,11 @@ tru,core_area_um2,32998
 tru,die_area_um2,33804
 tru,excepted_endpoints,85148
 tru,exceptions,23
-tru,hold_slack_ns,0.009586
+tru,hold_slack_ns,0.009584
 tru,max_delays_ns,16.2
 tru,period_ns,1
 tru,power_mw,111.751
-tru,setup_slack_ns,0.017902
+tru,setup_slack_ns,0.017761
 tru,synth_cells,94097
 tru,timed_endpoints,123299
-tru,wire_length_um,891892
+tru,wire_length_um,891920
