@@ -31,7 +31,7 @@ key = $(shell cat $(1) | sha256sum | cut -c1-16)
 
 CONSTRAINTS := constraints/flow.sdc constraints/full.sdc constraints/functional.tcl
 
-SYNTH_KEY := $(call key,$(DESIGN_JSON) $(DESIGN_FILES) flow/synth.tcl) $(HDR_LANES) $(VT_LIST)
+SYNTH_KEY := $(call key,$(DESIGN_JSON) $(DESIGN_FILES) flow/synth.tcl flow/sync_reset_map.v) $(HDR_LANES) $(VT_LIST)
 SCAN_KEY := $(SYNTH_KEY) $(call key,flow/kit.tcl flow/liberty.tcl flow/scan.tcl flow/scan_chains.tcl)
 FLOORPLAN_KEY := $(SCAN_KEY) $(call key,flow/floorplan.tcl)
 PDN_KEY := $(FLOORPLAN_KEY) $(call key,flow/pdn.tcl)

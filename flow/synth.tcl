@@ -75,6 +75,14 @@ opt -purge
 splitnets
 yosys rename -wire {t:$_*DFF*_}
 
+# synchronous resets as kit gates
+# Each synchronous reset or set is mapped to a kit gate at the flop's D pin,
+# which abc takes as a boundary. Folded into the next state logic, a reset can
+# meet the flop's own output, and a four-state simulation of the netlist then
+# leaves the flop unknown under reset.
+techmap -map flow/sync_reset_map.v
+select -assert-none {t:$_SDFF*}
+
 # DFFHQx4 has no scan twin, and no scan flop has an asynchronous set or reset.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
 set dont_use_args {}
