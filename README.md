@@ -39,7 +39,7 @@ The RTL is unchanged since its last changes (review rows 18, 24 and 25). Since r
 
 Open, with their causes (each stands in `signoff/pending` with its figure):
 
-- The four-state power-up run passes on the RTL and fails on run f7's final netlist: `core_cpl_valid` and `core_cpl_data` stay unknown after reset, and `apb_prdata` during some reads. The source is `u_tracker.fill_used[3]`, whose synchronous reset synthesis folded into logic that also reads the flop's own output. The netlist resets from every start state (forcing that output to 0 or 1 gives the same D value), but a four-state simulation cannot show it.
+- The four-state power-up run passes on the RTL and fails on run f7's final netlist: `core_cpl_valid` and `core_cpl_data` stay unknown after reset, and `apb_prdata` during some reads. The source is `u_tracker.fill_used[3]`, whose synchronous reset synthesis folded into logic that also reads the flop's own output. The netlist resets from every start state (forcing that output to 0 or 1 gives the same D value), but a four-state simulation cannot show it. Since the release, synthesis maps every synchronous reset to its own gate at the D pin (`runs/p5.rst`), and the four-state run passes on the scan and placed netlists of that synthesis, which has not been taken to GDS.
 - The size is 94,107 cells in synthesis against the statement of work's estimate of about 50,000. The kit has no flip-flop with an enable, so each enabled flop costs a multiplexer, and one step of `HDR_LANES` moves the total by about 10%. `HDR_LANES` stays 2, which gives the two TLPs a cycle that the requirements name. Clock gating in synthesis is not part of this release.
 - Mutants: two survive. The tracker's UR pick-index mutant changes only the order of UR completions, which the interface leaves free (Interface of the transaction rescue unit, Request tracking and UR completions). The one that drops `rst` from `outputs_off` in the egress shows only when `rst_link_n` is shorter than its synchronizer or lclk stops during the reset, which the minimum reset length and the running clock of the same document's Resets section rule out.
 - `scan_out` is unknown after reset outside test mode on the netlist, since 13 of the 16 chains end on registers without reset. The interface leaves it undefined there, and the four-state run counts it only in test mode.
