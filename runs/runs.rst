@@ -34,7 +34,7 @@ f6    e7e56d5      GDS and signoff    +17.9     0         +9.6     0         215
       ECO 00d6ee8
 f7    ae73a0f,     GDS and signoff    +17.8     0         +9.6     0         0     14,510     ``f7.rst``
       models e27e349
-p5    2c72b4f      detailed placement +3.3      0         -7.6     n/a       n/a   14,320     ``p5.rst``
+p5    2350273      detailed placement +3.3      0         -7.6     n/a       n/a   14,320     ``p5.rst``
 ===== ============ ================== ========= ========= ======== ========= ===== ========== ===================
 
 Run f1's timing figures are signoff's, on extracted parasitics, for the full
