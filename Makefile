@@ -42,7 +42,8 @@ CTS_KEY := $(PLACE_KEY) $(call key,flow/cts.tcl flow/cts_shift.tcl flow/domains.
 GROUTE_KEY := $(CTS_KEY) $(call key,flow/groute.tcl)
 DROUTE_KEY := $(GROUTE_KEY) $(call key,flow/droute.tcl)
 ECO_KEY := $(DROUTE_KEY) $(call key,flow/extract.tcl flow/eco.tcl flow/eco_drc.tcl flow/domains.tcl flow/modes.tcl constraints/shift.sdc constraints/degraded.sdc)
-FINAL_KEY := $(ECO_KEY) $(call key,flow/finish.tcl scripts/stream_gds.sh)
+ECO_HOLD_KEY := $(ECO_KEY) $(call key,flow/eco_hold.tcl flow/report_modes.tcl)
+FINAL_KEY := $(ECO_HOLD_KEY) $(call key,flow/finish.tcl scripts/stream_gds.sh)
 
 $(BUILD)/%.key: FORCE
 	@mkdir -p $(@D)
@@ -123,7 +124,19 @@ $(BUILD)/eco.odb: $(BUILD)/eco.key $(BUILD)/droute.odb
 	  MODE=$$mode $(OPENROAD) -log $(BUILD)/modes_$$mode.log flow/modes.tcl || exit 1; \
 	done
 
-$(BUILD)/final.odb: $(BUILD)/final.key $(BUILD)/eco.odb
+# Shift-mode hold that the last full round gave back is mended by delay cells
+# at the endpoints alone, and every mode is reported again.
+$(BUILD)/eco_hold.odb: $(BUILD)/eco_hold.key $(BUILD)/eco.odb
+	ECO_DB=$(BUILD)/eco.odb ECO_SPEF=$(BUILD)/eco.spef ECO_OUT=$@ ECO_HOLD_MAX=20 \
+	  $(OPENROAD_ROUTE) -log $(BUILD)/eco_hold.log flow/eco_hold.tcl
+	EXTRACT_DB=$@ EXTRACT_SPEF=$(BUILD)/eco_hold.spef \
+	  $(OPENROAD) -log $(BUILD)/extract_eco_hold.log flow/extract.tcl
+	for mode in full degraded shift; do \
+	  MODE=$$mode MODES_DB=$@ MODES_SPEF=$(BUILD)/eco_hold.spef MODES_REPORT=$(BUILD)/reports/eco_hold_$$mode \
+	    $(OPENROAD) -log $(BUILD)/eco_hold_$$mode.log flow/report_modes.tcl || exit 1; \
+	done
+
+$(BUILD)/final.odb: $(BUILD)/final.key $(BUILD)/eco_hold.odb
 	$(OPENROAD) -log $(BUILD)/final.log flow/finish.tcl
 
 $(BUILD)/final.gds: $(BUILD)/final.odb

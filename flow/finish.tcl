@@ -1,5 +1,5 @@
 source flow/kit.tcl
-read_db $build/eco.odb
+read_db $build/eco_hold.odb
 
 set block [ord::get_db_block]
 set report $build/reports/finish
