@@ -63,19 +63,19 @@ tclk       100 MHz     Scan shift                                            not
 
 The core's port FIFO and the flit layer are balanced to the insertion figures
 above, which are the limits at SS from the block's clock pin to its registers.
-Run f6's final database, measured on its extraction at SS (``make
+Run f8's final database, measured on its extraction at SS (``make
 check-clocks-final``), gives the means below. The FF corner was not measured.
 
 ========================= =========== =========== ===========
 Clock                     Mean        Earliest    Latest
 ========================= =========== =========== ===========
-cclk                      325.2 ps    313.1 ps    347.2 ps
-lclk, full (lclk_f)       290.6 ps    276.6 ps    320.4 ps
-lclk, degraded (lclk_d)   291.0 ps    277.1 ps    320.8 ps
-pclk                      183.0 ps    178.4 ps    185.7 ps
+cclk                      319.1 ps    305.0 ps    342.8 ps
+lclk, full (lclk_f)       296.9 ps    282.4 ps    317.1 ps
+lclk, degraded (lclk_d)   297.5 ps    282.9 ps    317.7 ps
+pclk                      180.1 ps    174.8 ps    183.2 ps
 ========================= =========== =========== ===========
 
-The two link modes differ by 0.4 ps. For lclk the
+The two link modes differ by 0.6 ps. For lclk the
 figure includes the unit's clock mux, and the two link clocks are matched
 within 25 ps so that the flit layer needs one balance for both rates. The skew
 inside each domain is at most 80 ps. Both link clocks must run whenever the
@@ -168,8 +168,8 @@ list them as plain inputs.
 
 The block's static IR drop is limited to 3% per rail at 0.63 V, assuming
 1.2 mW per macro, and the drops of the block and the chip add at the straps.
-Run f6 measured 1.42% on VDD and 1.39% on VSS inside the block, fed at every
-strap, at a power of 111.8 mW on the workload at the typical corner. The
+Run f8 measured 1.42% on VDD and 1.38% on VSS inside the block, fed at every
+strap, at a power of 111.9 mW on the workload at the typical corner. The
 chip grid must hold its drop at the straps within the chip's limit less the
 block's share. Signals inside the block use M1 to M7.
 
@@ -178,7 +178,7 @@ Scan
 
 Scan shift runs on ``tclk`` at 100 MHz with ``test_mode`` and ``scan_en`` at
 1. The 16 chains run from ``scan_in[k]`` to ``scan_out[k]``, each holding flops
-of one clock tree only, at most 1,000 of them (995 in run f6, 14,869 scan flops
+of one clock tree only, at most 1,000 of them (995 in run f8, 14,869 scan flops
 in all). The kit's scan flop has only an inverting output, so a chain inverts
 where its number of flops is odd (``make scan-shift`` prints the sense of each
 chain). No chain ends on a synchronizer's first stage.
@@ -186,19 +186,23 @@ chain). No chain ends on a synchronizer's first stage.
 Known misses
 ------------
 
-Run f6 is not signed off. Each miss stands in ``signoff/pending`` with its
-figure and cause.
+The figures of this document are those of run f8, which the head of the
+repository builds. Its sign-off passed every check of layout, timing, clocks,
+power and function. Each miss stands in ``signoff/pending`` with its figure
+and cause.
 
 ======================= ==========================================================
 Miss                    Effect at integration
 ======================= ==========================================================
-Router markers          The last ECO round's router reported 215 markers beside
-                        resized cells. The sign-off's routing, DRC and LVS
-                        checks pass on the same GDS.
-Four-state run on the   ``core_cpl_valid`` stays unknown after reset on the final
-final netlist           netlist in the project's Icarus run, while the
-                        sign-off's gate simulation of the same netlist passes.
-                        The cause has not been traced.
+Timing model at SS      The arc from ``apb_psel`` and ``apb_penable`` to
+                        ``apb_pslverr`` is 5.75 ps slower in the model than in
+                        the flat netlist (the check allows 5.0 ps), which is
+                        pessimistic on a path with 1.46 ns of slack. Every other
+                        port group is within 5.0 ps at SS and FF.
+Hand-off constraints    In the full mode at FF, the worst lclk setup slack under
+at FF                   the resolved SDC is 0.59 ps below that under the
+                        project's (the check allows 0.5 ps), because the file
+                        keeps one reference register for both corners.
 ======================= ==========================================================
 
 Views

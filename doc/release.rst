@@ -7,6 +7,14 @@ fault list of commit 282e2db. Its whole ``signoff`` run ended SIGNOFF PASS, 30
 checks passed. The figures below that name run f6 were measured again in run
 f7 with the same values (``runs/f7.rst``).
 
+A later ``signoff run --release`` on the same build and views passed too, with
+31 checks. The head of the repository builds run f8 (``runs/f8.rst``), whose
+synthesis keeps each synchronous reset at its own gate and whose last ECO stage
+mends shift-mode output hold and one clock leaf's slew. Run f8 passes the
+four-state run on the final netlist, which release 1.0 fails, but its own
+timing-model and hand-off constraint checks miss their tolerances by 0.75 ps
+and 0.09 ps, and the sign-off's faults check fails with the first.
+
 Contents
 --------
 

@@ -127,6 +127,10 @@ Timing models                    pass in both modes at SS and FF
 Parent-level session             pass
 ================================ ==============================================
 
+A later ``signoff run signoff/tru.toml
+--release -j 6`` on the same build and views (45 minutes) ended SIGNOFF PASS
+with 31 checks passed, goals included.
+
 The four-state run on the final netlist fails as it did in run f6. Its cause
 is one register, ``u_tracker.fill_used[3]``, whose synchronous reset synthesis
 folded into logic that also reads the flop's own output (``runs/p5.rst``).

@@ -35,6 +35,9 @@ f6    e7e56d5      GDS and signoff    +17.9     0         +9.6     0         215
 f7    ae73a0f,     GDS and signoff    +17.8     0         +9.6     0         0     14,510     ``f7.rst``
       models e27e349
 p5    2350273      detailed placement +3.3      0         -7.6     n/a       n/a   14,320     ``p5.rst``
+f8    e1bb778,     GDS and signoff    +13.5     0         +11.4    0         0     14,587     ``f8.rst``
+      last ECO
+      495731d
 ===== ============ ================== ========= ========= ======== ========= ===== ========== ===================
 
 Run f1's timing figures are signoff's, on extracted parasitics, for the full
@@ -61,4 +64,9 @@ run f6.
 Run f7's timing figures are signoff's, for the full mode at SS (setup) and
 FF (hold), its DRC figure the router's markers after the ECO, and its area the
 sign-off's cell area. ``signoff.csv`` holds the figures of run f7's second
+whole ``signoff`` run.
+
+Run f8's timing figures are signoff's, for the full mode at SS (setup) and FF
+(hold), its DRC figure the router's markers after the last ECO stage, and its
+area the sign-off's cell area. ``signoff.csv`` holds the figures of run f8's
 whole ``signoff`` run.
