@@ -196,7 +196,7 @@ CORNERS := ss ff
 HANDOFF_KEY := $(FINAL_KEY) $(call key,flow/handoff.tcl)
 HANDOFF_SDC_KEY := $(HANDOFF_KEY) $(call key,flow/handoff_sdc.tcl flow/corner.tcl flow/liberty.tcl constraints/full.sdc constraints/degraded.sdc constraints/shift.sdc constraints/functional.tcl /opt/signoff/sdc.tcl)
 HANDOFF_MODEL_KEY := $(HANDOFF_SDC_KEY) $(call key,flow/handoff_model.tcl flow/model.tcl)
-HANDOFF_SDC := $(MODES:%=$(HANDOFF)/tru_%.sdc)
+HANDOFF_SDC := $(foreach mode,$(MODES),$(CORNERS:%=$(HANDOFF)/tru_$(mode)_%.sdc))
 HANDOFF_LIB := $(foreach mode,full degraded,$(CORNERS:%=$(HANDOFF)/tru_$(mode)_%.lib))
 HANDOFF_VIEWS := $(HANDOFF)/tru.gds $(HANDOFF)/tru_ss.spef $(HANDOFF_SDC) $(HANDOFF_LIB)
 COMMITTED_VIEWS := $(HANDOFF)/tru.lef $(HANDOFF_LIB) $(HANDOFF_SDC) $(HANDOFF)/manifest.txt
@@ -213,11 +213,13 @@ $(HANDOFF)/tru.gds: $(BUILD)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
+# one session a mode and corner, as the sign-off times them
 $(HANDOFF)/tru_%.sdc: $(BUILD)/handoff_sdc.key $(HANDOFF)/tru_ss.spef
-	MODE=$* CORNERS="$(CORNERS)" $(OPENROAD) -log $(BUILD)/handoff_sdc_$*.log flow/handoff_sdc.tcl
+	MODE=$(word 1,$(subst _, ,$*)) CORNERS=$(word 2,$(subst _, ,$*)) \
+	  $(OPENROAD) -log $(BUILD)/handoff_sdc_$*.log flow/handoff_sdc.tcl
 
 # one session a mode and corner
-$(HANDOFF)/tru_%.lib: $(BUILD)/handoff_model.key $(HANDOFF_SDC)
+$(HANDOFF)/tru_%.lib: $(BUILD)/handoff_model.key $(HANDOFF)/tru_%.sdc
 	MODE=$(word 1,$(subst _, ,$*)) CORNERS=$(word 2,$(subst _, ,$*)) \
 	  $(OPENROAD) -log $(BUILD)/handoff_model_$*.log flow/handoff_model.tcl
 
@@ -237,9 +239,9 @@ $(HANDOFF_REPORT)/own_%.slack: $(HANDOFF)/tru_ss.spef FORCE
 	MODE=$(word 1,$(subst _, ,$*)) CORNERS=$(word 2,$(subst _, ,$*)) SDC=constraints/$(word 1,$(subst _, ,$*)).sdc SLACKS=$@ \
 	  $(OPENROAD) -log $(HANDOFF_REPORT)/own_$*.log scripts/slack_endpoints.tcl
 
-$(HANDOFF_REPORT)/handoff_%.slack: $(HANDOFF_SDC) FORCE
+$(HANDOFF_REPORT)/handoff_%.slack: $(HANDOFF)/tru_%.sdc FORCE
 	@mkdir -p $(@D)
-	MODE=$(word 1,$(subst _, ,$*)) CORNERS=$(word 2,$(subst _, ,$*)) SDC=$(HANDOFF)/tru_$(word 1,$(subst _, ,$*)).sdc SLACKS=$@ \
+	MODE=$(word 1,$(subst _, ,$*)) CORNERS=$(word 2,$(subst _, ,$*)) SDC=$(HANDOFF)/tru_$*.sdc SLACKS=$@ \
 	  $(OPENROAD) -log $(HANDOFF_REPORT)/handoff_$*.log scripts/slack_endpoints.tcl
 
 check-handoff: $(foreach mode,$(MODES),$(CORNERS:%=$(HANDOFF_REPORT)/own_$(mode)_%.slack) $(CORNERS:%=$(HANDOFF_REPORT)/handoff_$(mode)_%.slack))
@@ -251,10 +253,10 @@ check-handoff: $(foreach mode,$(MODES),$(CORNERS:%=$(HANDOFF_REPORT)/own_$(mode)
 check-handoff-fault: $(HANDOFF_REPORT)/own_full_ss.slack
 	mkdir -p $(HANDOFF_REPORT)/fault
 	sed 's/^set_clock_uncertainty -setup 30.000000 cclk$$/set_clock_uncertainty -setup 31.000000 cclk/' \
-	  $(HANDOFF)/tru_full.sdc > $(HANDOFF_REPORT)/fault/tru_full.sdc
-	! cmp -s $(HANDOFF)/tru_full.sdc $(HANDOFF_REPORT)/fault/tru_full.sdc
+	  $(HANDOFF)/tru_full_ss.sdc > $(HANDOFF_REPORT)/fault/tru_full_ss.sdc
+	! cmp -s $(HANDOFF)/tru_full_ss.sdc $(HANDOFF_REPORT)/fault/tru_full_ss.sdc
 	cp $< $(HANDOFF_REPORT)/fault/own_full_ss.slack
-	MODE=full CORNERS=ss SDC=$(HANDOFF_REPORT)/fault/tru_full.sdc SLACKS=$(HANDOFF_REPORT)/fault/handoff_full_ss.slack \
+	MODE=full CORNERS=ss SDC=$(HANDOFF_REPORT)/fault/tru_full_ss.sdc SLACKS=$(HANDOFF_REPORT)/fault/handoff_full_ss.slack \
 	  $(OPENROAD) -log $(HANDOFF_REPORT)/fault/handoff_full_ss.log scripts/slack_endpoints.tcl
 	! tclsh scripts/compare_slack.tcl $(HANDOFF_REPORT)/fault full_ss > $(HANDOFF_REPORT)/fault/slack.txt
 	cat $(HANDOFF_REPORT)/fault/slack.txt

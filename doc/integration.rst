@@ -239,19 +239,23 @@ File                     Contents
 ``tru_full_ff.lib``,     FF
 ``tru_degraded_ss.lib``,
 ``tru_degraded_ff.lib``
-``tru_full.sdc``,        The mode constraints below with every figure resolved,
-``tru_degraded.sdc``,    in ps and fF
-``tru_shift.sdc``
+``tru_full_ss.sdc``,     The mode constraints below with every figure resolved,
+``tru_full_ff.sdc``,     in ps and fF, one file for each mode and corner
+``tru_degraded_ss.sdc``,
+``tru_degraded_ff.sdc``,
+``tru_shift_ss.sdc``,
+``tru_shift_ff.sdc``
 ======================== ==========================================================
 
 The port budgets of the mode constraints are measured from the register that
-lies nearest the mean clock arrival of its domain at both corners, and the
-resolved files name its clock pin as the reference pin of each input and output
-delay. ``make check-handoff`` times the block with the mode file and with its
-resolved copy in every mode at both corners, and the worst setup and hold
-slack of each capture clock must agree within 0.5 ps. Because one reference
-pin serves both corners, single port paths can differ by more (up to 2.2 ps in
-shift mode at SS).
+lies nearest the mean clock arrival of its domain, and the resolved files name
+its clock pin as the reference pin of each input and output delay. That
+register depends on the corner, so each corner has its own resolved file,
+written in a session that holds that corner alone, as the sign-off times it.
+``make check-handoff`` times the block with the mode file and with its resolved
+copy in every mode at both corners, and the worst setup and hold slack of each
+capture clock must agree within 0.5 ps. On run f8's database every endpoint
+agreed exactly.
 
 The timing models are written from the resolved constraints without their
 driving cells, because the model writer would count the clock port's driver
@@ -259,22 +263,24 @@ into every arc. The chip adds its own drivers. Each model is written in a
 session that holds its corner alone. The area that the models give is the
 model writer's count of the block's cells, not the outline.
 
-Each clock-to-output and input-to-output arc of the model writer, which
-holds the latest delay, has a second arc between the same pins that holds the
-earliest, apart from the arcs of the resets, whose paths are false in hold. The
-second arc carries ``sdf_cond : "1'b1"``, because OpenSTA
-otherwise gives it the tables of the first, and its tables run over the input
-transition and the load. A tool that reads the models must keep both arcs and
-take the larger for setup and the smaller for hold, as OpenSTA does. The setup
-and hold arcs of the inputs are tables of the input's and the clock pin's
-transition. ``make check-model`` compares each model in a small parent with
-the flat block and its SPEF, and every group of ports must agree within 5 ps
-in setup and hold.
+Each clock-to-output and input-to-output arc holds the latest delay, and a
+second arc between the same pins holds the earliest. Both run over the
+transition at the input or clock port and the load, because the model writer
+times its arcs with no transition at the port, which made them up to 5.6 ps
+fast at SS behind a BUFx2. The arcs of ``rst_link_n``, whose paths are false,
+keep the model writer's tables and have no second arc. The second arc carries
+``sdf_cond : "1'b1"``, because OpenSTA otherwise gives it the tables of the
+first. A tool that reads the models must keep both arcs and take the larger for
+setup and the smaller for hold, as OpenSTA does. The setup and hold arcs of the
+inputs are tables of the input's and the clock pin's transition. ``make
+check-model`` compares each model in a small parent with the flat block and its
+SPEF, and every group of ports must agree within 5 ps in setup and hold. On run
+f8's database the largest difference was 2.4 ps in setup and 2.5 ps in hold.
 
 The two functional models differ only in their link-side arcs, which are
 related to ``lclk_f`` in the full model and to ``lclk_d`` in the degraded one.
 There is no shift-mode model, so shift-mode timing at the chip uses the
-netlist, the SPEF and ``tru_shift.sdc``. The models list VDD and VSS as plain
+netlist, the SPEF and ``tru_shift_ss.sdc`` or ``tru_shift_ff.sdc``. The models list VDD and VSS as plain
 inputs. Outputs that are constant in function have no arc (56 bits of
 ``core_cpl_data`` and the ID bits of ``apb_prdata``), and neither do the scan
 ports, which are static outside shift mode. ``rate_sel`` and the resets carry

@@ -210,15 +210,21 @@ proc timing_groups {lines direction} {
   return $groups
 }
 
-# earliest arcs of the outputs
-# write_timing_model takes each output arc from the latest arrival alone, so a
-# parent would read hold from the late path. Each arc gets a copy that holds
-# the earliest delay at each input transition (the kit's index) and load index
-# point, because a driven clock pin slows the block's tree by several ps.
+# output arcs at each input transition
+# write_timing_model tabulates each output arc by load alone, timed with no
+# transition at the input or clock port, and from the latest arrival alone. A
+# parent drives those ports through a real cell: in run f8 the combinational
+# arc from apb_psel to apb_pslverr read 5.6 ps faster at SS than the flat block
+# with a BUFx2 at the port, and every clock-to-output arc 2 to 4 ps faster. So
+# the latest and the earliest delay and slew are found at each input
+# transition (the kit's index) and load index point: the latest replace the
+# writer's tables, and the earliest go into a copy of each arc, so that a
+# parent reads hold from the early path.
 # OpenSTA gives a timing group the tables of the first group with the same
 # pins, type and condition, so the copy carries an sdf_cond of its own.
-# Input transitions and output loads are left at the last index point.
-proc add_early_arcs {path {transitions {5 10 20 40 80 160 320}}} {
+# An arc keeps the writer's tables where a transition of it has no path at
+# some point. Input transitions and output loads are left at the last point.
+proc add_output_arcs {path {transitions {5 10 20 40 80 160 320}}} {
   set started [clock seconds]
   set handle [open $path]
   set lines [split [read $handle] \n]
@@ -266,7 +272,7 @@ proc add_early_arcs {path {transitions {5 10 20 40 80 160 320}}} {
     }
   }
 
-  # earliest arrival at each output, input transition and load
+  # latest and earliest arrival at each output, input transition and load
   # Clock arcs count from the edge time, as write_timing_model does. Paths from
   # inputs share a tag for each clock edge, so the arcs of an input are timed
   # from that input alone.
@@ -285,39 +291,41 @@ proc add_early_arcs {path {transitions {5 10 20 40 80 160 320}}} {
         set_load -pin_load $load $objects
       }
       sta::find_timing
-      dict for {pin index} $indices {
-        if {$point >= [llength $index]} continue
-        foreach rf {rise fall} {
-          set slew($pin,$rf,$transition_point,$point) [sta::time_sta_ui [$vertex($pin) slew $rf min]]
-          set iterator [$vertex($pin) path_iterator $rf min]
-          while {[$iterator has_next]} {
-            set found [$iterator next]
-            if {![regexp { [\^v]min (\S+) ([\^v]) } [$found tag] -> clock edge] || ![dict exists $clocks $clock]} continue
-            lassign [dict get $clocks $clock] rise_time fall_time sources
-            set from [get_full_name [[$found start_path] pin]]
-            if {[dict exists $inputs $from] && $from ni $sources} continue
-            set type [expr {$edge eq "^" ? "rising_edge" : "falling_edge"}]
-            set delay [sta::time_sta_ui [expr {[$found arrival] - ($edge eq "^" ? $rise_time : $fall_time)}]]
-            foreach source $sources {
-              set name [join [list $pin $source $type $rf $transition_point $point] ,]
-              if {![info exists early($name)] || $delay < $early($name)} {
-                set early($name) $delay
+      foreach side {min max} {
+        dict for {pin index} $indices {
+          if {$point >= [llength $index]} continue
+          foreach rf {rise fall} {
+            set slew($side,$pin,$rf,$transition_point,$point) [sta::time_sta_ui [$vertex($pin) slew $rf $side]]
+            set iterator [$vertex($pin) path_iterator $rf $side]
+            while {[$iterator has_next]} {
+              set found [$iterator next]
+              if {![regexp " \[\\^v\]$side (\\S+) (\[\\^v\]) " [$found tag] -> clock edge] || ![dict exists $clocks $clock]} continue
+              lassign [dict get $clocks $clock] rise_time fall_time sources
+              set from [get_full_name [[$found start_path] pin]]
+              if {[dict exists $inputs $from] && $from ni $sources} continue
+              set type [expr {$edge eq "^" ? "rising_edge" : "falling_edge"}]
+              set delay [sta::time_sta_ui [expr {[$found arrival] - ($edge eq "^" ? $rise_time : $fall_time)}]]
+              foreach source $sources {
+                set name [join [list $side $pin $source $type $rf $transition_point $point] ,]
+                if {![info exists arrival($name)] || ($side eq "min" ? $delay < $arrival($name) : $delay > $arrival($name))} {
+                  set arrival($name) $delay
+                }
               }
             }
+            $iterator finish
           }
-          $iterator finish
         }
-      }
-      dict for {from outputs} $through {
-        foreach rf {rise fall} {
-          set ends [find_timing_paths -from [dict get $inputs $from] -${rf}_to [lmap output $outputs {dict get $ports $output}] \
-                      -path_delay min -group_path_count [llength $outputs] -endpoint_path_count 1]
-          foreach end $ends {
-            set found [$end path]
-            set delay [sta::time_sta_ui [expr {[$found arrival] - [[$found start_path] arrival]}]]
-            set name [join [list [get_full_name [$end pin]] $from combinational $rf $transition_point $point] ,]
-            if {![info exists early($name)] || $delay < $early($name)} {
-              set early($name) $delay
+        dict for {from outputs} $through {
+          foreach rf {rise fall} {
+            set ends [find_timing_paths -from [dict get $inputs $from] -${rf}_to [lmap output $outputs {dict get $ports $output}] \
+                        -path_delay $side -group_path_count [llength $outputs] -endpoint_path_count 1]
+            foreach end $ends {
+              set found [$end path]
+              set delay [sta::time_sta_ui [expr {[$found arrival] - [[$found start_path] arrival]}]]
+              set name [join [list $side [get_full_name [$end pin]] $from combinational $rf $transition_point $point] ,]
+              if {![info exists arrival($name)] || ($side eq "min" ? $delay < $arrival($name) : $delay > $arrival($name))} {
+                set arrival($name) $delay
+              }
             }
           }
         }
@@ -326,7 +334,7 @@ proc add_early_arcs {path {transitions {5 10 20 40 80 160 320}}} {
     incr transition_point
   }
 
-  # template of the early tables
+  # template of the new tables
   set transition_index [join [lmap value $transitions {format %.5f $value}] ,]
   set template [lsearch -regexp $lines {^\s*(type|cell)\s*\(}]
   if {$template < 0} {
@@ -341,47 +349,72 @@ proc add_early_arcs {path {transitions {5 10 20 40 80 160 320}}} {
     "  \}"
   set previous $template
 
-  # copies of the arcs with the earliest tables
-  set added 0
+  # each arc with the latest tables, and its copy with the earliest
+  set late 0
+  set early 0
+  set kept {}
   set missing {}
   foreach group $groups {
     dict with group {}
-    lappend text {*}[lrange $lines $previous $last]
+    lappend text {*}[lrange $lines $previous [expr {$first - 1}]]
     set previous [expr {$last + 1}]
     set index [dict get $indices $pin]
-    set tables {}
-    foreach rf {rise fall} {
-      set delays {}
-      set slews {}
-      for {set row 0} {$row < [llength $transitions]} {incr row} {
-        set delay_row {}
-        set slew_row {}
-        for {set point 0} {$point < [llength $index]} {incr point} {
-          set name [join [list $pin $related $type $rf $row $point] ,]
-          if {[info exists early($name)]} {
-            lappend delay_row [format %.5f $early($name)]
-            lappend slew_row [format %.5f $slew($pin,$rf,$row,$point)]
+    set written {}
+    foreach line [lrange $lines $first $last] {
+      if {[regexp {^\s*cell_(rise|fall)\s*\(} $line -> rf]} {
+        lappend written $rf
+      }
+    }
+    foreach side {max min} {
+      set tables {}
+      foreach rf {rise fall} {
+        set delays {}
+        set slews {}
+        for {set row 0} {$row < [llength $transitions]} {incr row} {
+          set delay_row {}
+          set slew_row {}
+          for {set point 0} {$point < [llength $index]} {incr point} {
+            set name [join [list $side $pin $related $type $rf $row $point] ,]
+            if {[info exists arrival($name)]} {
+              lappend delay_row [format %.5f $arrival($name)]
+              lappend slew_row [format %.5f $slew($side,$pin,$rf,$row,$point)]
+            }
           }
+          if {[llength $delay_row] < [llength $index]} break
+          lappend delays "\"[join $delay_row ,]\""
+          lappend slews "\"[join $slew_row ,]\""
         }
-        if {[llength $delay_row] < [llength $index]} break
-        lappend delays "\"[join $delay_row ,]\""
-        lappend slews "\"[join $slew_row ,]\""
+        if {[llength $delays] < [llength $transitions]} {
+          if {$side eq "max" && $rf in $written} {
+            set tables {}
+            break
+          }
+          continue
+        }
+        if {$side eq "max" && $rf ni $written} continue
+        foreach table [list cell_$rf ${rf}_transition] rows [list $delays $slews] {
+          lappend tables "        $table\(template_transition_load\) \{" \
+            "          index_1(\"$transition_index\");" \
+            "          index_2(\"[join $index ,]\");" \
+            "          values([join $rows ", \\\n                 "]);" \
+            "        \}"
+        }
       }
-      if {[llength $delays] < [llength $transitions]} continue
-      foreach table [list cell_$rf ${rf}_transition] rows [list $delays $slews] {
-        lappend tables "        $table\(template_transition_load\) \{" \
-          "          index_1(\"$transition_index\");" \
-          "          index_2(\"[join $index ,]\");" \
-          "          values([join $rows ", \\\n                 "]);" \
-          "        \}"
+      if {$side eq "max"} {
+        if {$tables eq ""} {
+          lappend kept "$pin from $related"
+          lappend text {*}[lrange $lines $first $last]
+        } else {
+          lappend text "      timing() \{" {*}$attributes {*}$tables "      \}"
+          incr late
+        }
+      } elseif {$tables eq ""} {
+        lappend missing "$pin from $related"
+      } else {
+        lappend text "      timing() \{" "        sdf_cond : \"1'b1\";" {*}$attributes {*}$tables "      \}"
+        incr early
       }
     }
-    if {$tables eq ""} {
-      lappend missing "$pin from $related"
-      continue
-    }
-    lappend text "      timing() \{" "        sdf_cond : \"1'b1\";" {*}$attributes {*}$tables "      \}"
-    incr added
   }
   lappend text {*}[lrange $lines $previous end]
 
@@ -390,7 +423,10 @@ proc add_early_arcs {path {transitions {5 10 20 40 80 160 320}}} {
   puts -nonewline $handle [join $text \n]
   close $handle
   file rename -force $partial $path
-  puts "early arcs: $added of [llength $groups] output arcs, [llength $missing] without an early path, [expr {[clock seconds] - $started}] s"
+  puts "output arcs: [llength $groups], $late with the latest tables, $early early copies, [expr {[clock seconds] - $started}] s"
+  foreach arc $kept {
+    puts "  writer's tables kept: $arc"
+  }
   foreach arc $missing {
     puts "  no early path: $arc"
   }

@@ -38,11 +38,12 @@ timing-model-own: $(BUILD)/final.odb
 	mkdir -p $(BUILD)/model_own
 	MODEL_DB=$< MODEL_OUT=$(BUILD)/model_own $(OPENROAD) -log $(BUILD)/model_own/spef.log scripts/model_spef.tcl
 	for mode in full degraded; do \
-	  MODEL_DB=$< MODEL_SPEF=$(BUILD)/model_own/tru.spef MODEL_MODE=$$mode MODEL_SDC=$(BUILD)/model_own/tru_$$mode.sdc \
-	    $(OPENROAD) -log $(BUILD)/model_own/$$mode.sdc.log scripts/model_sdc.tcl || exit 1; \
 	  for corner in SS FF; do \
 	    MODEL_DB=$< MODEL_SPEF=$(BUILD)/model_own/tru.spef MODEL_MODE=$$mode MODEL_CORNER=$$corner \
-	    MODEL_SDC=$(BUILD)/model_own/tru_$$mode.sdc MODEL_BUILD=$(BUILD) \
+	    MODEL_SDC=$(BUILD)/model_own/tru_$${mode}_$$corner.sdc \
+	    $(OPENROAD) -log $(BUILD)/model_own/$$mode.$$corner.sdc.log scripts/model_sdc.tcl || exit 1; \
+	    MODEL_DB=$< MODEL_SPEF=$(BUILD)/model_own/tru.spef MODEL_MODE=$$mode MODEL_CORNER=$$corner \
+	    MODEL_SDC=$(BUILD)/model_own/tru_$${mode}_$$corner.sdc MODEL_BUILD=$(BUILD) \
 	    MODEL_LIB=$(BUILD)/model_own/tru_$${mode}_$$(echo $$corner | tr A-Z a-z).lib \
 	    $(OPENROAD) -log $(BUILD)/model_own/$$mode.$$corner.log scripts/timing_model.tcl || exit 1; \
 	  done; \

@@ -29,4 +29,4 @@ read_derated_parasitics $::env(MODEL_SPEF) $derates
 read_sdc $constraints
 write_timing_model -library_name tru_${mode}_[string tolower $corner] -cell_name tru $::env(MODEL_LIB)
 add_constraint_tables $::env(MODEL_LIB)
-add_early_arcs $::env(MODEL_LIB)
+add_output_arcs $::env(MODEL_LIB)

@@ -29,5 +29,5 @@ read_sdc $::env(MODEL_OUT).model.sdc
 write_timing_model -library_name mux_block_lib -cell_name mux_block $::env(MODEL_LIB)
 if {$::env(MODEL_FIX) ne "none"} {
   add_constraint_tables $::env(MODEL_LIB)
-  add_early_arcs $::env(MODEL_LIB)
+  add_output_arcs $::env(MODEL_LIB)
 }

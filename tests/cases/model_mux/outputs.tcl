@@ -34,7 +34,7 @@ puts $arcs
 # earliest arcs, read at the first transition point and at 0.72 fF
 if {$::env(MODEL_FIX) ne "none"} {
   source flow/model.tcl
-  add_early_arcs $::env(MODEL_LIB)
+  add_output_arcs $::env(MODEL_LIB)
   set_input_transition 5 [get_ports cclk]
   set_load 0.72 [get_ports core_out]
   foreach edge {rise fall} {
