@@ -187,23 +187,22 @@ Known misses
 ------------
 
 The figures of this document are those of run f8, which the head of the
-repository builds. Its sign-off passed every check of layout, timing, clocks,
-power and function. Each miss stands in ``signoff/pending`` with its figure
-and cause.
+repository builds. Its sign-off on the final database and the views of commit
+3b539d8 ended SIGNOFF PASS, and every own check passed. The size of 95,006
+cells against the statement of work's estimate of about 50,000 stands in
+``signoff/pending`` with its cause. It has no effect at integration beyond the
+block's power and outline, which are given above.
 
-======================= ==========================================================
-Miss                    Effect at integration
-======================= ==========================================================
-Timing model at SS      The arc from ``apb_psel`` and ``apb_penable`` to
-                        ``apb_pslverr`` is 5.75 ps slower in the model than in
-                        the flat netlist (the check allows 5.0 ps), which is
-                        pessimistic on a path with 1.46 ns of slack. Every other
-                        port group is within 5.0 ps at SS and FF.
-Hand-off constraints    In the full mode at FF, the worst lclk setup slack under
-at FF                   the resolved SDC is 0.59 ps below that under the
-                        project's (the check allows 0.5 ps), because the file
-                        keeps one reference register for both corners.
-======================= ==========================================================
+In the parent-level trial (``make handoff-parent``), the link outputs of the
+copy whose ports go straight to the parent's pins miss setup by 6.6 ps in the
+full mode at SS (``link_tx_eop[14]``, views of commit 3b539d8 on run f8).
+There the model's arc from ``lclk_f`` to the pin is 571.8 ps into 7.2 fF (the
+4 fF load and the parent's wire), against 570 ps that the ideal clocks at
+350 ps leave. Timed flat, the same outputs meet the block's budget of 40% of
+the link period with 28.7 ps to spare (full mode, SS). The cause of the
+difference, whether the wire or the way the trial's ideal clocks count the
+block's insertion delay, has not been traced, so the parent should keep its
+flit-layer flops close to the east edge and time these outputs flat.
 
 Views
 -----

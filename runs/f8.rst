@@ -153,7 +153,7 @@ The worst paths of the sign-off's timing:
 Own checks
 ----------
 
-The own checks ran beside the sign-off run. 11 passed and 2 failed.
+The own checks ran beside the second sign-off run. 11 passed and 2 failed.
 
 ================================ ==============================================
 Check                            Run f8
@@ -180,18 +180,66 @@ Timing models                    fail at SS in both modes: ``apb_psel`` and
 ================================ ==============================================
 
 The four-state run now passes on the final netlist, so the synthesis change of
-run p5 closes that miss.
+run p5 closes that miss. The two failures were traced and mended in the views
+alone, as the next section describes.
 
-The hand-off constraints keep each port budget's ``-reference_pin``, chosen
-with both corners loaded, while the check reads the project's SDC with one
-corner loaded, so that it picks the register nearest that corner's mean. At FF
-the two registers differ by 0.59 ps on the lclk inputs. Only the worst slack
-of a group is compared, and the other modes and corners are within 0.5 ps.
+Views of commit 3b539d8 and the third sign-off
+----------------------------------------------
 
-The timing model's combinational arc from the APB select and enable to
-``apb_pslverr`` is 5.75 ps slower at SS than the flat netlist, on a path with
-1.46 ns of slack. The fault of the sign-off reruns this check, so its failure
-also fails the faults check. Neither miss was traced further in this run.
+The model's arc from ``apb_psel`` to ``apb_pslverr`` was fast, not slow: the
+parent read 5.6 ps more slack than the flat block. Timed flat, the path runs
+through the port buffer (100 ps slew into an AND4x1) and takes 233.3 ps from
+the port at SS. The model writer's arc is a table of the load alone, 227.7 ps
+at 4.1 fF, because it times every output arc with no transition at the input
+or clock port. Behind the parent's BUFx2 (11 ps at the port) the arc is 3 to
+4 ps slower, and every clock-to-output arc read 2 to 4 ps fast at SS for the
+same reason at the clock port. ``flow/model.tcl`` now finds the latest delay
+and slew of each output arc at seven port transitions (5 to 320 ps) and each
+load point, and writes them in place of the writer's tables. The earliest go
+into the second arc, as before. The 34 arcs of ``rst_link_n``, whose paths are
+false, keep the writer's tables.
+
+The resolved constraints had been written with both corners loaded, so each
+port budget's reference register was the one whose arrival lay nearest the
+mean at both corners together. The project's SDC, read at one corner as the
+sign-off reads it, picks that corner's own register. ``flow/handoff_sdc.tcl``
+now writes one file for each mode and corner, in a session that holds that
+corner alone, and each model reads the file of its corner.
+
+The views were built again from run f8's final database at commit 3b539d8,
+and the two checks were run on them:
+
+================================ ==============================================
+Check                            Views of 3b539d8
+================================ ==============================================
+Hand-off constraints             pass, every endpoint equal in every mode and
+                                 corner (largest difference 0.00 ps)
+Timing models                    pass in both modes at SS and FF, largest
+                                 difference 2.4 ps in setup (``link_tx_sop``,
+                                 degraded, SS) and 2.5 ps in hold
+                                 (``apb_paddr``, SS)
+Fault cases of both checks       fail as they must (the cclk uncertainty 1 ps
+                                 larger, the FF model read at SS)
+================================ ==============================================
+
+The constraints check ran with ``make check-handoff`` and the model check with
+``make check-model``. A second ``make handoff`` in the clone after a change of
+commit gave a manifest equal to the committed one.
+
+The third whole ``signoff run signoff/tru.toml -j 10 --record`` on the same
+database and these views (39 minutes) ended SIGNOFF PASS, 30 checks passed and
+frozen, antenna, levels and record not applicable. The faults check passed its
+two cases, and ``rebuilt`` found the committed views equal to the built ones.
+Every figure of ``runs/signoff.csv`` is unchanged from the second run:
+
+.. code-block:: text
+
+   PASS  faults       2 of 2 items passed, 92 s
+   figures: bench_link_throughput_pct=96.2 bench_latency_cycles=12
+   bench_rate_switches=20 synth_cells=94996 die_area_um2=33804
+   core_area_um2=32998 cell_area_um2=14587 wire_length_um=8.9709e+05
+   power_mw=111.88 period_ns=1 setup_slack_ns=0.01348 hold_slack_ns=0.005361
+   SIGNOFF PASS tru: 30 passed; not applicable: frozen, antenna, levels, record
 
 Not done
 --------
@@ -200,5 +248,11 @@ Not done
   parasitics. They were left as they are, so that no stage before the new one
   had to be built again in this run.
 - Global route reached +5.9 ps of setup, short of the +10 ps aimed at.
-- ``signoff run --release`` was not run on this build, since the whole run
-  failed.
+- The parent-level session with the new views passes its pin and supply
+  checks, and its port report shows the straight-through copy's link outputs
+  6.6 ps short in the full mode at SS (``link_tx_eop[14]``, 571.8 ps arc into
+  7.2 fF against 570 ps), as it did with the earlier views. The flat block
+  meets those outputs' budget with 28.7 ps to spare. Not traced.
+- The run's stages up to the last ECO stage were built at commits e1bb778
+  and 495731d, and the sign-off of this record ran in the same clone at
+  commit 3b539d8, whose flow scripts are the same.

@@ -69,4 +69,5 @@ whole ``signoff`` run.
 Run f8's timing figures are signoff's, for the full mode at SS (setup) and FF
 (hold), its DRC figure the router's markers after the last ECO stage, and its
 area the sign-off's cell area. ``signoff.csv`` holds the figures of run f8's
-whole ``signoff`` run.
+whole ``signoff`` run, which the third run, on the views of commit 3b539d8,
+repeated.

@@ -4,7 +4,7 @@
 
 ![tru after routing and fill, run f8](runs/f8_final.png)
 
-Release 1.0 is run f7 (`runs/f7.rst`), built from a clean clone of commit ae73a0f with the model scripts of commit e27e349 and the fault list of commit 282e2db: its whole `signoff` run ended SIGNOFF PASS with 30 checks passed, and `signoff run --release` on it passed too (31 checks). Its four-state run on the final netlist failed. Run f8 (`runs/f8.rst`) then built commit e1bb778, whose synthesis keeps each synchronous reset at its own gate, and commit 495731d, which adds a last ECO stage, to GDS, the hand-off views, a whole `signoff` run and the own checks. The figures below are run f8's, which is what the head of the repository builds. Its `signoff` run passed every check of layout, timing, clocks, power and function, and failed the faults check, because the timing-model check fails on the clean build by 0.75 ps over its tolerance. The items that remain open stand in `signoff/pending` with their figures and causes.
+Release 1.0 is run f7 (`runs/f7.rst`), built from a clean clone of commit ae73a0f with the model scripts of commit e27e349 and the fault list of commit 282e2db: its whole `signoff` run ended SIGNOFF PASS with 30 checks passed, and `signoff run --release` on it passed too (31 checks). Its four-state run on the final netlist failed. Run f8 (`runs/f8.rst`) then built commit e1bb778, whose synthesis keeps each synchronous reset at its own gate, and commit 495731d, which adds a last ECO stage, to GDS. Its hand-off views were built again at commit 3b539d8, and the whole `signoff` run on that database and those views ended SIGNOFF PASS with 30 checks passed. Every own check passed on it too. The figures below are run f8's, which is what the head of the repository builds. The one item that remains open, the size, stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -31,19 +31,16 @@ Release 1.0 is run f7 (`runs/f7.rst`), built from a clean clone of commit ae73a0
 | Global route overflow | none | none | f8 |
 | DRC and LVS | no marker beyond a stock block's | the kit's DRC deck, LVS and the routing check pass, and the router leaves no marker | f8 |
 | Static IR drop | 3% per rail | 1.42% on VDD (9.93 mV), 1.38% on VSS (9.69 mV) | f8 |
-| Sign-off in every mode | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (f7); 29 passed and faults failed (f8) | f7, f8 |
+| Sign-off in every mode | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (f7, and f8 with the views of 3b539d8) | f7, f8 |
 | Release bars | `signoff run --release` passes | SIGNOFF PASS, 31 checks passed (not run on f8) | f7 |
 
 Runs are described in `runs/`. The register files have a typical view only, so every timing figure that includes them is an estimate.
 
 ## Status
 
-The RTL is unchanged since its last changes (review rows 18, 24 and 25). Synthesis maps every synchronous reset to its own gate at the D pin, which lets the four-state run pass on the final netlist (`runs/p5.rst`). The ECO stage repairs the full mode, the shift mode's hold and the full mode again, and routes again every net in a marker. A last ECO stage then reads the constraints after the parasitics, as the sign-off does, puts a delay cell ahead of each shift-mode hold endpoint that is still short, and sizes up each clock leaf driver near the sign-off's slew limit (`runs/f8.rst`).
+The RTL is unchanged since its last changes (review rows 18, 24 and 25). Synthesis maps every synchronous reset to its own gate at the D pin, which lets the four-state run pass on the final netlist (`runs/p5.rst`). The ECO stage repairs the full mode, the shift mode's hold and the full mode again, and routes again every net in a marker. A last ECO stage then reads the constraints after the parasitics, as the sign-off does, puts a delay cell ahead of each shift-mode hold endpoint that is still short, and sizes up each clock leaf driver near the sign-off's slew limit (`runs/f8.rst`). The timing models' output arcs are tables of the port transition and the load, and the resolved constraints are written in one file for each mode and corner, each with that corner alone loaded.
 
-Open, with their causes (each stands in `signoff/pending` with its figure):
-
-- The timing-model check fails at SS in both functional modes on run f8: the model's arc from `apb_psel` and `apb_penable` to `apb_pslverr` is 5.75 ps slower than the flat netlist (tolerance 5.0 ps) on a path with 1.46 ns of slack. The sign-off's timing-model fault reruns that check, so the faults check fails too.
-- The hand-off constraints check fails in the full mode at FF on run f8: the worst lclk setup slack is 0.59 ps off the project's SDC (tolerance 0.5 ps). The resolved file keeps one reference register for both corners, chosen with both loaded, while the project's SDC read at one corner picks the register nearest that corner's mean.
+Open, with its cause (it stands in `signoff/pending` with its figure):
 
 - The size is 95,006 cells in synthesis against the statement of work's estimate of about 50,000. The kit has no flip-flop with an enable, so each enabled flop costs a multiplexer, and one step of `HDR_LANES` moves the total by about 10%. `HDR_LANES` stays 2, which gives the two TLPs a cycle that the requirements name. Clock gating in synthesis is not part of this release.
 
@@ -53,6 +50,7 @@ Known weaknesses, not on the pending list:
 - `scan_out` is unknown after reset outside test mode on the netlist, since 13 of the 16 chains end on registers without reset. The interface leaves it undefined there, and the four-state run counts it only in test mode.
 - The ECO rounds before the last stage still read the constraints before the parasitics, so their port budgets count from a reference register about 20 ps away from the sign-off's at FF. The last stage and its reports read them in the sign-off's order.
 - Setup at global route is +5.9 ps in run f8, short of the +10 ps aimed at, and the ECO brings it to +13.5 ps.
+- In the parent-level trial, the link outputs of the copy whose ports go straight to the parent's pins miss setup by 6.6 ps in the full mode at SS, while the flat block meets their budget with 28.7 ps to spare. The cause is not traced (Integration notes, Known misses).
 
 ## Building and testing
 
