@@ -209,7 +209,7 @@ Views
 
 ``make handoff`` builds the views from the final database into
 ``build/tru/handoff/``. A clone holds no database, so in a clone the target
-first runs ``make final``, which takes two to three hours and up to 37 GB. A
+first runs ``make final``, which takes about three and a half hours and up to 43 GB. A
 clone alone gives the committed abstract, timing models and resolved
 constraints, and the link-side ports and shift-mode hold can be timed on the
 netlist and SPEF only after ``make handoff``. ``make views`` copies the abstract, the timing models

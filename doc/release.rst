@@ -1,19 +1,21 @@
-Release 1.0 of the transaction rescue unit
+Release 1.1 of the transaction rescue unit
 ==========================================
 
-Release 1.0 is the hard block ``tru`` in ASAP7, built by ``make signoff`` in
-run f7 from commit ae73a0f, with the model scripts of commit e27e349 and the
-fault list of commit 282e2db. Its whole ``signoff`` run ended SIGNOFF PASS, 30
-checks passed. The figures below that name run f6 were measured again in run
-f7 with the same values (``runs/f7.rst``).
+Release 1.1 is the hard block ``tru`` in ASAP7 of run f8 (``runs/f8.rst``).
+Its layout was built by the flow of commit 495731d, whose stages are those of
+commit 3b539d8, and its hand-off views by commit 3b539d8. The whole
+``signoff`` run on that database and those views ended SIGNOFF PASS with 30
+checks passed, and ``signoff run --release`` on the same build passed with 31
+checks. Every own check passed.
 
-A later ``signoff run --release`` on the same build and views passed too, with
-31 checks. The head of the repository builds run f8 (``runs/f8.rst``), whose
-synthesis keeps each synchronous reset at its own gate and whose last ECO stage
-mends shift-mode output hold and one clock leaf's slew. Run f8 passes the
-four-state run on the final netlist, which release 1.0 fails, but its own
-timing-model and hand-off constraint checks miss their tolerances by 0.75 ps
-and 0.09 ps, and the sign-off's faults check fails with the first.
+Release 1.0 was run f7 (``runs/f7.rst``). Its sign-off and release run passed
+too, but its four-state run failed on the final netlist. Release 1.1 keeps
+the RTL of 1.0. Its synthesis maps each synchronous reset to its own gate at
+the D pin, which makes every output and status bit known after reset on the
+final netlist, and a last ECO stage mends shift-mode output hold and one clock
+leaf's slew. The timing models' output arcs are tables of the port transition
+and the load, and the resolved constraints come in one file for each mode and
+corner.
 
 Contents
 --------
@@ -39,50 +41,62 @@ Integration notes                  Integration notes (``doc/integration.rst``)
 Figures
 -------
 
-The figures are those of run f6 (``runs/f6.rst``), from ``signoff`` on the
-extracted parasitics and from the project's own checks.
+The figures are those of run f8, from ``signoff`` on the extracted parasitics
+and from the project's own checks.
 
 =============================================== =================================
-Target                                          Run f6
+Target                                          Run f8
 =============================================== =================================
-Setup and hold, every mode and corner           met
+Setup, SS (limit 0 ps)                          +13.5 ps full, +20.2 ps degraded
+Hold, FF (limit 0 ps)                           +11.4 ps, shift-mode output hold
+                                                +5.4 ps
 Slew, capacitance and fanout                    met in every mode and corner
-Insertion at SS (limit 350 ps)                  cclk 325.2 ps, lclk 290.6 ps full
-                                                and 291.0 ps degraded
-lclk mode match (limit 25 ps)                   0.4 ps
-Skew per domain (limit 80 ps)                   cclk 34.1 ps, lclk 43.8 ps,
-                                                pclk 7.3 ps
+Insertion at SS (limit 350 ps)                  cclk 319.1 ps, lclk 296.9 ps full
+                                                and 297.5 ps degraded
+lclk mode match (limit 25 ps)                   0.6 ps
+Skew per domain (limit 80 ps)                   cclk 37.8 ps, lclk 34.7 ps,
+                                                pclk 8.4 ps
 Link throughput (at least 95%)                  96.2%
 Latency (at most 14 cycles)                     12 cycles
 Rate switches on the RTL and the final netlist  20 without loss, duplication or
                                                 reordering
-Cells in synthesis                              94,107
+Four-state power-up, RTL and final netlist      every output and status bit known
+Cells in synthesis                              95,006
 Die                                             150.120 x 225.180 um
-Utilization, final without fill                 52.5%
+Utilization, final without fill                 52.7%
 SLVT share (at most 32%)                        0%
-DRC, LVS and routing                            pass
-Router markers                                  none (run f7)
-Static IR drop (at most 3%)                     1.42% on VDD (9.93 mV), 1.39% on VSS
-Power                                           111.8 mW
+DRC, LVS and routing                            pass, no router marker
+Static IR drop (at most 3%)                     1.42% on VDD (9.93 mV), 1.38% on VSS
+Power                                           111.9 mW
+Timing models against the flat block            within 2.4 ps in setup and 2.5 ps
+(limit 5 ps)                                    in hold
+Resolved constraints against the mode files     every endpoint equal
+(limit 0.5 ps)
 =============================================== =================================
 
 Known misses
 ------------
 
-Each stands in ``signoff/pending`` with its figure and cause.
-
-- The four-state run fails on the final netlist (``core_cpl_valid`` unknown
-  after reset), while the sign-off's gate simulation passes.
-- Size: 94,107 cells against the statement of work's estimate of about 50,000.
+- Size: 95,006 cells against the statement of work's estimate of about
+  50,000. It stands in ``signoff/pending`` with its cause.
 - Two surviving mutants, which no test within the interface specification can
   reach.
+- In the parent-level trial, the link outputs of the copy whose ports go
+  straight to the parent's pins miss setup by 6.6 ps in the full mode at SS,
+  while the flat block meets their budget with 28.7 ps to spare. The cause has
+  not been traced (Integration notes, Known misses).
 
 Rebuilding
 ----------
 
 The release rebuilds from a clean clone with the tools of the ``chip`` machine
-image. ``make final`` builds the database and GDS in about two and a half
-hours, most of it in detailed routing (one route needs up to 37 GB), and
-``make signoff`` adds the hand-off views, the whole ``signoff`` run and the
-project's own checks. Every stage is redone when the content of its inputs
-changes.
+image. ``make final`` builds the database and GDS in about three and a half
+hours, most of it in detailed routing and the ECO (one route needs up to
+43 GB), and ``make signoff`` adds the hand-off views, the whole ``signoff`` run
+and the project's own checks. Every stage is redone when the content of its
+inputs changes.
+
+Run f9 is that rebuild: a clean clone of commit 3b539d8 with an empty build
+folder. Its databases were byte-identical to run f8's through detailed routing
+and the first ECO round, which were the stages it had reached when this text
+was written.

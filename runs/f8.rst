@@ -241,6 +241,11 @@ Every figure of ``runs/signoff.csv`` is unchanged from the second run:
    power_mw=111.88 period_ns=1 setup_slack_ns=0.01348 hold_slack_ns=0.005361
    SIGNOFF PASS tru: 30 passed; not applicable: frozen, antenna, levels, record
 
+``signoff run signoff/tru.toml -j 8 --release`` then ran on the same build
+and views (35 minutes) and ended SIGNOFF PASS, 31 checks passed (record
+among them) and frozen, antenna and levels not applicable. Run f8 with these
+views is release 1.1.
+
 Not done
 --------
 
@@ -254,5 +259,6 @@ Not done
   7.2 fF against 570 ps), as it did with the earlier views. The flat block
   meets those outputs' budget with 28.7 ps to spare. Not traced.
 - The run's stages up to the last ECO stage were built at commits e1bb778
-  and 495731d, and the sign-off of this record ran in the same clone at
-  commit 3b539d8, whose flow scripts are the same.
+  and 495731d, and the sign-off and release runs of this record ran in the
+  same clone at commit 3b539d8, whose flow scripts are the same. Run f9
+  rebuilds that commit from a clean clone (``runs/f9.rst``).

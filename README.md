@@ -4,7 +4,7 @@
 
 ![tru after routing and fill, run f8](runs/f8_final.png)
 
-Release 1.0 is run f7 (`runs/f7.rst`), built from a clean clone of commit ae73a0f with the model scripts of commit e27e349 and the fault list of commit 282e2db: its whole `signoff` run ended SIGNOFF PASS with 30 checks passed, and `signoff run --release` on it passed too (31 checks). Its four-state run on the final netlist failed. Run f8 (`runs/f8.rst`) then built commit e1bb778, whose synthesis keeps each synchronous reset at its own gate, and commit 495731d, which adds a last ECO stage, to GDS. Its hand-off views were built again at commit 3b539d8, and the whole `signoff` run on that database and those views ended SIGNOFF PASS with 30 checks passed. Every own check passed on it too. The figures below are run f8's, which is what the head of the repository builds. The one item that remains open, the size, stands in `signoff/pending` with its figure and cause.
+Release 1.1 is run f8 (`runs/f8.rst`, release notes in `doc/release.rst`). Its layout was built from a clean clone of commit e1bb778, whose synthesis keeps each synchronous reset at its own gate, with the last ECO stage of commit 495731d, and its hand-off views by commit 3b539d8. The flow's stages are the same at all three commits. The whole `signoff` run on that database and those views ended SIGNOFF PASS with 30 checks passed, `signoff run --release` on them passed with 31, and every own check passed. Release 1.0 was run f7 (`runs/f7.rst`), whose four-state run failed on the final netlist. The figures below are run f8's, which is what the head of the repository builds. The one item that remains open, the size, stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -32,7 +32,7 @@ Release 1.0 is run f7 (`runs/f7.rst`), built from a clean clone of commit ae73a0
 | DRC and LVS | no marker beyond a stock block's | the kit's DRC deck, LVS and the routing check pass, and the router leaves no marker | f8 |
 | Static IR drop | 3% per rail | 1.42% on VDD (9.93 mV), 1.38% on VSS (9.69 mV) | f8 |
 | Sign-off in every mode | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (f7, and f8 with the views of 3b539d8) | f7, f8 |
-| Release bars | `signoff run --release` passes | SIGNOFF PASS, 31 checks passed (not run on f8) | f7 |
+| Release bars | `signoff run --release` passes | SIGNOFF PASS, 31 checks passed (f7, and f8 with the views of 3b539d8) | f7, f8 |
 
 Runs are described in `runs/`. The register files have a typical view only, so every timing figure that includes them is an estimate.
 
