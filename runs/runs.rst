@@ -38,6 +38,8 @@ p5    2350273      detailed placement +3.3      0         -7.6     n/a       n/a
 f8    e1bb778,     GDS and signoff    +13.5     0         +11.4    0         0     14,587     ``f8.rst``
       last ECO
       495731d
+f9    3b539d8      clean-clone                                                                ``f9.rst``
+                   rebuild of f8
 ===== ============ ================== ========= ========= ======== ========= ===== ========== ===================
 
 Run f1's timing figures are signoff's, on extracted parasitics, for the full
