@@ -85,10 +85,11 @@ every clock leaf with a register pin over 65 ps at SS. Its changes:
 Endpoint or net             Cell              Result
 =========================== ================= ==================================
 ``apb_prdata[0]``           HB1xp67           hold -4.1 to +7.6 ps
-``apb_prdata[9]``, ``[10]``,  HB1xp67 each    hold -2.1 to +0.9 ps before, +10.1
-``[11]``, ``[1]``, ``[3]``,                   to +12.5 ps after
-``[12]``, ``[7]``, ``[6]``,
-``[4]``, ``[5]``
+``apb_prdata[9]``,          HB1xp67 each      hold -2.1 to +0.9 ps before, +10.1
+``[10]``, ``[11]``,                           to +12.5 ps after
+``[1]``, ``[3]``, ``[12]``,
+``[7]``, ``[6]``, ``[4]``,
+``[5]``
 ``clknet_leaf_31_clk_core`` BUFx8 to BUFx12   slew at SS 72.4 to 62.4 ps
 =========================== ================= ==================================
 

@@ -33,7 +33,8 @@ f5    371cd4f      detailed route     +11.1     0         +10.6    0         0  
 f6    e7e56d5      GDS and signoff    +17.9     0         +9.6     0         215   14,243     ``f6.rst``
       ECO 00d6ee8
 f7    ae73a0f,     GDS and signoff    +17.8     0         +9.6     0         0     14,510     ``f7.rst``
-      models e27e349
+      models
+      e27e349
 p5    2350273      detailed placement +3.3      0         -7.6     n/a       n/a   14,320     ``p5.rst``
 f8    e1bb778,     GDS and signoff    +13.5     0         +11.4    0         0     14,587     ``f8.rst``
       last ECO
