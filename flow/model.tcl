@@ -59,9 +59,17 @@ proc read_derated_parasitics {path derates} {
 # parasitics with the resistances scaled
 # Wire delay follows resistance, so a net derate becomes a SPEF whose *RES
 # values are scaled.
+# A copy is kept with the SHA-256 of its source and made again when that
+# changes, since the source keeps its name from one database to the next.
 proc derated_parasitics {path factor copy} {
-  if {[file exists $copy]} {
-    return $copy
+  set source [lindex [exec sha256sum $path] 0]
+  if {[file exists $copy] && [file exists $copy.source]} {
+    set handle [open $copy.source]
+    set kept [string trim [read $handle]]
+    close $handle
+    if {$kept eq $source} {
+      return $copy
+    }
   }
   file mkdir [file dirname $copy]
   set input [open $path]
@@ -79,6 +87,9 @@ proc derated_parasitics {path factor copy} {
   close $input
   close $output
   file rename -force $partial $copy
+  set handle [open $copy.source w]
+  puts $handle $source
+  close $handle
   return $copy
 }
 
