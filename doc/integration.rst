@@ -187,8 +187,9 @@ Known misses
 ------------
 
 The figures of this document are those of run f8, which the head of the
-repository builds. Its sign-off on the final database and the views of commit
-3b539d8 ended SIGNOFF PASS, and every own check passed. The size of 95,006
+repository builds. Run f9 rebuilt the same database from a clean clone, and
+its release run with the views of commit 951e867 ended SIGNOFF PASS, and every
+own check passed. The size of 95,006
 cells against the statement of work's estimate of about 50,000 stands in
 ``signoff/pending`` with its cause. It has no effect at integration beyond the
 block's power and outline, which are given above.
@@ -209,7 +210,7 @@ Views
 
 ``make handoff`` builds the views from the final database into
 ``build/tru/handoff/``. A clone holds no database, so in a clone the target
-first runs ``make final``, which takes about three and a half hours and up to 43 GB. A
+first runs ``make final``, which takes about four hours and up to 43 GB. A
 clone alone gives the committed abstract, timing models and resolved
 constraints, and the link-side ports and shift-mode hold can be timed on the
 netlist and SPEF only after ``make handoff``. ``make views`` copies the abstract, the timing models

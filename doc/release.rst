@@ -1,12 +1,11 @@
 Release 1.1 of the transaction rescue unit
 ==========================================
 
-Release 1.1 is the hard block ``tru`` in ASAP7 of run f8 (``runs/f8.rst``).
-Its layout was built by the flow of commit 495731d, whose stages are those of
-commit 3b539d8, and its hand-off views by commit 3b539d8. The whole
-``signoff`` run on that database and those views ended SIGNOFF PASS with 30
-checks passed, and ``signoff run --release`` on the same build passed with 31
-checks. Every own check passed.
+Release 1.1 is the hard block ``tru`` in ASAP7 of run f9 (``runs/f9.rst``),
+built from a clean clone of commit 3b539d8 with an empty build folder, with
+the hand-off views of commit 951e867. Its databases equal those of run f8
+(``runs/f8.rst``) byte for byte. ``signoff run signoff/tru.toml --release`` on
+it ended SIGNOFF PASS with 31 checks passed, and every own check passed.
 
 Release 1.0 was run f7 (``runs/f7.rst``). Its sign-off and release run passed
 too, but its four-state run failed on the final netlist. Release 1.1 keeps
@@ -42,7 +41,8 @@ Figures
 -------
 
 The figures are those of run f8, from ``signoff`` on the extracted parasitics
-and from the project's own checks.
+and from the project's own checks, and run f9 gave the same on the same
+database.
 
 =============================================== =================================
 Target                                          Run f8
@@ -90,13 +90,11 @@ Rebuilding
 ----------
 
 The release rebuilds from a clean clone with the tools of the ``chip`` machine
-image. ``make final`` builds the database and GDS in about three and a half
+image. ``make final`` builds the database and GDS in about four
 hours, most of it in detailed routing and the ECO (one route needs up to
 43 GB), and ``make signoff`` adds the hand-off views, the whole ``signoff`` run
 and the project's own checks. Every stage is redone when the content of its
 inputs changes.
 
-Run f9 is that rebuild: a clean clone of commit 3b539d8 with an empty build
-folder. Its databases were byte-identical to run f8's through detailed routing
-and the first ECO round, which were the stages it had reached when this text
-was written.
+Run f9 is that rebuild. It took 4 hours 11 minutes to GDS, and 43 minutes
+more for the views, made one after another.

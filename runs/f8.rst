@@ -244,8 +244,14 @@ Every figure of ``runs/signoff.csv`` is unchanged from the second run:
 
 ``signoff run signoff/tru.toml -j 8 --release`` then ran on the same build
 and views (35 minutes) and ended SIGNOFF PASS, 31 checks passed (record
-among them) and frozen, antenna and levels not applicable. Run f8 with these
-views is release 1.1.
+among them) and frozen, antenna and levels not applicable.
+
+Run f9 later showed that this clone's timing models had been written from
+derated copies of the SPEF made before the last ECO stage, which the model
+sessions kept because the file name had not changed (``runs/f9.rst``). The
+model check and the ``rebuilt`` comparison of this record therefore judged
+models without that stage's parasitics. Commit 951e867 mends the cache, and
+release 1.1 is run f9.
 
 Not done
 --------

@@ -39,8 +39,9 @@ p5    2350273      detailed placement +3.3      0         -7.6     n/a       n/a
 f8    e1bb778,     GDS and signoff    +13.5     0         +11.4    0         0     14,587     ``f8.rst``
       last ECO
       495731d
-f9    3b539d8      clean-clone                                                                ``f9.rst``
-                   rebuild of f8
+f9    3b539d8,     GDS and release    +13.5     0         +11.4    0         0     14,587     ``f9.rst``
+      views
+      951e867
 ===== ============ ================== ========= ========= ======== ========= ===== ========== ===================
 
 Run f1's timing figures are signoff's, on extracted parasitics, for the full
@@ -74,3 +75,6 @@ Run f8's timing figures are signoff's, for the full mode at SS (setup) and FF
 area the sign-off's cell area. ``signoff.csv`` holds the figures of run f8's
 whole ``signoff`` run, which the third run, on the views of commit 3b539d8,
 repeated.
+
+Run f9 rebuilt run f8's databases byte for byte from a clean clone, and its
+figures are those of its release run, equal to run f8's.

@@ -4,7 +4,7 @@
 
 ![tru after routing and fill, run f8](runs/f8_final.png)
 
-Release 1.1 is run f8 (`runs/f8.rst`, release notes in `doc/release.rst`). Its layout was built from a clean clone of commit e1bb778, whose synthesis keeps each synchronous reset at its own gate, with the last ECO stage of commit 495731d, and its hand-off views by commit 3b539d8. The flow's stages are the same at all three commits. The whole `signoff` run on that database and those views ended SIGNOFF PASS with 30 checks passed, `signoff run --release` on them passed with 31, and every own check passed. Release 1.0 was run f7 (`runs/f7.rst`), whose four-state run failed on the final netlist. The figures below are run f8's, which is what the head of the repository builds. The one item that remains open, the size, stands in `signoff/pending` with its figure and cause.
+Release 1.1 is run f9 (`runs/f9.rst`, release notes in `doc/release.rst`): a clean clone of commit 3b539d8 built with an empty build folder to GDS, whose databases equal those of run f8 (`runs/f8.rst`) byte for byte, with the hand-off views of commit 951e867. `signoff run --release` on it ended SIGNOFF PASS with 31 checks passed, and every own check passed. Release 1.0 was run f7 (`runs/f7.rst`), whose four-state run failed on the final netlist. The figures below are run f8's, measured again in run f9 on the same database, and are what the head of the repository builds. The one item that remains open, the size, stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -31,8 +31,8 @@ Release 1.1 is run f8 (`runs/f8.rst`, release notes in `doc/release.rst`). Its l
 | Global route overflow | none | none | f8 |
 | DRC and LVS | no marker beyond a stock block's | the kit's DRC deck, LVS and the routing check pass, and the router leaves no marker | f8 |
 | Static IR drop | 3% per rail | 1.42% on VDD (9.93 mV), 1.38% on VSS (9.69 mV) | f8 |
-| Sign-off in every mode | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (f7, and f8 with the views of 3b539d8) | f7, f8 |
-| Release bars | `signoff run --release` passes | SIGNOFF PASS, 31 checks passed (f7, and f8 with the views of 3b539d8) | f7, f8 |
+| Sign-off in every mode | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (f7, f8) | f7, f8 |
+| Release bars | `signoff run --release` passes | SIGNOFF PASS, 31 checks passed (f7, f9) | f7, f9 |
 
 Runs are described in `runs/`. The register files have a typical view only, so every timing figure that includes them is an estimate.
 
