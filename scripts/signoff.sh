@@ -33,20 +33,28 @@ if [ $flow_status -ne 0 ]; then
   exit 1
 fi
 
-# hand-off views, which the sign-off compares with the committed ones
-make handoff BUILD=$build >"$out/handoff.log" 2>&1
+# hand-off views, which the sign-off compares with the committed ones; each
+# timing model is a session of its own, so four run side by side
+make -j 4 handoff BUILD=$build >"$out/handoff.log" 2>&1
 record handoff $?
 
-# the sign-off command, then the own checks of what it does not measure
-# SIGNOFF_ARGS=--record renews runs/signoff.csv, which is then committed
-signoff run signoff/tru.toml -j 8 ${SIGNOFF_ARGS:-} >"$out/signoff.log" 2>&1
-record signoff $?
-tail -n 60 "$out/signoff.log"
+# the sign-off command, and beside it the own checks of what it does not
+# measure (they only read the build). SIGNOFF_ARGS=--record renews
+# runs/signoff.csv, which is then committed; --release applies the release bars
+rm -f "$out/signoff.status"
+(signoff run signoff/tru.toml -j 8 ${SIGNOFF_ARGS:-} >"$out/signoff.log" 2>&1
+ echo $? >"$out/signoff.status") &
+signoff_pid=$!
 
 for target in check-floorplan-final check-clocks check-clocks-final scan-shift four-state four-state-netlist lclk-mux lclk-mux-routed bench-netlist check-abstract check-handoff check-model handoff-parent; do
   make $target BUILD=$build >"$out/$target.log" 2>&1
   record $target $?
 done
+
+wait $signoff_pid
+# a missing status file means the run did not end: that is a failure
+record signoff "$(cat "$out/signoff.status" 2>/dev/null || echo 1)"
+tail -n 60 "$out/signoff.log"
 
 [ -n "$failures" ] && echo "signoff: failed:$failures"
 echo "signoff: $passed passed, $failed failed"
