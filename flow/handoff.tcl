@@ -44,4 +44,8 @@ foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $handoff/tru_ss.spef
+# The writer puts the time of writing in the header. A fixed text stands in its
+# place, so that a rebuild of the same database gives the same file and the
+# same SHA-256 in the manifest.
+exec sed -i {1,10s/^\*DATE .*/*DATE "left out, so that a rebuild gives the same file"/} $handoff/tru_ss.spef
 file copy -force $handoff/tru_ss.spef $handoff/tru_ff.spef

@@ -24,3 +24,19 @@ GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=tru \
   -rd layer_map= \
   -r $FLOW_HOME/util/def2stream.py
 test -s $build/final.gds
+
+# The writer stamps the library and each cell with the time of writing. The
+# layout is written once more without the stamps, so that a rebuild of the same
+# database gives the same file and the same SHA-256 in the manifest.
+$python - "$build/final.gds" <<'EOF'
+import sys
+import klayout.db as db
+layout = db.Layout()
+layout.read(sys.argv[1])
+options = db.SaveLayoutOptions()
+options.format = "GDS2"
+options.gds2_write_timestamps = False
+layout.write(sys.argv[1] + ".new", options)
+EOF
+mv $build/final.gds.new $build/final.gds
+test -s $build/final.gds

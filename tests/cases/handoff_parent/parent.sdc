@@ -76,6 +76,11 @@ set_load 4 [get_ports {scan_out* port1_q*}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports -filter "direction == input" {*core_* *link_* *tap_* *apb_* scan_* rate_sel rst_* test_mode}]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
+# The timing models hold the block's derates already (Integration notes,
+# Timing models), so the block instances are not derated again: derated twice,
+# the link outputs of the straight-through copy read 35 ps short at SS.
+set_timing_derate -early 1.0 -cell_delay [get_cells {u_port0 u_port1}]
+set_timing_derate -late 1.0 -cell_delay [get_cells {u_port0 u_port1}]
 
 # asynchronous and static inputs
 # The integration notes give these no budget, so they are cut here and the
