@@ -349,3 +349,13 @@ are written.
      - The notes say so, and the parent netlist leaves VDD and VSS out of
        the instance and joins them by global connection.
      - the parent session
+   * - 30
+     - The trial's constraints derated every cell, the block's instances
+       too, although the models hold the block's derates. The straight-through
+       copy's link outputs read 6.6 ps short at SS, against 28.7 ps to spare
+       when the block is timed flat.
+     - medium
+     - The trial sets the block instances' cell derate to 1.0, and the
+       Timing models part of the notes gives the two commands. The same
+       outputs now meet their budget with 36.4 ps (views of run f9).
+     - the parent session

@@ -194,16 +194,11 @@ cells against the statement of work's estimate of about 50,000 stands in
 ``signoff/pending`` with its cause. It has no effect at integration beyond the
 block's power and outline, which are given above.
 
-In the parent-level trial (``make handoff-parent``), the link outputs of the
-copy whose ports go straight to the parent's pins miss setup by 6.6 ps in the
-full mode at SS (``link_tx_eop[14]``, views of commit 3b539d8 on run f8).
-There the model's arc from ``lclk_f`` to the pin is 571.8 ps into 7.2 fF (the
-4 fF load and the parent's wire), against 570 ps that the ideal clocks at
-350 ps leave. Timed flat, the same outputs meet the block's budget of 40% of
-the link period with 28.7 ps to spare (full mode, SS). The cause of the
-difference, whether the wire or the way the trial's ideal clocks count the
-block's insertion delay, has not been traced, so the parent should keep its
-flit-layer flops close to the east edge and time these outputs flat.
+In the parent-level trial (``make handoff-parent``), the parent's own paths
+from its unbuffered input pins to its flops (``p1_link_up`` to
+``link_up_reg``, 487 ps of wire) miss setup by up to 40.2 ps in the full mode
+at SS. They hold no path of the block: the trial places and times the parent
+without repairing its own logic.
 
 Views
 -----
@@ -299,7 +294,16 @@ The model writer leaves out set_timing_derate, so the 5% derates (10% on the
 register file) are read as scaled copies of the Liberty delay tables and of the
 SPEF resistances, late ones for the latest and early ones for the earliest
 paths. The arcs therefore hold the derates, and the chip must not derate the
-block's instance again. lclk is a generated clock inside the block, which would
+block's instance again. A chip whose constraints derate every cell sets the
+block's instances back to 1.0, as the parent-level trial does::
+
+    set_timing_derate -early 1.0 -cell_delay [get_cells {u_port0 u_port1}]
+    set_timing_derate -late 1.0 -cell_delay [get_cells {u_port0 u_port1}]
+
+Derated twice, the clock-to-output arcs of the link outputs read 5% (about
+27 ps) late at SS, and the trial's straight-through copy missed its link
+output budget by 6.6 ps where it meets it with 36.4 ps once derated once
+(views of run f9, trial at commit 75999e6). lclk is a generated clock inside the block, which would
 get no arcs, so the model session times the selected source (``lclk_f`` or
 ``lclk_d``) through the mux in its place. The link-side arcs are related to that
 port, and its insertion delay includes the mux. Timed flat, the block credits
