@@ -1,4 +1,9 @@
-read_db $::env(BUILD)/cts.odb
+# The clock-tree database by default; FAULT_SOURCE and FAULT_DB name another
+# database and the output, which the sign-off's fault entry points at the final
+# database itself.
+set source [expr {[info exists ::env(FAULT_SOURCE)] ? $::env(FAULT_SOURCE) : "$::env(BUILD)/cts.odb"}]
+set output [expr {[info exists ::env(FAULT_DB)] ? $::env(FAULT_DB) : "$::env(BUILD)/clock_fault.odb"}]
+read_db $source
 set block [ord::get_db_block]
 
 # leaf buffers of the cclk tree
@@ -38,4 +43,4 @@ if {$chosen eq ""} {
 set slow [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
 puts "[$chosen getName]: [[$chosen getMaster] getName] to [$slow getName], [expr {$most - 1}] sinks"
 $chosen swapMaster $slow
-write_db $::env(BUILD)/clock_fault.odb
+write_db $output

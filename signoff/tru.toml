@@ -218,3 +218,50 @@ build = "cp build/tru/handoff/tru_full_ff.lib build/tru/handoff/tru_full_ss.lib"
 command = "make check-model"
 says = "FAIL model full SS: the model is characterized at 0.77 V"
 needs = ["build/tru/final.odb", "build/tru/handoff/tru_ss.spef", "build/tru/handoff/tru_full_ss.lib", "build/tru/handoff/tru_full_ff.lib", "build/tru/handoff/tru_degraded_ss.lib", "build/tru/handoff/tru_degraded_ff.lib"]
+
+# The fullest cclk leaf buffer of the final database becomes a delay cell,
+# which puts about 250 ps on its 30 registers: the clock check on the
+# extraction must find the cclk skew over its limit.
+[[fault]]
+name = "clock_leaf_delay_cell"
+build = "PLATFORM_DIR=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7 BUILD=build/tru FAULT_SOURCE=build/tru/final.odb FAULT_DB=build/tru/final.odb openroad -threads 4 -no_init -exit scripts/fault_clocks.tcl"
+command = "PLATFORM_DIR=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7 CHECK_DB=build/tru/final.odb CHECK_SPEF=build/tru/eco_hold.spef openroad -threads 4 -no_init -exit scripts/check_clocks.tcl"
+says = "FAIL skew_cclk"
+needs = ["build/tru/final.odb", "build/tru/eco_hold.spef"]
+
+# Two cells in five of the final database are put on their SLVT twins: the
+# clock check must find the SLVT share over 32%.
+[[fault]]
+name = "slvt_share_exceeded"
+build = "PLATFORM_DIR=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7 FAULT_SOURCE=build/tru/final.odb FAULT_DB=build/tru/final.odb openroad -threads 4 -no_init -exit scripts/fault_slvt.tcl"
+command = "PLATFORM_DIR=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7 CHECK_DB=build/tru/final.odb CHECK_SPEF=build/tru/eco_hold.spef openroad -threads 4 -no_init -exit scripts/check_clocks.tcl"
+says = "FAIL slvt_share"
+needs = ["build/tru/final.odb", "build/tru/eco_hold.spef"]
+
+# In the final database the SI pin in the middle of chain 3 is moved onto
+# chain 4, as a stitch that crossed chains would leave it: the scan shift
+# simulation must find chain 3 alone broken.
+[[fault]]
+name = "scan_chains_crossed"
+build = "PLATFORM_DIR=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7 BUILD=build/tests/scan_fault VT_LIST='RVT LVT' SCAN_DB=build/tru/final.odb SCAN_OUT=build/tests/scan_fault BREAK_CHAIN=3 BREAK_DB=build/tru/final.odb openroad -threads 4 -no_init -exit tests/scan_shift/netlist.tcl"
+command = "tests/scan_shift/run.sh build/tru/final.odb build/tests/scan_shift"
+says = "FAIL chain 3: scan_out[3] differs"
+needs = ["build/tru/final.odb"]
+
+# The hold buffer's posted write count loses its reset, the fault of review
+# row 24's time: the four-state power-up run must find outputs unknown after
+# the reset sequence.
+[[fault]]
+name = "write_count_not_reset"
+build = "sed -i \"s/^      p_write_count <= '0;$//\" rtl/tru_hold_buffer.sv && ! grep -q \"p_write_count <= '0;\" rtl/tru_hold_buffer.sv"
+command = "tests/four_state/run.sh build/tests/four_state"
+says = "FAIL apb_prdata unknown"
+
+# The full-rate gate of the link clock switch no longer waits for the
+# degraded side to stop: the lclk mux testbench must find a pulse under
+# 500 ps at the mux output.
+[[fault]]
+name = "lclk_switch_without_handshake"
+build = "sed -i 's/enable_full <= want_full & ~release_full & ~degraded_ack_full;/enable_full <= want_full \\& ~release_full;/' rtl/tru_clocks.sv && grep -q 'enable_full <= want_full & ~release_full;' rtl/tru_clocks.sv"
+command = "bash tests/lclk_mux/run.sh"
+says = "pulse of 50 ps at clk_link"

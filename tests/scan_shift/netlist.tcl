@@ -63,6 +63,12 @@ if {[info exists ::env(BREAK_CHAIN)]} {
   $si disconnect
   $si connect [[$source findITerm QN] getNet]
   puts "chain $broken broken: SI of [$victim getName] moved to QN of [$source getName]"
+  # The broken database itself, for the sign-off's fault entry, which plants
+  # it in place of the final database and runs the shift on it.
+  if {[info exists ::env(BREAK_DB)]} {
+    write_db $::env(BREAK_DB)
+    exit
+  }
 }
 
 # chain lengths and polarity
