@@ -253,7 +253,7 @@ needs = ["build/tru/final.odb"]
 # the reset sequence.
 [[fault]]
 name = "write_count_not_reset"
-build = "sed -i \"s/^      p_write_count <= '0;$//\" rtl/tru_hold_buffer.sv && ! grep -q \"p_write_count <= '0;\" rtl/tru_hold_buffer.sv"
+build = "sed -i \"s/^      p_write_count <= '0;$//\" rtl/tru_hold_buffer.sv && ! grep -q \"^      p_write_count <= '0;\" rtl/tru_hold_buffer.sv"
 command = "tests/four_state/run.sh build/tests/four_state"
 says = "FAIL apb_prdata unknown"
 
