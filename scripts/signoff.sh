@@ -41,6 +41,7 @@ record handoff $?
 # the sign-off command, and beside it the own checks of what it does not
 # measure (they only read the build). SIGNOFF_ARGS=--record renews
 # runs/signoff.csv, which is then committed; --release applies the release bars
+# (the command refuses the two together)
 rm -f "$out/signoff.status"
 (signoff run signoff/tru.toml -j 8 ${SIGNOFF_ARGS:-} >"$out/signoff.log" 2>&1
  echo $? >"$out/signoff.status") &

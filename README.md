@@ -61,7 +61,7 @@ The project needs the tools of the `chip` machine image: `signoff` (the sign-off
 | `make ci` | The test command: the lclk mux testbench, `signoff run signoff/tru.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the globally placed and stitched database, and the floorplan check with its fault case on the detailed placement |
 | `make place` | Synthesis, scan flop swap, floorplan, power grid, global placement, scan stitching and detailed placement into `build/tru/` |
 | `make final` | The same, then the clock tree, global and detailed routing, the ECO stage (setup and hold repair on extracted parasitics of the routed design, and incremental routing), the last ECO stage (shift-mode hold at single endpoints and clock leaf slew), fill and GDS (`build/tru/final.odb`, `final.gds`) |
-| `make signoff` | `make final` and `make handoff` (four model sessions side by side), then `signoff run signoff/tru.toml` in every mode (`SIGNOFF_ARGS="--release --record"` applies the release bars and renews `runs/signoff.csv`) and, beside it, the project's own checks: floorplan, clock targets, scan shift, four-state power-up on the RTL and the final netlist, lclk mux with and without the routed delays, the rate-switch run on the final netlist, abstract, hand-off constraints, timing models and the parent-level session (outside CI, several hours) |
+| `make signoff` | `make final` and `make handoff` (four model sessions side by side), then `signoff run signoff/tru.toml` in every mode (`SIGNOFF_ARGS=--release` applies the release bars; `SIGNOFF_ARGS=--record`, in a run of its own, renews `runs/signoff.csv`, and the command refuses the two together) and, beside it, the project's own checks: floorplan, clock targets, scan shift, four-state power-up on the RTL and the final netlist, lclk mux with and without the routed delays, the rate-switch run on the final netlist, abstract, hand-off constraints, timing models and the parent-level session (outside CI, several hours) |
 | `make handoff` | The hand-off views from the final database into `build/tru/handoff/`: GDS, the netlists for LVS and for simulation, SPEF at SS and FF, the abstract, the timing models of the functional modes and the resolved mode constraints, with a manifest of sizes and SHA-256 sums |
 | `make views` | `make handoff`, then the abstract, the timing models, the resolved constraints and the manifest copied into `views/` for a commit |
 | `make check-handoff`, `make check-abstract` | Every endpoint's slack under the resolved constraints against the mode files in each mode and corner, and the abstract against the final database |
