@@ -187,9 +187,9 @@ Known misses
 ------------
 
 The figures of this document are those of run f8, which the head of the
-repository builds. Run f9 rebuilt the same database from a clean clone, and
-its release run with the views of commit 951e867 ended SIGNOFF PASS, and every
-own check passed. The size of 95,006
+repository builds. Run f10 rebuilt the same database from a clean clone with
+``make signoff``, and its release run ended SIGNOFF PASS with 31 checks passed; every own check
+passed. The size of 95,006
 cells against the statement of work's estimate of about 50,000 stands in
 ``signoff/pending`` with its cause. It has no effect at integration beyond the
 block's power and outline, which are given above.

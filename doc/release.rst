@@ -1,20 +1,30 @@
-Release 1.1 of the transaction rescue unit
+Release 1.2 of the transaction rescue unit
 ==========================================
 
-Release 1.1 is the hard block ``tru`` in ASAP7 of run f9 (``runs/f9.rst``),
-built from a clean clone of commit 3b539d8 with an empty build folder, with
-the hand-off views of commit 951e867. Its databases equal those of run f8
-(``runs/f8.rst``) byte for byte. ``signoff run signoff/tru.toml --release`` on
-it ended SIGNOFF PASS with 31 checks passed, and every own check passed.
+Release 1.2 is the hard block ``tru`` in ASAP7 of run f10 (``runs/f10.rst``).
+Run f10 was ``make signoff`` in a clean clone with an empty build folder. The
+clone was made at commit 75999e6 and brought to b677363 while the flow ran;
+no file that the flow reads changed between them. Its flow, hand-off views
+and 13 own checks passed. The sign-off command refused ``--release`` with
+``--record`` in one run, so ``make signoff SIGNOFF_ARGS=--release`` ran again
+at commit 82d3e46, with the flow and views up to date, and ended
+SIGNOFF PASS with 31 checks passed. Its databases equal those of runs f8 and f9 byte for byte.
 
-Release 1.0 was run f7 (``runs/f7.rst``). Its sign-off and release run passed
-too, but its four-state run failed on the final netlist. Release 1.1 keeps
-the RTL of 1.0. Its synthesis maps each synchronous reset to its own gate at
-the D pin, which makes every output and status bit known after reset on the
-final netlist, and a last ECO stage mends shift-mode output hold and one clock
-leaf's slew. The timing models' output arcs are tables of the port transition
-and the load, and the resolved constraints come in one file for each mode and
-corner.
+Release 1.2 keeps the layout of release 1.1 (run f9). What is new:
+
+- The GDS is written without time stamps and the hand-off SPEF with a fixed
+  date, so a rebuild of the same database gives the same SHA-256 in the
+  manifest.
+- Every own check has a ``[[fault]]`` entry that the sign-off plants: clock
+  targets, SLVT share, scan shift, four-state power-up and the lclk mux
+  pulse are new.
+- The parent-level trial no longer derates the timing models again, and the
+  integration notes give the commands that keep a chip's derates off the
+  block (review row 30). The link output miss that releases 1.0 and 1.1
+  listed came from that double derate.
+
+Release 1.1 was run f9, and release 1.0 run f7, whose four-state run failed on
+the final netlist.
 
 Contents
 --------
@@ -41,7 +51,7 @@ Figures
 -------
 
 The figures are those of run f8, from ``signoff`` on the extracted parasitics
-and from the project's own checks, and run f9 gave the same on the same
+and from the project's own checks. Runs f9 and f10 gave the same on the same
 database.
 
 =============================================== =================================
@@ -81,10 +91,8 @@ Known misses
   50,000. It stands in ``signoff/pending`` with its cause.
 - Two surviving mutants, which no test within the interface specification can
   reach.
-- In the parent-level trial, the link outputs of the copy whose ports go
-  straight to the parent's pins miss setup by 6.6 ps in the full mode at SS,
-  while the flat block meets their budget with 28.7 ps to spare. The cause has
-  not been traced (Integration notes, Known misses).
+- Setup at global route is +5.9 ps, short of the +10 ps aimed at; the ECO
+  brings it to +13.5 ps (``runs/f10.rst``, A trial at global route).
 
 Rebuilding
 ----------
@@ -96,5 +104,6 @@ hours, most of it in detailed routing and the ECO (one route needs up to
 and the project's own checks. Every stage is redone when the content of its
 inputs changes.
 
-Run f9 is that rebuild. It took 4 hours 11 minutes to GDS, and 43 minutes
-more for the views, made one after another.
+Run f10 is that rebuild: ``make final`` took 3 hours 53 minutes, and the
+hand-off views, the whole ``signoff`` run and the own checks about 50 minutes
+more.

@@ -42,6 +42,10 @@ f8    e1bb778,     GDS and signoff    +13.5     0         +11.4    0         0  
 f9    3b539d8,     GDS and release    +13.5     0         +11.4    0         0     14,587     ``f9.rst``
       views
       951e867
+f10   75999e6,     make signoff,      +13.5     0         +11.4    0         0     14,587     ``f10.rst``
+      b677363,     release
+      release
+      82d3e46
 ===== ============ ================== ========= ========= ======== ========= ===== ========== ===================
 
 Run f1's timing figures are signoff's, on extracted parasitics, for the full
@@ -78,3 +82,8 @@ repeated.
 
 Run f9 rebuilt run f8's databases byte for byte from a clean clone, and its
 figures are those of its release run, equal to run f8's.
+
+Run f10 ran ``make signoff`` in a clean clone with an empty build folder and
+rebuilt the same databases again, byte for byte. Its figures are those of its
+release run, equal to run f8's. ``signoff.csv`` is unchanged, since the
+figures did not move.

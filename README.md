@@ -2,43 +2,43 @@
 
 `tru` is the link-recovery transaction rescue unit of one x8 port of a CXL switch. While the link is up it passes TLPs from the switch core to the flit layer with a short fixed latency. While the link retrains it holds them in an 8 KB hold buffer of eight SRAM macros, and replays them in PCIe order once the link returns at 64 or 32 GT/s. A 256-entry request tracker in two more macros follows every non-posted request until its completion is seen on a tap of the receive path, and answers requests that time out or are lost with the link by Unsupported Request completions. The block is written in SystemVerilog and implemented in ASAP7 at a 1.0 GHz core clock with the project's own Yosys and OpenROAD scripts.
 
-![tru after routing and fill, run f8](runs/f8_final.png)
+![tru after routing and fill, runs f8 to f10 (the same database)](runs/f8_final.png)
 
-Release 1.1 is run f9 (`runs/f9.rst`, release notes in `doc/release.rst`): a clean clone of commit 3b539d8 built with an empty build folder to GDS, whose databases equal those of run f8 (`runs/f8.rst`) byte for byte, with the hand-off views of commit 951e867. `signoff run --release` on it ended SIGNOFF PASS with 31 checks passed, and every own check passed. Release 1.0 was run f7 (`runs/f7.rst`), whose four-state run failed on the final netlist. The figures below are run f8's, measured again in run f9 on the same database, and are what the head of the repository builds. The one item that remains open, the size, stands in `signoff/pending` with its figure and cause.
+Release 1.2 is run f10 (`runs/f10.rst`, release notes in `doc/release.rst`): `make signoff` in a clean clone with an empty build folder. The clone was made at commit 75999e6 and brought to b677363 while `make final` ran; the commits in between change no file that the flow reads. The flow, the hand-off views and all 13 own checks passed. The sign-off command refused `--release` with `--record` in one run, so `make signoff SIGNOFF_ARGS=--release` ran again at commit 82d3e46, whose flow and views were up to date, and ended SIGNOFF PASS with 31 checks passed. Every database equals those of runs f8 and f9 byte for byte, so the figures below, measured again in run f10, are run f8's and are what the head of the repository builds. Release 1.1 was run f9 and release 1.0 run f7, whose four-state run failed on the final netlist. The one item that remains open, the size, stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
-| Target | Limit | Result | Run |
+| Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Setup, full and degraded modes, SS | 0 ps | +13.5 ps (full) and +20.2 ps (degraded) in `signoff`, met at every corner | f8 |
-| Hold, full and degraded modes | 0 ps | +11.4 ps in `signoff` at FF, met at every corner | f8 |
-| Hold, shift mode | 0 ps | +11.4 ps in `signoff` at FF, output hold +5.4 ps, met at every corner | f8 |
-| Slew, capacitance and fanout | Liberty limits | met in every mode and corner | f8 |
-| Clock slew at TT | 60 ps | met at every register clock pin | f8 |
-| Insertion delay at SS | 350 ps | cclk 319.1 ps, lclk 296.9 ps (full) and 297.5 ps (degraded), means over the registers on the extraction | f8, `make check-clocks-final` |
-| lclk mode match | 25 ps | 0.6 ps | f8 |
-| Skew per domain | 80 ps | cclk 37.8 ps, lclk 34.7 ps (full) and 34.8 ps (degraded), pclk 8.4 ps (spread of register arrivals) | f8 |
-| Link throughput on the workload | at least 95% | 96.2% | `signoff` bench, f8 |
-| Flow-through latency | at most 14 cycles | 12 cycles | `signoff` bench, f8 |
-| Rate switches without loss, duplication or reordering | 20 | 20 on the RTL (`signoff` bench) and on the final netlist (`make bench-netlist`) | f8 |
-| Shortest pulse at the lclk mux output | at least 500 ps | 500 ps on the RTL and without delays; the routed run with the delays of run f8 at SS and FF passes with its allowance for the OR3's rise and fall asymmetry | `tests/lclk_mux`, f8 |
-| Four-state power-up | every output and status bit known after the reset sequence | known on the RTL and on the final netlist | f8, `make four-state`, `make four-state-netlist` |
-| Synthesized size | about 50,000 cells (the statement of work's estimate) | 95,006 cells, for the reason under Status | f8 |
-| Utilization | 53% | 53.0% planned, 51.9% after placement, 52.7% final without fill | f8 |
-| Outline | die area at most 33,805 um2, 1.5 times as tall as wide | die 150.120 x 225.180 um (33,804 um2), core 147.960 x 223.020 um | f8 |
-| SLVT share | at most 32% | 0% (RVT 86.4%, LVT 13.6%) | f8 |
-| Scan chains | 16 chains of at most 1,000 flops | 16 chains, longest 995 flops, 14,869 scan flops shifted | f8, `make scan-shift` |
-| Global route overflow | none | none | f8 |
-| DRC and LVS | no marker beyond a stock block's | the kit's DRC deck, LVS and the routing check pass, and the router leaves no marker | f8 |
-| Static IR drop | 3% per rail | 1.42% on VDD (9.93 mV), 1.38% on VSS (9.69 mV) | f8 |
-| Sign-off in every mode | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (f7, f8) | f7, f8 |
-| Release bars | `signoff run --release` passes | SIGNOFF PASS, 31 checks passed (f7, f9) | f7, f9 |
+| Setup, full and degraded modes, SS | 0 ps | +13.5 ps (full) and +20.2 ps (degraded) in `signoff`, met at every corner | f10, 82d3e46 |
+| Hold, full and degraded modes | 0 ps | +11.4 ps in `signoff` at FF, met at every corner | f10, 82d3e46 |
+| Hold, shift mode | 0 ps | +11.4 ps in `signoff` at FF, output hold +5.4 ps, met at every corner | f10, 82d3e46 |
+| Slew, capacitance and fanout | Liberty limits | met in every mode and corner | f10, 82d3e46 |
+| Clock slew at TT | 60 ps | met at every register clock pin | f10, 82d3e46 |
+| Insertion delay at SS | 350 ps | cclk 319.1 ps, lclk 296.9 ps (full) and 297.5 ps (degraded), means over the registers on the extraction | f10, 82d3e46, `make check-clocks-final` |
+| lclk mode match | 25 ps | 0.6 ps | f10, 82d3e46 |
+| Skew per domain | 80 ps | cclk 37.8 ps, lclk 34.7 ps (full) and 34.8 ps (degraded), pclk 8.4 ps (spread of register arrivals) | f10, 82d3e46 |
+| Link throughput on the workload | at least 95% | 96.2% | `signoff` bench, f10, 82d3e46 |
+| Flow-through latency | at most 14 cycles | 12 cycles | `signoff` bench, f10, 82d3e46 |
+| Rate switches without loss, duplication or reordering | 20 | 20 on the RTL (`signoff` bench) and on the final netlist (`make bench-netlist`) | f10, 82d3e46 |
+| Shortest pulse at the lclk mux output | at least 500 ps | 500 ps on the RTL and without delays; the routed run with the delays of run f10 at SS and FF passes with its allowance for the OR3's rise and fall asymmetry | `tests/lclk_mux`, f10, 82d3e46 |
+| Four-state power-up | every output and status bit known after the reset sequence | known on the RTL and on the final netlist | f10, 82d3e46, `make four-state`, `make four-state-netlist` |
+| Synthesized size | about 50,000 cells (the statement of work's estimate) | 95,006 cells, for the reason under Status | f10, 82d3e46 |
+| Utilization | 53% | 53.0% planned, 51.9% after placement, 52.7% final without fill | f10, 82d3e46 |
+| Outline | die area at most 33,805 um2, 1.5 times as tall as wide | die 150.120 x 225.180 um (33,804 um2), core 147.960 x 223.020 um | f10, 82d3e46 |
+| SLVT share | at most 32% | 0% (RVT 86.4%, LVT 13.6%) | f10, 82d3e46 |
+| Scan chains | 16 chains of at most 1,000 flops | 16 chains, longest 995 flops, 14,869 scan flops shifted | f10, 82d3e46, `make scan-shift` |
+| Global route overflow | none | none | f10, 82d3e46 |
+| DRC and LVS | no marker beyond a stock block's | the kit's DRC deck, LVS and the routing check pass, and the router leaves no marker | f10, 82d3e46 |
+| Static IR drop | 3% per rail | 1.42% on VDD (9.93 mV), 1.38% on VSS (9.69 mV) | f10, 82d3e46 |
+| Sign-off in every mode | SIGNOFF PASS | SIGNOFF PASS (f7, f8, f9, f10) | f10, 82d3e46 |
+| Release bars | `signoff run --release` passes | SIGNOFF PASS (f7, f9, f10) | f10, 82d3e46 |
 
 Runs are described in `runs/`. The register files have a typical view only, so every timing figure that includes them is an estimate.
 
 ## Status
 
-The RTL is unchanged since its last changes (review rows 18, 24 and 25). Synthesis maps every synchronous reset to its own gate at the D pin, which lets the four-state run pass on the final netlist (`runs/p5.rst`). The ECO stage repairs the full mode, the shift mode's hold and the full mode again, and routes again every net in a marker. A last ECO stage then reads the constraints after the parasitics, as the sign-off does, puts a delay cell ahead of each shift-mode hold endpoint that is still short, and sizes up each clock leaf driver near the sign-off's slew limit (`runs/f8.rst`). The timing models' output arcs are tables of the port transition and the load, and the resolved constraints are written in one file for each mode and corner, each with that corner alone loaded.
+The RTL is unchanged since its last changes (review rows 18, 24 and 25). Synthesis maps every synchronous reset to its own gate at the D pin, which lets the four-state run pass on the final netlist (`runs/p5.rst`). The ECO stage repairs the full mode, the shift mode's hold and the full mode again, and routes again every net in a marker. A last ECO stage then reads the constraints after the parasitics, as the sign-off does, puts a delay cell ahead of each shift-mode hold endpoint that is still short, and sizes up each clock leaf driver near the sign-off's slew limit (`runs/f8.rst`). The timing models' output arcs are tables of the port transition and the load, and the resolved constraints are written in one file for each mode and corner, each with that corner alone loaded. The GDS and the hand-off SPEF carry no date, so a rebuild of the same database gives the same SHA-256 in the manifest. Every own check has a `[[fault]]` entry in `signoff/tru.toml`, which the sign-off plants in a copy of the project: the floorplan (a chain ending on a synchronizer), the clock targets (a delay cell on a cclk leaf, and an SLVT share of 40%), the scan shift (crossed chains), the four-state run (an unreset write count), the lclk mux pulse (a switch without its handshake) and the timing models (a model of the wrong corner).
 
 Open, with its cause (it stands in `signoff/pending` with its figure):
 
@@ -49,8 +49,8 @@ Known weaknesses, not on the pending list:
 - Mutants: two survive. The tracker's UR pick-index mutant changes only the order of UR completions, which the interface leaves free (Interface of the transaction rescue unit, Request tracking and UR completions). The one that drops `rst` from `outputs_off` in the egress shows only when `rst_link_n` is shorter than its synchronizer or lclk stops during the reset, which the minimum reset length and the running clock of the same document's Resets section rule out.
 - `scan_out` is unknown after reset outside test mode on the netlist, since 13 of the 16 chains end on registers without reset. The interface leaves it undefined there, and the four-state run counts it only in test mode.
 - The ECO rounds before the last stage still read the constraints before the parasitics, so their port budgets count from a reference register about 20 ps away from the sign-off's at FF. The last stage and its reports read them in the sign-off's order.
-- Setup at global route is +5.9 ps in run f8, short of the +10 ps aimed at, and the ECO brings it to +13.5 ps.
-- In the parent-level trial, the link outputs of the copy whose ports go straight to the parent's pins miss setup by 6.6 ps in the full mode at SS, while the flat block meets their budget with 28.7 ps to spare. The cause is not traced (Integration notes, Known misses).
+- Setup at global route is +5.9 ps (runs f8 to f10), short of the +10 ps aimed at, and the ECO brings it to +13.5 ps. The stage's setup repair starts from -510.7 ps, which the shift-mode hold buffers on the `tap_hdr` inputs cause, and stops with 55 endpoints under its margin. A trial that ran the same repair a second time reached +15.2 ps at global route on run f9's clock-tree database (`runs/f10.rst`). It is not in this release's flow.
+- In the parent-level trial, the parent's own paths from unbuffered pins to its flops miss setup by up to 40.2 ps in the full mode at SS. They hold no path of the block. The trial does not repair the parent's own logic (Integration notes, Known misses).
 
 ## Building and testing
 
