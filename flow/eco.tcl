@@ -1,8 +1,6 @@
 source flow/kit.tcl
 set mode $::env(ECO_MODE)
 read_db $::env(ECO_DB)
-set ::clock_tree_built 1
-read_sdc [dict get {full constraints/flow.sdc shift constraints/shift.sdc} $mode]
 
 source flow/rc.tcl
 source flow/layers.tcl
@@ -20,8 +18,16 @@ file delete -force $report.drc.rpt
 # (RSZ-0074) on the nets that repair_design has split. On run f3's route the
 # placement estimate left the first round 32 ps short of what it reported, so
 # the setup margin is 20 ps and a second round follows on a new extraction.
+# The port budgets count from the register nearest the mean clock arrival,
+# which is chosen when the constraints are read: the parasitics come first, as
+# in the sign-off, and are read again after the port loads. Read the other way
+# round, the rounds chose a register about 20 ps earlier at FF (run f8).
 global_route -start_incremental
 estimate_parasitics -placement
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF)
+set ::clock_tree_built 1
+read_sdc [dict get {full constraints/flow.sdc shift constraints/shift.sdc} $mode]
 read_spef -corner slow $::env(ECO_SPEF)
 read_spef -corner fast $::env(ECO_SPEF)
 report_worst_slack -max -digits 1 > $report.before.txt

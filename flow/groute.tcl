@@ -31,7 +31,14 @@ global_route -end_incremental -congestion_report_file $report.congestion_design.
 
 estimate_parasitics -global_routing
 # Run f3's extraction read setup 65 ps worse than this estimate, so the repair
-# leaves a margin for the ECO to spend.
+# leaves a margin for the ECO to spend. The first pass starts from about
+# -510 ps (the shift-mode hold buffers that the clock-tree stage puts on the
+# tap_hdr inputs) and stopped at +5.9 ps in runs f8 to f10 with 55 endpoints
+# under its margin; a second pass from that near-met state reached +15.2 ps
+# after hold repair and legalization on run f9's clock-tree database (10
+# resizes, 17 buffers), against the goal of +10 ps at this stage.
+repair_timing -setup -setup_margin 15 -repair_tns 100 -max_utilization 70
+report_worst_slack -max -digits 1
 repair_timing -setup -setup_margin 15 -repair_tns 100 -max_utilization 70
 set before [llength [$block getInsts]]
 repair_timing -hold -hold_margin 10 -max_utilization 70 -max_buffer_percent 30

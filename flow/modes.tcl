@@ -1,6 +1,11 @@
 source flow/kit.tcl
 set mode $::env(MODE)
 read_db $build/eco.odb
+read_spef -corner slow $build/eco.spef
+read_spef -corner fast $build/eco.spef
+
+# The port budgets' reference register is chosen on the parasitics, as in the
+# sign-off, and the parasitics are read again after the port loads.
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 read_spef -corner slow $build/eco.spef
