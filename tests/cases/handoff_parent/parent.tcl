@@ -74,6 +74,16 @@ estimate_parasitics -placement
 read_sdc $here/parent.sdc
 report_units
 
+# the parent's own logic
+# As any top would, the parent repairs its own nets and paths: its input pins
+# drive its flops over up to 490 um of unbuffered wire. The blocks are hard
+# macros, so the repair reaches only the parent's wires and cells.
+repair_design
+repair_timing -setup -setup_margin 10
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
 # pin tracks
 set off_track 0
 foreach inst {u_port0 u_port1} {
