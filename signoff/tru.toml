@@ -20,6 +20,12 @@ built = "build/tru/handoff/tru_*.lib"
 committed = "views/tru_*.sdc"
 built = "build/tru/handoff/tru_*.sdc"
 
+# the size and SHA-256 of the GDS, both netlists and both parasitics files,
+# which are not committed
+[[rebuilt]]
+committed = "views/manifest.txt"
+built = "build/tru/handoff/manifest.txt"
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
