@@ -41,7 +41,7 @@ PLACE_KEY := $(STITCH_KEY) $(call key,flow/place.tcl $(CONSTRAINTS))
 CTS_KEY := $(PLACE_KEY) $(call key,flow/cts.tcl flow/cts_shift.tcl flow/domains.tcl constraints/shift.sdc)
 GROUTE_KEY := $(CTS_KEY) $(call key,flow/groute.tcl)
 DROUTE_KEY := $(GROUTE_KEY) $(call key,flow/droute.tcl)
-ECO_KEY := $(DROUTE_KEY) $(call key,flow/extract.tcl flow/eco.tcl flow/eco_drc.tcl flow/domains.tcl flow/modes.tcl constraints/shift.sdc constraints/degraded.sdc)
+ECO_KEY := $(DROUTE_KEY) $(call key,flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_drc.tcl flow/domains.tcl flow/modes.tcl constraints/shift.sdc constraints/degraded.sdc)
 ECO_HOLD_KEY := $(ECO_KEY) $(call key,flow/eco_hold.tcl flow/report_modes.tcl)
 FINAL_KEY := $(ECO_HOLD_KEY) $(call key,flow/finish.tcl scripts/stream_gds.sh)
 

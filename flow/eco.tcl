@@ -130,50 +130,9 @@ foreach inst $changed {
 close $handle
 puts [exec cat $report.changes.txt | head -n 1]
 
-# The router can stop on a pin without access (DRT-1231) on a net that the
-# repair did not touch. That net's wires are destroyed and the route is run once
-# more. It gets 40 iterations, as the main route, since 20 left an M3 short
-# beside a supply via stack in run f4. The error names no pin, so the route's
-# output is caught to find the pins in it.
-proc route_changed {report} {
-  with_output_to_variable output [list detailed_route -output_drc $report.drc.rpt -droute_end_iter 40 -verbose 1]
-  puts $output
-  set pins {}
-  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
-    lappend pins $pin
-  }
-  if {[llength $pins] == 0 && [regexp {\[ERROR [A-Z]+-[0-9]+\][^\n]*} $output error]} {
-    error $error
-  }
-  return $pins
-}
-
 if {[llength $changed] > 0} {
-  set pins [route_changed $report]
-  if {[llength $pins] > 0} {
-    set nets {}
-    foreach pin $pins {
-      set name [join [lrange [split $pin /] 0 end-1] /]
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $name]]
-      }
-      if {$inst eq "NULL"} {
-        error "no instance for the pin $pin"
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          lappend nets [$net getName]
-        }
-      }
-    }
-    puts "routing again after destroying the wires of [join $nets {, }]"
-    if {[llength [route_changed $report]] > 0} {
-      error "detailed_route stopped on a pin without access again"
-    }
-  }
+  source flow/eco_route.tcl
+  eco_route $block $report.drc.rpt
   check_antennas -report_file $report.antenna.rpt
 }
 

@@ -5,6 +5,7 @@ set_thread_count $::env(ROUTE_THREADS)
 
 set block [ord::get_db_block]
 set report $::env(DRC_REPORT)
+source flow/eco_route.tcl
 
 # markers left by the last ECO route
 # A resized cell can leave markers on wires of nets that the round did not
@@ -47,7 +48,7 @@ for {set round 1} {$round <= 2} {incr round} {
   global_route -end_incremental
   puts "routing again after destroying the wires of $destroyed nets"
   set report $build/reports/eco_drc$round.drc.rpt
-  detailed_route -output_drc $report -droute_end_iter 40 -verbose 1
+  eco_route $block $report
 }
 lassign [marker_nets $report] markers names
 puts "markers left $markers"

@@ -162,7 +162,8 @@ if {$index > 0} {
   }
   global_route -end_incremental
   global_connect
-  detailed_route -output_drc $report.drc.rpt -droute_end_iter 40 -verbose 1
+  source flow/eco_route.tcl
+  eco_route $block $report.drc.rpt
   check_antennas -report_file $report.antenna.rpt
 } else {
   global_route -end_incremental
