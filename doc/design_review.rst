@@ -303,8 +303,8 @@ Hand-off trial
 The committed views were loaded in a parent floorplan by the integration notes
 alone, two copies of the block with parent flops on their ports
 (``tests/cases/handoff_parent``, ``make handoff-parent``). The cases below were
-found there. Each is fixed in the integration notes or in the way the models
-are written.
+found there. Each is fixed in the integration notes, in the way the models
+are written, or in the trial itself.
 
 .. list-table::
    :header-rows: 1
@@ -358,4 +358,18 @@ are written.
      - The trial sets the block instances' cell derate to 1.0, and the
        Timing models part of the notes gives the two commands. The same
        outputs now meet their budget with 36.4 ps (views of run f9).
+     - the parent session
+   * - 31
+     - The trial placed the parent's own flops and left its input pins
+       unbuffered, so that a pin drove a flop over up to 490 um of wire
+       (``p1_link_up`` to ``link_up_reg``, 487.5 ps) and missed setup by up
+       to 40.2 ps in the full mode at SS. Such paths hold no path of the
+       block, but the trial listed them as misses.
+     - low
+     - The trial repairs the parent's own nets and paths after placement
+       (``repair_design``, ``repair_timing -setup``), as a top does. On the
+       views of run f10 no path of the trial misses in any mode or corner,
+       and the straight-through copy's link outputs meet their budget with
+       23.1 ps in the full mode at SS, since the repair buffers the parent's
+       output wires too.
      - the parent session

@@ -194,11 +194,11 @@ cells against the statement of work's estimate of about 50,000 stands in
 ``signoff/pending`` with its cause. It has no effect at integration beyond the
 block's power and outline, which are given above.
 
-In the parent-level trial (``make handoff-parent``), the parent's own paths
-from its unbuffered input pins to its flops (``p1_link_up`` to
-``link_up_reg``, 487 ps of wire) miss setup by up to 40.2 ps in the full mode
-at SS. They hold no path of the block: the trial places and times the parent
-without repairing its own logic.
+The parent-level trial (``make handoff-parent``) repairs the parent's own
+nets and paths after placement, as a top does. On the views of run f10 no
+path of the trial misses in any mode or corner (review row 31). Before that
+repair, the parent's own paths from its unbuffered input pins to its flops
+missed setup by up to 40.2 ps; they held no path of the block.
 
 Views
 -----
