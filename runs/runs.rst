@@ -46,6 +46,9 @@ f10   75999e6,     make signoff,      +13.5     0         +11.4    0         0  
       b677363,     release
       release
       82d3e46
+f11   24e089b,     ECO (not signed    +15.2 at  0         +10.9 at 0         see   n/a        ``f11.rst``
+      ECO route    off)               global              global             f11
+      39aa391                         route               route
 ===== ============ ================== ========= ========= ======== ========= ===== ========== ===================
 
 Run f1's timing figures are signoff's, on extracted parasitics, for the full
@@ -87,3 +90,9 @@ Run f10 ran ``make signoff`` in a clean clone with an empty build folder and
 rebuilt the same databases again, byte for byte. Its figures are those of its
 release run, equal to run f8's. ``signoff.csv`` is unchanged, since the
 figures did not move.
+
+Run f11 took the flow changes after release 1.2 (the second setup pass at
+global route, the parasitics read first in every ECO round, and the ECO
+route's retries) from a clean clone into the ECO. Its timing figures are the
+global route's, since no extraction of it has been signed off; its DRC
+figure is in its record.

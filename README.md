@@ -4,7 +4,7 @@
 
 ![tru after routing and fill, runs f8 to f10 (the same database)](runs/f8_final.png)
 
-Release 1.2 is run f10 (`runs/f10.rst`, release notes in `doc/release.rst`): `make signoff` in a clean clone with an empty build folder. The clone was made at commit 75999e6 and brought to b677363 while `make final` ran; the commits in between change no file that the flow reads. The flow, the hand-off views and all 13 own checks passed. The sign-off command refused `--release` with `--record` in one run, so `make signoff SIGNOFF_ARGS=--release` ran again at commit 82d3e46, whose flow and views were up to date, and ended SIGNOFF PASS with 31 checks passed. Every database equals those of runs f8 and f9 byte for byte, so the figures below, measured again in run f10, are run f8's and are what the head of the repository builds. Release 1.1 was run f9 and release 1.0 run f7, whose four-state run failed on the final netlist. The one item that remains open, the size, stands in `signoff/pending` with its figure and cause.
+Release 1.2 is run f10 (`runs/f10.rst`, release notes in `doc/release.rst`): `make signoff` in a clean clone with an empty build folder. The clone was made at commit 75999e6 and brought to b677363 while `make final` ran; the commits in between change no file that the flow reads. The flow, the hand-off views and all 13 own checks passed. The sign-off command refused `--release` with `--record` in one run, so `make signoff SIGNOFF_ARGS=--release` ran again at commit 82d3e46, whose flow and views were up to date, and ended SIGNOFF PASS with 31 checks passed. Every database equals those of runs f8 and f9 byte for byte, so the figures below, measured again in run f10, are run f8's. The head of the repository has changed the flow since release 1.2 (Status) and builds another database. Run f11 (`runs/f11.rst`) took it from a clean clone into the ECO, where the routes' retries left markers that the marker round was still routing when this record was written; it has not been through the sign-off command, so the table gives release 1.2's figures and not yet the head's. Release 1.1 was run f9 and release 1.0 run f7, whose four-state run failed on the final netlist. The one item that remains open, the size, stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -38,7 +38,7 @@ Runs are described in `runs/`. The register files have a typical view only, so e
 
 ## Status
 
-The RTL is unchanged since its last changes (review rows 18, 24 and 25). Synthesis maps every synchronous reset to its own gate at the D pin, which lets the four-state run pass on the final netlist (`runs/p5.rst`). The ECO stage repairs the full mode, the shift mode's hold and the full mode again, and routes again every net in a marker. A last ECO stage then reads the constraints after the parasitics, as the sign-off does, puts a delay cell ahead of each shift-mode hold endpoint that is still short, and sizes up each clock leaf driver near the sign-off's slew limit (`runs/f8.rst`). The timing models' output arcs are tables of the port transition and the load, and the resolved constraints are written in one file for each mode and corner, each with that corner alone loaded. The GDS and the hand-off SPEF carry no date, so a rebuild of the same database gives the same SHA-256 in the manifest. Every own check has a `[[fault]]` entry in `signoff/tru.toml`, which the sign-off plants in a copy of the project: the floorplan (a chain ending on a synchronizer), the clock targets (a delay cell on a cclk leaf, and an SLVT share of 40%), the scan shift (crossed chains), the four-state run (an unreset write count), the lclk mux pulse (a switch without its handshake) and the timing models (a model of the wrong corner).
+The RTL is unchanged since its last changes (review rows 18, 24 and 25). Synthesis maps every synchronous reset to its own gate at the D pin, which lets the four-state run pass on the final netlist (`runs/p5.rst`). The ECO stage repairs the full mode, the shift mode's hold and the full mode again, and routes again every net in a marker. A last ECO stage then reads the constraints after the parasitics, as the sign-off does, puts a delay cell ahead of each shift-mode hold endpoint that is still short, and sizes up each clock leaf driver near the sign-off's slew limit (`runs/f8.rst`). The timing models' output arcs are tables of the port transition and the load, and the resolved constraints are written in one file for each mode and corner, each with that corner alone loaded. Global route repairs setup twice, the second pass from the near-met state of the first. Every ECO round reads the parasitics before the constraints, and an ECO route that stops on a pin without access is run again after that pin's wires are destroyed (these three changes came after release 1.2; run f11). The GDS and the hand-off SPEF carry no date, so a rebuild of the same database gives the same SHA-256 in the manifest. Every own check has a `[[fault]]` entry in `signoff/tru.toml`, which the sign-off plants in a copy of the project: the floorplan (a chain ending on a synchronizer), the clock targets (a delay cell on a cclk leaf, and an SLVT share of 40%), the scan shift (crossed chains), the four-state run (an unreset write count), the lclk mux pulse (a switch without its handshake) and the timing models (a model of the wrong corner).
 
 Open, with its cause (it stands in `signoff/pending` with its figure):
 
@@ -48,9 +48,9 @@ Known weaknesses, not on the pending list:
 
 - Mutants: two survive. The tracker's UR pick-index mutant changes only the order of UR completions, which the interface leaves free (Interface of the transaction rescue unit, Request tracking and UR completions). The one that drops `rst` from `outputs_off` in the egress shows only when `rst_link_n` is shorter than its synchronizer or lclk stops during the reset, which the minimum reset length and the running clock of the same document's Resets section rule out.
 - `scan_out` is unknown after reset outside test mode on the netlist, since 13 of the 16 chains end on registers without reset. The interface leaves it undefined there, and the four-state run counts it only in test mode.
-- The ECO rounds before the last stage still read the constraints before the parasitics, so their port budgets count from a reference register about 20 ps away from the sign-off's at FF. The last stage and its reports read them in the sign-off's order.
-- Setup at global route is +5.9 ps (runs f8 to f10), short of the +10 ps aimed at, and the ECO brings it to +13.5 ps. The stage's setup repair starts from -510.7 ps, which the shift-mode hold buffers on the `tap_hdr` inputs cause, and stops with 55 endpoints under its margin. A trial that ran the same repair a second time reached +15.2 ps at global route on run f9's clock-tree database (`runs/f10.rst`). It is not in this release's flow.
-- In the parent-level trial, the parent's own paths from unbuffered pins to its flops miss setup by up to 40.2 ps in the full mode at SS. They hold no path of the block. The trial does not repair the parent's own logic (Integration notes, Known misses).
+- In release 1.2's flow the ECO rounds before the last stage read the constraints before the parasitics, so their port budgets count from a reference register about 20 ps away from the sign-off's at FF, and setup at global route is +5.9 ps (runs f8 to f10), short of the +10 ps aimed at. The head's flow reads the parasitics first in every round and repairs setup at global route a second time: run f11 reached +15.2 ps there. On run f10's database the shift-mode round's timing read -4.1 ps of hold in the new order and -21.8 ps in the old, and in run f11 the last full round started from -43.8 ps (run f10: -290.4 ps). That flow has not yet been signed off.
+- Extraction reads setup about 58 ps worse than the global route's estimate (run f11: +15.2 ps at global route, -42.5 ps on the first extraction), and the ECO rounds close the gap. The estimate's wire RC is fitted layer by layer to run f3's extraction (`flow/rc.tcl`); what makes the rest of the gap has not been traced.
+- An ECO route can stop on a pin without access (DRT-1231) on a net that the round did not touch. The flow destroys that pin's wires and routes again, up to five times. The stopped routes leave unfinished wires: in run f11 the first round's third route kept 3,029 markers through 40 iterations, which the next round's route, a new session, brought to 3; its last full round's retry kept 466, and the marker round was still routing them when the run was recorded. Run f10's rounds had done the same (890 and 12 markers), and its last full round's route, in a new session, cleared them. A retry in a session of its own is the next change.
 
 ## Building and testing
 
@@ -67,7 +67,7 @@ The project needs the tools of the `chip` machine image: `signoff` (the sign-off
 | `make check-handoff`, `make check-abstract` | Every endpoint's slack under the resolved constraints against the mode files in each mode and corner, and the abstract against the final database |
 | `make check-clocks` | Insertion delay, lclk mode match, skew, register-file clock pins and SLVT share on the clock-tree database |
 | `make scan-shift`, `make four-state`, `make four-state-netlist` | The scan shift simulation through every chain, and the four-state power-up run on the RTL and on the final netlist |
-| `make handoff-parent` | Two copies of the committed views in a parent floorplan, timed at their ports in every mode and corner |
+| `make handoff-parent` | Two copies of the committed views in a parent floorplan, whose own logic is repaired as a top's, timed at their ports in every mode and corner |
 | `make model` | Both Murphi models (outside CI) |
 | `bash tb/run.sh [runs]` | The testbench under Verilator, run by run |
 | `bash tests/lclk_mux/run.sh` | The lclk mux unit testbench |
