@@ -186,8 +186,10 @@ chain). No chain ends on a synchronizer's first stage.
 Known misses
 ------------
 
-The figures of this document are those of run f8, which the head of the
-repository builds. Run f10 rebuilt the same database from a clean clone with
+The figures of this document are those of run f8, whose database release 1.2
+holds. The flow has changed since release 1.2 and builds another database,
+which has not been signed off (run f11). Run f10 rebuilt the same database
+from a clean clone with
 ``make signoff``, and its release run ended SIGNOFF PASS with 31 checks passed; every own check
 passed. The size of 95,006
 cells against the statement of work's estimate of about 50,000 stands in
