@@ -111,9 +111,11 @@ them and routed again.
 Where the run stands
 --------------------
 
-At 16:25 the marker round was running. Its first route stopped on the same
-pin, and its retry was under way; the stages after it (extraction, the mode
-reports, the last ECO stage, fill, GDS and the views) had not run. The run
+The marker round's first route stopped on the same pin, and it ended at
+16:50 with 1,714 markers on 884 signal nets after its two rounds, all routed
+in one session. The stages after it (extraction, the mode reports, the last
+ECO stage, fill, GDS and the views) had not run when this record was
+written. The last ECO stage routes in a session of its own. The run
 ends with the session that started it, and the build folder keeps its
 databases, so a later ``make final`` in a clone of the same commit starts
 from the marker round.

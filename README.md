@@ -4,7 +4,7 @@
 
 ![tru after routing and fill, runs f8 to f10 (the same database)](runs/f8_final.png)
 
-Release 1.2 is run f10 (`runs/f10.rst`, release notes in `doc/release.rst`): `make signoff` in a clean clone with an empty build folder. The clone was made at commit 75999e6 and brought to b677363 while `make final` ran; the commits in between change no file that the flow reads. The flow, the hand-off views and all 13 own checks passed. The sign-off command refused `--release` with `--record` in one run, so `make signoff SIGNOFF_ARGS=--release` ran again at commit 82d3e46, whose flow and views were up to date, and ended SIGNOFF PASS with 31 checks passed. Every database equals those of runs f8 and f9 byte for byte, so the figures below, measured again in run f10, are run f8's. The head of the repository has changed the flow since release 1.2 (Status) and builds another database. Run f11 (`runs/f11.rst`) took it from a clean clone into the ECO, where the routes' retries left markers that the marker round was still routing when this record was written; it has not been through the sign-off command, so the table gives release 1.2's figures and not yet the head's. Release 1.1 was run f9 and release 1.0 run f7, whose four-state run failed on the final netlist. The one item that remains open, the size, stands in `signoff/pending` with its figure and cause.
+Release 1.2 is run f10 (`runs/f10.rst`, release notes in `doc/release.rst`): `make signoff` in a clean clone with an empty build folder. The clone was made at commit 75999e6 and brought to b677363 while `make final` ran; the commits in between change no file that the flow reads. The flow, the hand-off views and all 13 own checks passed. The sign-off command refused `--release` with `--record` in one run, so `make signoff SIGNOFF_ARGS=--release` ran again at commit 82d3e46, whose flow and views were up to date, and ended SIGNOFF PASS with 31 checks passed. Every database equals those of runs f8 and f9 byte for byte, so the figures below, measured again in run f10, are run f8's. The head of the repository has changed the flow since release 1.2 (Status) and builds another database. Run f11 (`runs/f11.rst`) took it from a clean clone into the ECO, where the routes' in-session retries left 1,714 markers after the marker round; it has not been through the sign-off command, so the table gives release 1.2's figures and not yet the head's. Release 1.1 was run f9 and release 1.0 run f7, whose four-state run failed on the final netlist. The one item that remains open, the size, stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -50,7 +50,7 @@ Known weaknesses, not on the pending list:
 - `scan_out` is unknown after reset outside test mode on the netlist, since 13 of the 16 chains end on registers without reset. The interface leaves it undefined there, and the four-state run counts it only in test mode.
 - In release 1.2's flow the ECO rounds before the last stage read the constraints before the parasitics, so their port budgets count from a reference register about 20 ps away from the sign-off's at FF, and setup at global route is +5.9 ps (runs f8 to f10), short of the +10 ps aimed at. The head's flow reads the parasitics first in every round and repairs setup at global route a second time: run f11 reached +15.2 ps there. On run f10's database the shift-mode round's timing read -4.1 ps of hold in the new order and -21.8 ps in the old, and in run f11 the last full round started from -43.8 ps (run f10: -290.4 ps). That flow has not yet been signed off.
 - Extraction reads setup about 58 ps worse than the global route's estimate (run f11: +15.2 ps at global route, -42.5 ps on the first extraction), and the ECO rounds close the gap. The estimate's wire RC is fitted layer by layer to run f3's extraction (`flow/rc.tcl`); what makes the rest of the gap has not been traced.
-- An ECO route can stop on a pin without access (DRT-1231) on a net that the round did not touch. The flow destroys that pin's wires and routes again, up to five times. The stopped routes leave unfinished wires: in run f11 the first round's third route kept 3,029 markers through 40 iterations, which the next round's route, a new session, brought to 3; its last full round's retry kept 466, and the marker round was still routing them when the run was recorded. Run f10's rounds had done the same (890 and 12 markers), and its last full round's route, in a new session, cleared them. A retry in a session of its own is the next change.
+- An ECO route can stop on a pin without access (DRT-1231) on a net that the round did not touch. The flow destroys that pin's wires and routes again, up to five times. The stopped routes leave unfinished wires: in run f11 the first round's third route kept 3,029 markers through 40 iterations, which the next round's route, a new session, brought to 3; its last full round's retry kept 466, and the marker round, in one session, ended with 1,714. Run f10's rounds had done the same (890 and 12 markers), and its last full round's route, in a new session, cleared them. A retry in a session of its own is the next change.
 
 ## Building and testing
 
