@@ -41,7 +41,7 @@ PLACE_KEY := $(STITCH_KEY) $(call key,flow/place.tcl $(CONSTRAINTS))
 CTS_KEY := $(PLACE_KEY) $(call key,flow/cts.tcl flow/cts_shift.tcl flow/domains.tcl constraints/shift.sdc)
 GROUTE_KEY := $(CTS_KEY) $(call key,flow/groute.tcl)
 DROUTE_KEY := $(GROUTE_KEY) $(call key,flow/droute.tcl)
-ECO_KEY := $(DROUTE_KEY) $(call key,flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_drc.tcl flow/domains.tcl flow/modes.tcl constraints/shift.sdc constraints/degraded.sdc)
+ECO_KEY := $(DROUTE_KEY) $(call key,flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_reroute.tcl flow/eco_drc.tcl flow/domains.tcl flow/modes.tcl constraints/shift.sdc constraints/degraded.sdc)
 ECO_HOLD_KEY := $(ECO_KEY) $(call key,flow/eco_hold.tcl flow/report_modes.tcl)
 FINAL_KEY := $(ECO_HOLD_KEY) $(call key,flow/finish.tcl scripts/stream_gds.sh)
 
@@ -106,18 +106,33 @@ $(BUILD)/droute.odb: $(BUILD)/droute.key $(BUILD)/groute.odb
 # it, and reports every mode at the end. The last full round takes back setup
 # that shift hold buffers on port paths cost. A round that finds nothing to
 # repair routes nothing. The nets of any marker that the last route leaves are
-# routed again.
+# routed again, in two rounds.
+# A route that stops on a pin without access writes its database with a note
+# beside it (flow/eco_route.tcl), and the database is routed again in a new
+# session while the note is there, up to four times.
+reroute = rm -f $(1).reroute && $(2) && \
+	for try in 1 2 3 4; do \
+	  [ -f $(1).reroute ] || break; \
+	  REROUTE_DB=$(1) $(OPENROAD_ROUTE) -log $(BUILD)/$(3)_reroute$$try.log flow/eco_reroute.tcl || exit 1; \
+	done && \
+	if [ -f $(1).reroute ]; then echo "$(1): the route still stops on a pin without access"; exit 1; fi
+
 eco_round = EXTRACT_DB=$(BUILD)/$(1).odb EXTRACT_SPEF=$(BUILD)/$(1).spef \
 	  $(OPENROAD) -log $(BUILD)/extract_$(1).log flow/extract.tcl && \
-	$(4) ECO_MODE=$(2) ECO_DB=$(BUILD)/$(1).odb ECO_SPEF=$(BUILD)/$(1).spef ECO_OUT=$(BUILD)/$(3).odb \
-	  $(OPENROAD_ROUTE) -log $(BUILD)/$(3).log flow/eco.tcl
+	$(call reroute,$(BUILD)/$(3).odb,$(4) ECO_MODE=$(2) ECO_DB=$(BUILD)/$(1).odb ECO_SPEF=$(BUILD)/$(1).spef ECO_OUT=$(BUILD)/$(3).odb \
+	  $(OPENROAD_ROUTE) -log $(BUILD)/$(3).log flow/eco.tcl,$(3))
+
+drc_round = $(call reroute,$(BUILD)/eco.odb,DRC_DB=$(BUILD)/eco.odb DRC_REPORT=$(BUILD)/reports/$(1).drc.rpt \
+	  DRC_NEXT=$(BUILD)/reports/$(2).drc.rpt DRC_OUT=$(BUILD)/eco.odb \
+	  $(OPENROAD_ROUTE) -log $(BUILD)/$(2).log flow/eco_drc.tcl,$(2))
 
 $(BUILD)/eco.odb: $(BUILD)/eco.key $(BUILD)/droute.odb
+	rm -f $(BUILD)/reports/eco_drc1.drc.rpt $(BUILD)/reports/eco_drc2.drc.rpt
 	$(call eco_round,droute,full,eco_full1)
 	$(call eco_round,eco_full1,shift,eco_shift)
 	$(call eco_round,eco_shift,full,eco,ECO_SETUP_MOVES=vt_swap$(comma)sizeup)
-	DRC_DB=$(BUILD)/eco.odb DRC_REPORT=$(BUILD)/reports/eco.drc.rpt DRC_OUT=$(BUILD)/eco.odb \
-	  $(OPENROAD_ROUTE) -log $(BUILD)/eco_drc.log flow/eco_drc.tcl
+	$(call drc_round,eco,eco_drc1)
+	$(call drc_round,eco_drc1,eco_drc2)
 	EXTRACT_DB=$(BUILD)/eco.odb EXTRACT_SPEF=$(BUILD)/eco.spef \
 	  $(OPENROAD) -log $(BUILD)/extract_eco.log flow/extract.tcl
 	for mode in full degraded shift; do \
@@ -127,8 +142,8 @@ $(BUILD)/eco.odb: $(BUILD)/eco.key $(BUILD)/droute.odb
 # Shift-mode hold that the last full round gave back is mended by delay cells
 # at the endpoints alone, and every mode is reported again.
 $(BUILD)/eco_hold.odb: $(BUILD)/eco_hold.key $(BUILD)/eco.odb
-	ECO_DB=$(BUILD)/eco.odb ECO_SPEF=$(BUILD)/eco.spef ECO_OUT=$@ ECO_HOLD_MAX=20 \
-	  $(OPENROAD_ROUTE) -log $(BUILD)/eco_hold.log flow/eco_hold.tcl
+	$(call reroute,$@,ECO_DB=$(BUILD)/eco.odb ECO_SPEF=$(BUILD)/eco.spef ECO_OUT=$@ ECO_HOLD_MAX=20 \
+	  $(OPENROAD_ROUTE) -log $(BUILD)/eco_hold.log flow/eco_hold.tcl,eco_hold)
 	EXTRACT_DB=$@ EXTRACT_SPEF=$(BUILD)/eco_hold.spef \
 	  $(OPENROAD) -log $(BUILD)/extract_eco_hold.log flow/extract.tcl
 	for mode in full degraded shift; do \

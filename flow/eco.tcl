@@ -132,8 +132,7 @@ puts [exec cat $report.changes.txt | head -n 1]
 
 if {[llength $changed] > 0} {
   source flow/eco_route.tcl
-  eco_route $block $report.drc.rpt
-  check_antennas -report_file $report.antenna.rpt
+  eco_route $block $report.drc.rpt $::env(ECO_OUT) $report.antenna.rpt
 }
 
 write_db $::env(ECO_OUT)

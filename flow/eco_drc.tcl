@@ -11,8 +11,9 @@ source flow/eco_route.tcl
 # A resized cell can leave markers on wires of nets that the round did not
 # reroute, and the incremental route keeps them to its last iteration (215 in
 # run f6). The wires of every signal net in a marker are destroyed and routed
-# again, up to twice. A round that changes nothing routes nothing and leaves no
-# report.
+# again; the Makefile runs this twice, each in a session of its own, the second
+# on the first one's report. A round that finds no marker routes nothing and
+# leaves no report, and the database stays as it was.
 proc marker_nets {report} {
   if {![file exists $report]} {
     return {0 {}}
@@ -29,10 +30,9 @@ proc marker_nets {report} {
   return [list [regexp -all {violation type} $text] $names]
 }
 
-for {set round 1} {$round <= 2} {incr round} {
-  lassign [marker_nets $report] markers names
-  puts "markers $markers on [llength $names] signal nets"
-  if {$markers == 0} break
+lassign [marker_nets $report] markers names
+puts "markers $markers on [llength $names] signal nets"
+if {$markers > 0} {
   global_route -start_incremental
   set destroyed 0
   foreach name $names {
@@ -47,10 +47,8 @@ for {set round 1} {$round <= 2} {incr round} {
   }
   global_route -end_incremental
   puts "routing again after destroying the wires of $destroyed nets"
-  set report $build/reports/eco_drc$round.drc.rpt
-  eco_route $block $report
+  eco_route $block $::env(DRC_NEXT) $::env(DRC_OUT)
+  lassign [marker_nets $::env(DRC_NEXT)] markers names
+  puts "markers left $markers"
+  write_db $::env(DRC_OUT)
 }
-lassign [marker_nets $report] markers names
-puts "markers left $markers"
-
-write_db $::env(DRC_OUT)

@@ -163,8 +163,7 @@ if {$index > 0} {
   global_route -end_incremental
   global_connect
   source flow/eco_route.tcl
-  eco_route $block $report.drc.rpt
-  check_antennas -report_file $report.antenna.rpt
+  eco_route $block $report.drc.rpt $::env(ECO_OUT) $report.antenna.rpt
 } else {
   global_route -end_incremental
 }
