@@ -143,3 +143,5 @@ What the run shows for the flow
   own, on a database written after the wires of the pin's nets are
   destroyed.
 
+Run f12 (``runs/f12.rst``) made that change and continued from this run's
+build folder, whose stages before the ECO it found up to date.

@@ -49,6 +49,8 @@ f10   75999e6,     make signoff,      +13.5     0         +11.4    0         0  
 f11   24e089b,     ECO (not signed    +15.2 at  0         +10.9 at 0         see   n/a        ``f11.rst``
       ECO route    off)               global              global             f11
       39aa391                         route               route
+f12   54bfed5      make signoff,      +17.6     0         +11.0    0         0     14,588     ``f12.rst``
+                   release
 ===== ============ ================== ========= ========= ======== ========= ===== ========== ===================
 
 Run f1's timing figures are signoff's, on extracted parasitics, for the full
@@ -96,3 +98,9 @@ global route, the parasitics read first in every ECO round, and the ECO
 route's retries) from a clean clone into the ECO. Its timing figures are the
 global route's, since no extraction of it has been signed off; its DRC
 figure is in its record.
+
+Run f12 took the ECO route's retry in a session of its own through the ECO,
+the views and ``make signoff`` with the release bars, in run f11's clone and
+build folder, whose stages before the ECO were up to date by content key. Its
+timing figures are those of its release run, and ``signoff.csv`` is
+unchanged, since its figures are within their bounds.
