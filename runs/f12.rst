@@ -169,6 +169,17 @@ stays failing. The fix belongs in the flow: a repeater on the tclk port net,
 or the group buffer placed near the port buffer, so that the slew at the
 group buffer's input is sharp.
 
+A trial outside the repository ran the clock-tree stage on this run's
+placement with a BUFx4 halfway along each group wire of ``tclk`` and
+``test_mode`` longer than 60 um (in ``buffer_static_input`` of
+``flow/cts.tcl``). On the stage's placement estimate at SS the tclk path's
+asymmetry went from 48.1 ps to 44.5 ps: port buffer 1.5 ps, repeater 2.5 ps,
+group buffer 5.3 ps (was 12.4 ps), test ICG 1.4 ps and OR3x4 33.8 ps. The
+full mode's clock-tree timing report did not change. Each added buffer stage
+brings 1.5 to 3.6 ps of its own, so the repeater gains only about 4 ps, and
+the routed database read 2.5 ps more than this estimate. The change is not in
+the flow, since it has not been through a routed run.
+
 Worst paths
 -----------
 

@@ -46,7 +46,7 @@ Open, with its cause (it stands in `signoff/pending` with its figure):
 
 Misses of the own checks:
 
-- The lclk mux check with the routed delays (`make lclk-mux-routed`) fails at SS: in shift mode the tclk pulse at the clock root is 5,051 ps for 5,000 ps, and the check allows 50 ps of rise and fall asymmetry. The tclk path's asymmetry is 50.6 ps: 34.1 ps in the OR3x4 at the root and 13.1 ps in the tclk group buffer `tclk_group_023093`, whose input, at the end of an 89 ps wire from the port buffer, has the slowest slew of the design at TT (267 ps). Run f10's database has the same cells and delays within 0.2 ps and passed the check by the simulator's rounding. The check passes at FF, and the switch's own pulses (537 ps and 463 ps at SS) are those of release 1.2. The check is unchanged and stays failing; the fix is a repeater on the tclk port net, or the group buffer placed near the port buffer, in the flow (`runs/f12.rst`).
+- The lclk mux check with the routed delays (`make lclk-mux-routed`) fails at SS: in shift mode the tclk pulse at the clock root is 5,051 ps for 5,000 ps, and the check allows 50 ps of rise and fall asymmetry. The tclk path's asymmetry is 50.6 ps: 34.1 ps in the OR3x4 at the root and 13.1 ps in the tclk group buffer `tclk_group_023093`, whose input, at the end of an 89 ps wire from the port buffer, has the slowest slew of the design at TT (267 ps). Run f10's database has the same cells and delays within 0.2 ps and passed the check by the simulator's rounding. The check passes at FF, and the switch's own pulses (537 ps and 463 ps at SS) are those of release 1.2. The check is unchanged and stays failing; the fix is a repeater on the tclk port net, or the group buffer placed near the port buffer, in the flow. A trial of a halfway repeater at the clock-tree stage, outside the repository, took the asymmetry from 48.1 ps to 44.5 ps on that stage's estimate; it has not been through a routed run and is not in the flow (`runs/f12.rst`).
 
 Known weaknesses, not on the pending list:
 
