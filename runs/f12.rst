@@ -177,7 +177,10 @@ asymmetry went from 48.1 ps to 44.5 ps: port buffer 1.5 ps, repeater 2.5 ps,
 group buffer 5.3 ps (was 12.4 ps), test ICG 1.4 ps and OR3x4 33.8 ps. The
 full mode's clock-tree timing report did not change. Each added buffer stage
 brings 1.5 to 3.6 ps of its own, so the repeater gains only about 4 ps, and
-the routed database read 2.5 ps more than this estimate. The change is not in
+the routed database read 2.5 ps more than this estimate. A BUFx12 as the
+repeater gave 47.2 ps, and 47.1 ps with a BUFx16f as the port buffer: the
+larger repeater has more asymmetry of its own (5.2 ps) and the group buffer
+keeps about 5.5 ps at its load even with a sharp input. The change is not in
 the flow, since it has not been through a routed run.
 
 Worst paths
