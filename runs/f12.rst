@@ -19,6 +19,13 @@ empty build folder made (``runs/f11.rst``). The ECO stage's key had changed,
 so the whole ECO ran again from ``droute.odb``. ``make final`` started at
 17:27 and ended at 19:25.
 
+Run f13, started at 19:39 from a clean clone of commit 2dcb8bd (54bfed5
+with the views and ``flow/rc.tcl`` in the global placement stage's key) with
+an empty build folder, rebuilt ``synth.v``, ``cts.odb``, ``groute.odb``,
+``droute.odb`` and ``eco_full1.odb`` equal to those of this run byte for byte
+by MD5 sum; the extraction of ``eco_full1.odb`` differs only in its
+``*DATE`` line. Run f13 was still in the ECO when this record was written.
+
 ECO
 ---
 

@@ -104,3 +104,7 @@ the views and ``make signoff`` with the release bars, in run f11's clone and
 build folder, whose stages before the ECO were up to date by content key. Its
 timing figures are those of its release run, and ``signoff.csv`` is
 unchanged, since its figures are within their bounds.
+
+Run f13, a clean clone of 2dcb8bd with an empty build folder, was in the ECO
+when these records were written; its databases up to the first ECO round
+equal run f12's byte for byte (``f12.rst``).

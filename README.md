@@ -4,7 +4,7 @@
 
 ![tru after routing and fill, run f12](runs/f12_final.png)
 
-Release 1.3 is run f12 (`runs/f12.rst`, release notes in `doc/release.rst`). Run f12 took commit 54bfed5 through the flow in the clone and build folder of run f11, whose stages up to detailed routing a clean clone with an empty build folder had made and which were up to date by content key; the ECO, the last ECO stage, fill, GDS and the hand-off views ran anew. `make signoff SIGNOFF_ARGS=--release` then ended SIGNOFF PASS with 31 checks passed, and 12 of the 13 own checks passed. The lclk mux check with the routed delays fails at SS by 1 ps on the tclk pulse in shift mode, a listed miss under Status; release 1.2 (run f10) had passed it only by rounding, on the same path and delays. The views in `views/` are run f12's. Beyond 54bfed5 the head adds only those views, `flow/rc.tcl` in the content key of the global placement stage (so that a build folder made before it is rebuilt from that stage on) and documents. The figures below are run f12's unless a row says otherwise. Release 1.2 was run f10, release 1.1 run f9, and release 1.0 run f7, whose four-state run failed on the final netlist. The size stands in `signoff/pending` with its figure and cause.
+Release 1.3 is run f12 (`runs/f12.rst`, release notes in `doc/release.rst`). Run f12 took commit 54bfed5 through the flow in the clone and build folder of run f11, whose stages up to detailed routing a clean clone with an empty build folder had made and which were up to date by content key; the ECO, the last ECO stage, fill, GDS and the hand-off views ran anew. `make signoff SIGNOFF_ARGS=--release` then ended SIGNOFF PASS with 31 checks passed, and 12 of the 13 own checks passed. The lclk mux check with the routed delays fails at SS by 1 ps on the tclk pulse in shift mode, a listed miss under Status; release 1.2 (run f10) had passed it only by rounding, on the same path and delays. Run f13, a clean clone of 2dcb8bd with an empty build folder, rebuilt the databases through the first ECO round equal to run f12's byte for byte; it had not ended when this was written. The views in `views/` are run f12's. Beyond 54bfed5 the head adds only those views, `flow/rc.tcl` in the content key of the global placement stage (so that a build folder made before it is rebuilt from that stage on) and documents. The figures below are run f12's unless a row says otherwise. Release 1.2 was run f10, release 1.1 run f9, and release 1.0 run f7, whose four-state run failed on the final netlist. The size stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
