@@ -95,7 +95,20 @@ foreach name {u_clocks.u_lclk_or.u_cell u_clocks.u_lclk_gate_f.u_cell u_clocks.u
 # tclk and test_mode reach the muxes and gates at three edges of the die, and
 # case analysis keeps repair_design off both nets. Each distant group of loads
 # gets a buffer beside it, and the port a buffer beside its pin.
-proc buffer_static_input {port} {
+#
+# On tclk, a group more than 60 um from the pin gets a pair of inverters
+# instead: one halfway along the wire and one beside the group. In run f12 the
+# port buffer drove the BUFx4 at the lclk root over 209 um (an 89 ps wire at
+# SS), and each buffer on the way added its own excess of fall over rise delay
+# to that of the lclk mux's OR3 (33.8 ps at SS). The tclk pulse at the mux
+# output came out 50.6 ps long at SS, outside the lclk mux check's 50 ps. In an
+# inverter pair each edge takes the rise of one inverter and the fall of the
+# other, so the two excesses mostly cancel. Measured on the clock-tree estimate
+# of run f12's placement at SS (flow/cts.tcl with a halfway buffer, then the
+# two cells swapped): a BUFx12 repeater and the BUFx4 gave 47.1 ps, INVx4 and
+# INVx4 39.8 ps, INVx8 halfway and INVx4 at the group 37.8 ps, larger pairs
+# 37.6 to 38.5 ps.
+proc buffer_static_input {port {invert_far 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set reach [expr {20 * $dbu}]
@@ -125,15 +138,41 @@ proc buffer_static_input {port} {
   set index 0
   foreach group $groups {
     lassign $group x y pins
-    if {abs($x - $pin_x) + abs($y - $pin_y) < 1.5 * $reach} continue
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < 1.5 * $reach} continue
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $port -load_pins [get_pins $pins] \
       -buffer_name ${port}_group_$index -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    if {$invert_far && $distance > 3 * $reach} {
+      # insert_buffer appends a number to the name that it is given
+      set group [$block findInst [get_full_name [one_cell ${port}_group_${index}*]]]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $port \
+        -load_pins [get_pins [$group getName]/A] -buffer_name ${port}_repeater_$index \
+        -location [list [expr {($x + $pin_x) / 2.0 / $dbu}] [expr {($y + $pin_y) / 2.0 / $dbu}]]
+      set repeater [$block findInst [get_full_name [one_cell ${port}_repeater_${index}*]]]
+      # two inversions: the loads keep the port's polarity
+      $repeater swapMaster [lib_master INVx8_ASAP7_75t_L]
+      $group swapMaster [lib_master INVx4_ASAP7_75t_L]
+    }
     incr index
   }
   insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net $port -buffer_name ${port}_port \
     -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu + 1.0}]]
 }
-buffer_static_input tclk
+proc one_cell {pattern} {
+  set cells [get_cells -quiet $pattern]
+  if {[llength $cells] != 1} {
+    error "[llength $cells] cells match $pattern"
+  }
+  return $cells
+}
+proc lib_master {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "no master $name"
+  }
+  return $master
+}
+buffer_static_input tclk 1
 buffer_static_input test_mode
 
 # register file clocks off the tree
