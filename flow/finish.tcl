@@ -1,5 +1,5 @@
 source flow/kit.tcl
-read_db $build/eco_hold.odb
+read_db $build/eco_marker.odb
 
 set block [ord::get_db_block]
 set report $build/reports/finish
