@@ -51,6 +51,10 @@ f11   24e089b,     ECO (not signed    +15.2 at  0         +10.9 at 0         see
       39aa391                         route               route
 f12   54bfed5      make signoff,      +17.6     0         +11.0    0         0     14,588     ``f12.rst``
                    release
+f14   e6eef1e,     make signoff,      +14.2     0         +12.3    0         0     14,593     ``f14.rst``
+      marker       release
+      stage
+      e615352
 ===== ============ ================== ========= ========= ======== ========= ===== ========== ===================
 
 Run f1's timing figures are signoff's, on extracted parasitics, for the full
@@ -105,6 +109,14 @@ build folder, whose stages before the ECO were up to date by content key. Its
 timing figures are those of its release run, and ``signoff.csv`` is
 unchanged, since its figures are within their bounds.
 
-Run f13, a clean clone of 2dcb8bd with an empty build folder, was in the ECO
-when these records were written; its databases up to the first ECO round
-equal run f12's byte for byte (``f12.rst``).
+Run f13, a clean clone of 2dcb8bd with an empty build folder, stopped in the
+ECO's shift round when the session that ran it ended; its databases up to the
+first ECO round equal run f12's byte for byte (``f12.rst``), and it has no
+other result.
+
+Run f14 started from a clean clone of e6eef1e (inverter pairs on the tclk
+wires) with an empty build folder and, after the ECO had left two markers,
+went on at e615352 (the last marker stage), whose content keys of the stages
+up to the last ECO stage are the same. Its timing figures are those of its
+release run, and ``signoff.csv`` is unchanged, since its figures are within
+their bounds.
