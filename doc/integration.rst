@@ -63,19 +63,19 @@ tclk       100 MHz     Scan shift                                            not
 
 The core's port FIFO and the flit layer are balanced to the insertion figures
 above, which are the limits at SS from the block's clock pin to its registers.
-Run f12's final database, measured on its extraction at SS (``make
+Run f14's final database, measured on its extraction at SS (``make
 check-clocks-final``), gives the means below. The FF corner was not measured.
 
 ========================= =========== =========== ===========
 Clock                     Mean        Earliest    Latest
 ========================= =========== =========== ===========
-cclk                      318.0 ps    303.1 ps    340.9 ps
-lclk, full (lclk_f)       297.0 ps    282.9 ps    316.0 ps
-lclk, degraded (lclk_d)   297.6 ps    283.6 ps    316.7 ps
-pclk                      180.2 ps    174.8 ps    183.3 ps
+cclk                      319.8 ps    304.7 ps    343.4 ps
+lclk, full (lclk_f)       296.1 ps    282.6 ps    314.7 ps
+lclk, degraded (lclk_d)   297.2 ps    283.7 ps    315.8 ps
+pclk                      181.7 ps    176.3 ps    184.7 ps
 ========================= =========== =========== ===========
 
-The two link modes differ by 0.6 ps. For lclk the
+The two link modes differ by 1.1 ps. For lclk the
 figure includes the unit's clock mux, and the two link clocks are matched
 within 25 ps so that the flit layer needs one balance for both rates. The skew
 inside each domain is at most 80 ps. Both link clocks must run whenever the
@@ -168,7 +168,7 @@ list them as plain inputs.
 
 The block's static IR drop is limited to 3% per rail at 0.63 V, assuming
 1.2 mW per macro, and the drops of the block and the chip add at the straps.
-Run f12 measured 1.42% on VDD and 1.39% on VSS inside the block, fed at every
+Run f14 measured 1.42% on VDD and 1.39% on VSS inside the block, fed at every
 strap, at a power of 111.9 mW on the workload at the typical corner. The
 chip grid must hold its drop at the straps within the chip's limit less the
 block's share. Signals inside the block use M1 to M7.
@@ -178,7 +178,7 @@ Scan
 
 Scan shift runs on ``tclk`` at 100 MHz with ``test_mode`` and ``scan_en`` at
 1. The 16 chains run from ``scan_in[k]`` to ``scan_out[k]``, each holding flops
-of one clock tree only, at most 1,000 of them (995 in run f12, 14,869 scan flops
+of one clock tree only, at most 1,000 of them (995 in run f14, 14,869 scan flops
 in all). The kit's scan flop has only an inverting output, so a chain inverts
 where its number of flops is odd (``make scan-shift`` prints the sense of each
 chain). No chain ends on a synchronizer's first stage.
@@ -186,19 +186,18 @@ chain). No chain ends on a synchronizer's first stage.
 Known misses
 ------------
 
-The figures of this document are those of run f12, whose database release
-1.3 holds; its release run ended SIGNOFF PASS with 31 checks passed. The
-lclk mux check with the routed delays fails at SS: in shift mode the tclk
-pulse at the clock root is 5,051 ps for 5,000 ps, where the check allows
-50 ps of rise and fall asymmetry and the tclk path has 50.6 ps. At
-integration this is a 0.5% duty-cycle distortion of the 100 MHz scan clock.
+The figures of this document are those of run f14, whose database release
+1.4 holds; its release run ended SIGNOFF PASS with 31 checks passed, and all
+the project's own checks passed. The tclk pulse at the lclk root in shift
+mode is within the lclk mux check's 50 ps of rise and fall asymmetry (36.4 ps
+at SS), where release 1.3 missed it by 1 ps.
 The size of 95,006 cells against the statement of work's estimate of about
 50,000 stands in ``signoff/pending`` with its cause. It has no effect at
 integration beyond the block's power and outline, which are given above.
 
 The parent-level trial (``make handoff-parent``) repairs the parent's own
-nets and paths after placement, as a top does. On the views of runs f10
-and f12 no path of the trial misses in any mode or corner (review row 31). Before that
+nets and paths after placement, as a top does. On the views of runs f10,
+f12 and f14 no path of the trial misses in any mode or corner (review row 31). Before that
 repair, the parent's own paths from its unbuffered input pins to its flops
 missed setup by up to 40.2 ps; they held no path of the block.
 
@@ -251,7 +250,7 @@ register depends on the corner, so each corner has its own resolved file,
 written in a session that holds that corner alone, as the sign-off times it.
 ``make check-handoff`` times the block with the mode file and with its resolved
 copy in every mode at both corners, and the worst setup and hold slack of each
-capture clock must agree within 0.5 ps. On run f12's database the largest
+capture clock must agree within 0.5 ps. On run f14's database the largest
 difference was 0.01 ps.
 
 The timing models are written from the resolved constraints without their
@@ -272,7 +271,8 @@ setup and the smaller for hold, as OpenSTA does. The setup and hold arcs of the
 inputs are tables of the input's and the clock pin's transition. ``make
 check-model`` compares each model in a small parent with the flat block and its
 SPEF, and every group of ports must agree within 5 ps in setup and hold. On run
-f12's database the largest difference was 2.2 ps in setup and 2.6 ps in hold.
+f14's database the largest difference was 2.75 ps in setup and 1.96 ps in
+hold.
 
 The two functional models differ only in their link-side arcs, which are
 related to ``lclk_f`` in the full model and to ``lclk_d`` in the degraded one.

@@ -1,33 +1,36 @@
-Release 1.3 of the transaction rescue unit
+Release 1.4 of the transaction rescue unit
 ==========================================
 
-Release 1.3 is the hard block ``tru`` in ASAP7 of run f12 (``runs/f12.rst``).
-Run f12 took commit 54bfed5 through the flow in the clone and build folder of
-run f11 (``runs/f11.rst``). A clean clone with an empty build folder had made
-that folder's stages up to detailed routing in run f11, and they were up to
-date by content key, so run f12 ran the ECO, the last ECO stage, fill, GDS
-and the hand-off views anew. ``make signoff SIGNOFF_ARGS=--release`` then
-ended SIGNOFF PASS with 31 checks passed, and 12 of the 13 own checks passed.
-The lclk mux check with the routed delays fails at SS (Known misses).
+Release 1.4 is the hard block ``tru`` in ASAP7 of run f14 (``runs/f14.rst``).
+Run f14 started from a clean clone of commit e6eef1e with an empty build
+folder and made every stage through the last ECO stage. The clone was then
+fast-forwarded to commit e615352, which adds the last marker stage and leaves
+the content keys of the earlier stages as they were, so a clean clone of
+e615352 makes the same databases. ``make signoff SIGNOFF_ARGS=--release``
+ended SIGNOFF PASS with 31 checks passed, and all 13 own checks passed.
 
-What is new since release 1.2 (run f10):
+What is new since release 1.3 (run f12):
 
-- Global route repairs setup a second time from the near-met state of its
-  first pass, and reaches +15.2 ps (release 1.2: +5.9 ps), above the +10 ps
-  aimed at for that stage.
-- Every ECO round reads the parasitics before the constraints, as the
-  sign-off does, so that its port budgets count from the sign-off's reference
-  register.
-- An ECO route that stops on a pin without access (DRT-1231) writes its
-  database after the pin's wires are destroyed, and the Makefile routes it
-  again in a new session. The routes now end with 0 markers where the
-  retries in the same session had kept hundreds to thousands.
-- Setup at SS is +17.6 ps in the full mode and +18.0 ps in the degraded mode
-  (release 1.2: +13.5 ps and +20.2 ps), hold +11.0 ps at FF and shift-mode
-  output hold +5.7 ps.
+- The lclk mux check with the routed delays passes at SS and FF. It failed at
+  SS in release 1.3, where the tclk pulse at the clock root in shift mode was
+  5,051 ps for 5,000 ps. The clock-tree stage now takes tclk to each group of
+  its loads more than 60 um from the pin through a pair of inverters, an
+  INVx8 halfway along the wire and an INVx4 beside the group, so that the
+  rise and fall excesses of the two cancel. The path's asymmetry at SS is
+  36.4 ps (release 1.3: 50.6 ps), against the check's 50 ps.
+- A last marker stage after the last ECO stage routes again the nets of any
+  marker that the ECO's last route left. Each marker beside a supply wire
+  gets a routing obstruction around it for that route, taken out again
+  afterwards. In run f14 it cleared two M3 spacing markers beside a VSS via
+  stack, which the ECO's marker rounds had routed again three times on the
+  same track.
+- Setup at SS is +14.2 ps in both functional modes (release 1.3: +17.6 ps and
+  +18.0 ps), hold +12.3 ps at FF (+11.0 ps) and shift-mode output hold
+  +3.9 ps (+5.7 ps). The first extraction of this route read 25 ps worse
+  than release 1.3's, and the ECO repaired from there.
 
-Release 1.2 was run f10, release 1.1 run f9, and release 1.0 run f7, whose
-four-state run failed on the final netlist.
+Release 1.3 was run f12, release 1.2 run f10, release 1.1 run f9, and
+release 1.0 run f7, whose four-state run failed on the final netlist.
 
 Contents
 --------
@@ -53,21 +56,21 @@ Integration notes                  Integration notes (``doc/integration.rst``)
 Figures
 -------
 
-The figures are those of run f12, from ``signoff`` on the extracted
+The figures are those of run f14, from ``signoff`` on the extracted
 parasitics and from the project's own checks.
 
 =============================================== =================================
-Target                                          Run f12
+Target                                          Run f14
 =============================================== =================================
-Setup, SS (limit 0 ps)                          +17.6 ps full, +18.0 ps degraded
-Hold, FF (limit 0 ps)                           +11.0 ps, shift-mode output hold
-                                                +5.7 ps
+Setup, SS (limit 0 ps)                          +14.2 ps full, +14.2 ps degraded
+Hold, FF (limit 0 ps)                           +12.3 ps, shift-mode output hold
+                                                +3.9 ps
 Slew, capacitance and fanout                    met in every mode and corner
-Insertion at SS (limit 350 ps)                  cclk 318.0 ps, lclk 297.0 ps full
-                                                and 297.6 ps degraded
-lclk mode match (limit 25 ps)                   0.6 ps
-Skew per domain (limit 80 ps)                   cclk 37.8 ps, lclk 33.1 ps,
-                                                pclk 8.5 ps
+Insertion at SS (limit 350 ps)                  cclk 319.8 ps, lclk 296.1 ps full
+                                                and 297.2 ps degraded
+lclk mode match (limit 25 ps)                   1.1 ps
+Skew per domain (limit 80 ps)                   cclk 38.7 ps, lclk 32.1 ps,
+                                                pclk 8.4 ps
 Link throughput (at least 95%)                  96.2%
 Latency (at most 14 cycles)                     12 cycles
 Rate switches on the RTL and the final netlist  20 without loss, duplication or
@@ -80,39 +83,37 @@ SLVT share (at most 32%)                        0%
 DRC, LVS and routing                            pass, no router marker
 Static IR drop (at most 3%)                     1.42% on VDD (9.93 mV), 1.39% on VSS
 Power                                           111.9 mW
-Timing models against the flat block            within 2.2 ps in setup and 2.6 ps
-(limit 5 ps)                                    in hold
-Resolved constraints against the mode files     every endpoint equal
+Timing models against the flat block            within 2.75 ps in setup and
+(limit 5 ps)                                    1.96 ps in hold
+Resolved constraints against the mode files     within 0.01 ps
 (limit 0.5 ps)
-lclk mux with the routed delays                 pass at FF, **fail** at SS (tclk
-                                                pulse 5,051 ps for 5,000 ps)
+lclk mux with the routed delays                 pass at SS and FF; shortest
+                                                pulses 538 ps high and 462 ps
+                                                low at SS
 =============================================== =================================
 
 Known misses
 ------------
 
-- The lclk mux check with the routed delays fails at SS: the tclk pulse at
-  the clock root in shift mode is 5,051 ps for 5,000 ps, and the check allows
-  50 ps of rise and fall asymmetry, where the tclk path has 50.6 ps. Release
-  1.2's database has the same path within 0.2 ps and passed by rounding.
-  The check stays failing until the flow sharpens the slew at the tclk group
-  buffer (``runs/f12.rst``).
 - Size: 95,006 cells against the statement of work's estimate of about
   50,000. It stands in ``signoff/pending`` with its cause.
 - Two surviving mutants, which no test within the interface specification can
   reach.
+- The power grid's via stacks keep no clearance from the pins beside them,
+  and the last marker stage mends the markers that this leaves after the
+  ECO rather than the grid preventing them.
 
 Rebuilding
 ----------
 
 The release rebuilds from a clean clone with the tools of the ``chip`` machine
-image. ``make final`` builds the database and GDS in about four
-hours, most of it in detailed routing and the ECO (one route needs up to
+image. ``make final`` builds the database and GDS in about four and a half
+hours, most of it in detailed routing and the ECO (one route has needed up to
 43 GB), and ``make signoff`` adds the hand-off views, the whole ``signoff`` run
 and the project's own checks. Every stage is redone when the content of its
 inputs changes.
 
-Run f12's ECO, last ECO stage, fill and GDS took 1 hour 58 minutes from the
-detailed route, and the hand-off views, the whole ``signoff`` run and the own
-checks about one hour more. Run f10, a rebuild of release 1.2 from a clean
-clone, took 3 hours 53 minutes for ``make final``.
+Run f14 took 23 minutes to the placement from an empty build folder, 3 hours
+48 minutes from there through the last ECO stage, 17 minutes for the last
+marker stage, fill and GDS, 10 minutes for the hand-off views, and 38 minutes
+for the whole ``signoff`` run with the own checks beside it.

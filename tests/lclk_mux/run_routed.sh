@@ -61,10 +61,10 @@ iverilog -g2012 -gspecify -ginterconnect -s lclk_mux_tb -s lclk_mux_sdf -o "$out
 
 # The phases at the root differ from the input clock's by the rise and fall
 # asymmetry of the path (37 ps at SS on the lclk paths of run f8's final
-# database), which is allowed up to 50 ps. The tclk path has 50.6 ps at SS in
-# run f12 (50.7 ps in run f10, which passed by rounding), so the check fails
-# there in shift mode by 1 ps; that is a listed miss of the design, and the
-# allowance stays. A pulse cut by the switch is far shorter. Arguments come first,
+# database), which is allowed up to 50 ps. The tclk path had 50.6 ps at SS in
+# run f12 (50.7 ps in run f10, which passed by rounding) and failed there in
+# shift mode by 1 ps; with the inverter pairs on the tclk wires it has 36.4 ps
+# in run f14. A pulse cut by the switch is far shorter. Arguments come first,
 # since the first of two equal plusargs counts.
 status=0
 for corner in ss ff; do
