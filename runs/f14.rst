@@ -138,7 +138,11 @@ SIGNOFF_ARGS=--release`` ran with the flow and the views up to date.
 checks passed; frozen, antenna and levels were not applicable. ``rebuilt``
 passed on the views that the run built, which are committed with this
 record (the abstract is unchanged from run f12), and ``record`` found every
-figure within its bound of ``runs/signoff.csv``, which is unchanged:
+figure within its bound of ``runs/signoff.csv`` as run f8 had written it.
+A second whole run on the same build, ``signoff run signoff/tru.toml -j 8
+--record``, ended SIGNOFF PASS with 30 checks passed (record not
+applicable) and wrote this run's figures into ``runs/signoff.csv``. The
+release run's lines:
 
 .. code-block:: text
 

@@ -118,5 +118,7 @@ Run f14 started from a clean clone of e6eef1e (inverter pairs on the tclk
 wires) with an empty build folder and, after the ECO had left two markers,
 went on at e615352 (the last marker stage), whose content keys of the stages
 up to the last ECO stage are the same. Its timing figures are those of its
-release run, and ``signoff.csv`` is unchanged, since its figures are within
-their bounds.
+release run, whose ``record`` check found them within their bounds. A
+second whole run, ``signoff run signoff/tru.toml -j 8 --record`` on the same
+build, then ended SIGNOFF PASS with 30 checks passed and wrote run f14's
+figures to ``signoff.csv``, which had held run f8's.
