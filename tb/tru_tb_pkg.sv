@@ -1,7 +1,7 @@
 package tru_tb_pkg;
 
   localparam int LANES = 16;
-  localparam int HDR_LANES = 2;
+  localparam int HDR_LANES = tru_pkg::HDR_LANES;
   localparam int NP_MAX_DWORDS = 12;
 
   // register map
