@@ -573,3 +573,130 @@ proc add_constraint_tables {path {transitions {5 20 80}}} {
     puts "  single value kept: $arc"
   }
 }
+
+# groups of a Liberty text as a tree: each item is {line text} or
+# {group header children closing}
+proc liberty_tree {lines start} {
+  set items {}
+  set number $start
+  while {$number < [llength $lines]} {
+    set line [lindex $lines $number]
+    set opened [regexp -all {\{} $line]
+    set closed [regexp -all {\}} $line]
+    if {$closed > $opened} {
+      return [list $items $number]
+    }
+    if {$opened > $closed} {
+      if {$opened - $closed != 1} {
+        error "line [expr {$number + 1}] opens more than one group: $line"
+      }
+      lassign [liberty_tree $lines [expr {$number + 1}]] children last
+      if {$last >= [llength $lines]} {
+        error "the group of line [expr {$number + 1}] is not closed: $line"
+      }
+      set closing [lindex $lines $last]
+      if {[regexp -all {\{} $closing] != 0 || [regexp -all {\}} $closing] != 1} {
+        error "line [expr {$last + 1}] closes more than one group: $closing"
+      }
+      lappend items [list group $line $children $closing]
+      set number [expr {$last + 1}]
+      continue
+    }
+    lappend items [list line $line]
+    incr number
+  }
+  return [list $items $number]
+}
+
+proc liberty_lines {items} {
+  set lines {}
+  foreach item $items {
+    if {[lindex $item 0] eq "line"} {
+      lappend lines [lindex $item 1]
+    } else {
+      lassign $item kind header children closing
+      lappend lines $header {*}[liberty_lines $children] $closing
+    }
+  }
+  return $lines
+}
+
+# sort key of a group, or "" for a group that keeps its place
+proc liberty_key {item} {
+  if {[lindex $item 0] ne "group"} {
+    return ""
+  }
+  set header [lindex $item 1]
+  if {[regexp {^\s*timing\s*\(\s*\)} $header]} {
+    set fields {}
+    foreach attribute {related_pin timing_type timing_sense sdf_cond} {
+      set value ""
+      foreach child [lindex $item 2] {
+        if {[lindex $child 0] eq "line" && [regexp "^\\s*$attribute\\s*:\\s*\"?(\[^\";\]*)\"?\\s*;" [lindex $child 1] -> value]} {
+          break
+        }
+      }
+      lappend fields [string trim $value]
+    }
+    return [list timing {*}$fields [join [liberty_lines [list $item]] \n]]
+  }
+  if {[regexp {^\s*(pin|bus)\s*\(\s*"?([^")]+)"?\s*\)} $header -> kind name]} {
+    if {[regexp {^(.*)\[(\d+)\]$} $name -> base bit]} {
+      return [list $kind $base [format %010d [expr {1000000000 - $bit}]]]
+    }
+    return [list $kind $name ""]
+  }
+  return ""
+}
+
+# Each kind of sorted group is sorted among the places that its kind holds,
+# and every other line and group keeps its place.
+proc liberty_sorted {items} {
+  set items [lmap item $items {
+    if {[lindex $item 0] eq "group"} {
+      lreplace $item 2 2 [liberty_sorted [lindex $item 2]]
+    } else {
+      set item
+    }
+  }]
+  set places [dict create]
+  set keyed [dict create]
+  set index 0
+  foreach item $items {
+    set key [liberty_key $item]
+    if {$key ne ""} {
+      dict lappend places [lindex $key 0] $index
+      dict lappend keyed [lindex $key 0] [list [lrange $key 1 end] $item]
+    }
+    incr index
+  }
+  foreach kind [dict keys $places] {
+    set order [lsort -dictionary -index 0 [dict get $keyed $kind]]
+    foreach place [dict get $places $kind] entry $order {
+      lset items $place [lindex $entry 1]
+    }
+  }
+  return $items
+}
+
+# The writer puts the timing groups of a pin in an order that changes from
+# one session to the next, for a pin constrained against several clocks, so
+# the groups of each pin, the pins and the buses are sorted.
+proc canonical_order {path} {
+  set handle [open $path]
+  set lines [split [read $handle] \n]
+  close $handle
+  lassign [liberty_tree $lines 0] items last
+  if {$last != [llength $lines]} {
+    error "$path: line [expr {$last + 1}] closes a group that is not open"
+  }
+  set sorted [liberty_lines [liberty_sorted $items]]
+  if {[lsort $sorted] ne [lsort $lines]} {
+    error "$path: sorting lost or added lines"
+  }
+  set partial $path.[pid]
+  set handle [open $partial w]
+  puts -nonewline $handle [join $sorted \n]
+  close $handle
+  file rename -force $partial $path
+}
