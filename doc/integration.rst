@@ -78,8 +78,9 @@ pclk                      181.7 ps    176.3 ps    184.7 ps
 The two link modes differ by 1.1 ps. For lclk the
 figure includes the unit's clock mux, and the two link clocks are matched
 within 25 ps so that the flit layer needs one balance for both rates. The skew
-inside each domain is at most 80 ps. Both link clocks must run whenever the
-link domain is out of reset, and during every rate switch.
+inside each domain is at most 80 ps. Both link clocks must run while
+``rst_link_n`` is asserted, whenever the link domain is out of reset, and during
+every rate switch.
 
 ``rate_sel`` comes from the link state machine and is synchronized inside the
 block. It may change only while traffic is held, as the interface

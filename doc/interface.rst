@@ -207,8 +207,8 @@ A non-posted sop in a beat accepted while       That TLP
 
 A TLP in error is discarded, up to and including its next eop or up to the next
 sop, whichever comes first. It is not answered, and if it has begun to leave
-on ``link_tx`` it is aborted there. An eop that
-closes a discarded TLP in this way is not a further error. Parsing then goes
+on ``link_tx`` it is aborted there. An eop or sop that ends a discarded TLP in
+this way is not a further error. Parsing then goes
 on normally. A framing error starts containment (cause framing, see
 Containment) from its own position in the beat. FRAMING_COUNT counts the
 accepted beats that hold at least one framing error.
@@ -240,8 +240,8 @@ Posted TLPs start only on ``link_p_avail``, non-posted TLPs only on
 ``link_np_avail`` and completions only on ``link_cpl_avail``, and no TLP starts
 while ``link_up`` is low. These inputs are sampled when the egress chooses a
 TLP, up to four lclk cycles before its first beat is presented. If an avail
-input is low at each of the four lclk edges before a beat is first presented,
-that beat starts no TLP of its class, and the same holds for ``link_up`` and
+input is low at each of the four lclk edges before the edge after which a beat
+is first on ``link_tx``, that beat starts no TLP of its class, and the same holds for ``link_up`` and
 every TLP. The flit layer must allow for TLPs that start in the four cycles
 after it lowers an avail input.
 
@@ -263,7 +263,8 @@ Every lclk cycle with ``tap_valid`` high carries one header on ``tap_hdr``.
 Headers may come in consecutive cycles. A header whose Fmt and Type are not a
 completion is ignored. A completion header enters an 8-entry FIFO into the core
 clock. If the FIFO is full the header is dropped and counted in TAP_DROP_COUNT,
-and its request is later answered as if no completion had come.
+and its request is later answered as if no completion had come. No header is
+dropped while the tap carries no more than one header in any two cclk cycles.
 
 A completion retires the request whose key it carries. A completion without
 data (Fmt[1] = 0) always retires it. A completion with data retires it when its
@@ -299,11 +300,11 @@ Only requests that have been sent can time out. A tick occurs every
 max(TICK, 1) x 64 cclk cycles, and a sent request times out when
 max(LIMIT, 1) ticks have passed since its timeout was last restarted. The
 timeout restarts when the request is sent and at each earlier part of a split
-completion. The restart is referred to the cycle in which the request's first
-beat is first presented on ``link_tx``, or to the tap cycle of the earlier
-completion. With L the limit in ticks and T the tick in cclk cycles, the UR is
-presented no earlier than (L - 1) x T - 8 and no later than L x T + 64 cclk
-cycles after that reference, plus the time spent behind other UR completions
+completion. The restart is referred to the cycle in which the request's beat
+is taken on ``link_tx``, or to the tap cycle of the earlier completion. With L
+the limit in ticks and T the tick in cclk cycles, the UR is presented no
+earlier than (L - 1) x T - 8 and no later than L x T + 96 cclk cycles after
+that reference, plus the time spent behind other UR completions
 and waiting for ``core_cpl_ready``. The later bound holds while the tap carries
 no more than one header in any two cclk cycles.
 
@@ -467,22 +468,26 @@ Resets
 Each reset input is asynchronous and is synchronized in its own domain, so the
 logic behind it enters reset and leaves it up to four cycles of the domain's
 clock after the input changes. The domain's clock must run while its reset is
-asserted. No port takes or offers a transfer while the logic behind it is in
+asserted, and both link clocks must run while ``rst_link_n`` is asserted. No port takes or offers a transfer while the logic behind it is in
 reset. ``link_tx_valid`` is low whenever ``rst_link_n`` is low, from the
 moment it falls and whatever state the link domain starts in. At power-up the
 three resets are asserted together, every register takes its reset value, and
 the split in use is 64 lines. The ring counts are cleared only while the core
 and link resets are both asserted, so every output and status bit is known
-once the ring clear that follows power-up has finished.
+once the ring clear that follows power-up has finished. If ``rst_link_n`` rises
+more than 10 cclk cycles after ``rst_core_n``, the core domain sees the link
+reset, and the unit stays contained with cause link reset until RELEASE is
+written.
 
 ========== ============= ===============================================================
 Reset      Minimum       Effect when asserted alone
 ========== ============= ===============================================================
 rst_core_n 16 ns         Clears the splitter, tracker and completion synthesizer, ends
                          containment and drops every request held or tracked without a
-                         UR. After the reset the ring clear runs, and no TLP held in
-                         the hold buffer is sent. Containment does not start and no
-                         release is needed.
+                         UR. A TLP held in the hold buffer can still start on
+                         ``link_tx`` up to 16 lclk cycles after ``rst_core_n`` falls,
+                         and none after that. After the reset the ring clear runs.
+                         Containment does not start and no release is needed.
 rst_link_n 32 ns         Clears the egress and cuts off the TLP on ``link_tx``. Tap
                          headers already in the tap FIFO are still delivered to the
                          tracker. The core domain sees containment with cause link
@@ -507,7 +512,7 @@ until the ring clear has finished, which takes at most 1,000 cclk cycles with
 ``rst_link_n`` rises is ignored and not counted, and no TLP starts on
 ``link_tx`` until the ring clear has finished. An APB transfer waits with
 ``apb_pready`` low until the APB-domain logic leaves reset, and then completes
-on the reset values.
+on the reset values, a write taking effect.
 
 Rate switching
 --------------
