@@ -26,7 +26,7 @@ if [ $# -gt 0 ]; then
   tests="$*"
 fi
 
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style ${lanes:+-DTRU_HDR_LANES=$lanes} \
   --top-module tru_tb -Mdir $build/obj -CFLAGS -O1 --output-split 4000 \
   -v $kit/asap7sc7p5t_SEQ_RVT_TT_220101.v \
   -v $kit/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \

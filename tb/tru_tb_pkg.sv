@@ -1,7 +1,12 @@
 package tru_tb_pkg;
 
   localparam int LANES = 16;
-  localparam int HDR_LANES = tru_pkg::HDR_LANES;
+  // netlist runs read no RTL package, so tb/run.sh passes the value
+`ifdef TRU_HDR_LANES
+  localparam int HDR_LANES = `TRU_HDR_LANES;
+`else
+  localparam int HDR_LANES = 2;
+`endif
   localparam int NP_MAX_DWORDS = 12;
 
   // register map
