@@ -207,11 +207,11 @@ A non-posted sop in a beat accepted while       That TLP
 
 A TLP in error is discarded, up to and including its next eop or up to the next
 sop, whichever comes first. It is not answered, and if it has begun to leave
-on ``link_tx`` it is aborted there. An eop that
-closes a discarded TLP in this way is not a further error. Parsing then goes
-on normally. A framing error starts containment (cause framing, see
-Containment) from its own position in the beat. FRAMING_COUNT counts the
-accepted beats that hold at least one framing error.
+on ``link_tx`` it is aborted there. An eop or sop that ends a discarded TLP in
+this way is not a further error. Parsing then goes on normally. A framing error
+starts containment (cause framing, see Containment) from its own position in
+the beat. FRAMING_COUNT counts the accepted beats that hold at least one
+framing error.
 
 Link stream
 -----------

@@ -658,6 +658,8 @@ contain_release_read     Containment and release, then posted writes and a read
 contain_fill_queue       A framing error while a fill waits in the fill queue
 framing_while_sending    A framing error while one held read is being sent and another waits
 framing_errors           Each framing fault alone, and FRAMING_COUNT
+eop_dword15              A long write ended early by an eop on dword 15 of a beat after 3 to 12
+                         full beats, and aborted on ``link_tx`` where it has begun there
 tap_overflow             Tap headers faster than cclk drains them
 reset_core               A core reset alone in mid-traffic and in the middle of a TLP
 reset_link               A link reset alone in mid-traffic and in the middle of a TLP

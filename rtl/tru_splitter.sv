@@ -337,7 +337,9 @@ module tru_splitter
     for (int k = 0; k < 16; k++) begin
       cont_sized[k] = !cont_ends || (11'(k) < remaining);
     end
-    error_cont = cont_checked && ((r2_in_cont != cont_sized) || (cont_ends && !r2_eop[remaining[3:0] - 4'd1]));
+    // r2_in_cont looks only at eops before each dword, so an eop on dword 15 is checked on its own
+    error_cont = cont_checked && ((r2_in_cont != cont_sized)
+                                  || (cont_ends ? !r2_eop[remaining[3:0] - 4'd1] : r2_eop[15]));
 
     first_np = (r2_class_first == CLASS_NON_POSTED);
     second_np = (r2_class_second == CLASS_NON_POSTED);

@@ -2963,6 +2963,69 @@ module tru_tb;
     wait_quiet(5000, "after test_mode");
   endtask
 
+  // a long write ended early by an eop on dword 15 of a continuation beat, once it has begun on link_tx
+  task automatic case_eop_dword15();
+    tlp_item lead;
+    tlp_item bad;
+    tlp_item next;
+    int start;
+    int size;
+    int aborts_before;
+    int aborts;
+    logic [31:0] count_before;
+    logic [31:0] count;
+    begin_case("eop_dword15");
+    // two starts a beat, within every HDR_LANES
+    core_max_sops = 2;
+    core_gap_pct = 0;
+    core_idle_pct = 0;
+    aborts = 0;
+    for (int beats = 3; beats <= 12; beats++) begin
+      wait_quiet(3000, "eop_dword15");
+      wait_core_cycles(300);
+      reg_read(REG_FRAMING_COUNT, count_before);
+      aborts_before = link_aborts;
+
+      // odd counts start the write at dword 5, behind a write of five dwords
+      start = (beats % 2 == 1) ? 5 : 0;
+      size = 16 * (beats + 1) - start;
+      bad = factory.mwr(400, beats % 3 == 0);
+      bad.malformed = 1'b1;
+      while (bad.dwords.size() > size) begin
+        void'(bad.dwords.pop_back());
+      end
+      next = factory.mwr(8, 1'b0);
+      if (start > 0) begin
+        lead = factory.mwr(start - 3, 1'b0);
+        send(lead);
+      end
+      send(bad);
+      send(next);
+      send(factory.random_read());
+      send(factory.mwr(30, 1'b1));
+      wait_core_sent(2000, "eop_dword15");
+      if ((start > 0 && lead.first_beat_time != bad.first_beat_time) || next.first_beat_time <= bad.accept_time) begin
+        model.fail($sformatf("bench: the write in error does not end on dword 15 after %0d beats", beats));
+      end
+
+      wait_status(STATUS_CONTAINED, 1'b1, 100, $sformatf("eop on dword 15 after %0d beats", beats));
+      reg_expect(REG_STATUS, 32'h0F, 32'h09, $sformatf("eop on dword 15 after %0d beats", beats));
+      release_containment("eop_dword15");
+      wait_core_cycles(300);
+      reg_read(REG_FRAMING_COUNT, count);
+      if (count[15:0] != count_before[15:0] + 1) begin
+        model.fail($sformatf("eop on dword 15 after %0d beats: FRAMING_COUNT went from %0d to %0d", beats,
+                             count_before[15:0], count[15:0]));
+      end
+      aborts += link_aborts - aborts_before;
+    end
+    wait_quiet(5000, "eop_dword15");
+    $display("%t %0d of 10 writes cut short on dword 15 were aborted on link_tx", $realtime, aborts);
+    if (aborts == 0) begin
+      model.fail("bench: no write cut short on dword 15 had begun on link_tx");
+    end
+  endtask
+
   task automatic wait_quiet_sent(tlp_item item);
     int waited;
     waited = 0;
@@ -3038,6 +3101,7 @@ module tru_tb;
         case_reset_core_no_resend();
       end
       "reset_min_length": case_reset_min_length();
+      "eop_dword15": case_eop_dword15();
       "apb": begin
         case_apb_registers();
         case_test_mode();
