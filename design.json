@@ -89,7 +89,8 @@
       "+test=resets",
       "+test=reset_min_length",
       "+test=apb",
-      "+test=eop_dword15"
+      "+test=eop_dword15",
+      "+test=timeout_in_framing_clear"
     ]
   },
   "spec": "doc/plan.rst",

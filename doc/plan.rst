@@ -660,6 +660,8 @@ framing_while_sending    A framing error while one held read is being sent and a
 framing_errors           Each framing fault alone, and FRAMING_COUNT
 eop_dword15              A long write ended early by an eop on dword 15 of a beat after 3 to 12
                          full beats, and aborted on ``link_tx`` where it has begun there
+timeout_in_framing_clear A sent request whose UR falls due from 11 cycles before to 64 cycles
+                         after a stray eop, counted in TIMEOUT_COUNT
 tap_overflow             Tap headers faster than cclk drains them
 reset_core               A core reset alone in mid-traffic and in the middle of a TLP
 reset_link               A link reset alone in mid-traffic and in the middle of a TLP

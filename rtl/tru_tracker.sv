@@ -181,6 +181,7 @@ module tru_tracker
   logic [7:0]  group_pending;
   logic [7:0]  group_valid;
   logic [7:0]  group_waiting;
+  logic [7:0]  group_sent;
   logic [2:0]  pick_index;
   logic        pick_go;
   logic        pick_valid;
@@ -190,6 +191,9 @@ module tru_tracker
   logic [7:0]  answer_entry;
   logic        answer_load;
   logic        drain_pending;
+  logic        sent_lost;
+  logic        pick_timeout;
+  logic        answer_timeout;
 
   // fill queue head
   assign fill_push = fill_valid && !rst;
@@ -321,7 +325,6 @@ module tru_tracker
                     (tap_byte_count <= tap_payload_bytes);
 
   assign pick_collide = match_valid && (match_entry == pick_entry);
-  // entries lost to the timer are answered in the drain, so they are not counted as timeouts
   assign answer_ready = pick_valid && !pick_collide && !answer_valid && (!ur_valid || ur_ready) &&
                         (state != FLUSH_LOST) && (state != FLUSH_CATCH_UP) && (state != FLUSH_DISCARD);
   assign answer_launch = answer_ready && (!tap_valid || (answer_wait == 3'd7));
@@ -472,9 +475,11 @@ module tru_tracker
   always_comb begin
     group_valid = '0;
     group_waiting = '0;
+    group_sent = '0;
     for (int g = 0; g < 32; g++) begin
       group_valid |= {8{answer_group_select[g]}} & entry_valid[8*g +: 8];
       group_waiting |= {8{answer_group_select[g]}} & ur_pending[8*g +: 8];
+      group_sent |= {8{answer_group_select[g]}} & entry_sent[8*g +: 8];
     end
   end
 
@@ -513,6 +518,17 @@ module tru_tracker
     end
     if (pick_go) begin
       pick_entry <= {answer_group, pick_index};
+      pick_timeout <= group_sent[pick_index] && !sent_lost;
+    end
+  end
+
+  // held entries are answered only by a flush, and sent ones by their timeout unless a clear answers every sent
+  // entry. sent_lost marks such a clear until its drain has ended.
+  always_ff @(posedge clk) begin
+    if (rst || (state_next == FLUSH_DONE)) begin
+      sent_lost <= 1'b0;
+    end else if (flush_sent) begin
+      sent_lost <= 1'b1;
     end
   end
 
@@ -525,6 +541,7 @@ module tru_tracker
     end
     if (answer_launch) begin
       answer_entry <= pick_entry;
+      answer_timeout <= pick_timeout;
     end
   end
 
@@ -537,7 +554,7 @@ module tru_tracker
       ev_timeout <= 1'b0;
     end else begin
       ur_valid <= answer_load || fill_discard || (ur_valid && !ur_ready);
-      ev_timeout <= answer_load && ((state == FLUSH_IDLE) || (state == FLUSH_LOST) || (state == FLUSH_DONE));
+      ev_timeout <= answer_load && answer_timeout;
     end
     if (answer_load) begin
       ur_info <= answer_entry[0] ? way_info[1] : way_info[0];

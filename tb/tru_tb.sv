@@ -3026,6 +3026,75 @@ module tru_tb;
     end
   endtask
 
+  // a sent request that times out around the clear after a stray eop, which leaves it tracked
+  task automatic case_timeout_in_framing_clear();
+    tlp_item request;
+    tlp_item stray;
+    logic [13:0] tag;
+    realtime calibrated;
+    int lead_cycles;
+    int phase;
+    int timeouts_before;
+    logic [31:0] count_before;
+    logic [31:0] count;
+    begin_case("timeout_in_framing_clear");
+    // two starts a beat, within every HDR_LANES
+    core_max_sops = 2;
+    core_gap_pct = 0;
+    core_idle_pct = 0;
+    wait_quiet(3000, "before timeout_in_framing_clear");
+    reg_write(REG_TIMEOUT_COUNT, 32'h0);
+    model.timeouts = 0;
+    set_timeout(2, 2);
+
+    // one key throughout, so that every UR keeps the phase of this first one against the 128-cycle tick
+    tag = factory.new_tag();
+    request = factory.cfg(16'h0200, tag, 1'b0, 1'b0);
+    request.respond = RESPOND_NONE;
+    send(request);
+    wait_quiet(2000, "timeout_in_framing_clear calibration");
+    calibrated = request.done_time;
+    wait_core_cycles(300);
+
+    // a request sent 40 cycles after that phase has its UR due 216 cycles later
+    for (int trial = 0; trial < 26; trial++) begin
+      lead_cycles = 64 - 3 * trial;
+      reg_read(REG_TIMEOUT_COUNT, count_before);
+      timeouts_before = model.timeouts;
+      do begin
+        @(posedge cclk);
+        phase = int'(($realtime - calibrated) / cclk_period) % 128;
+      end while (phase != 40);
+      request = factory.cfg(16'h0200, tag, 1'b0, 1'b0);
+      request.respond = RESPOND_NONE;
+      send(request);
+      wait_core_cycles(216 - lead_cycles);
+      if (request.state == STATE_HELD) begin
+        model.fail("bench: the request is still held when the stray eop is due");
+      end
+      stray = factory.mwr(1, 1'b0);
+      stray.extra_eop = 1'b1;
+      stray.error_after = 1'b1;
+      send(stray);
+      wait_status(STATUS_CONTAINED, 1'b1, 100, "timeout_in_framing_clear");
+      release_containment("timeout_in_framing_clear");
+      wait_quiet(3000, "timeout_in_framing_clear");
+      if (request.state != STATE_DONE_UR) begin
+        model.fail($sformatf("stray eop %0d cycles before the UR was due: the request ended %s", lead_cycles,
+                             request.state.name()));
+      end
+      $display("%t stray eop %0d cycles before the UR was due, UR %0.1f ns after the stray eop", $realtime,
+               lead_cycles, request.done_time - stray.accept_time);
+      wait_core_cycles(300);
+      reg_read(REG_TIMEOUT_COUNT, count);
+      if (count[15:0] - count_before[15:0] != 16'(model.timeouts - timeouts_before)) begin
+        model.fail($sformatf("stray eop %0d cycles before the UR was due: TIMEOUT_COUNT went from %0d to %0d, %0d timeouts",
+                             lead_cycles, count_before[15:0], count[15:0], model.timeouts - timeouts_before));
+      end
+    end
+    set_timeout(1563, 15);
+  endtask
+
   task automatic wait_quiet_sent(tlp_item item);
     int waited;
     waited = 0;
@@ -3102,6 +3171,7 @@ module tru_tb;
       end
       "reset_min_length": case_reset_min_length();
       "eop_dword15": case_eop_dword15();
+      "timeout_in_framing_clear": case_timeout_in_framing_clear();
       "apb": begin
         case_apb_registers();
         case_test_mode();
