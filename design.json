@@ -90,7 +90,8 @@
       "+test=reset_min_length",
       "+test=apb",
       "+test=eop_dword15",
-      "+test=timeout_in_framing_clear"
+      "+test=timeout_in_framing_clear",
+      "+test=drop_after_stray_eop"
     ]
   },
   "spec": "doc/plan.rst",

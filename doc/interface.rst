@@ -416,7 +416,8 @@ Offset Name           Access Reset       Contents
                                          (100 us), [19:16] LIMIT in ticks
 0x014  COMPLETER_ID   RW     0x0000_0000 [15:0] Completer ID of UR completions
 0x018  STATUS         RO     0x0000_0000 Unit state (see below)
-0x020  DROP_COUNT     RW0    0           [15:0] posted-ring TLPs dropped while contained
+0x020  DROP_COUNT     RW0    0           [15:0] posted-ring TLPs whose eop is taken while
+                                         contained
 0x024  UR_COUNT       RW0    0           [15:0] UR completions taken by the core
 0x028  FRAMING_COUNT  RW0    0           [15:0] beats with a framing error
 0x02C  TIMEOUT_COUNT  RW0    0           [15:0] requests timed out

@@ -662,6 +662,8 @@ eop_dword15              A long write ended early by an eop on dword 15 of a bea
                          full beats, and aborted on ``link_tx`` where it has begun there
 timeout_in_framing_clear A sent request whose UR falls due from 11 cycles before to 64 cycles
                          after a stray eop, counted in TIMEOUT_COUNT
+drop_after_stray_eop     A posted write that starts after a stray eop and ends in a later beat,
+                         counted once in DROP_COUNT
 tap_overflow             Tap headers faster than cclk drains them
 reset_core               A core reset alone in mid-traffic and in the middle of a TLP
 reset_link               A link reset alone in mid-traffic and in the middle of a TLP

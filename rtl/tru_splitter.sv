@@ -516,11 +516,13 @@ module tru_splitter
     contained_second = contained_first || error_first || r2_idle_second;
     refuse_first = contained_first || !r2_np_normal;
     refuse_second = contained_second || !r2_np_normal;
+
+    // a dropped TLP is counted in the beat of its eop
     dropped = 2'd0;
     if (r2_valid)
-      dropped = {1'b0, cont_checked && open_posted && open_write && mode_contained && !error_cont}
-              + {1'b0, first_posted && !error_first && contained_first}
-              + {1'b0, second_posted && !error_second && contained_second};
+      dropped = {1'b0, cont_checked && open_posted && cont_ends && mode_contained && !error_cont}
+              + {1'b0, first_posted && r2_found_first && !error_first && contained_first}
+              + {1'b0, second_posted && r2_found_second && !error_second && contained_second};
   end
 
   always_ff @(posedge clk) begin

@@ -21,7 +21,7 @@ if [ -n "$lanes" ]; then
   }
 fi
 kit=$FLOW_HOME/platforms/asap7/verilog/stdcell
-tests="workload latency rate_switch degraded ordering hold tracker containment errors resets reset_min_length apb eop_dword15 timeout_in_framing_clear"
+tests="workload latency rate_switch degraded ordering hold tracker containment errors resets reset_min_length apb eop_dword15 timeout_in_framing_clear drop_after_stray_eop"
 if [ $# -gt 0 ]; then
   tests="$*"
 fi

@@ -3095,6 +3095,52 @@ module tru_tb;
     set_timeout(1563, 15);
   endtask
 
+  // a write that starts after a stray eop in one beat and ends in a later one, dropped and counted once
+  task automatic case_drop_after_stray_eop();
+    tlp_item earlier;
+    tlp_item later;
+    int stray_at;
+    bit same_beat;
+    logic [31:0] count_before;
+    logic [31:0] count;
+    begin_case("drop_after_stray_eop");
+    // two starts a beat, within every HDR_LANES
+    core_max_sops = 2;
+    core_gap_pct = 0;
+    core_idle_pct = 0;
+    for (int trial = 0; trial < 12; trial++) begin
+      wait_quiet(3000, "drop_after_stray_eop");
+      wait_core_cycles(300);
+      reg_read(REG_DROP_COUNT, count_before);
+
+      // the write that the stray eop follows starts in the same beat or in the one before
+      stray_at = 3 + trial;
+      same_beat = (trial % 2 == 1);
+      earlier = factory.mwr(same_beat ? stray_at - 3 : stray_at + 13, 1'b0);
+      earlier.extra_eop = 1'b1;
+      earlier.error_after = 1'b1;
+      later = factory.mwr(16 + trial, trial % 3 == 0);
+      send(earlier);
+      send(later);
+      wait_core_sent(500, "drop_after_stray_eop");
+      if (later.first_beat_time != earlier.accept_time) begin
+        model.fail($sformatf("bench: the write after the stray eop at dword %0d starts in another beat", stray_at));
+      end
+
+      wait_status(STATUS_CONTAINED, 1'b1, 100, "drop_after_stray_eop");
+      reg_expect(REG_STATUS, 32'h0F, 32'h09, $sformatf("stray eop at dword %0d", stray_at));
+      release_containment("drop_after_stray_eop");
+      wait_core_cycles(300);
+      reg_read(REG_DROP_COUNT, count);
+      if (count[15:0] != count_before[15:0] + 1) begin
+        model.fail($sformatf("stray eop at dword %0d after a write %0s: DROP_COUNT went from %0d to %0d", stray_at,
+                             same_beat ? "of the same beat" : "from the beat before", count_before[15:0],
+                             count[15:0]));
+      end
+    end
+    wait_quiet(5000, "drop_after_stray_eop");
+  endtask
+
   task automatic wait_quiet_sent(tlp_item item);
     int waited;
     waited = 0;
@@ -3172,6 +3218,7 @@ module tru_tb;
       "reset_min_length": case_reset_min_length();
       "eop_dword15": case_eop_dword15();
       "timeout_in_framing_clear": case_timeout_in_framing_clear();
+      "drop_after_stray_eop": case_drop_after_stray_eop();
       "apb": begin
         case_apb_registers();
         case_test_mode();
