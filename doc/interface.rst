@@ -208,10 +208,10 @@ A non-posted sop in a beat accepted while       That TLP
 A TLP in error is discarded, up to and including its next eop or up to the next
 sop, whichever comes first. It is not answered, and if it has begun to leave
 on ``link_tx`` it is aborted there. An eop or sop that ends a discarded TLP in
-this way is not a further error. Parsing then goes
-on normally. A framing error starts containment (cause framing, see
-Containment) from its own position in the beat. FRAMING_COUNT counts the
-accepted beats that hold at least one framing error.
+this way is not a further error. Parsing then goes on normally. A framing error
+starts containment (cause framing, see Containment) from its own position in
+the beat. FRAMING_COUNT counts the accepted beats that hold at least one
+framing error.
 
 Link stream
 -----------
@@ -417,7 +417,8 @@ Offset Name           Access Reset       Contents
                                          (100 us), [19:16] LIMIT in ticks
 0x014  COMPLETER_ID   RW     0x0000_0000 [15:0] Completer ID of UR completions
 0x018  STATUS         RO     0x0000_0000 Unit state (see below)
-0x020  DROP_COUNT     RW0    0           [15:0] posted-ring TLPs dropped while contained
+0x020  DROP_COUNT     RW0    0           [15:0] posted-ring TLPs whose eop is taken while
+                                         contained
 0x024  UR_COUNT       RW0    0           [15:0] UR completions taken by the core
 0x028  FRAMING_COUNT  RW0    0           [15:0] beats with a framing error
 0x02C  TIMEOUT_COUNT  RW0    0           [15:0] requests timed out

@@ -2963,6 +2963,184 @@ module tru_tb;
     wait_quiet(5000, "after test_mode");
   endtask
 
+  // a long write ended early by an eop on dword 15 of a continuation beat, once it has begun on link_tx
+  task automatic case_eop_dword15();
+    tlp_item lead;
+    tlp_item bad;
+    tlp_item next;
+    int start;
+    int size;
+    int aborts_before;
+    int aborts;
+    logic [31:0] count_before;
+    logic [31:0] count;
+    begin_case("eop_dword15");
+    // two starts a beat, within every HDR_LANES
+    core_max_sops = 2;
+    core_gap_pct = 0;
+    core_idle_pct = 0;
+    aborts = 0;
+    for (int beats = 3; beats <= 12; beats++) begin
+      wait_quiet(3000, "eop_dword15");
+      wait_core_cycles(300);
+      reg_read(REG_FRAMING_COUNT, count_before);
+      aborts_before = link_aborts;
+
+      // odd counts start the write at dword 5, behind a write of five dwords
+      start = (beats % 2 == 1) ? 5 : 0;
+      size = 16 * (beats + 1) - start;
+      bad = factory.mwr(400, beats % 3 == 0);
+      bad.malformed = 1'b1;
+      while (bad.dwords.size() > size) begin
+        void'(bad.dwords.pop_back());
+      end
+      next = factory.mwr(8, 1'b0);
+      if (start > 0) begin
+        lead = factory.mwr(start - 3, 1'b0);
+        send(lead);
+      end
+      send(bad);
+      send(next);
+      send(factory.random_read());
+      send(factory.mwr(30, 1'b1));
+      wait_core_sent(2000, "eop_dword15");
+      if ((start > 0 && lead.first_beat_time != bad.first_beat_time) || next.first_beat_time <= bad.accept_time) begin
+        model.fail($sformatf("bench: the write in error does not end on dword 15 after %0d beats", beats));
+      end
+
+      wait_status(STATUS_CONTAINED, 1'b1, 100, $sformatf("eop on dword 15 after %0d beats", beats));
+      reg_expect(REG_STATUS, 32'h0F, 32'h09, $sformatf("eop on dword 15 after %0d beats", beats));
+      release_containment("eop_dword15");
+      wait_core_cycles(300);
+      reg_read(REG_FRAMING_COUNT, count);
+      if (count[15:0] != count_before[15:0] + 1) begin
+        model.fail($sformatf("eop on dword 15 after %0d beats: FRAMING_COUNT went from %0d to %0d", beats,
+                             count_before[15:0], count[15:0]));
+      end
+      aborts += link_aborts - aborts_before;
+    end
+    wait_quiet(5000, "eop_dword15");
+    $display("%t %0d of 10 writes cut short on dword 15 were aborted on link_tx", $realtime, aborts);
+    if (aborts == 0) begin
+      model.fail("bench: no write cut short on dword 15 had begun on link_tx");
+    end
+  endtask
+
+  // a sent request that times out around the clear after a stray eop, which leaves it tracked
+  task automatic case_timeout_in_framing_clear();
+    tlp_item request;
+    tlp_item stray;
+    logic [13:0] tag;
+    realtime calibrated;
+    int lead_cycles;
+    int phase;
+    int timeouts_before;
+    logic [31:0] count_before;
+    logic [31:0] count;
+    begin_case("timeout_in_framing_clear");
+    // two starts a beat, within every HDR_LANES
+    core_max_sops = 2;
+    core_gap_pct = 0;
+    core_idle_pct = 0;
+    wait_quiet(3000, "before timeout_in_framing_clear");
+    reg_write(REG_TIMEOUT_COUNT, 32'h0);
+    model.timeouts = 0;
+    set_timeout(2, 2);
+
+    // one key throughout, so that every UR keeps the phase of this first one against the 128-cycle tick
+    tag = factory.new_tag();
+    request = factory.cfg(16'h0200, tag, 1'b0, 1'b0);
+    request.respond = RESPOND_NONE;
+    send(request);
+    wait_quiet(2000, "timeout_in_framing_clear calibration");
+    calibrated = request.done_time;
+    wait_core_cycles(300);
+
+    // a request sent 40 cycles after that phase has its UR due 216 cycles later
+    for (int trial = 0; trial < 26; trial++) begin
+      lead_cycles = 64 - 3 * trial;
+      reg_read(REG_TIMEOUT_COUNT, count_before);
+      timeouts_before = model.timeouts;
+      do begin
+        @(posedge cclk);
+        phase = int'(($realtime - calibrated) / cclk_period) % 128;
+      end while (phase != 40);
+      request = factory.cfg(16'h0200, tag, 1'b0, 1'b0);
+      request.respond = RESPOND_NONE;
+      send(request);
+      wait_core_cycles(216 - lead_cycles);
+      if (request.state == STATE_HELD) begin
+        model.fail("bench: the request is still held when the stray eop is due");
+      end
+      stray = factory.mwr(1, 1'b0);
+      stray.extra_eop = 1'b1;
+      stray.error_after = 1'b1;
+      send(stray);
+      wait_status(STATUS_CONTAINED, 1'b1, 100, "timeout_in_framing_clear");
+      release_containment("timeout_in_framing_clear");
+      wait_quiet(3000, "timeout_in_framing_clear");
+      if (request.state != STATE_DONE_UR) begin
+        model.fail($sformatf("stray eop %0d cycles before the UR was due: the request ended %s", lead_cycles,
+                             request.state.name()));
+      end
+      $display("%t stray eop %0d cycles before the UR was due, UR %0.1f ns after the stray eop", $realtime,
+               lead_cycles, request.done_time - stray.accept_time);
+      wait_core_cycles(300);
+      reg_read(REG_TIMEOUT_COUNT, count);
+      if (count[15:0] - count_before[15:0] != 16'(model.timeouts - timeouts_before)) begin
+        model.fail($sformatf("stray eop %0d cycles before the UR was due: TIMEOUT_COUNT went from %0d to %0d, %0d timeouts",
+                             lead_cycles, count_before[15:0], count[15:0], model.timeouts - timeouts_before));
+      end
+    end
+    set_timeout(1563, 15);
+  endtask
+
+  // a write that starts after a stray eop in one beat and ends in a later one, dropped and counted once
+  task automatic case_drop_after_stray_eop();
+    tlp_item earlier;
+    tlp_item later;
+    int stray_at;
+    bit same_beat;
+    logic [31:0] count_before;
+    logic [31:0] count;
+    begin_case("drop_after_stray_eop");
+    // two starts a beat, within every HDR_LANES
+    core_max_sops = 2;
+    core_gap_pct = 0;
+    core_idle_pct = 0;
+    for (int trial = 0; trial < 12; trial++) begin
+      wait_quiet(3000, "drop_after_stray_eop");
+      wait_core_cycles(300);
+      reg_read(REG_DROP_COUNT, count_before);
+
+      // the write that the stray eop follows starts in the same beat or in the one before
+      stray_at = 3 + trial;
+      same_beat = (trial % 2 == 1);
+      earlier = factory.mwr(same_beat ? stray_at - 3 : stray_at + 13, 1'b0);
+      earlier.extra_eop = 1'b1;
+      earlier.error_after = 1'b1;
+      later = factory.mwr(16 + trial, trial % 3 == 0);
+      send(earlier);
+      send(later);
+      wait_core_sent(500, "drop_after_stray_eop");
+      if (later.first_beat_time != earlier.accept_time) begin
+        model.fail($sformatf("bench: the write after the stray eop at dword %0d starts in another beat", stray_at));
+      end
+
+      wait_status(STATUS_CONTAINED, 1'b1, 100, "drop_after_stray_eop");
+      reg_expect(REG_STATUS, 32'h0F, 32'h09, $sformatf("stray eop at dword %0d", stray_at));
+      release_containment("drop_after_stray_eop");
+      wait_core_cycles(300);
+      reg_read(REG_DROP_COUNT, count);
+      if (count[15:0] != count_before[15:0] + 1) begin
+        model.fail($sformatf("stray eop at dword %0d after a write %0s: DROP_COUNT went from %0d to %0d", stray_at,
+                             same_beat ? "of the same beat" : "from the beat before", count_before[15:0],
+                             count[15:0]));
+      end
+    end
+    wait_quiet(5000, "drop_after_stray_eop");
+  endtask
+
   task automatic wait_quiet_sent(tlp_item item);
     int waited;
     waited = 0;
@@ -3038,6 +3216,9 @@ module tru_tb;
         case_reset_core_no_resend();
       end
       "reset_min_length": case_reset_min_length();
+      "eop_dword15": case_eop_dword15();
+      "timeout_in_framing_clear": case_timeout_in_framing_clear();
+      "drop_after_stray_eop": case_drop_after_stray_eop();
       "apb": begin
         case_apb_registers();
         case_test_mode();
