@@ -81,6 +81,7 @@
       "+test=latency",
       "+test=rate_switch",
       "+test=degraded",
+      "+test=throughput",
       "+test=ordering",
       "+test=hold",
       "+test=tracker",

@@ -4,6 +4,7 @@
 #                 package is edited, never the source; default: the package's)
 #   RTL=DIR       the RTL from another folder, such as an older commit's
 #   TB_BUILD=DIR  the build folder (default build/tb, or build/tb_lanesN)
+#   PLUSARGS=...  more plusargs for every run, such as +reads_passed
 set -e
 cd "$(dirname "$0")/.."
 
@@ -21,7 +22,7 @@ if [ -n "$lanes" ]; then
   }
 fi
 kit=$FLOW_HOME/platforms/asap7/verilog/stdcell
-tests="workload latency rate_switch degraded ordering hold tracker containment errors resets reset_min_length apb"
+tests="workload latency rate_switch degraded throughput ordering hold tracker containment errors resets reset_min_length apb"
 if [ $# -gt 0 ]; then
   tests="$*"
 fi
@@ -41,7 +42,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
 status=0
 for test in $tests; do
   start=$(date +%s.%N)
-  $build/obj/Vtru_tb +test=$test +seed=${SEED:-1} +period_ns=1.0 +verilator+quiet > $build/$test.log 2>&1 || true
+  $build/obj/Vtru_tb +test=$test +seed=${SEED:-1} +period_ns=1.0 ${PLUSARGS:-} +verilator+quiet > $build/$test.log 2>&1 || true
   end=$(date +%s.%N)
   verdict=$(grep -v '^- ' $build/$test.log | tail -1)
   printf '%-12s %6.2f s  %s\n' "$test" "$(echo "$end - $start" | bc)" "$verdict"

@@ -127,6 +127,7 @@ module tru_tb;
   bit link_quiet_check;
   bit clocks_from_tclk;
   bit np_avail_high_check;
+  bit core_in_order;
 
   // figures and counts
   longint core_cycle;
@@ -143,6 +144,7 @@ module tru_tb;
   int ur_counted;
   int contain_counted;
   int core_ready_low_cycles;
+  int core_read_held_cycles;
 
   // clocks
   // in test mode the bench clocks follow tclk, so that each domain keeps its own bench process
@@ -217,6 +219,7 @@ module tru_tb;
   bit beat_ends[$];
   bit beat_has_np_start;
   bit beat_forced;
+  bit beat_read_held;
   tlp_item beat_next_open;
   int beat_next_offset;
   int beat_taken[$];
@@ -253,6 +256,7 @@ module tru_tb;
     beat_ends.delete();
     beat_has_np_start = 1'b0;
     beat_forced = 1'b0;
+    beat_read_held = 1'b0;
     item = core_open;
     offset = core_open_offset;
 
@@ -267,8 +271,13 @@ module tru_tb;
         end
         next = core_queue[scan];
 
-        // posted and completion TLPs pass a read that waits for core_np_avail, as a PCIe core lets them
+        // posted and completion TLPs pass a read that waits for core_np_avail, as a PCIe core lets them, unless the
+        // core keeps its TLPs in order
         if (next.kind == KIND_NON_POSTED && !next.ignore_np_avail && (!np_allowed || np_starts >= HDR_LANES)) begin
+          if (core_in_order) begin
+            beat_read_held = !np_allowed;
+            break;
+          end
           scan++;
           continue;
         end
@@ -392,6 +401,9 @@ module tru_tb;
     core_accept_sampled = core_tlp_valid && core_tlp_ready;
     if (!core_tlp_ready) begin
       core_ready_low_cycles++;
+    end
+    if (measure_throughput && beat_read_held) begin
+      core_read_held_cycles++;
     end
     if (core_accept_sampled && beat_has_np_start && !core_np_avail_sampled && !beat_forced) begin
       model.fail("bench: a non-posted start was offered while core_np_avail was low");
@@ -992,6 +1004,7 @@ module tru_tb;
 
   // sustained workload
   bit workload_running;
+  bit reads_passed;
 
   task automatic workload_feeder();
     tlp_item read;
@@ -1001,32 +1014,68 @@ module tru_tb;
           send(factory.mwr(64, 1'b1));
         end
         read = factory.mrd(16'h0100, factory.new_tag(), 16, 1'b1, 4'hF, 4'hF, 1'b0);
-        read.respond_delay = 40;
+        read.respond_delay = $urandom_range(20, 80);
         send(read);
       end
       @(posedge cclk);
     end
   endtask
 
-  task automatic case_workload();
-    real percent;
-    begin_case("workload");
+  // TLP bytes over 64 bytes per lclk cycle, 20 us after 2 us, with a core that keeps its TLPs in order
+  // +reads_passed lets posted TLPs pass a read that waits for core_np_avail. It only shows what core_np_avail costs
+  // the in-order core, so no run reports its figure.
+  task automatic measure_workload(output real percent);
+    int ready_low_before;
+    core_in_order = !reads_passed;
     workload_running = 1'b1;
     fork
       workload_feeder();
     join_none
-    wait_link_cycles(1000);
+    wait_link_cycles(2000);
     throughput_dwords = 0;
     throughput_cycles = 0;
     throughput_idle_cycles = 0;
+    core_read_held_cycles = 0;
+    ready_low_before = core_ready_low_cycles;
     measure_throughput = 1'b1;
-    wait_link_cycles(4000);
+    wait_link_cycles(20000);
     measure_throughput = 1'b0;
     workload_running = 1'b0;
     percent = real'(throughput_dwords) * 100.0 / real'(throughput_cycles * LANES);
-    $display("%t %0d TLP dwords on link_tx in %0d lclk cycles, %0d of them without a beat taken", $realtime,
-             throughput_dwords, throughput_cycles, throughput_idle_cycles);
-    $display("FIGURE link_throughput_pct %0.2f", percent);
+    $display("%t %0d TLP dwords on link_tx in %0d lclk cycles, %0d of them without a beat taken, %0.2f%%", $realtime,
+             throughput_dwords, throughput_cycles, throughput_idle_cycles, percent);
+    $display("%t core: %0d cycles with core_tlp_ready low, %0d cycles holding a read for core_np_avail", $realtime,
+             core_ready_low_cycles - ready_low_before, core_read_held_cycles);
+    if (reads_passed) begin
+      $display("%t posted TLPs passed reads that waited for core_np_avail", $realtime);
+    end
+    wait_quiet(20000, "after the workload");
+    core_in_order = 1'b0;
+  endtask
+
+  task automatic case_workload();
+    real percent;
+    begin_case("workload");
+    measure_workload(percent);
+    if (!reads_passed) begin
+      $display("FIGURE link_throughput_pct %0.2f", percent);
+    end
+  endtask
+
+  // the requirements ask for one beat per lclk cycle at both rates
+  task automatic case_throughput(bit degraded);
+    real percent;
+    string rate;
+    rate = degraded ? "degraded" : "full";
+    begin_case({"throughput_", rate});
+    if (link_degraded != degraded) begin
+      retrain(1'b1, 100);
+      wait_link_cycles(200);
+    end
+    measure_workload(percent);
+    if (percent < 95.0 && !reads_passed) begin
+      model.fail($sformatf("workload throughput %0.2f%% at %s rate, below 95%%", percent, rate));
+    end
   endtask
 
   task automatic case_latency();
@@ -2983,6 +3032,10 @@ module tru_tb;
       "latency": case_latency();
       "rate_switch": case_rate_switch();
       "degraded": case_degraded();
+      "throughput": begin
+        case_throughput(1'b0);
+        case_throughput(1'b1);
+      end
       "ordering": begin
         case_credits_order();
         case_back_to_back_reads();
@@ -3056,6 +3109,7 @@ module tru_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    reads_passed = $test$plusargs("reads_passed");
     if (!$value$plusargs("period_ns=%f", cclk_period)) begin
       cclk_period = 1.0;
     end
