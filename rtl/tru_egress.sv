@@ -29,9 +29,10 @@ module tru_egress
   input  logic                  align
 );
 
-  // the read-to-release loop takes four cycles, so four posted slots keep one line a cycle moving, and two read slots
-  // carry one read every two cycles
-  localparam int POSTED_SLOTS = 4;
+  // The read-to-release loop takes four cycles, so four posted slots keep one line a cycle moving and two read slots
+  // carry one read every two cycles. A fifth posted slot lets the posted reads run a line ahead, because each
+  // non-posted line read takes a read cycle from the posted stream and would otherwise leave the head empty.
+  localparam int POSTED_SLOTS = 5;
   localparam int NP_SLOTS = 2;
   localparam int SLOT_BITS = $clog2(POSTED_SLOTS);
   localparam int NP_SLOT_BITS = $clog2(NP_SLOTS);
