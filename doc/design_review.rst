@@ -74,7 +74,8 @@ First review
      - No change, because the line rule is part of the requirements. The
        throughput goal is 95% on the workload, and fills come one a cycle with
        the non-posted line writes, so two fills never meet one way's write port.
-     - ``workload``, ``back_to_back_reads``
+     - ``workload``, ``throughput_full``, ``throughput_degraded``,
+       ``back_to_back_reads``
    * - 8
      - A fill to a set with both ways valid stalled ``core_tlp_ready``, holding
        posted writes and completions behind a read. That inverts the ordering

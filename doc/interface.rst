@@ -533,7 +533,7 @@ Performance
 Figure                         Requirement  Measured as
 ============================== ============ ===============================================
 Throughput on the workload     at least 95% TLP bytes on ``link_tx`` over 64 bytes per lclk
-                                            cycle, at full rate
+                                            cycle, at full and at degraded rate
 Latency                        at most 14   From the cclk edge that takes the first beat of
                                cycles       a TLP to the lclk edge that first presents its
                                             first beat, in 1 ns cycles, at full rate with
@@ -543,7 +543,9 @@ Rate switches                  at least 20  Switches in the rate-switch run with
 ============================== ============ ===============================================
 
 The workload is sustained traffic of seven posted writes of 256 bytes to one
-memory read, with completions on the tap and the flit layer always ready.
+memory read, with completions on the tap and the flit layer always ready. The
+core presents it densely and keeps its TLPs in order, so the TLPs behind a read
+that waits for ``core_np_avail`` wait with it.
 Non-posted TLPs move at one per cclk cycle, because each one takes a line of
 the hold buffer and one line is written per cycle.
 

@@ -112,7 +112,10 @@ decoded into the place where a header at each dword would end. A read holds its
 slot for four cycles before the slot can be read into again, so four posted
 slots keep one posted line a cycle moving. Two non-posted slots of 12 dwords
 carry one read every two cycles. Each non-posted read takes a read cycle from
-the posted stream, which the throughput bound below counts.
+the posted stream, which the throughput bound below counts. A fifth posted slot
+lets the posted reads run one line ahead of the head. With four, a non-posted
+read taken while the head moves every cycle leaves the head empty four cycles
+later, and ``link_tx_valid`` falls for that cycle.
 
 Headers are found in a table built a cycle ahead for the line that becomes head
 next. For every dword it gives the class, pad flag and end of a header there and
@@ -546,8 +549,36 @@ Throughput
 In the workload, seven posted writes of 256 bytes with 4-dword headers (476
 dwords) and one read (4 dwords) fill 30 link beats. They need 29.75 posted lines
 and one non-posted line, 30.75 line reads, so the link can carry at most
-30 / 30.75 = 97.6% of its bytes. The goal is 95%. With four posted slots in the
-egress the workload run measures 96.20%.
+30 / 30.75 = 97.6% of its bytes. The link beats lose the same 0.75 beat per
+read. The read leaves at dwords 0 to 3 of the beat after the older write ends,
+and the posted line that holds that end is spread over those two beats, which
+leaves 12 dwords idle. The goal is 95%.
+
+A core that keeps its TLPs in order stops before a read while ``core_np_avail``
+is low. Unless it is full, the posted line in which the older write ends is then
+written early with pad dwords, and each such line costs a line write, a line
+read and link beats. The write port also sets a floor under these waits,
+because it takes 30.75 lines for every 30 beats, so the core must wait 0.75
+cycle per read.
+
+The workload and throughput runs measure 20 us after 2 us of traffic from such
+a core, which is 20,000 lclk cycles at full rate and 10,000 at degraded rate.
+
+======== =========== ================ ================ ======================
+Rate     Throughput  lclk cycles      Core cycles      Core cycles with
+                     without a beat   holding a read   ``core_tlp_ready`` low
+======== =========== ================ ================ ======================
+Full     96.35%      182              730              0
+Degraded 97.06%      0                0                10,297
+======== =========== ================ ================ ======================
+
+At full rate the core side sets the figure. The core waits for
+``core_np_avail`` about 250 cycles longer than the write port needs (0.75 cycle
+for each of about 640 reads), and the posted ring then runs empty. At degraded
+rate the core is twice as fast and waits behind a full posted ring, and the loss
+beyond the bound is pad lines written while ``core_tlp_ready`` is low. A core
+that lets posted TLPs pass a read waiting for ``core_np_avail`` reaches 96.76%
+at full rate.
 
 Latency
 ~~~~~~~
@@ -625,8 +656,12 @@ under 40 s together.
 Run                      What it shows
 ======================== ======================================================================
 workload                 Sustained traffic at full rate, seven posted writes of 256 bytes to
-                         one read, completions on the tap, flit layer always ready. It prints
-                         ``FIGURE link_throughput_pct`` and gives the activity for power.
+                         one read from a core that keeps its TLPs in order, completions on
+                         the tap, flit layer always ready. It prints ``FIGURE
+                         link_throughput_pct`` and gives the activity for power.
+throughput_full          The workload at full rate, which fails below 95%
+throughput_degraded      The workload after a retrain to degraded rate, which fails below 95%
+                         per lclk cycle
 latency                  Single TLPs of 1 to 9 beats with idle gaps. It prints ``FIGURE
                          latency_cycles``, the largest first-in to first-out time in 1 ns
                          cycles.
