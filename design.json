@@ -88,7 +88,8 @@
       "+test=errors",
       "+test=resets",
       "+test=reset_min_length",
-      "+test=apb"
+      "+test=apb",
+      "+test=register_resets"
     ]
   },
   "spec": "doc/plan.rst",

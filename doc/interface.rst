@@ -496,9 +496,8 @@ rst_apb_n  160 ns        Returns the registers to their reset values. The unit k
 The minimum lengths are 16 cycles of the domain's clock at its slowest period
 (2 ns for lclk). They cover the reset synchronizer, the crossing of the link
 reset into the core domain and the synchronous reset of every pipeline. The
-counters are cleared by ``rst_core_n`` and by no other reset. After a reset of
-the core or link domain alone, the configuration in use in that domain is
-loaded again from the registers before the unit takes a beat or starts a TLP.
+counters are cleared by ``rst_core_n`` and by no other reset. A reset of the
+core or link domain alone keeps the settings last written.
 
 A transfer offered in the first cycle after a reset input rises is treated as
 follows. A beat on the core stream waits, because ``core_tlp_ready`` stays low

@@ -330,13 +330,16 @@ Registers and copies
 ~~~~~~~~~~~~~~~~~~~~
 
 The registers live in pclk. A write to an RW register starts a four-phase
-handshake that carries the new field values into cclk, and SPLIT also into
-lclk. The split in use changes in both domains only while no line is written
-or read, so the two sides never use different ring sizes. After a reset of
-cclk or lclk alone, the copies of that domain are loaded again from the
-registers before traffic resumes, and the split is taken at the end of the ring
-clear that follows. The counters and STATUS are kept in cclk and copied into
-pclk by a handshake loop that runs continuously.
+handshake that carries into cclk the registers written since the last copy,
+and no others, so a register that has been through a pclk reset and not been
+written since leaves its setting as it was. A reset of cclk or lclk alone keeps
+every setting. SPLIT is also copied into lclk. The split in use changes in both
+domains only while no line is written or read, so the two sides never use
+different ring sizes.
+
+The counters and STATUS are kept in cclk and copied into pclk by a handshake
+loop that runs continuously. A pclk reset restarts the loop from idle. A core
+reset only pauses it, because pclk may still be about to take the snapshot.
 
 A handshake crossing takes up to three cycles of the receiving clock, so a
 round trip between pclk and cclk takes about 3 ns plus 30 ns for each of its two
@@ -674,6 +677,11 @@ contain_fill_jump        A link reset that discards four queued fills, at a cclk
                          1.25 ns, so the fill count jumps at the align
 reset_first_access       A transfer on each interface in the first cycle after each reset
 apb_registers            Register map, strobes, errors, SPLIT, RELEASE and the counters
+split_field              SPLIT writes with the unused bit 7 set
+counters_resets          The counters across an APB reset alone and a core reset alone
+settings_kept            An APB reset, then a write of one register, with the timeout,
+                         containment time and Completer ID checked
+status_core_reset        Core resets at 100 phases of the status copy loop
 ======================== ======================================================================
 
 Models

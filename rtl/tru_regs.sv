@@ -42,6 +42,13 @@ module tru_regs
 );
 
   localparam int COUNTERS = 6;
+  localparam int SETTINGS = 5;
+
+  localparam int WRITE_CTRL = 0;
+  localparam int WRITE_SPLIT = 1;
+  localparam int WRITE_CONT_TIME = 2;
+  localparam int WRITE_CPL_TIMEOUT = 3;
+  localparam int WRITE_COMPLETER_ID = 4;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CTRL = 12'h004;
@@ -73,6 +80,8 @@ module tru_regs
   logic [15:0]         completer_id_reg;
   logic                release_request;
   logic [COUNTERS-1:0] clear_request;
+  logic [SETTINGS-1:0] write_request;
+  logic [SETTINGS-1:0] settings_written;
   logic                copy_dirty;
   logic                rate_apb;
 
@@ -80,7 +89,7 @@ module tru_regs
   logic                write_access;
   logic                address_mapped;
   logic [31:0]         read_data;
-  logic [7:0]          split_written;
+  logic [6:0]          split_written;
   logic                split_refused;
   logic                write_error;
   logic                counter_write;
@@ -99,6 +108,7 @@ module tru_regs
   logic [15:0]         copy_completer_id;
   logic                copy_release;
   logic [COUNTERS-1:0] copy_clear;
+  logic [SETTINGS-1:0] copy_written;
 
   logic                apb_reset_core;
   logic                link_reset_core;
@@ -163,9 +173,9 @@ module tru_regs
   assign word_address = {apb_paddr[11:2], 2'b00};
   assign response_capture = apb_psel & ~(apb_penable & apb_pready);
 
-  assign split_written = apb_pwdata[7:0];
+  assign split_written = apb_pwdata[6:0];
   assign split_refused = apb_pstrb[0]
-                       & ((split_written < 8'(SPLIT_MIN)) | (split_written > 8'(SPLIT_MAX)));
+                       & ((split_written < 7'(SPLIT_MIN)) | (split_written > 7'(SPLIT_MAX)));
   assign write_error = apb_pwrite & (word_address == ADDR_SPLIT) & split_refused;
 
   always_comb begin
@@ -210,6 +220,21 @@ module tru_regs
   assign apb_prdata = read_data_held;
   assign apb_pslverr = access & error_held;
 
+  // settings written, one flag a register
+  always_comb begin
+    settings_written = '0;
+    if (write_access & address_mapped & ~write_error) begin
+      case (word_address)
+        ADDR_CTRL: settings_written[WRITE_CTRL] = apb_pstrb[0];
+        ADDR_SPLIT: settings_written[WRITE_SPLIT] = apb_pstrb[0];
+        ADDR_CONT_TIME: settings_written[WRITE_CONT_TIME] = |apb_pstrb[1:0];
+        ADDR_CPL_TIMEOUT: settings_written[WRITE_CPL_TIMEOUT] = |apb_pstrb[2:0];
+        ADDR_COMPLETER_ID: settings_written[WRITE_COMPLETER_ID] = |apb_pstrb[1:0];
+        default: settings_written = '0;
+      endcase
+    end
+  end
+
   // register writes
   always_ff @(posedge clk_apb) begin
     if (rst_apb) begin
@@ -221,8 +246,11 @@ module tru_regs
       completer_id_reg <= COMPLETER_ID_DEFAULT;
       release_request <= 1'b0;
       clear_request <= '0;
+      write_request <= '0;
       copy_dirty <= 1'b0;
     end else begin
+      write_request <= (copy_start ? '0 : write_request) | settings_written;
+
       if (copy_start) begin
         release_request <= 1'b0;
         clear_request <= '0;
@@ -317,6 +345,7 @@ module tru_regs
       copy_completer_id <= completer_id_reg;
       copy_release <= release_request;
       copy_clear <= clear_request;
+      copy_written <= write_request;
     end
   end
 
@@ -347,7 +376,7 @@ module tru_regs
   assign config_hold_core = rst_core | ~core_settle_count[3];
 
   // the copies return to defaults only when both sides are reset, since a
-  // reset of either alone must leave them as last applied. the split copies
+  // reset of either alone must leave them as last written. the split copies
   // also wait for the link side, so that cclk and lclk always agree.
   assign config_reset_core = config_hold_core & apb_reset_core;
   assign split_reset_core = config_reset_core & link_reset_core;
@@ -374,12 +403,22 @@ module tru_regs
       cfg_timeout <= TIMEOUT_DEFAULT;
       cfg_completer_id <= COMPLETER_ID_DEFAULT;
     end else if (config_capture) begin
-      cfg_enable <= copy_enable;
-      split_shadow <= copy_split;
-      cfg_cont_time <= copy_cont_time;
-      cfg_tick <= copy_tick;
-      cfg_timeout <= copy_timeout;
-      cfg_completer_id <= copy_completer_id;
+      if (copy_written[WRITE_CTRL]) begin
+        cfg_enable <= copy_enable;
+      end
+      if (copy_written[WRITE_SPLIT]) begin
+        split_shadow <= copy_split;
+      end
+      if (copy_written[WRITE_CONT_TIME]) begin
+        cfg_cont_time <= copy_cont_time;
+      end
+      if (copy_written[WRITE_CPL_TIMEOUT]) begin
+        cfg_tick <= copy_tick;
+        cfg_timeout <= copy_timeout;
+      end
+      if (copy_written[WRITE_COMPLETER_ID]) begin
+        cfg_completer_id <= copy_completer_id;
+      end
     end
   end
 
@@ -408,7 +447,7 @@ module tru_regs
 
   always_ff @(posedge clk_core) begin
     for (int k = 0; k < COUNTERS; k++) begin
-      if (apb_reset_core) begin
+      if (rst_core) begin
         counts[k] <= '0;
       end else if (config_capture & copy_clear[k]) begin
         counts[k] <= '0;
@@ -480,12 +519,13 @@ module tru_regs
     .q   (status_ack_core)
   );
 
-  // the loop restarts from idle after either reset, since its pclk half
-  // can come out of reset later than this one.
+  // the loop restarts from idle after a pclk reset, since its pclk half can
+  // come out of reset later than this one. a core reset only pauses it,
+  // because pclk may still be about to take the snapshot.
   assign status_load = ~rst_core & ~apb_reset_core & ~status_request & ~status_ack_core;
 
   always_ff @(posedge clk_core) begin
-    if (rst_core | apb_reset_core) begin
+    if (apb_reset_core) begin
       status_request <= 1'b0;
     end else if (status_load) begin
       status_request <= 1'b1;

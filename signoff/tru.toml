@@ -195,7 +195,7 @@ reason = "level requests and acknowledges of the register copy, split copy and s
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.copy_enable", "u_regs.copy_split", "u_regs.copy_cont_time", "u_regs.copy_tick", "u_regs.copy_timeout", "u_regs.copy_completer_id", "u_regs.copy_release", "u_regs.copy_clear"]
+from = ["u_regs.copy_enable", "u_regs.copy_split", "u_regs.copy_cont_time", "u_regs.copy_tick", "u_regs.copy_timeout", "u_regs.copy_completer_id", "u_regs.copy_release", "u_regs.copy_clear", "u_regs.copy_written"]
 reason = "the copy is loaded only while config_request is low and taken in cclk in the first cycle of the synchronized request"
 
 [[crossing]]

@@ -2976,6 +2976,244 @@ module tru_tb;
     wait_link_cycles(20);
   endtask
 
+  // register settings and the status copy around resets
+  logic [15:0] counter_values [6];
+
+  task automatic read_counters(string what);
+    logic [31:0] value;
+    for (int k = 0; k < 6; k++) begin
+      reg_read(REG_DROP_COUNT + 12'(4 * k), value);
+      counter_values[k] = value[15:0];
+    end
+    $display("%t %s: counters %0d %0d %0d %0d %0d %0d", $realtime, what, counter_values[0], counter_values[1],
+             counter_values[2], counter_values[3], counter_values[4], counter_values[5]);
+  endtask
+
+  // with link_np_avail low the non-posted ring holds at most 128 - SPLIT requests
+  task automatic np_ring_check(int lines, string what);
+    want_np_avail = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      send(factory.random_request());
+      send(factory.mwr(8, 1'b0));
+    end
+    wait_core_cycles(400);
+    if (model.np_queue.size() > lines) begin
+      model.fail($sformatf("%s: %0d requests taken into a non-posted ring of %0d lines", what, model.np_queue.size(),
+                           lines));
+    end
+    want_np_avail = 1'b1;
+    wait_quiet(10000, what);
+  endtask
+
+  // a contained unit is released, and a window opened for a containment that did not start is closed
+  task automatic settle_containment(string what);
+    logic [31:0] value;
+    reg_read(REG_STATUS, value);
+    if (value[STATUS_CONTAINED]) begin
+      model.window_begin(CAUSE_LINK_RESET);
+      release_containment(what);
+    end else if (model.window_open) begin
+      model.window_cancel();
+    end
+  endtask
+
+  task automatic case_split_field();
+    logic [31:0] rdata;
+    logic [31:0] written [3];
+    bit slverr;
+    begin_case("split_field bit 7");
+    wait_quiet(3000, "before split_field");
+    written = '{32'hD8, 32'h88, 32'hF8};
+    foreach (written[i]) begin
+      apb_access(1'b1, REG_SPLIT, written[i], 4'hF, rdata, slverr);
+      if (slverr) begin
+        model.fail($sformatf("PSLVERR on the write of %02h to SPLIT, whose bit 7 is unused", written[i]));
+      end
+      reg_expect(REG_SPLIT, 32'hFFFF_FFFF, written[i] & 32'h7F, "SPLIT after a write with bit 7 set");
+    end
+    apb_expect_error(1'b1, REG_SPLIT, 32'h87, "SPLIT of 7 with bit 7 set");
+    reg_expect(REG_SPLIT, 32'hFFFF_FFFF, 32'd120, "SPLIT after a refused write");
+
+    begin_case("split_field applied");
+    reg_write(REG_CTRL, 32'h0);
+    wait_status(STATUS_SPLIT_PENDING, 1'b0, 100, "split of F8h applied");
+    reg_write(REG_CTRL, 32'h1);
+    np_ring_check(8, "split_field at F8h");
+    set_split(64);
+  endtask
+
+  // timeouts, a framing error and writes dropped in its containment, so that five counters move
+  task automatic count_events(string what);
+    tlp_item lost;
+    begin_case(what);
+    wait_quiet(3000, "before the counted events");
+    set_timeout(1, 2);
+    for (int i = 0; i < 3; i++) begin
+      lost = factory.random_read();
+      lost.respond = RESPOND_NONE;
+      send(lost);
+    end
+    wait_quiet(5000, "timeouts to count");
+    set_timeout(1563, 15);
+    send(short_write());
+    wait_status(STATUS_CONTAINED, 1'b1, 100, "framing error to count");
+    send(factory.mwr(8, 1'b0));
+    send(factory.mwr(8, 1'b1));
+    wait_core_sent(1000, "writes dropped to count");
+    release_containment(what);
+    wait_quiet(3000, "after the framing error");
+    wait_core_cycles(300);
+    read_counters("before the reset");
+    if (counter_values[0] == 0 || counter_values[1] == 0 || counter_values[2] == 0 || counter_values[3] == 0 ||
+        counter_values[5] == 0) begin
+      model.fail("an event to count was not counted");
+    end
+  endtask
+
+  task automatic case_counters_resets();
+    logic [15:0] counted [6];
+    count_events("counters_resets events before an APB reset");
+    counted = counter_values;
+    begin_case("counters_resets APB reset");
+    reset_pulse(1'b0, 1'b0, 1'b1, 0.0);
+    #200.0;
+    read_counters("after the APB reset");
+    for (int k = 0; k < 6; k++) begin
+      if (counter_values[k] != counted[k]) begin
+        model.fail($sformatf("counter at %03h reads %0d after an APB reset alone, %0d before it",
+                             REG_DROP_COUNT + 12'(4 * k), counter_values[k], counted[k]));
+      end
+    end
+
+    count_events("counters_resets events before a core reset");
+    begin_case("counters_resets core reset");
+    reset_pulse(1'b1, 1'b0, 1'b0, 0.0);
+    wait_core_ready(1200, "the core reset");
+    #200.0;
+    read_counters("after the core reset");
+    for (int k = 0; k < 6; k++) begin
+      if (counter_values[k] != 0) begin
+        model.fail($sformatf("counter at %03h reads %0d after a core reset", REG_DROP_COUNT + 12'(4 * k),
+                             counter_values[k]));
+      end
+    end
+    send_random(20, 30);
+    wait_quiet(5000, "after counters_resets");
+  endtask
+
+  // an unanswered request must get its UR from the short timeout, with the Completer ID in use
+  task automatic expect_settings(logic [15:0] completer, string what);
+    tlp_item lost;
+    logic [31:0] value;
+    lost = factory.random_read();
+    lost.respond = RESPOND_NONE;
+    send(lost);
+    send(factory.random_read());
+    wait_quiet(3000, what);
+    if (lost.state != STATE_DONE_UR) begin
+      model.fail($sformatf("%s: the unanswered read got no UR from a timeout of TICK 1 and LIMIT 2", what));
+    end
+
+    // CONT_TIME 2 starts containment 128 to 136 cycles after link_up falls
+    model.window_begin(CAUSE_TIMER);
+    want_link_up = 1'b0;
+    #400.0;
+    reg_read(REG_STATUS, value);
+    want_link_up = 1'b1;
+    if (value[1:0] != 2'b11) begin
+      model.fail($sformatf("%s: STATUS %08h, no timer containment 400 ns after link_up fell with CONT_TIME 2",
+                           what, value));
+      model.window_cancel();
+      wait_core_cycles(300);
+      settle_containment(what);
+    end else begin
+      release_containment(what);
+    end
+    wait_quiet(3000, what);
+  endtask
+
+  task automatic case_settings_kept();
+    begin_case("settings_kept before the APB resets");
+    wait_quiet(3000, "before settings_kept");
+    reg_write(REG_CPL_TIMEOUT, {12'd0, 4'd2, 16'd1});
+    model.set_timeout(1, 2);
+    reg_write(REG_COMPLETER_ID, 32'hABCD);
+    model.completer_id = 16'hABCD;
+    reg_write(REG_CONT_TIME, 32'd2);
+    wait_core_cycles(300);
+    expect_settings(16'hABCD, "settings_kept before the APB resets");
+
+    for (int round = 0; round < 3; round++) begin
+      begin_case($sformatf("settings_kept APB reset, then a write of %s", round == 0 ? "SPLIT" :
+                           (round == 1 ? "CTRL with RELEASE" : "COMPLETER_ID")));
+      reset_pulse(1'b0, 1'b0, 1'b1, 0.0);
+      #100.0;
+      case (round)
+        0: reg_write(REG_SPLIT, 32'd64);
+        1: reg_write(REG_CTRL, 32'h3);
+        default: begin
+          reg_write(REG_COMPLETER_ID, 32'h1234);
+          model.completer_id = 16'h1234;
+        end
+      endcase
+      wait_core_cycles(300);
+      expect_settings(model.completer_id, model.case_name);
+    end
+
+    begin_case("settings_kept restored");
+    reg_write(REG_CONT_TIME, CONT_TIME_RESET);
+    reg_write(REG_COMPLETER_ID, 32'h0);
+    model.completer_id = 16'h0000;
+    set_timeout(1563, 15);
+    send_random(20, 30);
+    wait_quiet(5000, "after settings_kept");
+  endtask
+
+  // the status snapshot is taken in pclk in the cycle after the synchronized request rises, so it must not
+  // change while that request is high and its acknowledge low
+  bit snapshot_check;
+  logic [7:0] snapshot_status_last;
+  logic [15:0] snapshot_counts_last [6];
+
+  always @(posedge cclk) begin : snapshot_monitor
+    bit changed;
+    #0.05;
+    changed = dut.u_regs.held_status !== snapshot_status_last;
+    for (int k = 0; k < 6; k++) begin
+      changed |= dut.u_regs.held_counts[k] !== snapshot_counts_last[k];
+      snapshot_counts_last[k] = dut.u_regs.held_counts[k];
+    end
+    if (snapshot_check && changed && dut.u_regs.status_request_apb && !dut.u_regs.status_ack &&
+        !dut.u_regs.rst_apb) begin
+      model.fail($sformatf("status snapshot changed to %02h from %02h while pclk takes it", dut.u_regs.held_status,
+                           snapshot_status_last));
+    end
+    snapshot_status_last = dut.u_regs.held_status;
+  end
+
+  task automatic case_status_core_reset();
+    int errors_before;
+    int hits;
+    begin_case("status_core_reset");
+    wait_quiet(3000, "before status_core_reset");
+    snapshot_check = 1'b1;
+    hits = 0;
+    for (int i = 0; i < 100; i++) begin
+      errors_before = model.errors;
+      @(posedge pclk);
+      #(0.37 * real'(i));
+      reset_pulse(1'b1, 1'b0, 1'b0, 0.0);
+      wait_core_ready(1200, "the core reset");
+      wait_core_cycles(100);
+      hits += int'(model.errors != errors_before);
+    end
+    snapshot_check = 1'b0;
+    $display("%t status_core_reset: the snapshot changed while taken after %0d of 100 core resets", $realtime, hits);
+    reg_expect(REG_STATUS, 32'h17F, 32'h120, "STATUS after the core resets");
+    send_random(20, 30);
+    wait_quiet(5000, "after status_core_reset");
+  endtask
+
   // runs, each a sequence of cases
   task automatic run_test(string name);
     case (name)
@@ -3038,6 +3276,12 @@ module tru_tb;
         case_reset_core_no_resend();
       end
       "reset_min_length": case_reset_min_length();
+      "register_resets": begin
+        case_split_field();
+        case_counters_resets();
+        case_settings_kept();
+        case_status_core_reset();
+      end
       "apb": begin
         case_apb_registers();
         case_test_mode();
