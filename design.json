@@ -89,6 +89,7 @@
       "+test=resets",
       "+test=reset_min_length",
       "+test=apb",
+      "+test=split_resets",
       "+test=register_resets"
     ]
   },

@@ -186,6 +186,8 @@ only in these cases:
 * the core-domain logic is in reset, or in the ring clear that follows a core
   reset,
 * CTRL.ENABLE is 0,
+* the split in use has changed and the link domain has not yet taken it (up to
+  30 cclk cycles, longer while the link-domain logic is in reset),
 * the unit is contained and its queue of UR completions is full.
 
 A framing error is one of the following faults in an accepted beat.
@@ -430,25 +432,25 @@ and RELEASE reads 0. A write to CTRL also writes ENABLE, so a release is
 written as 0x3. A value of 0 in CONT_TIME, TICK or LIMIT acts as 1.
 
 A SPLIT value outside 8 to 120 is refused with ``apb_pslverr`` and leaves the
-register unchanged. The split in use changes to the register value when
-ENABLE is 0, both rings are empty and no TLP is partly taken from the core or
-partly sent. It also takes the register value at the end of the ring clear that
-follows a reset of the core or link domain. The non-posted ring has the other
-128 - SPLIT lines.
+register unchanged. The split in use changes to the value last written to SPLIT
+when ENABLE is 0, both rings are empty and no TLP is partly taken from the core
+or partly sent. It also takes the value last written to SPLIT at the end of the
+ring clear that follows a reset of the core or link domain. The non-posted ring
+has the other 128 - SPLIT lines.
 
-============ =====================================================================
+============ ==============================================================================
 STATUS bit   Meaning
-============ =====================================================================
+============ ==============================================================================
 [0]          CONTAINED
 [1]          Containment cause timer
 [2]          Containment cause link reset
 [3]          Containment cause framing error
 [4]          CLEARING, a ring clear is running
 [5]          RINGS_EMPTY, both rings are empty and no TLP is partly taken or sent
-[6]          SPLIT_PENDING, the SPLIT register differs from the split in use
+[6]          SPLIT_PENDING, the value last written to SPLIT differs from the split in use
 [7]          RATE, ``rate_sel`` synchronized
 [8]          LINK_UP, ``link_up`` synchronized
-============ =====================================================================
+============ ==============================================================================
 
 The cause bits are set at the start of containment and by any later cause
 while contained, and are cleared when containment ends.
@@ -497,7 +499,10 @@ The minimum lengths are 16 cycles of the domain's clock at its slowest period
 (2 ns for lclk). They cover the reset synchronizer, the crossing of the link
 reset into the core domain and the synchronous reset of every pipeline. The
 counters are cleared by ``rst_core_n`` and by no other reset. A reset of the
-core or link domain alone keeps the settings last written.
+core or link domain alone keeps the settings last written. When the three
+resets overlap for less than their minimum lengths, the settings in use are
+either their reset values or those last written, and cclk and lclk use the same
+split.
 
 A transfer offered in the first cycle after a reset input rises is treated as
 follows. A beat on the core stream waits, because ``core_tlp_ready`` stays low

@@ -323,8 +323,8 @@ already low in cclk at that time. A pclk reset asserted together with the core
 reset can reach cclk up to two pclk periods (20 ns) after the assertion, which
 is later than the end of a core reset of minimum length. The copy side of cclk
 therefore stays held for 8 cycles after the core reset ends, and a pclk reset
-seen in that time counts as a reset of both, so the copies in cclk and lclk
-return to their defaults.
+seen in that time counts as a reset of both, so the copies in cclk return to
+their defaults.
 
 Registers and copies
 ~~~~~~~~~~~~~~~~~~~~
@@ -333,8 +333,18 @@ The registers live in pclk. A write to an RW register starts a four-phase
 handshake that carries into cclk the registers written since the last copy,
 and no others, so a register that has been through a pclk reset and not been
 written since leaves its setting as it was. A reset of cclk or lclk alone keeps
-every setting. SPLIT is also copied into lclk. The split in use changes in both
-domains only while no line is written or read, so the two sides never use
+every setting.
+
+The split in use is decided in cclk alone, and lclk only takes copies of it
+through a second handshake. cclk takes the value last written to SPLIT in two
+cases. The first is when ENABLE has been 0 for four cycles, both rings are
+empty and neither the splitter nor the egress has a TLP open. The four cycles
+cover the beat that the splitter can still take as ENABLE falls and the three
+cycles before the ring state shows it. The second is the align of the ring
+clear that follows a core or link reset, when both rings are empty and the
+egress is stopped. A link reset returns the lclk copy to 64 lines, and that
+align sends the copy again. From each change until lclk has taken it,
+cfg_enable is held low, so no line is written while the two sides use
 different ring sizes.
 
 The counters and STATUS are kept in cclk and copied into pclk by a handshake
@@ -682,6 +692,11 @@ counters_resets          The counters across an APB reset alone and a core reset
 settings_kept            An APB reset, then a write of one register, with the timeout,
                          containment time and Completer ID checked
 status_core_reset        Core resets at 100 phases of the status copy loop
+split_open_tlp           ENABLE cleared while a long posted write is open at the core and on
+                         ``link_tx``, with SPLIT written
+split_after_reset        SPLIT written while enabled, then a core reset or a link reset
+reset_overlap            The three resets overlapping for less than their minimum lengths, in
+                         two orders at steps of 0.25 ns, then traffic at the split in use
 ======================== ======================================================================
 
 Models

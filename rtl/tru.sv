@@ -81,6 +81,8 @@ module tru
   logic [COUNT_BITS-1:0] np_sent_count;
   logic                  rings_empty;
   logic                  splitter_idle;
+  logic                  splitter_open;
+  logic                  egress_open;
 
   // line reads
   logic                  rd_en;
@@ -178,6 +180,7 @@ module tru
     .rate_sel           (rate_sel),
     .clk_core           (clk_core),
     .rst_core           (rst_core),
+    .link_reset_core    (link_reset_core),
     .cfg_enable         (cfg_enable),
     .cfg_split          (cfg_split),
     .cfg_cont_time      (cfg_cont_time),
@@ -196,6 +199,7 @@ module tru
     .ev_timeout         (ev_timeout),
     .ev_tap_drop        (ev_tap_drop),
     .ev_contain         (ev_contain),
+    .clear_align        (align_req),
     .clk_link           (clk_link),
     .rst_link           (rst_link),
     .cfg_split_link     (cfg_split_link)
@@ -215,6 +219,7 @@ module tru
     .hold_input     (hold_input),
     .align_write    (align_write),
     .splitter_idle  (splitter_idle),
+    .tlp_open       (splitter_open),
     .wr_en          (wr_en),
     .wr_np          (wr_np),
     .wr_line        (wr_line),
@@ -243,6 +248,8 @@ module tru
     .np_write_count     (np_write_count),
     .np_sent_count      (np_sent_count),
     .rings_empty        (rings_empty),
+    .splitter_idle      (splitter_idle),
+    .splitter_open      (splitter_open),
     .cfg_split          (cfg_split),
     .fill_count         (fill_count),
     .stop_req           (stop_req),
@@ -264,6 +271,7 @@ module tru
     .fill_count_link    (fill_count_link),
     .stop_req_link      (stop_req_link),
     .egress_stopped     (egress_stopped),
+    .egress_open        (egress_open),
     .align_link         (align_link)
   );
 
@@ -293,6 +301,7 @@ module tru
     .fill_count         (fill_count_link),
     .stop_req           (stop_req_link),
     .stopped            (egress_stopped),
+    .tlp_open           (egress_open),
     .align              (align_link)
   );
 

@@ -26,6 +26,7 @@ module tru_egress
   input  logic [COUNT_BITS-1:0] fill_count,
   input  logic                  stop_req,
   output logic                  stopped,
+  output logic                  tlp_open,
   input  logic                  align
 );
 
@@ -659,6 +660,7 @@ module tru_egress
   assign link_tx_eop = outputs_off ? '0 : out_eop;
   assign link_tx_abort = out_abort && !outputs_off;
   assign np_release = out_offered && link_tx_ready && out_np;
+  assign tlp_open = in_tlp;
 
   // ring pointers and counts
   assign p_read_step = advance && pop ? p_next_slot : p_read_slot;

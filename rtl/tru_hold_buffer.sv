@@ -12,6 +12,8 @@ module tru_hold_buffer
   output logic [COUNT_BITS-1:0] np_write_count,
   output logic [COUNT_BITS-1:0] np_sent_count,
   output logic                  rings_empty,
+  input  logic                  splitter_idle,
+  input  logic                  splitter_open,
   input  logic [6:0]            cfg_split,
   input  logic [COUNT_BITS-1:0] fill_count,
   input  logic                  stop_req,
@@ -34,6 +36,7 @@ module tru_hold_buffer
   output logic [COUNT_BITS-1:0] fill_count_link,
   output logic                  stop_req_link,
   input  logic                  egress_stopped,
+  input  logic                  egress_open,
   output logic                  align_link
 );
 
@@ -104,6 +107,7 @@ module tru_hold_buffer
   logic [COUNT_BITS-1:0] np_release_core;
   logic                  stopped_core;
   logic                  align_ack_link;
+  logic                  egress_open_core;
 
   tru_sync #(.WIDTH(COUNT_BITS)) u_sync_p_release (
     .clk (clk_core),
@@ -129,6 +133,13 @@ module tru_hold_buffer
     .q   (align_ack)
   );
 
+  // the egress raises this a cycle before the release count of the first line moves
+  tru_sync u_sync_egress_open (
+    .clk (clk_core),
+    .d   (egress_open),
+    .q   (egress_open_core)
+  );
+
   assign stop_ack = stopped_core;
   assign p_release_core = gray_to_bin(p_release_gray_core);
   assign np_release_core = gray_to_bin(np_release_gray_core);
@@ -152,7 +163,8 @@ module tru_hold_buffer
       p_lines_free <= p_size - (p_write_count - p_release_core);
       np_lines_free <= np_size - (np_write_count - np_release_core);
       np_sent_count <= np_release_core;
-      rings_empty <= (p_write_count == p_release_core) && (np_write_count == np_release_core) && !wr_en;
+      rings_empty <= (p_write_count == p_release_core) && (np_write_count == np_release_core) && !wr_en
+                     && splitter_idle && !splitter_open && !egress_open_core;
     end
   end
 

@@ -17,6 +17,7 @@ module tru_regs
 
   input  logic        clk_core,
   input  logic        rst_core,
+  input  logic        link_reset_core,
   output logic        cfg_enable,
   output logic [6:0]  cfg_split,
   output logic [15:0] cfg_cont_time,
@@ -35,6 +36,7 @@ module tru_regs
   input  logic        ev_timeout,
   input  logic        ev_tap_drop,
   input  logic        ev_contain,
+  input  logic        clear_align,
 
   input  logic        clk_link,
   input  logic        rst_link,
@@ -111,15 +113,24 @@ module tru_regs
   logic [SETTINGS-1:0] copy_written;
 
   logic                apb_reset_core;
-  logic                link_reset_core;
   logic [3:0]          core_settle_count;
   logic                config_hold_core;
   logic                config_reset_core;
-  logic                split_reset_core;
   logic                config_request_core;
   logic                config_ack;
   logic                config_capture;
+  logic                enable_setting;
   logic [6:0]          split_shadow;
+
+  // split in use
+  logic [1:0]          stopped_count;
+  logic                stream_stopped;
+  logic                split_reset_seen;
+  logic                split_reset_armed;
+  logic                split_apply_reset;
+  logic                split_apply_idle;
+  logic                split_stale;
+  logic                split_busy;
 
   // counters and status
   logic [1:0]          increments [COUNTERS];
@@ -153,9 +164,6 @@ module tru_regs
   logic                split_link_start;
   logic [6:0]          split_link_hold;
 
-  logic                apb_reset_link;
-  logic                core_reset_link;
-  logic                split_reset_link;
   logic                split_link_request_link;
   logic                split_link_ack;
   logic                split_link_capture;
@@ -356,10 +364,10 @@ module tru_regs
     .q   (config_request_core)
   );
 
-  tru_sync #(.WIDTH(2)) u_reset_sync_core (
+  tru_sync u_reset_sync_core (
     .clk (clk_core),
-    .d   ({rst_apb, rst_link}),
-    .q   ({apb_reset_core, link_reset_core})
+    .d   (rst_apb),
+    .q   (apb_reset_core)
   );
 
   // a pclk reset asserted with the core reset reaches this domain up to two
@@ -376,10 +384,8 @@ module tru_regs
   assign config_hold_core = rst_core | ~core_settle_count[3];
 
   // the copies return to defaults only when both sides are reset, since a
-  // reset of either alone must leave them as last written. the split copies
-  // also wait for the link side, so that cclk and lclk always agree.
+  // reset of either alone must leave them as last written
   assign config_reset_core = config_hold_core & apb_reset_core;
-  assign split_reset_core = config_reset_core & link_reset_core;
 
   // the request and the held copy are unknown until the pclk reset has
   // reached them, so nothing is taken while that reset is seen here. the
@@ -396,7 +402,7 @@ module tru_regs
     release_pulse <= config_capture & copy_release;
 
     if (config_reset_core) begin
-      cfg_enable <= 1'b1;
+      enable_setting <= 1'b1;
       split_shadow <= SPLIT_DEFAULT;
       cfg_cont_time <= CONT_TIME_DEFAULT;
       cfg_tick <= TICK_DEFAULT;
@@ -404,7 +410,7 @@ module tru_regs
       cfg_completer_id <= COMPLETER_ID_DEFAULT;
     end else if (config_capture) begin
       if (copy_written[WRITE_CTRL]) begin
-        cfg_enable <= copy_enable;
+        enable_setting <= copy_enable;
       end
       if (copy_written[WRITE_SPLIT]) begin
         split_shadow <= copy_split;
@@ -419,15 +425,6 @@ module tru_regs
       if (copy_written[WRITE_COMPLETER_ID]) begin
         cfg_completer_id <= copy_completer_id;
       end
-    end
-  end
-
-  // split applied while disabled with both rings empty
-  always_ff @(posedge clk_core) begin
-    if (split_reset_core) begin
-      cfg_split <= SPLIT_DEFAULT;
-    end else if (~cfg_enable & status_rings_empty) begin
-      cfg_split <= split_shadow;
     end
   end
 
@@ -459,6 +456,61 @@ module tru_regs
     end
   end
 
+  // split in use
+  // cclk alone decides the split, and lclk only takes copies of it. the core
+  // stream is held from each change until lclk has taken it, so no line is
+  // written while the two sides differ.
+  assign split_busy = split_stale | split_link_request | split_link_ack_core;
+  assign cfg_enable = enable_setting & ~split_busy;
+
+  // the splitter can still take a beat in the cycle cfg_enable falls, and
+  // rings_empty shows a taken beat three cycles later, so the split waits
+  // for cfg_enable to have been low for three cycles
+  always_ff @(posedge clk_core) begin
+    if (rst_core | cfg_enable) begin
+      stopped_count <= '0;
+    end else if (stopped_count != 2'd3) begin
+      stopped_count <= stopped_count + 2'd1;
+    end
+  end
+
+  assign stream_stopped = ~cfg_enable & (stopped_count == 2'd3);
+  assign split_apply_idle = ~enable_setting & stream_stopped & status_rings_empty & ~split_busy
+                          & (split_shadow != cfg_split);
+
+  // a core or link reset arms the split for the align of the next ring clear
+  // that starts after it, when both rings are empty and the egress is stopped.
+  // a link reset also returns the lclk copy to its reset value.
+  always_ff @(posedge clk_core) begin
+    if (rst_core | link_reset_core) begin
+      split_reset_seen <= 1'b1;
+      split_reset_armed <= 1'b0;
+    end else if (split_apply_reset) begin
+      split_reset_seen <= 1'b0;
+      split_reset_armed <= 1'b0;
+    end else if (split_reset_seen & ~clear_align) begin
+      split_reset_armed <= 1'b1;
+    end
+  end
+
+  assign split_apply_reset = split_reset_armed & clear_align;
+
+  always_ff @(posedge clk_core) begin
+    if (config_reset_core) begin
+      cfg_split <= SPLIT_DEFAULT;
+    end else if (split_apply_reset | split_apply_idle) begin
+      cfg_split <= split_shadow;
+    end
+
+    if (config_reset_core | split_apply_reset | split_apply_idle) begin
+      split_stale <= 1'b1;
+    end else if (rst_core | split_link_start) begin
+      split_stale <= 1'b0;
+    end
+  end
+
+  assign split_pending_core = (split_shadow != cfg_split) | split_busy | split_reset_seen;
+
   // split copy into lclk, cclk side
   tru_sync u_split_link_ack_sync (
     .clk (clk_core),
@@ -466,19 +518,21 @@ module tru_regs
     .q   (split_link_ack_core)
   );
 
-  assign split_link_start = ~split_link_request & ~split_link_ack_core & (split_link_hold != cfg_split);
-  assign split_pending_core = (split_shadow != cfg_split) | (split_link_hold != cfg_split)
-                            | split_link_request | split_link_ack_core;
+  // the held copy changes only at a start, with both request and acknowledge
+  // low, and a core reset drops the request without touching it
+  assign split_link_start = split_stale & ~split_link_request & ~split_link_ack_core & ~rst_core;
 
   always_ff @(posedge clk_core) begin
-    if (split_reset_core) begin
+    if (rst_core) begin
       split_link_request <= 1'b0;
-      split_link_hold <= SPLIT_DEFAULT;
     end else if (split_link_start) begin
       split_link_request <= 1'b1;
-      split_link_hold <= cfg_split;
     end else if (split_link_ack_core) begin
       split_link_request <= 1'b0;
+    end
+
+    if (split_link_start) begin
+      split_link_hold <= cfg_split;
     end
   end
 
@@ -489,26 +543,17 @@ module tru_regs
     .q   (split_link_request_link)
   );
 
-  tru_sync #(.WIDTH(2)) u_reset_sync_link (
-    .clk (clk_link),
-    .d   ({rst_apb, ~core_settle_count[3]}),
-    .q   ({apb_reset_link, core_reset_link})
-  );
-
-  assign split_reset_link = rst_link & apb_reset_link & core_reset_link;
-  assign split_link_capture = split_link_request_link & ~split_link_ack & ~rst_link;
+  assign split_link_capture = split_link_request_link & ~split_link_ack;
 
   always_ff @(posedge clk_link) begin
     if (rst_link) begin
       split_link_ack <= 1'b0;
+      cfg_split_link <= SPLIT_DEFAULT;
     end else begin
       split_link_ack <= split_link_request_link;
-    end
-
-    if (split_reset_link) begin
-      cfg_split_link <= SPLIT_DEFAULT;
-    end else if (split_link_capture) begin
-      cfg_split_link <= split_link_hold;
+      if (split_link_capture) begin
+        cfg_split_link <= split_link_hold;
+      end
     end
   end
 

@@ -14,6 +14,7 @@ module tru_splitter
   input  logic                  hold_input,
   input  logic                  align_write,
   output logic                  splitter_idle,
+  output logic                  tlp_open,
   output logic                  wr_en,
   output logic                  wr_np,
   output logic [LINE_BITS-1:0]  wr_line,
@@ -224,6 +225,8 @@ module tru_splitter
     else
       open <= next_open;
   end
+
+  assign tlp_open = open;
 
   logic         r2_valid;
   logic [511:0] r2_data;

@@ -130,13 +130,8 @@ reason = "the degraded side reports its synchronized link reset to the full side
 # resets seen in another domain
 [[crossing]]
 scheme = "reset"
-from = ["u_clocks.u_core_reset_sync.q", "u_clocks.u_link_reset_sync.q", "u_clocks.u_apb_reset_sync.q"]
+from = ["u_clocks.u_core_reset_sync.q", "u_clocks.u_apb_reset_sync.q"]
 reason = "the register copies, the tap FIFO and the hold buffer's ring counts see the reset of another domain through a synchronizer of their own"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.core_settle_count[3]"]
-reason = "the core settle count stops once bit 3 is set, so that bit is a single level that rises once after each core reset"
 
 [[crossing]]
 scheme = "reset"
@@ -158,6 +153,11 @@ reason = "Gray release counts. The align moves them in one step, so the core sid
 scheme = "synchroniser"
 from = ["u_hold_buffer.fill_gray"]
 reason = "Gray count of completed fills, which moves by at most one a cycle except at the align, where it moves while align_req is still high and the link side holds its copy"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_egress.in_tlp"]
+reason = "a level that is high while a TLP is partly sent. It rises a cycle before the release count of the TLP's first line moves, so cclk never sees the rings empty in the middle of a TLP"
 
 # ring clear handshakes
 [[crossing]]
@@ -201,7 +201,7 @@ reason = "the copy is loaded only while config_request is low and taken in cclk 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.split_link_hold"]
-reason = "the split copy holds while split_link_request is high and is taken in lclk in the first cycle of the synchronized request"
+reason = "the split copy changes only when a copy starts, with split_link_request and its synchronized acknowledge both low, and is taken in lclk in the first cycle of the synchronized request. A core reset lowers the request without changing the copy, and no copy starts before that reset ends, at least 16 cycles later"
 
 [[crossing]]
 scheme = "qualified"

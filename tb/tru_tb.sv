@@ -2976,7 +2976,7 @@ module tru_tb;
     wait_link_cycles(20);
   endtask
 
-  // register settings and the status copy around resets
+  // register settings, the split in use and the status copy around resets
   logic [15:0] counter_values [6];
 
   task automatic read_counters(string what);
@@ -3214,6 +3214,175 @@ module tru_tb;
     wait_quiet(5000, "after status_core_reset");
   endtask
 
+  // ENABLE cleared while a long posted write is open at the core and on link_tx
+  task automatic case_split_open_tlp();
+    tlp_item write;
+    int lines;
+    int waited;
+    for (int round = 0; round < 4; round++) begin
+      begin_case($sformatf("split_open_tlp round %0d", round));
+      wait_quiet(3000, "before split_open_tlp");
+      write = factory.mwr(200 * (round + 1), round[0]);
+      send(write);
+      waited = 0;
+      while (!(core_open == write && core_open_offset >= 96) && waited < 2000) begin
+        @(posedge cclk);
+        waited++;
+      end
+      core_idle_pct = 100;
+      waited = 0;
+      while (!(link_open && model.same_prefix(link_seen, write, 4)) && waited < 2000) begin
+        @(posedge lclk_f);
+        waited++;
+      end
+      if (!(core_open == write && link_open && model.same_prefix(link_seen, write, 4))) begin
+        model.fail("the long write is not open on both streams");
+      end
+      wait_link_cycles(40);
+
+      lines = round[0] ? 96 : 32;
+      reg_write(REG_SPLIT, 32'(lines));
+      reg_write(REG_CTRL, 32'h0);
+      wait_core_cycles(300);
+      reg_expect(REG_STATUS, 32'h60, 32'h40, "RINGS_EMPTY and SPLIT_PENDING with a TLP partly taken and sent");
+      reg_write(REG_CTRL, 32'h1);
+      core_idle_pct = 0;
+      wait_quiet(5000, "the long write after ENABLE");
+
+      reg_write(REG_CTRL, 32'h0);
+      wait_status(STATUS_SPLIT_PENDING, 1'b0, 100, "split applied after the write");
+      reg_write(REG_CTRL, 32'h1);
+      send_random(40, 30);
+      wait_quiet(10000, "traffic at the new split");
+    end
+    set_split(64);
+  endtask
+
+  // a SPLIT written while enabled is in use after the ring clear of a core or link reset
+  task automatic case_split_after_reset();
+    for (int link = 0; link < 2; link++) begin
+      begin_case(link ? "split_after_reset link" : "split_after_reset core");
+      wait_quiet(3000, "before split_after_reset");
+      reg_write(REG_SPLIT, 32'd120);
+      wait_core_cycles(300);
+      reg_expect(REG_STATUS, 32'h40, 32'h40, "SPLIT_PENDING while enabled");
+      reset_pulse(!link, link, 1'b0, 0.0);
+      wait_core_ready(1200, "the reset");
+      if (link) begin
+        want_link_up = 1'b1;
+        wait_core_cycles(100);
+        check_link_reset_outcome(1'b0, model.case_name);
+      end
+      wait_core_cycles(300);
+      reg_expect(REG_STATUS, 32'h40, 32'h0, "SPLIT_PENDING after the ring clear");
+      np_ring_check(8, model.case_name);
+      set_split(64);
+    end
+  endtask
+
+  // the three resets overlapping for less than their minimum lengths, in two orders and at steps of 0.25 ns
+  task automatic core_reset_start();
+    core_abandon();
+    model.core_reset();
+    clear_counts();
+    rst_core_n = 1'b0;
+  endtask
+
+  task automatic core_reset_end();
+    model.core_reset_released(link_open, link_seen.size() > 0 ? link_seen[0] : 32'h0);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic link_reset_start();
+    if (rst_core_n) begin
+      model.window_begin(CAUSE_LINK_RESET);
+    end
+    tap_queue.delete();
+    link_open = 1'b0;
+    rst_link_n = 1'b0;
+    want_link_up = 1'b0;
+  endtask
+
+  // order 0: the core reset starts offset ns after the link reset ends; order 1: the link reset starts offset ns
+  // after the core reset ends. The APB reset covers both.
+  task automatic overlap_resets(int order, real offset);
+    rst_apb_n = 1'b0;
+    #100.0;
+    if (order == 0) begin
+      link_reset_start();
+      if (offset < 0.0) begin
+        #(40.0 + offset);
+        core_reset_start();
+        #(-offset);
+        rst_link_n = 1'b1;
+        #(20.0 + offset);
+      end else begin
+        #40.0;
+        rst_link_n = 1'b1;
+        #(offset);
+        core_reset_start();
+        #20.0;
+      end
+      core_reset_end();
+    end else begin
+      core_reset_start();
+      #20.0;
+      core_reset_end();
+      #(offset);
+      link_reset_start();
+      #40.0;
+      rst_link_n = 1'b1;
+    end
+    #200.0;
+    rst_apb_n = 1'b1;
+  endtask
+
+  task automatic case_reset_overlap();
+    tlp_item read;
+    real offset;
+    int errors_before;
+    string failed;
+    for (int order = 0; order < 2; order++) begin
+      failed = "";
+      for (int step = 0; step < 25; step++) begin
+        offset = order == 0 ? -4.0 + 0.25 * real'(step) : 4.0 + 0.25 * real'(step);
+        begin_case($sformatf("reset_overlap order %0d offset %0.2f ns", order, offset));
+        errors_before = model.errors;
+        wait_quiet(3000, "before reset_overlap");
+        set_split(40);
+        set_split(32);
+        read = factory.mrd(16'h0100, 14'h11, 1, 1'b0, 4'hF, 4'h0, 1'b0);
+        send(read);
+        wait_quiet(3000, "the read before the resets");
+        overlap_resets(order, offset);
+        want_link_up = 1'b1;
+        wait_core_ready(2000, "the overlapping resets");
+        wait_core_cycles(100);
+        settle_containment(model.case_name);
+        wait_status(STATUS_SPLIT_PENDING, 1'b0, 50, "one split after the overlapping resets");
+        read = factory.mrd(16'h0100, 14'h22, 1, 1'b0, 4'hF, 4'h0, 1'b0);
+        send(read);
+        send(factory.mwr(40, 1'b1));
+        send_random(20, 30);
+        wait_quiet(5000, "traffic after the overlapping resets");
+        if (read.state != STATE_DONE_REAL) begin
+          model.fail($sformatf("the read with tag 22h after the resets ended %s", read.state.name()));
+        end
+
+        // after a failure the three resets together start the next step from a known state
+        if (model.errors != errors_before) begin
+          failed = $sformatf("%s %0.2f", failed, offset);
+          reset_pulse(1'b1, 1'b1, 1'b1, 40.0);
+          want_link_up = 1'b1;
+          wait_core_ready(2000, "the resets after a failed step");
+          wait_core_cycles(100);
+          settle_containment("the resets after a failed step");
+        end
+      end
+      $display("%t reset_overlap order %0d fails at offsets (ns):%s", $realtime, order, failed == "" ? " none" : failed);
+    end
+  endtask
+
   // runs, each a sequence of cases
   task automatic run_test(string name);
     case (name)
@@ -3276,6 +3445,11 @@ module tru_tb;
         case_reset_core_no_resend();
       end
       "reset_min_length": case_reset_min_length();
+      "split_resets": begin
+        case_split_open_tlp();
+        case_split_after_reset();
+        case_reset_overlap();
+      end
       "register_resets": begin
         case_split_field();
         case_counters_resets();
