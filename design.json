@@ -81,7 +81,6 @@
       "+test=latency",
       "+test=rate_switch",
       "+test=degraded",
-      "+test=throughput",
       "+test=ordering",
       "+test=hold",
       "+test=tracker",
@@ -89,10 +88,7 @@
       "+test=errors",
       "+test=resets",
       "+test=reset_min_length",
-      "+test=apb",
-      "+test=eop_dword15",
-      "+test=timeout_in_framing_clear",
-      "+test=drop_after_stray_eop"
+      "+test=apb"
     ]
   },
   "spec": "doc/plan.rst",

@@ -17,6 +17,7 @@ module tru_regs
 
   input  logic        clk_core,
   input  logic        rst_core,
+  input  logic        link_reset_core,
   output logic        cfg_enable,
   output logic [6:0]  cfg_split,
   output logic [15:0] cfg_cont_time,
@@ -35,6 +36,7 @@ module tru_regs
   input  logic        ev_timeout,
   input  logic        ev_tap_drop,
   input  logic        ev_contain,
+  input  logic        clear_align,
 
   input  logic        clk_link,
   input  logic        rst_link,
@@ -42,6 +44,13 @@ module tru_regs
 );
 
   localparam int COUNTERS = 6;
+  localparam int SETTINGS = 5;
+
+  localparam int WRITE_CTRL = 0;
+  localparam int WRITE_SPLIT = 1;
+  localparam int WRITE_CONT_TIME = 2;
+  localparam int WRITE_CPL_TIMEOUT = 3;
+  localparam int WRITE_COMPLETER_ID = 4;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CTRL = 12'h004;
@@ -73,6 +82,8 @@ module tru_regs
   logic [15:0]         completer_id_reg;
   logic                release_request;
   logic [COUNTERS-1:0] clear_request;
+  logic [SETTINGS-1:0] write_request;
+  logic [SETTINGS-1:0] settings_written;
   logic                copy_dirty;
   logic                rate_apb;
 
@@ -80,7 +91,7 @@ module tru_regs
   logic                write_access;
   logic                address_mapped;
   logic [31:0]         read_data;
-  logic [7:0]          split_written;
+  logic [6:0]          split_written;
   logic                split_refused;
   logic                write_error;
   logic                counter_write;
@@ -99,17 +110,27 @@ module tru_regs
   logic [15:0]         copy_completer_id;
   logic                copy_release;
   logic [COUNTERS-1:0] copy_clear;
+  logic [SETTINGS-1:0] copy_written;
 
   logic                apb_reset_core;
-  logic                link_reset_core;
   logic [3:0]          core_settle_count;
   logic                config_hold_core;
   logic                config_reset_core;
-  logic                split_reset_core;
   logic                config_request_core;
   logic                config_ack;
   logic                config_capture;
+  logic                enable_setting;
   logic [6:0]          split_shadow;
+
+  // split in use
+  logic [1:0]          stopped_count;
+  logic                stream_stopped;
+  logic                split_reset_seen;
+  logic                split_reset_armed;
+  logic                split_apply_reset;
+  logic                split_apply_idle;
+  logic                split_stale;
+  logic                split_busy;
 
   // counters and status
   logic [1:0]          increments [COUNTERS];
@@ -143,9 +164,6 @@ module tru_regs
   logic                split_link_start;
   logic [6:0]          split_link_hold;
 
-  logic                apb_reset_link;
-  logic                core_reset_link;
-  logic                split_reset_link;
   logic                split_link_request_link;
   logic                split_link_ack;
   logic                split_link_capture;
@@ -163,9 +181,9 @@ module tru_regs
   assign word_address = {apb_paddr[11:2], 2'b00};
   assign response_capture = apb_psel & ~(apb_penable & apb_pready);
 
-  assign split_written = apb_pwdata[7:0];
+  assign split_written = apb_pwdata[6:0];
   assign split_refused = apb_pstrb[0]
-                       & ((split_written < 8'(SPLIT_MIN)) | (split_written > 8'(SPLIT_MAX)));
+                       & ((split_written < 7'(SPLIT_MIN)) | (split_written > 7'(SPLIT_MAX)));
   assign write_error = apb_pwrite & (word_address == ADDR_SPLIT) & split_refused;
 
   always_comb begin
@@ -210,6 +228,21 @@ module tru_regs
   assign apb_prdata = read_data_held;
   assign apb_pslverr = access & error_held;
 
+  // settings written, one flag a register
+  always_comb begin
+    settings_written = '0;
+    if (write_access & address_mapped & ~write_error) begin
+      case (word_address)
+        ADDR_CTRL: settings_written[WRITE_CTRL] = apb_pstrb[0];
+        ADDR_SPLIT: settings_written[WRITE_SPLIT] = apb_pstrb[0];
+        ADDR_CONT_TIME: settings_written[WRITE_CONT_TIME] = |apb_pstrb[1:0];
+        ADDR_CPL_TIMEOUT: settings_written[WRITE_CPL_TIMEOUT] = |apb_pstrb[2:0];
+        ADDR_COMPLETER_ID: settings_written[WRITE_COMPLETER_ID] = |apb_pstrb[1:0];
+        default: settings_written = '0;
+      endcase
+    end
+  end
+
   // register writes
   always_ff @(posedge clk_apb) begin
     if (rst_apb) begin
@@ -221,8 +254,11 @@ module tru_regs
       completer_id_reg <= COMPLETER_ID_DEFAULT;
       release_request <= 1'b0;
       clear_request <= '0;
+      write_request <= '0;
       copy_dirty <= 1'b0;
     end else begin
+      write_request <= (copy_start ? '0 : write_request) | settings_written;
+
       if (copy_start) begin
         release_request <= 1'b0;
         clear_request <= '0;
@@ -317,6 +353,7 @@ module tru_regs
       copy_completer_id <= completer_id_reg;
       copy_release <= release_request;
       copy_clear <= clear_request;
+      copy_written <= write_request;
     end
   end
 
@@ -327,10 +364,10 @@ module tru_regs
     .q   (config_request_core)
   );
 
-  tru_sync #(.WIDTH(2)) u_reset_sync_core (
+  tru_sync u_reset_sync_core (
     .clk (clk_core),
-    .d   ({rst_apb, rst_link}),
-    .q   ({apb_reset_core, link_reset_core})
+    .d   (rst_apb),
+    .q   (apb_reset_core)
   );
 
   // a pclk reset asserted with the core reset reaches this domain up to two
@@ -347,10 +384,8 @@ module tru_regs
   assign config_hold_core = rst_core | ~core_settle_count[3];
 
   // the copies return to defaults only when both sides are reset, since a
-  // reset of either alone must leave them as last applied. the split copies
-  // also wait for the link side, so that cclk and lclk always agree.
+  // reset of either alone must leave them as last written
   assign config_reset_core = config_hold_core & apb_reset_core;
-  assign split_reset_core = config_reset_core & link_reset_core;
 
   // the request and the held copy are unknown until the pclk reset has
   // reached them, so nothing is taken while that reset is seen here. the
@@ -367,28 +402,29 @@ module tru_regs
     release_pulse <= config_capture & copy_release;
 
     if (config_reset_core) begin
-      cfg_enable <= 1'b1;
+      enable_setting <= 1'b1;
       split_shadow <= SPLIT_DEFAULT;
       cfg_cont_time <= CONT_TIME_DEFAULT;
       cfg_tick <= TICK_DEFAULT;
       cfg_timeout <= TIMEOUT_DEFAULT;
       cfg_completer_id <= COMPLETER_ID_DEFAULT;
     end else if (config_capture) begin
-      cfg_enable <= copy_enable;
-      split_shadow <= copy_split;
-      cfg_cont_time <= copy_cont_time;
-      cfg_tick <= copy_tick;
-      cfg_timeout <= copy_timeout;
-      cfg_completer_id <= copy_completer_id;
-    end
-  end
-
-  // split applied while disabled with both rings empty
-  always_ff @(posedge clk_core) begin
-    if (split_reset_core) begin
-      cfg_split <= SPLIT_DEFAULT;
-    end else if (~cfg_enable & status_rings_empty) begin
-      cfg_split <= split_shadow;
+      if (copy_written[WRITE_CTRL]) begin
+        enable_setting <= copy_enable;
+      end
+      if (copy_written[WRITE_SPLIT]) begin
+        split_shadow <= copy_split;
+      end
+      if (copy_written[WRITE_CONT_TIME]) begin
+        cfg_cont_time <= copy_cont_time;
+      end
+      if (copy_written[WRITE_CPL_TIMEOUT]) begin
+        cfg_tick <= copy_tick;
+        cfg_timeout <= copy_timeout;
+      end
+      if (copy_written[WRITE_COMPLETER_ID]) begin
+        cfg_completer_id <= copy_completer_id;
+      end
     end
   end
 
@@ -408,7 +444,7 @@ module tru_regs
 
   always_ff @(posedge clk_core) begin
     for (int k = 0; k < COUNTERS; k++) begin
-      if (apb_reset_core) begin
+      if (rst_core) begin
         counts[k] <= '0;
       end else if (config_capture & copy_clear[k]) begin
         counts[k] <= '0;
@@ -420,6 +456,61 @@ module tru_regs
     end
   end
 
+  // split in use
+  // cclk alone decides the split, and lclk only takes copies of it. the core
+  // stream is held from each change until lclk has taken it, so no line is
+  // written while the two sides differ.
+  assign split_busy = split_stale | split_link_request | split_link_ack_core;
+  assign cfg_enable = enable_setting & ~split_busy;
+
+  // the splitter can still take a beat in the cycle cfg_enable falls, and
+  // rings_empty shows a taken beat three cycles later, so the split waits
+  // for cfg_enable to have been low for three cycles
+  always_ff @(posedge clk_core) begin
+    if (rst_core | cfg_enable) begin
+      stopped_count <= '0;
+    end else if (stopped_count != 2'd3) begin
+      stopped_count <= stopped_count + 2'd1;
+    end
+  end
+
+  assign stream_stopped = ~cfg_enable & (stopped_count == 2'd3);
+  assign split_apply_idle = ~enable_setting & stream_stopped & status_rings_empty & ~split_busy
+                          & (split_shadow != cfg_split);
+
+  // a core or link reset arms the split for the align of the next ring clear
+  // that starts after it, when both rings are empty and the egress is stopped.
+  // a link reset also returns the lclk copy to its reset value.
+  always_ff @(posedge clk_core) begin
+    if (rst_core | link_reset_core) begin
+      split_reset_seen <= 1'b1;
+      split_reset_armed <= 1'b0;
+    end else if (split_apply_reset) begin
+      split_reset_seen <= 1'b0;
+      split_reset_armed <= 1'b0;
+    end else if (split_reset_seen & ~clear_align) begin
+      split_reset_armed <= 1'b1;
+    end
+  end
+
+  assign split_apply_reset = split_reset_armed & clear_align;
+
+  always_ff @(posedge clk_core) begin
+    if (config_reset_core) begin
+      cfg_split <= SPLIT_DEFAULT;
+    end else if (split_apply_reset | split_apply_idle) begin
+      cfg_split <= split_shadow;
+    end
+
+    if (config_reset_core | split_apply_reset | split_apply_idle) begin
+      split_stale <= 1'b1;
+    end else if (rst_core | split_link_start) begin
+      split_stale <= 1'b0;
+    end
+  end
+
+  assign split_pending_core = (split_shadow != cfg_split) | split_busy | split_reset_seen;
+
   // split copy into lclk, cclk side
   tru_sync u_split_link_ack_sync (
     .clk (clk_core),
@@ -427,19 +518,21 @@ module tru_regs
     .q   (split_link_ack_core)
   );
 
-  assign split_link_start = ~split_link_request & ~split_link_ack_core & (split_link_hold != cfg_split);
-  assign split_pending_core = (split_shadow != cfg_split) | (split_link_hold != cfg_split)
-                            | split_link_request | split_link_ack_core;
+  // the held copy changes only at a start, with both request and acknowledge
+  // low, and a core reset drops the request without touching it
+  assign split_link_start = split_stale & ~split_link_request & ~split_link_ack_core & ~rst_core;
 
   always_ff @(posedge clk_core) begin
-    if (split_reset_core) begin
+    if (rst_core) begin
       split_link_request <= 1'b0;
-      split_link_hold <= SPLIT_DEFAULT;
     end else if (split_link_start) begin
       split_link_request <= 1'b1;
-      split_link_hold <= cfg_split;
     end else if (split_link_ack_core) begin
       split_link_request <= 1'b0;
+    end
+
+    if (split_link_start) begin
+      split_link_hold <= cfg_split;
     end
   end
 
@@ -450,26 +543,17 @@ module tru_regs
     .q   (split_link_request_link)
   );
 
-  tru_sync #(.WIDTH(2)) u_reset_sync_link (
-    .clk (clk_link),
-    .d   ({rst_apb, ~core_settle_count[3]}),
-    .q   ({apb_reset_link, core_reset_link})
-  );
-
-  assign split_reset_link = rst_link & apb_reset_link & core_reset_link;
-  assign split_link_capture = split_link_request_link & ~split_link_ack & ~rst_link;
+  assign split_link_capture = split_link_request_link & ~split_link_ack;
 
   always_ff @(posedge clk_link) begin
     if (rst_link) begin
       split_link_ack <= 1'b0;
+      cfg_split_link <= SPLIT_DEFAULT;
     end else begin
       split_link_ack <= split_link_request_link;
-    end
-
-    if (split_reset_link) begin
-      cfg_split_link <= SPLIT_DEFAULT;
-    end else if (split_link_capture) begin
-      cfg_split_link <= split_link_hold;
+      if (split_link_capture) begin
+        cfg_split_link <= split_link_hold;
+      end
     end
   end
 
@@ -480,12 +564,13 @@ module tru_regs
     .q   (status_ack_core)
   );
 
-  // the loop restarts from idle after either reset, since its pclk half
-  // can come out of reset later than this one.
+  // the loop restarts from idle after a pclk reset, since its pclk half can
+  // come out of reset later than this one. a core reset only pauses it,
+  // because pclk may still be about to take the snapshot.
   assign status_load = ~rst_core & ~apb_reset_core & ~status_request & ~status_ack_core;
 
   always_ff @(posedge clk_core) begin
-    if (rst_core | apb_reset_core) begin
+    if (apb_reset_core) begin
       status_request <= 1'b0;
     end else if (status_load) begin
       status_request <= 1'b1;
@@ -566,6 +651,18 @@ module tru_regs
       end
     end
   end
+
+  // pclk takes the snapshot in the first cycle of the synchronized request, so it must hold until the acknowledge
+  logic [8+16*COUNTERS-1:0] held_snapshot;
+  always_comb begin
+    held_snapshot[7:0] = held_status;
+    for (int k = 0; k < COUNTERS; k++) begin
+      held_snapshot[8+16*k +: 16] = held_counts[k];
+    end
+  end
+
+  snapshot_held_for_capture: assert property (@(posedge clk_core) disable iff (rst_apb)
+    status_request_apb && !status_ack |-> $stable(held_snapshot));
 
   // pprot and the upper byte lanes carry nothing here
   /* verilator lint_off UNUSEDSIGNAL */

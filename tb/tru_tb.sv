@@ -3203,16 +3203,396 @@ module tru_tb;
     wait_link_cycles(20);
   endtask
 
+  // register settings, the split in use and the status copy around resets
+  logic [15:0] counter_values [6];
+
+  task automatic read_counters(string what);
+    logic [31:0] value;
+    for (int k = 0; k < 6; k++) begin
+      reg_read(REG_DROP_COUNT + 12'(4 * k), value);
+      counter_values[k] = value[15:0];
+    end
+    $display("%t %s: counters %0d %0d %0d %0d %0d %0d", $realtime, what, counter_values[0], counter_values[1],
+             counter_values[2], counter_values[3], counter_values[4], counter_values[5]);
+  endtask
+
+  // with link_np_avail low the non-posted ring holds at most 128 - SPLIT requests
+  task automatic np_ring_check(int lines, string what);
+    want_np_avail = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      send(factory.random_request());
+      send(factory.mwr(8, 1'b0));
+    end
+    wait_core_cycles(400);
+    if (model.np_queue.size() > lines) begin
+      model.fail($sformatf("%s: %0d requests taken into a non-posted ring of %0d lines", what, model.np_queue.size(),
+                           lines));
+    end
+    want_np_avail = 1'b1;
+    wait_quiet(10000, what);
+  endtask
+
+  // a contained unit is released, and a window opened for a containment that did not start is closed
+  task automatic settle_containment(string what);
+    logic [31:0] value;
+    reg_read(REG_STATUS, value);
+    if (value[STATUS_CONTAINED]) begin
+      model.window_begin(CAUSE_LINK_RESET);
+      release_containment(what);
+    end else if (model.window_open) begin
+      model.window_cancel();
+    end
+  endtask
+
+  task automatic case_split_field();
+    logic [31:0] rdata;
+    logic [31:0] written [3];
+    bit slverr;
+    begin_case("split_field bit 7");
+    wait_quiet(3000, "before split_field");
+    written = '{32'hD8, 32'h88, 32'hF8};
+    foreach (written[i]) begin
+      apb_access(1'b1, REG_SPLIT, written[i], 4'hF, rdata, slverr);
+      if (slverr) begin
+        model.fail($sformatf("PSLVERR on the write of %02h to SPLIT, whose bit 7 is unused", written[i]));
+      end
+      reg_expect(REG_SPLIT, 32'hFFFF_FFFF, written[i] & 32'h7F, "SPLIT after a write with bit 7 set");
+    end
+    apb_expect_error(1'b1, REG_SPLIT, 32'h87, "SPLIT of 7 with bit 7 set");
+    reg_expect(REG_SPLIT, 32'hFFFF_FFFF, 32'd120, "SPLIT after a refused write");
+
+    begin_case("split_field applied");
+    reg_write(REG_CTRL, 32'h0);
+    wait_status(STATUS_SPLIT_PENDING, 1'b0, 100, "split of F8h applied");
+    reg_write(REG_CTRL, 32'h1);
+    np_ring_check(8, "split_field at F8h");
+    set_split(64);
+  endtask
+
+  // timeouts, a framing error and writes dropped in its containment, so that five counters move
+  task automatic count_events(string what);
+    tlp_item lost;
+    begin_case(what);
+    wait_quiet(3000, "before the counted events");
+    set_timeout(1, 2);
+    for (int i = 0; i < 3; i++) begin
+      lost = factory.random_read();
+      lost.respond = RESPOND_NONE;
+      send(lost);
+    end
+    wait_quiet(5000, "timeouts to count");
+    set_timeout(1563, 15);
+    send(short_write());
+    wait_status(STATUS_CONTAINED, 1'b1, 100, "framing error to count");
+    send(factory.mwr(8, 1'b0));
+    send(factory.mwr(8, 1'b1));
+    wait_core_sent(1000, "writes dropped to count");
+    release_containment(what);
+    wait_quiet(3000, "after the framing error");
+    wait_core_cycles(300);
+    read_counters("before the reset");
+    if (counter_values[0] == 0 || counter_values[1] == 0 || counter_values[2] == 0 || counter_values[3] == 0 ||
+        counter_values[5] == 0) begin
+      model.fail("an event to count was not counted");
+    end
+  endtask
+
+  task automatic case_counters_resets();
+    logic [15:0] counted [6];
+    count_events("counters_resets events before an APB reset");
+    counted = counter_values;
+    begin_case("counters_resets APB reset");
+    reset_pulse(1'b0, 1'b0, 1'b1, 0.0);
+    #200.0;
+    read_counters("after the APB reset");
+    for (int k = 0; k < 6; k++) begin
+      if (counter_values[k] != counted[k]) begin
+        model.fail($sformatf("counter at %03h reads %0d after an APB reset alone, %0d before it",
+                             REG_DROP_COUNT + 12'(4 * k), counter_values[k], counted[k]));
+      end
+    end
+
+    count_events("counters_resets events before a core reset");
+    begin_case("counters_resets core reset");
+    reset_pulse(1'b1, 1'b0, 1'b0, 0.0);
+    wait_core_ready(1200, "the core reset");
+    #200.0;
+    read_counters("after the core reset");
+    for (int k = 0; k < 6; k++) begin
+      if (counter_values[k] != 0) begin
+        model.fail($sformatf("counter at %03h reads %0d after a core reset", REG_DROP_COUNT + 12'(4 * k),
+                             counter_values[k]));
+      end
+    end
+    send_random(20, 30);
+    wait_quiet(5000, "after counters_resets");
+  endtask
+
+  // an unanswered request must get its UR from the short timeout, with the Completer ID in use
+  task automatic expect_settings(logic [15:0] completer, string what);
+    tlp_item lost;
+    logic [31:0] value;
+    lost = factory.random_read();
+    lost.respond = RESPOND_NONE;
+    send(lost);
+    send(factory.random_read());
+    wait_quiet(3000, what);
+    if (lost.state != STATE_DONE_UR) begin
+      model.fail($sformatf("%s: the unanswered read got no UR from a timeout of TICK 1 and LIMIT 2", what));
+    end
+
+    // CONT_TIME 2 starts containment 128 to 136 cycles after link_up falls
+    model.window_begin(CAUSE_TIMER);
+    want_link_up = 1'b0;
+    #400.0;
+    reg_read(REG_STATUS, value);
+    want_link_up = 1'b1;
+    if (value[1:0] != 2'b11) begin
+      model.fail($sformatf("%s: STATUS %08h, no timer containment 400 ns after link_up fell with CONT_TIME 2",
+                           what, value));
+      model.window_cancel();
+      wait_core_cycles(300);
+      settle_containment(what);
+    end else begin
+      release_containment(what);
+    end
+    wait_quiet(3000, what);
+  endtask
+
+  task automatic case_settings_kept();
+    begin_case("settings_kept before the APB resets");
+    wait_quiet(3000, "before settings_kept");
+    reg_write(REG_CPL_TIMEOUT, {12'd0, 4'd2, 16'd1});
+    model.set_timeout(1, 2);
+    reg_write(REG_COMPLETER_ID, 32'hABCD);
+    model.completer_id = 16'hABCD;
+    reg_write(REG_CONT_TIME, 32'd2);
+    wait_core_cycles(300);
+    expect_settings(16'hABCD, "settings_kept before the APB resets");
+
+    for (int round = 0; round < 3; round++) begin
+      begin_case($sformatf("settings_kept APB reset, then a write of %s", round == 0 ? "SPLIT" :
+                           (round == 1 ? "CTRL with RELEASE" : "COMPLETER_ID")));
+      reset_pulse(1'b0, 1'b0, 1'b1, 0.0);
+      #100.0;
+      case (round)
+        0: reg_write(REG_SPLIT, 32'd64);
+        1: reg_write(REG_CTRL, 32'h3);
+        default: begin
+          reg_write(REG_COMPLETER_ID, 32'h1234);
+          model.completer_id = 16'h1234;
+        end
+      endcase
+      wait_core_cycles(300);
+      expect_settings(model.completer_id, model.case_name);
+    end
+
+    begin_case("settings_kept restored");
+    reg_write(REG_CONT_TIME, CONT_TIME_RESET);
+    reg_write(REG_COMPLETER_ID, 32'h0);
+    model.completer_id = 16'h0000;
+    set_timeout(1563, 15);
+    send_random(20, 30);
+    wait_quiet(5000, "after settings_kept");
+  endtask
+
+  task automatic case_status_core_reset();
+    // the snapshot_held_for_capture assertion of tru_regs judges each of these resets
+    begin_case("status_core_reset");
+    wait_quiet(3000, "before status_core_reset");
+    for (int i = 0; i < 100; i++) begin
+      @(posedge pclk);
+      #(0.37 * real'(i));
+      reset_pulse(1'b1, 1'b0, 1'b0, 0.0);
+      wait_core_ready(1200, "the core reset");
+      wait_core_cycles(100);
+    end
+    reg_expect(REG_STATUS, 32'h17F, 32'h120, "STATUS after the core resets");
+    send_random(20, 30);
+    wait_quiet(5000, "after status_core_reset");
+  endtask
+
+  // ENABLE cleared while a long posted write is open at the core and on link_tx
+  task automatic case_split_open_tlp();
+    tlp_item write;
+    int lines;
+    int waited;
+    for (int round = 0; round < 4; round++) begin
+      begin_case($sformatf("split_open_tlp round %0d", round));
+      wait_quiet(3000, "before split_open_tlp");
+      write = factory.mwr(200 * (round + 1), round[0]);
+      send(write);
+      waited = 0;
+      while (!(core_open == write && core_open_offset >= 96) && waited < 2000) begin
+        @(posedge cclk);
+        waited++;
+      end
+      core_idle_pct = 100;
+      waited = 0;
+      while (!(link_open && model.same_prefix(link_seen, write, 4)) && waited < 2000) begin
+        @(posedge lclk_f);
+        waited++;
+      end
+      if (!(core_open == write && link_open && model.same_prefix(link_seen, write, 4))) begin
+        model.fail("the long write is not open on both streams");
+      end
+      wait_link_cycles(40);
+
+      lines = round[0] ? 96 : 32;
+      reg_write(REG_SPLIT, 32'(lines));
+      reg_write(REG_CTRL, 32'h0);
+      wait_core_cycles(300);
+      reg_expect(REG_STATUS, 32'h60, 32'h40, "RINGS_EMPTY and SPLIT_PENDING with a TLP partly taken and sent");
+      reg_write(REG_CTRL, 32'h1);
+      core_idle_pct = 0;
+      wait_quiet(5000, "the long write after ENABLE");
+
+      reg_write(REG_CTRL, 32'h0);
+      wait_status(STATUS_SPLIT_PENDING, 1'b0, 100, "split applied after the write");
+      reg_write(REG_CTRL, 32'h1);
+      send_random(40, 30);
+      wait_quiet(10000, "traffic at the new split");
+    end
+    set_split(64);
+  endtask
+
+  // a SPLIT written while enabled is in use after the ring clear of a core or link reset
+  task automatic case_split_after_reset();
+    for (int link = 0; link < 2; link++) begin
+      begin_case(link ? "split_after_reset link" : "split_after_reset core");
+      wait_quiet(3000, "before split_after_reset");
+      reg_write(REG_SPLIT, 32'd120);
+      wait_core_cycles(300);
+      reg_expect(REG_STATUS, 32'h40, 32'h40, "SPLIT_PENDING while enabled");
+      reset_pulse(!link, link, 1'b0, 0.0);
+      wait_core_ready(1200, "the reset");
+      if (link) begin
+        want_link_up = 1'b1;
+        wait_core_cycles(100);
+        check_link_reset_outcome(1'b0, model.case_name);
+      end
+      wait_core_cycles(300);
+      reg_expect(REG_STATUS, 32'h40, 32'h0, "SPLIT_PENDING after the ring clear");
+      np_ring_check(8, model.case_name);
+      set_split(64);
+    end
+  endtask
+
+  // the three resets overlapping for less than their minimum lengths, in two orders and at steps of 0.25 ns
+  task automatic core_reset_start();
+    core_abandon();
+    model.core_reset();
+    clear_counts();
+    rst_core_n = 1'b0;
+  endtask
+
+  task automatic core_reset_end();
+    model.core_reset_released(link_open, link_seen.size() > 0 ? link_seen[0] : 32'h0);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic link_reset_start();
+    if (rst_core_n) begin
+      model.window_begin(CAUSE_LINK_RESET);
+    end
+    tap_queue.delete();
+    link_open = 1'b0;
+    rst_link_n = 1'b0;
+    want_link_up = 1'b0;
+  endtask
+
+  // order 0: the core reset starts offset ns after the link reset ends; order 1: the link reset starts offset ns
+  // after the core reset ends. The APB reset covers both.
+  task automatic overlap_resets(int order, real offset);
+    rst_apb_n = 1'b0;
+    #100.0;
+    if (order == 0) begin
+      link_reset_start();
+      if (offset < 0.0) begin
+        #(40.0 + offset);
+        core_reset_start();
+        #(-offset);
+        rst_link_n = 1'b1;
+        #(20.0 + offset);
+      end else begin
+        #40.0;
+        rst_link_n = 1'b1;
+        #(offset);
+        core_reset_start();
+        #20.0;
+      end
+      core_reset_end();
+    end else begin
+      core_reset_start();
+      #20.0;
+      core_reset_end();
+      #(offset);
+      link_reset_start();
+      #40.0;
+      rst_link_n = 1'b1;
+    end
+    #200.0;
+    rst_apb_n = 1'b1;
+  endtask
+
+  task automatic case_reset_overlap();
+    tlp_item read;
+    real offset;
+    int errors_before;
+    string failed;
+    for (int order = 0; order < 2; order++) begin
+      failed = "";
+      for (int step = 0; step < 25; step++) begin
+        offset = order == 0 ? -4.0 + 0.25 * real'(step) : 4.0 + 0.25 * real'(step);
+        begin_case($sformatf("reset_overlap order %0d offset %0.2f ns", order, offset));
+        errors_before = model.errors;
+        wait_quiet(3000, "before reset_overlap");
+        set_split(40);
+        set_split(32);
+        read = factory.mrd(16'h0100, 14'h11, 1, 1'b0, 4'hF, 4'h0, 1'b0);
+        send(read);
+        wait_quiet(3000, "the read before the resets");
+        overlap_resets(order, offset);
+        want_link_up = 1'b1;
+        wait_core_ready(2000, "the overlapping resets");
+        wait_core_cycles(100);
+        settle_containment(model.case_name);
+        wait_status(STATUS_SPLIT_PENDING, 1'b0, 50, "one split after the overlapping resets");
+        read = factory.mrd(16'h0100, 14'h22, 1, 1'b0, 4'hF, 4'h0, 1'b0);
+        send(read);
+        send(factory.mwr(40, 1'b1));
+        send_random(20, 30);
+        wait_quiet(5000, "traffic after the overlapping resets");
+        if (read.state != STATE_DONE_REAL) begin
+          model.fail($sformatf("the read with tag 22h after the resets ended %s", read.state.name()));
+        end
+
+        // after a failure the three resets together start the next step from a known state
+        if (model.errors != errors_before) begin
+          failed = $sformatf("%s %0.2f", failed, offset);
+          reset_pulse(1'b1, 1'b1, 1'b1, 40.0);
+          want_link_up = 1'b1;
+          wait_core_ready(2000, "the resets after a failed step");
+          wait_core_cycles(100);
+          settle_containment("the resets after a failed step");
+        end
+      end
+      $display("%t reset_overlap order %0d fails at offsets (ns):%s", $realtime, order, failed == "" ? " none" : failed);
+    end
+  endtask
+
   // runs, each a sequence of cases
   task automatic run_test(string name);
     case (name)
-      "workload": case_workload();
+      "workload": begin
+        case_workload();
+        case_throughput(1'b0);
+      end
       "latency": case_latency();
       "rate_switch": case_rate_switch();
-      "degraded": case_degraded();
-      "throughput": begin
-        case_throughput(1'b0);
+      "degraded": begin
         case_throughput(1'b1);
+        case_degraded();
       end
       "ordering": begin
         case_credits_order();
@@ -3250,11 +3630,14 @@ module tru_tb;
         case_contain_link_reset_tap();
         case_contain_timer_link_back();
         case_contain_link_reset_in_clear();
+        case_timeout_in_framing_clear();
       end
       "errors": begin
         case_framing_errors();
         case_discarded_read_continuation();
         case_tap_overflow();
+        case_eop_dword15();
+        case_drop_after_stray_eop();
       end
       "resets": begin
         case_reset_rings_after_wrap();
@@ -3267,14 +3650,20 @@ module tru_tb;
         case_reset_together();
         case_reset_core_order();
         case_reset_core_no_resend();
+        case_split_open_tlp();
+        case_split_after_reset();
       end
-      "reset_min_length": case_reset_min_length();
-      "eop_dword15": case_eop_dword15();
-      "timeout_in_framing_clear": case_timeout_in_framing_clear();
-      "drop_after_stray_eop": case_drop_after_stray_eop();
+      "reset_min_length": begin
+        case_reset_min_length();
+        case_reset_overlap();
+      end
       "apb": begin
         case_apb_registers();
         case_test_mode();
+        case_split_field();
+        case_counters_resets();
+        case_settings_kept();
+        case_status_core_reset();
       end
       default: model.fail($sformatf("bench: no run named %s", name));
     endcase
