@@ -88,7 +88,8 @@
       "+test=errors",
       "+test=resets",
       "+test=reset_min_length",
-      "+test=apb"
+      "+test=apb",
+      "+test=lanes"
     ]
   },
   "spec": "doc/plan.rst",

@@ -21,7 +21,7 @@ if [ -n "$lanes" ]; then
   }
 fi
 kit=$FLOW_HOME/platforms/asap7/verilog/stdcell
-tests="workload latency rate_switch degraded ordering hold tracker containment errors resets reset_min_length apb"
+tests="workload latency rate_switch degraded ordering hold tracker containment errors resets reset_min_length apb lanes"
 if [ $# -gt 0 ]; then
   tests="$*"
 fi

@@ -272,6 +272,12 @@ module tru_tb;
           scan++;
           continue;
         end
+        if (next.gap_before > 0) begin
+          position += next.gap_before;
+          if (position >= LANES) begin
+            break;
+          end
+        end
         item = next;
         offset = 0;
         taken.push_back(scan);
@@ -2318,20 +2324,31 @@ module tru_tb;
     batch = {bad, factory.mwr(5, 1'b0)};
     framing_case("framing_errors eop with none open", batch);
 
-    core_max_sops = 3;
+    core_max_sops = HDR_LANES + 1;
     core_gap_pct = 0;
     bad = factory.mwr(1, 1'b0);
     bad.malformed = 1'b1;
-    batch = {factory.mwr(1, 1'b0), factory.mwr(1, 1'b0), bad};
-    framing_case("framing_errors three sops", batch);
+    batch.delete();
+    repeat (HDR_LANES) batch.push_back(factory.mwr(1, 1'b0));
+    batch.push_back(bad);
+    framing_case($sformatf("framing_errors %0d sops", HDR_LANES + 1), batch);
 
-    // the third start is a read that runs into the next beat, behind a read that is still in the splitter
+    // the last start is a read that runs into the next beat, behind a read that is still in the splitter.
+    // The writes between them fill dwords 3 to 13 or 14.
     for (int shift = 0; shift < 2; shift++) begin
-      core_max_sops = 3;
+      core_max_sops = HDR_LANES + 1;
       bad = factory.mrd(16'h0100, factory.new_tag(), 1, 1'b0, 4'hF, 4'h0, 1'b0);
       bad.malformed = 1'b1;
-      batch = {factory.mrd(16'h0100, factory.new_tag(), 1, 1'b0, 4'hF, 4'h0, 1'b0), factory.mwr(8 + shift, 1'b0), bad};
-      framing_case($sformatf("framing_errors three sops, the third a read from dword %0d", 14 + shift), batch);
+      batch = {factory.mrd(16'h0100, factory.new_tag(), 1, 1'b0, 4'hF, 4'h0, 1'b0)};
+      if (HDR_LANES > 2) begin
+        batch.push_back(factory.mwr(4 + shift, 1'b0));
+        batch.push_back(factory.mwr(1, 1'b0));
+      end else begin
+        batch.push_back(factory.mwr(8 + shift, 1'b0));
+      end
+      batch.push_back(bad);
+      framing_case($sformatf("framing_errors %0d sops, the last a read from dword %0d", HDR_LANES + 1, 14 + shift),
+                   batch);
     end
 
     bad = factory.mwr(4, 1'b0);
@@ -2375,10 +2392,30 @@ module tru_tb;
     begin_case("discarded_read_continuation");
     core_gap_pct = 0;
     core_idle_pct = 0;
+    set_split(120);
     for (int variant = 0; variant < 2; variant++) begin
       wait_quiet(3000, "discarded_read_continuation");
       wait_core_cycles(300);
       reg_read(REG_FRAMING_COUNT, count_before);
+
+      // held reads leave HDR_LANES lines of the 8-line non-posted ring, so that core_np_avail is high every
+      // other cycle and the two reads of beat 0 lower it for good
+      want_link_up = 1'b0;
+      wait_link_cycles(10);
+      for (int i = 0; i < 8 - HDR_LANES; i++) begin
+        send(factory.mrd(16'h0A10, factory.new_tag(), 1, 1'b0, 4'hF, 4'h0, 1'b0));
+        wait_core_sent(200, "discarded_read_continuation, held reads");
+      end
+      wait_core_cycles(20);
+
+      // the three beats up to beat 0 keep the phase of core_np_avail, so they start in a cycle where it is high
+      for (int i = 0; i < 100; i++) begin
+        @(posedge cclk);
+        #0.5;
+        if (!core_np_avail) begin
+          break;
+        end
+      end
 
       // beat 0 ends a write at dword 8 and holds both reads, beat 1 is one whole write
       reads.delete();
@@ -2405,6 +2442,7 @@ module tru_tb;
       end
       wait_status(STATUS_CONTAINED, 1'b1, 100, "discarded_read_continuation");
       reg_expect(REG_STATUS, 32'h0F, 32'h09, "discarded_read_continuation");
+      want_link_up = 1'b1;
       release_containment("discarded_read_continuation");
       wait_quiet(5000, "discarded_read_continuation");
       foreach (reads[i]) begin
@@ -2419,6 +2457,7 @@ module tru_tb;
         model.fail($sformatf("FRAMING_COUNT went from %0d to %0d", count_before[15:0], count[15:0]));
       end
     end
+    set_split(64);
   endtask
 
   // cclk slower than lclk lets the tap outrun the FIFO; changed only while the unit is idle
@@ -2976,6 +3015,154 @@ module tru_tb;
     wait_link_cycles(20);
   endtask
 
+  // header lanes and core_np_avail
+  // a beat of HDR_LANES four-dword TLPs at dwords 0, 5 and 10, in every mix of classes
+  task automatic case_full_lanes();
+    logic [31:0] count_before;
+    tlp_item item;
+    int combinations;
+    int pick;
+    begin_case("full_lanes");
+    wait_quiet(3000, "full_lanes");
+    wait_core_cycles(300);
+    reg_read(REG_FRAMING_COUNT, count_before);
+    core_gap_pct = 0;
+    core_max_sops = HDR_LANES;
+    combinations = 1;
+    repeat (HDR_LANES) combinations *= 3;
+    for (int mix = 0; mix < combinations; mix++) begin
+      pick = mix;
+      for (int lane = 0; lane < HDR_LANES; lane++) begin
+        case (pick % 3)
+          0: item = factory.mwr(1, 1'b0);
+          1: item = factory.mrd(16'h0D00, factory.new_tag(), 2, 1'b1, 4'hF, 4'hF, 1'b0);
+          default: item = factory.cpl_out(1);
+        endcase
+        item.gap_before = (lane == 0) ? 0 : 1;
+        pick /= 3;
+        send(item);
+      end
+      wait_core_sent(200, "full_lanes");
+      wait_core_cycles($urandom_range(0, 6));
+    end
+    wait_quiet(5000, "full_lanes");
+    reg_expect(REG_STATUS, 32'h1, 32'h0, "full_lanes, not contained");
+    reg_expect(REG_FRAMING_COUNT, 32'hFFFF, count_before, "full_lanes, FRAMING_COUNT");
+  endtask
+
+  // one read a beat with the link down until core_np_avail stays low, then the count against the room left
+  task automatic take_until_np_low(bit one_set, int room, string name);
+    int taken;
+    int low_cycles;
+    tlp_item item;
+    want_link_up = 1'b0;
+    wait_link_cycles(10);
+    taken = 0;
+    for (int i = 0; i < room + 4; i++) begin
+      low_cycles = 0;
+      while (!core_np_avail && low_cycles < 20) begin
+        @(posedge cclk);
+        low_cycles++;
+      end
+      if (low_cycles >= 20) begin
+        break;
+      end
+      if (one_set) begin
+        item = factory.mrd(16'h0C00, factory.tag_in_set(16'h0C00, 7'd77, i), 1, 1'b0, 4'hF, 4'h0, 1'b0);
+      end else begin
+        item = factory.mrd(16'h0C00, factory.new_tag(), 1, 1'b0, 4'hF, 4'h0, 1'b0);
+      end
+      send(item);
+      wait_core_sent(200, name);
+      taken++;
+    end
+    $display("%t %s: core_np_avail stayed low after %0d reads", $realtime, name, taken);
+    if (taken > room - HDR_LANES + 1 || taken == 0) begin
+      model.fail($sformatf("%s: %0d reads taken with room for %0d, core_np_avail must fall once fewer than %0d are left",
+                           name, taken, room, HDR_LANES));
+    end
+    want_link_up = 1'b1;
+    wait_quiet(5000, name);
+  endtask
+
+  task automatic case_np_margin();
+    begin_case("np_margin_set");
+    take_until_np_low(1'b1, 2 + 8, "np_margin_set");
+    begin_case("np_margin_ring");
+    set_split(120);
+    take_until_np_low(1'b0, 8, "np_margin_ring");
+    set_split(64);
+  endtask
+
+  // dense 3-dword reads with the link down, each on its own set, two or more a beat, enter the hold buffer at
+  // one a cycle
+  task automatic case_np_rate();
+    tlp_item reads[$];
+    realtime last;
+    int before_last;
+    real rate;
+    begin_case("np_rate");
+    core_gap_pct = 0;
+    for (int per_beat = 2; per_beat <= HDR_LANES; per_beat++) begin
+      wait_quiet(3000, "np_rate");
+      want_link_up = 1'b0;
+      wait_link_cycles(10);
+      core_max_sops = per_beat;
+      reads.delete();
+      for (int i = 0; i < 40; i++) begin
+        reads.push_back(factory.mrd(16'h0E10, factory.new_tag(), 1, 1'b0, 4'hF, 4'h0, 1'b0));
+        send(reads[i]);
+      end
+      wait_core_sent(1000, "np_rate");
+      last = reads[39].first_beat_time;
+      before_last = 0;
+      foreach (reads[i]) begin
+        before_last += int'(reads[i].first_beat_time < last);
+      end
+      rate = real'(before_last) * cclk_period / (last - reads[0].first_beat_time);
+      $display("%t np_rate: %0d a beat, %0d reads before the last beat in %0.1f cycles, %0.2f a cycle", $realtime,
+               per_beat, before_last, (last - reads[0].first_beat_time) / cclk_period, rate);
+      if (rate < 0.95) begin
+        model.fail($sformatf("np_rate: reads %0d a beat taken at %0.2f a cycle, not one a cycle", per_beat, rate));
+      end
+      want_link_up = 1'b1;
+    end
+    core_max_sops = HDR_LANES;
+    wait_quiet(5000, "np_rate");
+  endtask
+
+  // while contained core_np_avail stays high, also while the core holds off the UR completions
+  task automatic case_np_avail_contained();
+    tlp_item bad;
+    int low_before;
+    begin_case("np_avail_contained");
+    wait_quiet(3000, "np_avail_contained");
+    bad = factory.mwr(3, 1'b0);
+    bad.extra_eop = 1'b1;
+    bad.error_after = 1'b1;
+    send(bad);
+    wait_status(STATUS_CONTAINED, 1'b1, 100, "np_avail_contained");
+    np_avail_high_check = 1'b1;
+    core_gap_pct = 20;
+    send_random(200, 50);
+    wait_core_sent(5000, "np_avail_contained, completions taken");
+    begin_case("np_avail_contained, completions held off");
+    cpl_ready_pct = 0;
+    low_before = core_ready_low_cycles;
+    send_random(100, 50);
+    wait_core_cycles(400);
+    if (core_ready_low_cycles == low_before) begin
+      model.fail("core_tlp_ready stayed high with the UR completions held off");
+    end
+    cpl_ready_pct = 100;
+    wait_core_sent(5000, "np_avail_contained, completions released");
+    wait_core_cycles(20);
+    np_avail_high_check = 1'b0;
+    core_gap_pct = 0;
+    release_containment("np_avail_contained");
+    wait_quiet(5000, "np_avail_contained");
+  endtask
+
   // runs, each a sequence of cases
   task automatic run_test(string name);
     case (name)
@@ -3038,6 +3225,12 @@ module tru_tb;
         case_reset_core_no_resend();
       end
       "reset_min_length": case_reset_min_length();
+      "lanes": begin
+        case_full_lanes();
+        case_np_margin();
+        case_np_rate();
+        case_np_avail_contained();
+      end
       "apb": begin
         case_apb_registers();
         case_test_mode();

@@ -98,6 +98,9 @@ package tru_tb_pkg;
     bit ignore_np_avail;
     int early_eop;
 
+    // idle dwords that the core driver leaves before the sop
+    int gap_before;
+
     // request fields, filled for non-posted TLPs
     logic [15:0] requester_id;
     logic [13:0] tag;
