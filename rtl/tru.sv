@@ -134,7 +134,7 @@ module tru
   logic       link_up_core;
 
   // events for the counters
-  logic [1:0] ev_drop;
+  logic [DROP_BITS-1:0] ev_drop;
   logic ev_ur;
   logic ev_framing;
   logic ev_timeout;

@@ -2,6 +2,7 @@ package tru_pkg;
 
   // sizing
   parameter int HDR_LANES = 2;
+  parameter int DROP_BITS = $clog2(HDR_LANES + 2);
   parameter int LINE_DWORDS = 16;
   parameter int LINE_BITS = 512;
   parameter int RING_LINES = 128;

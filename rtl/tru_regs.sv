@@ -29,7 +29,7 @@ module tru_regs
   input  logic        status_clearing,
   input  logic        status_rings_empty,
   input  logic        status_link_up,
-  input  logic [1:0]  ev_drop,
+  input  logic [DROP_BITS-1:0] ev_drop,
   input  logic        ev_ur,
   input  logic        ev_framing,
   input  logic        ev_timeout,
@@ -112,7 +112,7 @@ module tru_regs
   logic [6:0]          split_shadow;
 
   // counters and status
-  logic [1:0]          increments [COUNTERS];
+  logic [DROP_BITS-1:0] increments [COUNTERS];
   logic [16:0]         count_sums [COUNTERS];
   logic [15:0]         counts [COUNTERS];
   logic                split_pending_core;
@@ -392,17 +392,17 @@ module tru_regs
     end
   end
 
-  // event counters, drops up to two a cycle
+  // event counters, drops up to HDR_LANES + 1 a cycle
   assign increments[0] = ev_drop;
-  assign increments[1] = {1'b0, ev_ur};
-  assign increments[2] = {1'b0, ev_framing};
-  assign increments[3] = {1'b0, ev_timeout};
-  assign increments[4] = {1'b0, ev_tap_drop};
-  assign increments[5] = {1'b0, ev_contain};
+  assign increments[1] = DROP_BITS'(ev_ur);
+  assign increments[2] = DROP_BITS'(ev_framing);
+  assign increments[3] = DROP_BITS'(ev_timeout);
+  assign increments[4] = DROP_BITS'(ev_tap_drop);
+  assign increments[5] = DROP_BITS'(ev_contain);
 
   always_comb begin
     for (int k = 0; k < COUNTERS; k++) begin
-      count_sums[k] = {1'b0, counts[k]} + {15'b0, increments[k]};
+      count_sums[k] = {1'b0, counts[k]} + 17'(increments[k]);
     end
   end
 
