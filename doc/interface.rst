@@ -198,7 +198,8 @@ header
 No eop at the last dword given by the header    The open TLP
 An sop while a TLP is open                      The open TLP
 An eop while no TLP is open                     None
-More than ``HDR_LANES`` sop bits in a beat      Each TLP starting after the second sop
+More than ``HDR_LANES`` sop bits in a beat      Each TLP starting after the
+                                                ``HDR_LANES``-th sop
 A reserved Fmt and Type at an sop               The TLP that starts there
 A non-posted TLP longer than 12 dwords          That TLP
 A non-posted sop in a beat accepted while       That TLP
@@ -544,8 +545,12 @@ Rate switches                  at least 20  Switches in the rate-switch run with
 
 The workload is sustained traffic of seven posted writes of 256 bytes to one
 memory read, with completions on the tap and the flit layer always ready.
-Non-posted TLPs move at one per cclk cycle, because each one takes a line of
-the hold buffer and one line is written per cycle.
+Non-posted TLPs enter the hold buffer at one per cclk cycle, because each one
+takes a line and one line is written per cycle, and leave on ``link_tx`` at one
+per two lclk cycles. The entry rate holds while the core starts at least two in
+a beat. A core that starts one a beat gets three in four cycles, because
+``core_np_avail`` counts the beat at the port as ``HDR_LANES`` requests before
+it is decoded.
 
 Where requests meet
 -------------------

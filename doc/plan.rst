@@ -76,14 +76,34 @@ second write for a cycle in the splitter. ``core_np_avail`` counts those held
 writes against the non-posted ring, so that a backlog of line writes lowers it
 before it lowers ``core_tlp_ready``.
 
-The held writes wait in four request slots. A request is shifted as it is
-captured, so that its slot holds it from its first dword, and a slot needs only
-12 dwords and the stamp. The line is then read out of the head slot without a
-further shift. Four slots cover the beat at the port, which is not decoded when
-``core_np_avail`` is set for the next cycle, and the beat that the next grant
-admits, each with up to ``HDR_LANES`` starts. With fewer slots
-``core_np_avail`` could not stay high in consecutive cycles, as the interface
-specification requires while the unit is contained.
+The held writes wait in 2 x ``HDR_LANES`` + 1 request slots, five at
+``HDR_LANES`` 2. A request is shifted as it is captured, so that its slot holds
+it from its first dword, and a slot needs only 12 dwords and the stamp. The line
+is then read out of the head slot without a further shift. A start's slot is the
+tail moved on by the non-posted starts before it in the beat, and these offsets
+are registered with the beat, so the capture selects wait for no decode.
+
+``core_np_avail`` is set a cycle ahead, so a grant reserves ``HDR_LANES`` slots
+for the beat at the port, which is not decoded yet, and ``HDR_LANES`` for the
+beat that it admits. The requests in the input register, in the second stage
+and in the slots are counted as decoded, less one when the head slot surely
+empties at the same edge, and the same count is made against the free
+non-posted lines and fill-queue entries. A line write counts as emptying the
+head only while no posted dword waits, so the grant does not wait for the
+posted line select. At one request a cycle in beats of two, the grant that
+admits the next beat sees two requests in the input register and two in the
+slots, one of which leaves, so five slots hold them and the next beat. A core
+that starts one request a beat gets three in four cycles, since the beat at the
+port then counts as two. With ``HDR_LANES`` 3 the eight fill-queue entries,
+which must cover every request from the grant to the tracker, hold the rate
+near 0.87 a cycle.
+
+A posted line takes the write port before a waiting request. A refused request
+needs no line, so it leaves the head slot as soon as the completion synthesizer
+takes it, at up to one a cycle, and a fill is handed to the tracker beside its
+line write. While the unit is contained ``core_np_avail`` stays high and
+``core_tlp_ready`` takes the slot check instead, because refused requests still
+pass the slots.
 
 The split register divides the 128 lines into a posted ring of SPLIT lines
 (8 to 120) at the bottom of the address space and a non-posted ring above it.
@@ -639,6 +659,11 @@ held_4k_unaligned        A 4 KB write starting at dword 13, held while the link 
                          SPLIT 8
 np_shortage              A full non-posted ring with ``link_np_avail`` low, then a posted write
                          whose last beat would start a read
+np_margin_set            One read a beat to one tracker set with the link down until
+                         ``core_np_avail`` stays low, against the room in the fill queue
+np_margin_ring           The same into the 8-line non-posted ring, each read on its own set
+np_rate                  Dense 3-dword reads, two or more a beat, with the link down, taken at
+                         one a cycle
 set_conflict             Reads to one set that fill the fill queue while posted writes go on
 split_cpl                Split completions that restart the timeout
 split_cpl_link_down      Split completions, then the link down past the containment time
@@ -656,8 +681,12 @@ contain_link_reset       Containment from a link reset in mid-traffic
 contain_framing          A framing error with reads outstanding whose completions come later
 contain_release_read     Containment and release, then posted writes and a read
 contain_fill_queue       A framing error while a fill waits in the fill queue
+np_avail_contained       ``core_np_avail`` high in every cycle while contained, also with the UR
+                         completions held off
 framing_while_sending    A framing error while one held read is being sent and another waits
 framing_errors           Each framing fault alone, and FRAMING_COUNT
+full_lanes               Beats of ``HDR_LANES`` four-dword TLPs at dwords 0, 5 and 10 in every
+                         mix of classes
 tap_overflow             Tap headers faster than cclk drains them
 reset_core               A core reset alone in mid-traffic and in the middle of a TLP
 reset_link               A link reset alone in mid-traffic and in the middle of a TLP
