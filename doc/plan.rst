@@ -98,7 +98,11 @@ port then counts as two. With ``HDR_LANES`` 3 the eight fill-queue entries,
 which must cover every request from the grant to the tracker, hold the rate
 near 0.87 a cycle.
 
-A posted line takes the write port before a waiting request. A refused request
+A posted line takes the write port before a waiting request. A request that
+has waited 15 cycles gets one idle beat in the core stream (``core_tlp_ready``
+low for a cycle), which leaves the line stage free four cycles later, so a
+request waits at most about 21 cycles and ``core_np_avail`` stays high under
+the workload at full rate. A refused request
 needs no line, so it leaves the head slot as soon as the completion synthesizer
 takes it, at up to one a cycle, and a fill is handed to the tracker beside its
 line write. While the unit is contained ``core_np_avail`` stays high and
@@ -664,6 +668,7 @@ np_margin_set            One read a beat to one tracker set with the link down u
 np_margin_ring           The same into the 8-line non-posted ring, each read on its own set
 np_rate                  Dense 3-dword reads, two or more a beat, with the link down, taken at
                          one a cycle
+np_avail_full_rate       ``core_np_avail`` high in every cycle of the workload at full rate
 set_conflict             Reads to one set that fill the fill queue while posted writes go on
 split_cpl                Split completions that restart the timeout
 split_cpl_link_down      Split completions, then the link down past the containment time

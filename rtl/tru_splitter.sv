@@ -1114,6 +1114,37 @@ module tru_splitter
     space_ok = ({1'b0, p_lines_free} >= {6'd0, p_unseen} + 9'(P_MARGIN));
   end
 
+  // write port gap
+  // a request that has waited 15 cycles for the write port behind posted lines gets one idle beat in the
+  // core stream, which leaves the line stage without posted dwords four cycles later. Free cycles that
+  // come by themselves are used first, and no second gap is made until the first has passed.
+  logic       write_blocked;
+  logic [3:0] wait_cycles;
+  logic       write_wait;
+  logic       gap_now;
+  logic [2:0] gap_timer;
+
+  assign write_blocked = head_ready && !head_refuse && posted_write;
+  assign gap_now = write_wait && gap_timer == 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wait_cycles <= '0;
+      write_wait <= 1'b0;
+      gap_timer <= '0;
+    end else begin
+      if (write_blocked)
+        wait_cycles <= wait_cycles + {3'd0, wait_cycles != 4'd15};
+      else
+        wait_cycles <= '0;
+      write_wait <= write_blocked && wait_cycles == 4'd15;
+      if (gap_now)
+        gap_timer <= 3'd5;
+      else if (gap_timer != 3'd0)
+        gap_timer <= gap_timer - 3'd1;
+    end
+  end
+
   // while contained, core_np_avail stays high and core_tlp_ready guards the slots, because a refused
   // request still passes a slot on its way to the UR queue. A grant made that way reserves no ring line
   // or fill slot, so a request in such a beat is refused even when containment has ended before the
@@ -1124,7 +1155,7 @@ module tru_splitter
       np_avail_q <= 1'b0;
       np_normal_q <= 1'b0;
     end else begin
-      ready_q <= cfg_enable && !hold_input && (contained ? slots_ok : space_ok);
+      ready_q <= cfg_enable && !hold_input && (contained ? slots_ok : space_ok && !gap_now);
       np_avail_q <= contained || (slots_ok && normal_ok);
       np_normal_q <= slots_ok && normal_ok;
     end

@@ -3131,6 +3131,31 @@ module tru_tb;
     wait_quiet(5000, "np_rate");
   endtask
 
+  // at full rate with the workload's mix no resource runs short, so core_np_avail stays high, also while a
+  // read waits for the write port behind posted lines
+  task automatic case_np_avail_full_rate();
+    int low_cycles;
+    begin_case("np_avail_full_rate");
+    wait_quiet(3000, "np_avail_full_rate");
+    workload_running = 1'b1;
+    fork
+      workload_feeder();
+    join_none
+    wait_core_cycles(500);
+    low_cycles = 0;
+    repeat (3000) begin
+      @(posedge cclk);
+      #0.5;
+      low_cycles += int'(!core_np_avail);
+    end
+    workload_running = 1'b0;
+    $display("%t np_avail_full_rate: core_np_avail low in %0d of 3000 cycles", $realtime, low_cycles);
+    if (low_cycles != 0) begin
+      model.fail($sformatf("core_np_avail low in %0d of 3000 cycles of the workload with no shortage", low_cycles));
+    end
+    wait_quiet(20000, "np_avail_full_rate");
+  endtask
+
   // while contained core_np_avail stays high, also while the core holds off the UR completions
   task automatic case_np_avail_contained();
     tlp_item bad;
@@ -3229,6 +3254,7 @@ module tru_tb;
         case_full_lanes();
         case_np_margin();
         case_np_rate();
+        case_np_avail_full_rate();
         case_np_avail_contained();
       end
       "apb": begin
