@@ -182,7 +182,9 @@ refused requests need no ring space. A shortage of non-posted space therefore
 lowers ``core_np_avail`` and never ``core_tlp_ready``. ``core_tlp_ready`` is low
 only in these cases:
 
-* the posted ring is full, or line writes wait for the write port,
+* the posted ring has fewer than eight free lines, a posted line being in use
+  from its write until eight cclk cycles after its last dword has been sent on
+  ``link_tx``, or line writes wait for the write port,
 * the core-domain logic is in reset, or in the ring clear that follows a core
   reset,
 * CTRL.ENABLE is 0,
