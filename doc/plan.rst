@@ -744,6 +744,9 @@ timeout_in_framing_clear A sent request whose UR falls due from 11 cycles before
                          after a stray eop, counted in TIMEOUT_COUNT
 drop_after_stray_eop     A posted write that starts after a stray eop and ends in a later beat,
                          counted once in DROP_COUNT
+drop_lanes               Posted-ring TLPs in every lane after a stray eop behind the open TLP,
+                         the first start or the second start, the last one ending in that beat
+                         or a later one, each counted once in DROP_COUNT
 full_lanes               Beats of ``HDR_LANES`` four-dword TLPs at dwords 0, 5 and 10 in every
                          mix of classes
 tap_overflow             Tap headers faster than cclk drains them

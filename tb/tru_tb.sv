@@ -3229,6 +3229,139 @@ module tru_tb;
     wait_quiet(5000, "drop_after_stray_eop");
   endtask
 
+  // posted-ring TLPs that start after a stray eop behind the open TLP, the first start or the second start, the
+  // last of them ending in that beat or in a later one
+  task automatic case_drop_lanes();
+    string lane_names[3] = '{"open TLP", "first start", "second start"};
+    tlp_item lead;
+    tlp_item ahead[$];
+    tlp_item behind[$];
+    tlp_item item;
+    int lead_lane;
+    bit tail_open;
+    bit variant;
+    int position;
+    int stray_at;
+    int room;
+    int size;
+    int expected;
+    realtime beat_time;
+    logic [31:0] drops_before;
+    logic [31:0] drops;
+    logic [31:0] framing_before;
+    logic [31:0] framing;
+    string what;
+    begin_case("drop_lanes");
+    core_max_sops = HDR_LANES;
+    core_gap_pct = 0;
+    core_idle_pct = 0;
+    for (int trial = 0; trial < 12; trial++) begin
+      lead_lane = trial / 4;
+      tail_open = trial % 2;
+      variant = (trial / 2) % 2;
+      if (lead_lane >= HDR_LANES) begin
+        if (trial % 4 == 0) begin
+          $display("%t drop_lanes: no start can follow a stray eop behind the second start with HDR_LANES %0d, so trials %0d to %0d are skipped",
+                   $realtime, HDR_LANES, trial, trial + 3);
+        end
+        continue;
+      end
+      wait_quiet(3000, "drop_lanes");
+      wait_core_cycles(300);
+      reg_read(REG_DROP_COUNT, drops_before);
+      reg_read(REG_FRAMING_COUNT, framing_before);
+      ahead.delete();
+      behind.delete();
+
+      // the TLP that the stray eop follows
+      if (lead_lane == 0) begin
+        lead = factory.mwr(15 + variant, 1'b0);
+        position = variant + 2;
+      end else begin
+        position = 0;
+        for (int i = 1; i < lead_lane; i++) begin
+          item = factory.mwr(1, 1'b0);
+          ahead.push_back(item);
+          position += item.dwords.size();
+        end
+        lead = factory.mwr(1 + 2 * variant, 1'b0);
+        position += lead.dwords.size();
+      end
+      lead.extra_eop = 1'b1;
+      lead.error_after = 1'b1;
+      stray_at = position;
+      position++;
+
+      // the starts after it, the last of them ending at dword 15 or earlier, or in a later beat
+      for (int i = lead_lane + 1; i < HDR_LANES; i++) begin
+        item = (i % 2 == 0) ? factory.cpl_out(1) : factory.mwr(1, 1'b0);
+        behind.push_back(item);
+        position += item.dwords.size();
+      end
+      room = LANES - position;
+      if (tail_open) begin
+        size = room + (variant ? 37 : 1);
+        item = factory.mwr(size - 3 - int'(variant), variant);
+      end else begin
+        size = variant ? 4 : room;
+        item = factory.mwr(size - 3, 1'b0);
+      end
+      if (room < 4) begin
+        model.fail($sformatf("bench: %0d dwords left for the last start of trial %0d", room, trial));
+      end
+      behind.push_back(item);
+
+      foreach (ahead[i]) begin
+        send(ahead[i]);
+      end
+      send(lead);
+      foreach (behind[i]) begin
+        send(behind[i]);
+      end
+      what = $sformatf("stray eop at dword %0d behind the %s, %0d %0s after it, the last %0s", stray_at,
+                       lane_names[lead_lane], behind.size(), behind.size() == 1 ? "start" : "starts",
+                       tail_open ? "open" : "ending in the beat");
+      wait_core_sent(1000, "drop_lanes");
+
+      // the beat is as planned, and the model holds each TLP after the stray eop as taken while contained
+      beat_time = lead.accept_time;
+      if ((lead_lane == 0) == (lead.first_beat_time == beat_time)) begin
+        model.fail($sformatf("bench: the lead write starts in the wrong beat (%s)", what));
+      end
+      foreach (ahead[i]) begin
+        if (ahead[i].first_beat_time != beat_time || ahead[i].in_window) begin
+          model.fail($sformatf("bench: a write before the stray eop is not in the beat (%s)", what));
+        end
+      end
+      expected = 0;
+      foreach (behind[i]) begin
+        if (behind[i].first_beat_time != beat_time) begin
+          model.fail($sformatf("bench: start %0d after the stray eop is not in the beat (%s)", i, what));
+        end
+        expected += int'(behind[i].in_window);
+      end
+      if ((item.accept_time > beat_time) != tail_open || expected != behind.size()) begin
+        model.fail($sformatf("bench: the last start ends in the wrong beat or outside containment (%s)", what));
+      end
+
+      wait_status(STATUS_CONTAINED, 1'b1, 100, what);
+      reg_expect(REG_STATUS, 32'h0F, 32'h09, what);
+      release_containment("drop_lanes");
+      wait_core_cycles(300);
+      reg_read(REG_DROP_COUNT, drops);
+      reg_read(REG_FRAMING_COUNT, framing);
+      $display("%t %s: DROP_COUNT + %0d", $realtime, what, drops[15:0] - drops_before[15:0]);
+      if (drops[15:0] != drops_before[15:0] + 16'(expected)) begin
+        model.fail($sformatf("%s: DROP_COUNT went from %0d to %0d, expected + %0d", what, drops_before[15:0],
+                             drops[15:0], expected));
+      end
+      if (framing[15:0] != framing_before[15:0] + 1) begin
+        model.fail($sformatf("%s: FRAMING_COUNT went from %0d to %0d", what, framing_before[15:0], framing[15:0]));
+      end
+    end
+    wait_quiet(5000, "drop_lanes");
+  endtask
+
   task automatic wait_quiet_sent(tlp_item item);
     int waited;
     waited = 0;
@@ -3855,6 +3988,7 @@ module tru_tb;
         case_tap_overflow();
         case_eop_dword15();
         case_drop_after_stray_eop();
+        case_drop_lanes();
       end
       "resets": begin
         case_reset_rings_after_wrap();
