@@ -4008,7 +4008,6 @@ module tru_tb;
         case_reset_min_length();
         case_reset_overlap();
       end
-      "reset_min_length": case_reset_min_length();
       "apb": begin
         case_apb_registers();
         case_test_mode();
