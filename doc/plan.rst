@@ -474,19 +474,27 @@ input hold from costing many buffers.
 Scan
 ~~~~
 
-Scan replaces every flop by an ``SDFHx*`` cell after synthesis. Chains stay
-inside one functional domain and are stitched by placement, at most 1,000 flops
-each, on ``scan_in[15:0]`` and ``scan_out[15:0]``, so the 16 chains hold up to
-16,000 flops. No chain ends on the first stage
-of a synchronizer. The frozen RTL has the following flops and chains:
+Scan replaces every flop by an ``SDFHx*`` cell after synthesis. Chains are
+stitched by placement, at most 1,000 flops each, on ``scan_in[15:0]`` and
+``scan_out[15:0]``, so the 16 chains hold up to 16,000 flops. No chain ends on
+the first stage of a synchronizer. Each chain stays inside one functional
+domain while chains of one domain each fit in 16 ports. When they do not, each
+domain fills chains of exactly 1,000 flops from its far side, and the flops
+left nearest the spine share the last chain with the pclk domain's. The shift
+mode clocks every domain from tclk, so a chain across domains is timed and
+repaired like any other shift path, and in the functional modes ``scan_en``
+holds every scan input off. The RTL has the following flops and chains:
 
-====== ======= ======= ===============
-Domain Flops   Chains  Longest chain
-====== ======= ======= ===============
-cclk   8,960   9       996
-lclk   5,637   6       940
-pclk   273     1       273
-====== ======= ======= ===============
+====== ======= ================================================
+Domain Flops   Chains
+====== ======= ================================================
+cclk   9,373   9 of 1,000, and 373 flops in the shared chain
+lclk   6,267   6 of 1,000, and 267 flops in the shared chain
+pclk   287     287 flops in the shared chain (927 flops in all)
+====== ======= ================================================
+
+The 15,927 flops fill 99.5% of what 16 chains of 1,000 can hold, so the flop
+count has almost no room left to grow.
 
 Floorplan
 ---------

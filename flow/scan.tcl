@@ -51,8 +51,8 @@ if {[llength $left]} {
 }
 
 # chain plan
-# Each chain stays in one clock family. lclk_f, lclk_d and lclk are synchronous,
-# so the rate switch's flops join the link chains.
+# lclk_f, lclk_d and lclk are synchronous, so the rate switch's flops join the
+# link family.
 source flow/scan_chains.tcl
 set counts [dict create core 0 link 0 apb 0]
 foreach inst [$block getInsts] {
@@ -63,10 +63,14 @@ foreach inst [$block getInsts] {
 set chains [plan_chains $counts]
 
 set plan [open $build/reports/scan_plan.txt w]
-puts $plan [format "%-8s %8s %8s %8s" domain flops chains longest]
 dict for {domain count} $counts {
-  set number [dict get $chains $domain]
-  puts $plan [format "%-8s %8d %8d %8d" $domain $count $number [expr {int(ceil(double($count) / $number))}]]
+  puts $plan [format "%-8s %8d flops" $domain $count]
+}
+puts $plan [format "%-6s %-16s %8s" chain families flops]
+set port 0
+foreach chain $chains {
+  puts $plan [format "%-6d %-16s %8d" $port [chain_families $chain] [chain_length $chain]]
+  incr port
 }
 close $plan
 puts [exec cat $build/reports/scan_plan.txt]

@@ -38,8 +38,10 @@ proc clock_root {net} {
   error "no clock root found for net $start"
 }
 
-# Chains per family: enough for 1,000 flops each, then the spare ports go
-# one at a time to the family whose chains are longest.
+# A plan is a list of chains, each a list of {family first count} ranges of
+# the family's flops in west-to-east order. Each family gets enough chains of
+# 1,000 flops, and the spare ports go one at a time to the family whose chains
+# are longest.
 proc plan_chains {counts} {
   set chains {}
   dict for {domain count} $counts {
@@ -47,9 +49,35 @@ proc plan_chains {counts} {
   }
   set spare [expr {16 - [tcl::mathop::+ {*}[dict values $chains]]}]
 
-  # Too many flops for 16 chains of 1,000: share the ports by flop count
-  # instead, and leave the over-long chains to the floorplan check.
+  # When that needs more than 16 ports, each family fills chains of exactly
+  # 1,000 from its far side, and the flops left nearest the spine, with the
+  # pclk family's, share the last chain. Shift runs every family on tclk, so a
+  # chain across families is timed like any other shift path.
   if {$spare < 0} {
+    set plan {}
+    set shared {}
+    set left 0
+    dict for {domain count} $counts {
+      set full [expr {$count / 1000}]
+      set rest [expr {$count - 1000 * $full}]
+      set start [expr {$domain eq "link" ? $rest : 0}]
+      for {set c 0} {$c < $full} {incr c} {
+        lappend plan [list [list $domain [expr {$start + 1000 * $c}] 1000]]
+      }
+      if {$rest > 0} {
+        lappend shared [list $domain [expr {$domain eq "link" ? 0 : 1000 * $full}] $rest]
+        incr left $rest
+      }
+    }
+    if {[llength $shared]} {
+      lappend plan $shared
+    }
+    if {[llength $plan] <= 16 && $left <= 1000} {
+      return $plan
+    }
+
+    # Too many flops even so: share the ports by flop count, and leave the
+    # over-long chains to the floorplan check.
     set total [tcl::mathop::+ {*}[dict values $counts]]
     dict for {domain count} $counts {
       dict set chains $domain [expr {max(1, int(16.0 * $count / $total))}]
@@ -68,7 +96,25 @@ proc plan_chains {counts} {
     dict incr chains $longest
     incr spare -1
   }
-  return $chains
+
+  # equal strips of each family
+  set plan {}
+  dict for {domain count} $counts {
+    set number [dict get $chains $domain]
+    for {set c 0} {$c < $number} {incr c} {
+      set first [expr {$c * $count / $number}]
+      lappend plan [list [list $domain $first [expr {($c + 1) * $count / $number - $first}]]]
+    }
+  }
+  return $plan
+}
+
+proc chain_length {chain} {
+  return [tcl::mathop::+ {*}[lmap range $chain { lindex $range 2 }]]
+}
+
+proc chain_families {chain} {
+  return [join [lmap range $chain { lindex $range 0 }] +]
 }
 
 # A synchronizer's first stage, named by synthesis after its register, for

@@ -307,13 +307,18 @@ if {$stitched == 0} {
     dict incr counts [scan_domain $inst]
   }
   set plan [plan_chains $counts]
-  set longest 0
-  dict for {domain chains} $plan {
-    set longest [expr {max($longest, int(ceil(double([dict get $counts $domain]) / $chains)))}]
-  }
-  set total [tcl::mathop::+ {*}[dict values $plan]]
+  set longest [tcl::mathfunc::max {*}[lmap chain $plan { chain_length $chain }]]
+  set total [llength $plan]
   judge scan_chains [expr {$total <= 16 && $longest <= 1000}] "planned $total chains, longest $longest, not stitched yet"
 } else {
+  # only a plan that needs more than 16 ports for chains of one family each
+  # shares its last chain among families
+  set counts [dict create core 0 link 0 apb 0]
+  foreach inst $scan_flops {
+    dict incr counts [scan_domain $inst]
+  }
+  set shared_allowed [llength [lsearch -all -inline -not -exact [lmap chain [plan_chains $counts] { llength $chain }] 1]]
+  set shared 0
   set problems {}
   set seen 0
   set longest 0
@@ -346,7 +351,9 @@ if {$stitched == 0} {
     incr chains
     incr seen $length
     set longest [expr {max($longest, $length)}]
-    if {[dict size $domains] != 1} { lappend problems "chain $port spans [dict keys $domains]" }
+    if {[dict size $domains] != 1 && [incr shared] > $shared_allowed} {
+      lappend problems "chain $port spans [dict keys $domains]"
+    }
     if {[first_stage $last]} { lappend problems "chain $port ends on [$last getName]" }
     if {[[$block findBTerm "scan_out\[$port\]"] getNet] ni [through_repeaters $net]} {
       lappend problems "chain $port does not reach scan_out\[$port\]"
@@ -365,7 +372,7 @@ if {$stitched == 0} {
 
   judge scan_chains [expr {![llength $problems]}] [expr {[llength $problems] ?
     "[lindex $problems 0][expr {[llength $problems] > 1 ? ", [llength $problems] problems in all" : ""}]" :
-    "$chains chains, longest $longest, one family each, none ends on one of $first_stages first stages"}]
+    "$chains chains, longest $longest, [expr {$shared ? "one shared among families and the others " : ""}]one family each, none ends on one of $first_stages first stages"}]
   foreach problem [lrange $problems 1 end] {
     puts "     $problem"
   }
