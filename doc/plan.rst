@@ -606,24 +606,24 @@ read and link beats. The write port also sets a floor under these waits,
 because it takes 30.75 lines for every 30 beats, so the core must wait 0.75
 cycle per read.
 
-The workload and throughput runs measure 20 us after 2 us of traffic from such
-a core, which is 20,000 lclk cycles at full rate and 10,000 at degraded rate.
+The workload and the two throughput cases measure 20 us after 2 us of traffic
+from such a core, which is 20,000 lclk cycles at full rate and 10,000 at
+degraded rate.
 
 ======== =========== ================ ================ ======================
 Rate     Throughput  lclk cycles      Core cycles      Core cycles with
                      without a beat   holding a read   ``core_tlp_ready`` low
 ======== =========== ================ ================ ======================
-Full     96.35%      182              730              0
-Degraded 97.06%      0                0                10,297
+Full     97.56%      0                0                487
+Degraded 96.78%      0                0                10,325
 ======== =========== ================ ================ ======================
 
-At full rate the core side sets the figure. The core waits for
-``core_np_avail`` about 250 cycles longer than the write port needs (0.75 cycle
-for each of about 640 reads), and the posted ring then runs empty. At degraded
-rate the core is twice as fast and waits behind a full posted ring, and the loss
-beyond the bound is pad lines written while ``core_tlp_ready`` is low. A core
-that lets posted TLPs pass a read waiting for ``core_np_avail`` reaches 96.76%
-at full rate.
+At full rate the workload reaches the bound. ``core_np_avail`` stays high, and
+the core waits only at the cycles in which ``core_tlp_ready`` is low for the
+write port. At degraded rate the core is twice as fast and waits behind a full
+posted ring, and the loss beyond the bound is pad lines written while
+``core_tlp_ready`` is low. A core that lets posted TLPs pass a read waiting for
+``core_np_avail`` measures the same 97.56% at full rate.
 
 Latency
 ~~~~~~~
@@ -777,7 +777,8 @@ split_field              SPLIT writes with the unused bit 7 set
 counters_resets          The counters across an APB reset alone and a core reset alone
 settings_kept            An APB reset, then a write of one register, with the timeout,
                          containment time and Completer ID checked
-status_core_reset        Core resets at 100 phases of the status copy loop
+status_core_reset        Core resets at 100 phases of the status copy loop, judged by the
+                         assertion in ``tru_regs`` that the snapshot holds while pclk takes it
 split_open_tlp           ENABLE cleared while a long posted write is open at the core and on
                          ``link_tx``, with SPLIT written
 split_after_reset        SPLIT written while enabled, then a core reset or a link reset
