@@ -94,7 +94,7 @@ Resets
 ``rst_core_n``, ``rst_link_n`` and ``rst_apb_n`` are active low and
 asynchronous, and each is synchronized in its own domain. Each must be held for
 at least 16 cycles of its domain's clock at the slowest period, with that clock
-running.
+running, and ``rst_link_n`` with both link clocks running.
 
 ========== ======== =============================================================
 Reset      Minimum  Source
