@@ -55,6 +55,7 @@ f14   e6eef1e,     make signoff,      +14.2     0         +12.3    0         0  
       marker       release
       stage
       e615352
+p6    cea045d      global route       +15.2     0         +10.6    0         n/a   15,170     ``p6.rst``
 ===== ============ ================== ========= ========= ======== ========= ===== ========== ===================
 
 Run f1's timing figures are signoff's, on extracted parasitics, for the full
@@ -122,3 +123,7 @@ release run, whose ``record`` check found them within their bounds. A
 second whole run, ``signoff run signoff/tru.toml -j 8 --record`` on the same
 build, then ended SIGNOFF PASS with 30 checks passed and wrote run f14's
 figures to ``signoff.csv``, which had held run f8's.
+
+Run p6 took the mended RTL at cea045d from synthesis to global route, with
+the scan plan's shared chain, and stopped there. Its figures are the global
+route's, and its area is that of the placement.
