@@ -297,9 +297,9 @@ outcomes:
 The tracker has 128 sets of two entries. A request's set is its key folded to
 seven bits, key[6:0] ^ key[13:7] ^ key[20:14] ^ key[27:21] ^ {5'b0, key[29:28]},
 where the key is {Requester ID, Tag[13:0]}. A request whose set has both
-entries in use waits in an 8-entry fill queue, and fills leave that queue in
-order. Its TLP still enters the hold buffer but is not sent until its fill has
-left the queue.
+entries in use waits in a fill queue of 8 entries (10 with ``HDR_LANES`` 3),
+and fills leave that queue in order. Its TLP still enters the hold buffer but
+is not sent until its fill has left the queue.
 
 Only requests that have been sent can time out. A tick occurs every
 max(TICK, 1) x 64 cclk cycles, and a sent request times out when
@@ -561,10 +561,10 @@ core presents it densely and keeps its TLPs in order, so the TLPs behind a read
 that waits for ``core_np_avail`` wait with it.
 Non-posted TLPs enter the hold buffer at one per cclk cycle, because each one
 takes a line and one line is written per cycle, and leave on ``link_tx`` at one
-per two lclk cycles. With ``HDR_LANES`` 2 the entry rate holds while the core
-starts at least two in a beat. A core that starts one a beat gets three in four
-cycles, because ``core_np_avail`` counts the beat at the port as ``HDR_LANES``
-requests before it is decoded.
+per two lclk cycles. With ``HDR_LANES`` 2 or 3 the entry rate holds while the
+core starts at least two in a beat. A core that starts one a beat gets three in
+four cycles, because ``core_np_avail`` counts the beat at the port as
+``HDR_LANES`` requests before it is decoded.
 
 Where requests meet
 -------------------

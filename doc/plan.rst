@@ -40,8 +40,8 @@ Unit                Clock        Function
                                  credits, repacks into beats for the flit layer
 ``tru_tap_fifo``    lclk, cclk   8-entry asynchronous FIFO of completion-header fields
 ``tru_tracker``     cclk         256 entries in two ways of one ``fakeregfile_128x64``
-                                 each, with valid, sent and timestamp state in flops, an
-                                 8-entry fill queue and a 128-entry queue of unsent entries
+                                 each, with valid, sent and timestamp state in flops, a fill
+                                 queue and a 128-entry queue of unsent entries
 ``tru_cpl_synth``   cclk         Builds UR completions and drives the completion port
 ``tru_contain``     cclk         Containment state, its timer and the ring clear sequence
 ``tru_regs``        pclk         APB4 registers, with handshaked copies into cclk and lclk
@@ -94,9 +94,15 @@ posted line select. At one request a cycle in beats of two, the grant that
 admits the next beat sees two requests in the input register and two in the
 slots, one of which leaves, so five slots hold them and the next beat. A core
 that starts one request a beat gets three in four cycles, since the beat at the
-port then counts as two. With ``HDR_LANES`` 3 the eight fill-queue entries,
-which must cover every request from the grant to the tracker, hold the rate
-near 0.87 a cycle.
+port then counts as two.
+
+The fill queue must cover every request from the grant to the tracker at one
+request a cycle. That is ``HDR_LANES`` for each of the two grants, the two
+decoded requests that the slot check allows, the fill register and the entry
+that leaves the queue in that cycle, or 2 x ``HDR_LANES`` + 4 in all. The
+queue has that many entries but never fewer than 8, which gives 8 at
+``HDR_LANES`` 1 and 2 and 10 at ``HDR_LANES`` 3. At 10 entries the queue
+pointers wrap at the last entry.
 
 A posted line takes the write port before a waiting request. A request that
 has waited 15 cycles gets one idle beat in the core stream (``core_tlp_ready``

@@ -110,7 +110,7 @@ module tru
   // tracker
   logic       fill_valid;
   ur_info_t   fill_info;
-  logic [3:0] fill_free;
+  logic [FILL_FREE_BITS-1:0] fill_free;
   logic       tap_entry_valid;
   tap_entry_t tap_entry;
   logic       tap_entry_pop;

@@ -10,7 +10,11 @@ package tru_pkg;
   parameter int STAMP_BITS = 16;
   parameter int TRACKER_SETS = 128;
   parameter int TRACKER_ENTRIES = 256;
-  parameter int FILL_QUEUE_DEPTH = 8;
+  // at one request a cycle the fill queue holds HDR_LANES for each of the two grants, the two decoded requests
+  // that the slot check allows, the fill register and the entry that leaves, and never fewer than eight
+  parameter int FILL_QUEUE_DEPTH = (2 * HDR_LANES + 4 > 8) ? 2 * HDR_LANES + 4 : 8;
+  parameter int FILL_INDEX_BITS = $clog2(FILL_QUEUE_DEPTH);
+  parameter int FILL_FREE_BITS = $clog2(FILL_QUEUE_DEPTH + 1);
   parameter int TAP_FIFO_DEPTH = 8;
   parameter int NP_MAX_DWORDS = 12;
   parameter int SPLIT_MIN = 8;

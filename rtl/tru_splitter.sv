@@ -22,7 +22,7 @@ module tru_splitter
   input  logic [COUNT_BITS-1:0] np_lines_free,
   output logic                  fill_valid,
   output ur_info_t              fill_info,
-  input  logic [3:0]            fill_free,
+  input  logic [FILL_FREE_BITS-1:0] fill_free,
   output logic                  refuse_valid,
   output ur_info_t              refuse_info,
   input  logic                  refuse_ready,
@@ -1113,7 +1113,7 @@ module tru_splitter
       slots_ok_for[n] = (np_pending + 5'(HDR_LANES) <= 5'(SLOTS));
       slots_ok_popped_for[n] = (np_pending + 5'(HDR_LANES) <= 5'(SLOTS + 1));
       normal_ok_for[n] = ({1'b0, np_lines_free} >= {4'd0, np_pending} + {6'd0, np_unseen} + 9'(HDR_LANES))
-                      && ({2'd0, fill_free} >= np_pending + {4'd0, fill_valid} + 6'(HDR_LANES));
+                      && (6'(fill_free) >= np_pending + {4'd0, fill_valid} + 6'(HDR_LANES));
     end
     pop_sure = pop_skip || (head_ready && (head_refuse ? refuse_ready : fill == 4'd0 && posted_in == 5'd0));
     slots_ok = pop_sure ? slots_ok_popped_for[r1_np_starts] : slots_ok_for[r1_np_starts];

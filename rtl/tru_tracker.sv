@@ -5,7 +5,7 @@ module tru_tracker
   input  logic                  rst,
   input  logic                  fill_valid,
   input  ur_info_t              fill_info,
-  output logic [3:0]            fill_free,
+  output logic [FILL_FREE_BITS-1:0] fill_free,
   output logic [COUNT_BITS-1:0] fill_count,
   input  logic [COUNT_BITS-1:0] np_write_count,
   input  logic [COUNT_BITS-1:0] np_sent_count,
@@ -26,6 +26,8 @@ module tru_tracker
 
   localparam int ENTRIES = TRACKER_ENTRIES;
   localparam int UNSENT_DEPTH = 128;
+  localparam bit FILL_WRAP = FILL_QUEUE_DEPTH != 1 << FILL_INDEX_BITS;
+  localparam logic [FILL_INDEX_BITS-1:0] FILL_LAST = FILL_INDEX_BITS'(FILL_QUEUE_DEPTH - 1);
 
   typedef enum logic [2:0] {
     FLUSH_IDLE,
@@ -97,11 +99,11 @@ module tru_tracker
   // fill queue
   ur_info_t   fill_queue [FILL_QUEUE_DEPTH];
   logic [6:0] fill_queue_set [FILL_QUEUE_DEPTH];
-  logic [2:0] fill_head;
-  logic [2:0] fill_tail;
-  logic [3:0] fill_used;
-  logic [3:0] fill_used_next;
-  logic [2:0] fill_head_next;
+  logic [FILL_INDEX_BITS-1:0] fill_head;
+  logic [FILL_INDEX_BITS-1:0] fill_tail;
+  logic [FILL_FREE_BITS-1:0]  fill_used;
+  logic [FILL_FREE_BITS-1:0]  fill_used_next;
+  logic [FILL_INDEX_BITS-1:0] fill_head_next;
   logic [6:0] fill_push_set;
   logic [6:0] fill_head_set;
   logic [TRACKER_SETS-1:0] fill_head_select;
@@ -207,13 +209,13 @@ module tru_tracker
   end
 
   assign fill_way = fill_head_ways[0];
-  assign fill_go = (fill_used != 4'd0) && (fill_head_ways != 2'b11) &&
+  assign fill_go = (fill_used != '0) && (fill_head_ways != 2'b11) &&
                    (state != FLUSH_DISCARD) && (state != FLUSH_MARK);
-  assign fill_discard = (state == FLUSH_DISCARD) && (fill_used != 4'd0) && !answer_valid &&
+  assign fill_discard = (state == FLUSH_DISCARD) && (fill_used != '0) && !answer_valid &&
                         (!ur_valid || ur_ready);
   assign fill_pop = fill_go || fill_discard;
-  assign fill_used_next = fill_used + 4'(fill_push) - 4'(fill_pop);
-  assign fill_head_next = fill_head + 3'(fill_pop);
+  assign fill_used_next = fill_used + FILL_FREE_BITS'(fill_push) - FILL_FREE_BITS'(fill_pop);
+  assign fill_head_next = fill_head + FILL_INDEX_BITS'(fill_pop);
   assign fill_push_set = key_hash(fill_info.requester_id, fill_info.tag);
 
   assign way_wen[0] = fill_go && !fill_way;
@@ -222,7 +224,15 @@ module tru_tracker
 
   // next head set, with and without a pop
   assign fill_stay_set = (fill_push && (fill_tail == fill_head)) ? fill_push_set : fill_queue_set[fill_head];
-  assign fill_step_set = (fill_push && (fill_tail == fill_head + 3'd1)) ? fill_push_set : fill_queue_set[fill_head + 3'd1];
+  if (FILL_WRAP) begin : fill_wrapped
+    logic [FILL_INDEX_BITS-1:0] fill_head_step;
+
+    assign fill_head_step = (fill_head == FILL_LAST) ? '0 : fill_head + FILL_INDEX_BITS'(1);
+    assign fill_step_set = (fill_push && (fill_tail == fill_head_step)) ? fill_push_set : fill_queue_set[fill_head_step];
+  end else begin : fill_binary
+    assign fill_step_set = (fill_push && (fill_tail == fill_head + FILL_INDEX_BITS'(1))) ? fill_push_set :
+                           fill_queue_set[fill_head + FILL_INDEX_BITS'(1)];
+  end
 
   // the head's set has flops of its own to keep the queue's read mux out of the pop decision
   always_ff @(posedge clk) begin
@@ -245,9 +255,19 @@ module tru_tracker
       fill_free <= '0;
     end else begin
       fill_head <= fill_head_next;
-      fill_tail <= fill_tail + 3'(fill_push);
+      fill_tail <= fill_tail + FILL_INDEX_BITS'(fill_push);
       fill_used <= fill_used_next;
-      fill_free <= 4'(FILL_QUEUE_DEPTH) - fill_used_next;
+      fill_free <= FILL_FREE_BITS'(FILL_QUEUE_DEPTH) - fill_used_next;
+
+      // pointers wrap at the last entry of a queue that is not a power of two deep
+      if (FILL_WRAP) begin
+        if (fill_pop && (fill_head == FILL_LAST)) begin
+          fill_head <= '0;
+        end
+        if (fill_push && (fill_tail == FILL_LAST)) begin
+          fill_tail <= '0;
+        end
+      end
     end
   end
 
@@ -613,7 +633,7 @@ module tru_tracker
       end
       // a completion already in the tap fifo retires its entry before the sent entries are answered
       FLUSH_DISCARD: begin
-        if ((fill_used == 4'd0) && !(flush_sent && tap_valid)) begin
+        if ((fill_used == '0) && !(flush_sent && tap_valid)) begin
           state_next = FLUSH_MARK;
         end
       end
