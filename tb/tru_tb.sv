@@ -1359,8 +1359,8 @@ module tru_tb;
     if (model.posted_queue.size() != 0) begin
       model.fail($sformatf("%0d posted writes did not pass reads whose fills wait", model.posted_queue.size()));
     end
-    if (taken > 8 + HDR_LANES || taken == 0) begin
-      model.fail($sformatf("%0d reads with queued fills, the fill queue holds 8", taken));
+    if (taken > FILL_QUEUE_DEPTH + HDR_LANES || taken == 0) begin
+      model.fail($sformatf("%0d reads with queued fills, the fill queue holds %0d", taken, FILL_QUEUE_DEPTH));
     end
     foreach (model.requests[id]) begin
       if (model.requests[id].requester_id == 16'h0500 && model.requests[id] != first &&
@@ -3825,7 +3825,7 @@ module tru_tb;
 
   task automatic case_np_margin();
     begin_case("np_margin_set");
-    take_until_np_low(1'b1, 2 + 8, "np_margin_set");
+    take_until_np_low(1'b1, 2 + FILL_QUEUE_DEPTH, "np_margin_set");
     begin_case("np_margin_ring");
     set_split(120);
     take_until_np_low(1'b0, 8, "np_margin_ring");

@@ -8,6 +8,8 @@ package tru_tb_pkg;
   localparam int HDR_LANES = 2;
 `endif
   localparam int NP_MAX_DWORDS = 12;
+  // tracker fill queue, as the interface specification sizes it
+  localparam int FILL_QUEUE_DEPTH = HDR_LANES == 3 ? 10 : 8;
 
   // register map
   localparam logic [11:0] REG_ID = 12'h000;
