@@ -187,14 +187,19 @@ chain). No chain ends on a synchronizer's first stage.
 Known misses
 ------------
 
-The figures of this document are those of run f14, whose database release
-1.4 holds; its release run ended SIGNOFF PASS with 31 checks passed, and all
-the project's own checks passed. The tclk pulse at the lclk root in shift
-mode is within the lclk mux check's 50 ps of rise and fall asymmetry (36.4 ps
-at SS), where release 1.3 missed it by 1 ps.
-The size of 95,006 cells against the statement of work's estimate of about
-50,000 stands in ``signoff/pending`` with its cause. It has no effect at
-integration beyond the block's power and outline, which are given above.
+The figures of this document are those of run f14, whose database release 1.4
+holds; its release run ended SIGNOFF PASS with 31 checks passed, and all the
+project's own checks passed. A clean clone of the release commit makes the
+same databases but writes the full-mode timing models in another order, which
+the sign-off's ``rebuilt`` check fails. The views in ``views/`` are the same
+database's models in a canonical order, with the same timing arcs. The RTL at
+the head of the repository has more flops, and its last scan chain holds flops
+of all three clock trees (Transaction rescue unit, Scan). The tclk pulse at
+the lclk root in shift mode is within the lclk mux check's 50 ps of rise and
+fall asymmetry (36.4 ps at SS), where release 1.3 missed it by 1 ps. The size
+of 95,006 cells against the statement of work's estimate of about 50,000
+stands in ``signoff/pending`` with its cause. It has no effect at integration
+beyond the block's power and outline, which are given above.
 
 The parent-level trial (``make handoff-parent``) repairs the parent's own
 nets and paths after placement, as a top does. On the views of runs f10,

@@ -474,13 +474,14 @@ Resets
 Each reset input is asynchronous and is synchronized in its own domain, so the
 logic behind it enters reset and leaves it up to four cycles of the domain's
 clock after the input changes. The domain's clock must run while its reset is
-asserted, and both link clocks must run while ``rst_link_n`` is asserted. No port takes or offers a transfer while the logic behind it is in
-reset. ``link_tx_valid`` is low whenever ``rst_link_n`` is low, from the
-moment it falls and whatever state the link domain starts in. At power-up the
-three resets are asserted together, every register takes its reset value, and
-the split in use is 64 lines. The ring counts are cleared only while the core
-and link resets are both asserted, so every output and status bit is known
-once the ring clear that follows power-up has finished. If ``rst_link_n`` rises
+asserted, and both link clocks must run while ``rst_link_n`` is asserted. No
+port takes or offers a transfer while the logic behind it is in reset.
+``link_tx_valid`` is low whenever ``rst_link_n`` is low, from the moment it
+falls and whatever state the link domain starts in. At power-up the three
+resets are asserted together, every register takes its reset value, and the
+split in use is 64 lines. The ring counts are cleared only while the core and
+link resets are both asserted, so every output and status bit is known once
+the ring clear that follows power-up has finished. If ``rst_link_n`` rises
 more than 10 cclk cycles after ``rst_core_n``, the core domain sees the link
 reset, and the unit stays contained with cause link reset until RELEASE is
 written.

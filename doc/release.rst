@@ -9,6 +9,17 @@ the content keys of the earlier stages as they were, so a clean clone of
 e615352 makes the same databases. ``make signoff SIGNOFF_ARGS=--release``
 ended SIGNOFF PASS with 31 checks passed, and all 13 own checks passed.
 
+A clean clone of the release commit, 33f50e9, does not rebuild the release.
+It made every database, the GDS, both netlists and both SPEF files byte for
+byte as run f14 did, but the full-mode timing models came out with the timing
+groups of ``rate_sel`` in another order, and the sign-off's ``rebuilt`` check
+failed (run f15). ``write_timing_model`` writes the groups of a pin
+constrained against several clocks in an order that changes from one session
+to the next. The flow now sorts them, and ``views/`` holds the release's final
+database written in that order, with the same lines as the release's models.
+No release run of those views has ended, so the fix goes into the next
+release with the mended RTL, and there is no release 1.4.1.
+
 What is new since release 1.3 (run f12):
 
 - The lclk mux check with the routed delays passes at SS and FF. It failed at
@@ -71,7 +82,9 @@ Insertion at SS (limit 350 ps)                  cclk 319.8 ps, lclk 296.1 ps ful
 lclk mode match (limit 25 ps)                   1.1 ps
 Skew per domain (limit 80 ps)                   cclk 38.7 ps, lclk 32.1 ps,
                                                 pclk 8.4 ps
-Link throughput (at least 95%)                  96.2%
+Link throughput (at least 95%)                  94.50% full, 94.17% degraded,
+                                                with a core that keeps its TLPs
+                                                in order (miss)
 Latency (at most 14 cycles)                     12 cycles
 Rate switches on the RTL and the final netlist  20 without loss, duplication or
                                                 reordering
@@ -95,6 +108,16 @@ lclk mux with the routed delays                 pass at SS and FF; shortest
 Known misses
 ------------
 
+- Link throughput: 94.50% at full rate and 94.17% at degraded rate with a
+  core that keeps its TLPs in order. The 96.2% given before came from a bench
+  core that let posted TLPs pass a read waiting for ``core_np_avail``.
+- Faults of the RTL that simulation at the ports found after the release,
+  among them a lost framing error at dword 15, split copies that differ after
+  overlapping resets, ``HDR_LANES`` 3 failing on a beat of three TLPs and the
+  throughput above. The README lists them. They are mended at the head of the
+  repository and are not part of this release.
+- A clean clone of the release commit fails the sign-off's ``rebuilt`` check
+  on the order of the full-mode timing models (above).
 - Size: 95,006 cells against the statement of work's estimate of about
   50,000. It stands in ``signoff/pending`` with its cause.
 - Two surviving mutants, which no test within the interface specification can
@@ -106,14 +129,21 @@ Known misses
 Rebuilding
 ----------
 
-The release rebuilds from a clean clone with the tools of the ``chip`` machine
-image. ``make final`` builds the database and GDS in about four and a half
-hours, most of it in detailed routing and the ECO (one route has needed up to
-43 GB), and ``make signoff`` adds the hand-off views, the whole ``signoff`` run
-and the project's own checks. Every stage is redone when the content of its
-inputs changes.
+The release's databases and GDS rebuild from a clean clone with the tools of
+the ``chip`` machine image. ``make final`` builds the database and GDS, most
+of the time going to detailed routing and the ECO (one route has needed up to
+43 GB), and ``make signoff`` adds the hand-off views, the whole ``signoff``
+run and the project's own checks. Every stage is redone when the content of
+its inputs changes.
 
-Run f14 took 23 minutes to the placement from an empty build folder, 3 hours
-48 minutes from there through the last ECO stage, 17 minutes for the last
-marker stage, fill and GDS, 10 minutes for the hand-off views, and 38 minutes
-for the whole ``signoff`` run with the own checks beside it.
+A clean-clone release run takes most of a working day, so it must start early.
+The clean clone of 33f50e9 that failed ``rebuilt`` took 6 hours 20 minutes to
+its verdict, 5 hours 13 minutes of it to GDS. Run f15 took 5 hours 57 minutes
+to GDS with other runs and simulations sharing the machine (22 minutes to the
+placement, 1 hour 58 minutes from there to the detailed route, and 3 hours 37
+minutes for the ECO stages, the last marker stage, fill and GDS). Run f14 took 23 minutes
+to the placement, 3 hours 48 minutes from there through the last ECO stage,
+17 minutes for the last marker stage, fill and GDS, 10 minutes for the
+hand-off views, and 38 minutes for the whole ``signoff`` run with the own
+checks beside it. On the machine of run f16 the placement alone took 41
+minutes.

@@ -13,7 +13,11 @@ fast-forwarded to commit e615352, which adds the last marker stage
 (``flow/eco_marker.tcl``, below) between the last ECO stage and fill. The
 content keys of every stage up to ``eco_hold.odb`` are the same at both
 commits, so those stages were not run again, and a clean clone of e615352
-would make the same databases.
+would make the same databases. A later clean clone of the release commit,
+33f50e9, made the same databases, GDS, netlists and SPEF byte for byte, but
+its full-mode timing models came out in another order and the release run
+failed ``rebuilt`` (``f15.rst``). The release run below passed on the views
+that this run built.
 
 The databases up to ``placed.odb`` equal run f12's byte for byte by MD5 sum,
 and ``cts_full.odb`` equals that of a trial of the clock-tree stage outside
