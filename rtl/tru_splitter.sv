@@ -471,6 +471,10 @@ module tru_splitter
       error_first = 1'b1;
     if (r2_has_first && !r2_found_first && (r2_has_second || size_first + {7'd0, r2_pos_first} <= 11'd16))
       error_first = 1'b1;
+    // with one lane the start that cuts the first one short is an extra start, which from two lanes up comes
+    // with a second one. A read left open here would keep the head slot for good.
+    if (HDR_LANES < 2 && r2_has_first && !r2_found_first && r2_has_extra)
+      error_first = 1'b1;
     error_second = r2_has_second && (r2_class_second == CLASS_NONE);
     if (second_np && (size_second > 11'(NP_MAX_DWORDS) || !r2_np_grant))
       error_second = 1'b1;
