@@ -701,7 +701,9 @@ self-checking top testbench uses as its scoreboard. The testbench is written
 from the interface specification. It checks every TLP on ``link_tx`` against
 the order rules, every non-posted request for its single outcome, every UR
 field, and the registers. Its runs are selected with ``+test=NAME`` and take
-under 40 s together.
+under 40 s together. ``tb/run.sh`` builds the design and the testbench with
+another ``HDR_LANES`` on request. With ``HDR_LANES`` 1 the cases and trials
+that need two starts in one beat are skipped, and the log names each one.
 
 ======================== ======================================================================
 Run                      What it shows

@@ -272,8 +272,9 @@ module tru_tb;
         next = core_queue[scan];
 
         // posted and completion TLPs pass a read that waits for core_np_avail, as a PCIe core lets them, unless the
-        // core keeps its TLPs in order
-        if (next.kind == KIND_NON_POSTED && !next.ignore_np_avail && (!np_allowed || np_starts >= HDR_LANES)) begin
+        // core keeps its TLPs in order. A read in error that starts beyond HDR_LANES counts no further.
+        if (next.kind == KIND_NON_POSTED && !next.ignore_np_avail
+            && (!np_allowed || (np_starts >= HDR_LANES && !(next.malformed && sops >= HDR_LANES)))) begin
           if (core_in_order) begin
             beat_read_held = !np_allowed;
             break;
@@ -1697,6 +1698,10 @@ module tru_tb;
     held_sets = {7'd94, 7'd94, 7'd13, 7'd13, 7'd53, 7'd77};
     want_np_avail = 1'b0;
     want_p_avail = 1'b0;
+
+    // the early reads must reach the unit ahead of the write, also where core_np_avail admits one read a beat
+    // at three in four cycles
+    core_in_order = 1'b1;
     foreach (early_sets[i]) begin
       item = factory.mrd(16'h0C00, factory.tag_in_set(16'h0C00, early_sets[i], 0), 1, 1'b0, 4'hF, 4'h0, 1'b0);
       early.push_back(item);
@@ -1709,6 +1714,7 @@ module tru_tb;
       send(item);
     end
     wait_core_sent(500, "held_past_timeout");
+    core_in_order = 1'b0;
     wait_core_cycles(50);
     want_np_avail = 1'b1;
     foreach (early[i]) begin
@@ -2341,6 +2347,7 @@ module tru_tb;
 
   task automatic case_framing_errors();
     tlp_item bad;
+    tlp_item next;
     tlp_item batch[$];
 
     batch = {short_write()};
@@ -2367,6 +2374,21 @@ module tru_tb;
     batch = {bad, factory.mwr(6, 1'b0)};
     framing_case("framing_errors sop while open", batch);
 
+    // a read from dword 13 whose header runs into the next beat, cut off by a write from dword 15. With one lane
+    // the write is a start beyond HDR_LANES and in error as well.
+    core_max_sops = HDR_LANES + 1;
+    core_gap_pct = 0;
+    bad = factory.mrd(16'h0100, factory.new_tag(), 1, 1'b1, 4'hF, 4'h0, 1'b0);
+    bad.malformed = 1'b1;
+    bad.no_eop = 1'b1;
+    bad.gap_before = 13;
+    void'(bad.dwords.pop_back());
+    void'(bad.dwords.pop_back());
+    next = factory.mwr(1, 1'b0);
+    next.malformed = (HDR_LANES < 2);
+    batch = {bad, next};
+    framing_case("framing_errors sop inside a first start that runs into the next beat", batch);
+
     bad = factory.mwr(3, 1'b0);
     bad.extra_eop = 1'b1;
     bad.error_after = 1'b1;
@@ -2383,7 +2405,7 @@ module tru_tb;
     framing_case($sformatf("framing_errors %0d sops", HDR_LANES + 1), batch);
 
     // the last start is a read that runs into the next beat, behind a read that is still in the splitter.
-    // The writes between them fill dwords 3 to 13 or 14.
+    // The writes between them fill dwords 3 to 13 or 14, and with one lane these dwords are idle.
     for (int shift = 0; shift < 2; shift++) begin
       core_max_sops = HDR_LANES + 1;
       bad = factory.mrd(16'h0100, factory.new_tag(), 1, 1'b0, 4'hF, 4'h0, 1'b0);
@@ -2392,8 +2414,10 @@ module tru_tb;
       if (HDR_LANES > 2) begin
         batch.push_back(factory.mwr(4 + shift, 1'b0));
         batch.push_back(factory.mwr(1, 1'b0));
-      end else begin
+      end else if (HDR_LANES > 1) begin
         batch.push_back(factory.mwr(8 + shift, 1'b0));
+      end else begin
+        bad.gap_before = 11 + shift;
       end
       batch.push_back(bad);
       framing_case($sformatf("framing_errors %0d sops, the last a read from dword %0d", HDR_LANES + 1, 14 + shift),
@@ -2441,6 +2465,11 @@ module tru_tb;
     begin_case("discarded_read_continuation");
     core_gap_pct = 0;
     core_idle_pct = 0;
+    if (HDR_LANES < 2) begin
+      $display("%t discarded_read_continuation: two reads cannot start in one beat with HDR_LANES 1, so the case is skipped",
+               $realtime);
+      return;
+    end
     set_split(120);
     for (int variant = 0; variant < 2; variant++) begin
       wait_quiet(3000, "discarded_read_continuation");
@@ -3063,8 +3092,8 @@ module tru_tb;
     logic [31:0] count_before;
     logic [31:0] count;
     begin_case("eop_dword15");
-    // two starts a beat, within every HDR_LANES
-    core_max_sops = 2;
+    // two starts a beat, or one with a single lane
+    core_max_sops = HDR_LANES < 2 ? HDR_LANES : 2;
     core_gap_pct = 0;
     core_idle_pct = 0;
     aborts = 0;
@@ -3074,7 +3103,7 @@ module tru_tb;
       reg_read(REG_FRAMING_COUNT, count_before);
       aborts_before = link_aborts;
 
-      // odd counts start the write at dword 5, behind a write of five dwords
+      // odd counts start the write at dword 5, behind a write of five dwords or, with one lane, five idle dwords
       start = (beats % 2 == 1) ? 5 : 0;
       size = 16 * (beats + 1) - start;
       bad = factory.mwr(400, beats % 3 == 0);
@@ -3083,16 +3112,19 @@ module tru_tb;
         void'(bad.dwords.pop_back());
       end
       next = factory.mwr(8, 1'b0);
-      if (start > 0) begin
+      lead = null;
+      if (start > 0 && HDR_LANES > 1) begin
         lead = factory.mwr(start - 3, 1'b0);
         send(lead);
+      end else begin
+        bad.gap_before = start;
       end
       send(bad);
       send(next);
       send(factory.random_read());
       send(factory.mwr(30, 1'b1));
       wait_core_sent(2000, "eop_dword15");
-      if ((start > 0 && lead.first_beat_time != bad.first_beat_time) || next.first_beat_time <= bad.accept_time) begin
+      if ((lead != null && lead.first_beat_time != bad.first_beat_time) || next.first_beat_time <= bad.accept_time) begin
         model.fail($sformatf("bench: the write in error does not end on dword 15 after %0d beats", beats));
       end
 
@@ -3126,8 +3158,8 @@ module tru_tb;
     logic [31:0] count_before;
     logic [31:0] count;
     begin_case("timeout_in_framing_clear");
-    // two starts a beat, within every HDR_LANES
-    core_max_sops = 2;
+    // two starts a beat, or one with a single lane
+    core_max_sops = HDR_LANES < 2 ? HDR_LANES : 2;
     core_gap_pct = 0;
     core_idle_pct = 0;
     wait_quiet(3000, "before timeout_in_framing_clear");
@@ -3192,18 +3224,23 @@ module tru_tb;
     logic [31:0] count_before;
     logic [31:0] count;
     begin_case("drop_after_stray_eop");
-    // two starts a beat, within every HDR_LANES
-    core_max_sops = 2;
+    // two starts a beat, or one with a single lane
+    core_max_sops = HDR_LANES < 2 ? HDR_LANES : 2;
     core_gap_pct = 0;
     core_idle_pct = 0;
     for (int trial = 0; trial < 12; trial++) begin
+      // the write that the stray eop follows starts in the same beat or in the one before
+      stray_at = 3 + trial;
+      same_beat = (trial % 2 == 1);
+      if (same_beat && HDR_LANES < 2) begin
+        $display("%t drop_after_stray_eop: no write can start behind a stray eop that follows a write of the same beat with HDR_LANES 1, so trial %0d is skipped",
+                 $realtime, trial);
+        continue;
+      end
       wait_quiet(3000, "drop_after_stray_eop");
       wait_core_cycles(300);
       reg_read(REG_DROP_COUNT, count_before);
 
-      // the write that the stray eop follows starts in the same beat or in the one before
-      stray_at = 3 + trial;
-      same_beat = (trial % 2 == 1);
       earlier = factory.mwr(same_beat ? stray_at - 3 : stray_at + 13, 1'b0);
       earlier.extra_eop = 1'b1;
       earlier.error_after = 1'b1;
