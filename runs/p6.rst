@@ -5,7 +5,7 @@ Run p6 took the RTL with the mends of the faults found at the ports of
 release 1.4 (the interface specification's framing, reset, register, split,
 ``HDR_LANES`` and ``core_np_avail`` rules, and the workload with a core that
 keeps its TLPs in order) from synthesis to global route, at commit cea045d.
-The layout flow is that of release 1.4.1 apart from the scan plan below. It
+The layout flow is that of release 1.4 apart from the scan plan below. It
 stopped at global route because detailed routing needs most of the machine's
 memory, which the release run f15 held at the time, so it has no extraction,
 no sign-off and no views.
@@ -19,7 +19,7 @@ register copies, and synthesis grows from 95,006 to 101,522 cells. The flops
 grow from 14,869 to 15,927:
 
 ====== ========================= =========================
-Domain Flops, release 1.4.1      Flops, run p6
+Domain Flops, release 1.4        Flops, run p6
 ====== ========================= =========================
 cclk   8,951 (9 chains of 995)   9,373
 lclk   5,641 (6 chains of 941)   6,267
@@ -45,7 +45,7 @@ Timing
 ------
 
 ============================ ======================== ========================
-Stage (SS)                   Release 1.4.1 (run f15)  Run p6
+Stage (SS)                   Release 1.4 (run f15)    Run p6
 ============================ ======================== ========================
 Planned utilization          53.2%                    56.3%
 Placement, setup / hold      +3.3 ps / -7.6 ps        +3.5 ps / -7.8 ps
@@ -56,7 +56,7 @@ Global route, setup / hold   +15.1 ps / +11.1 ps      +15.2 ps / +10.6 ps
 Global route overflow        0                        0
 ============================ ======================== ========================
 
-The placement and global route are as close to closure as release 1.4.1's,
+The placement and global route are as close to closure as release 1.4's,
 whose extraction then read 67 ps worse and was closed by the ECO. Detailed
 routing, the ECO, sign-off in every mode and the own checks on the mended
 design have not been run.

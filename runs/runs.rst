@@ -55,7 +55,17 @@ f14   e6eef1e,     make signoff,      +14.2     0         +12.3    0         0  
       marker       release
       stage
       e615352
+f15   33f50e9,     GDS and views,     as f14                                                  ``f15.rst``
+      models       sign-off cut
+      048fde7,     off
+      views
+      f6fdfa7
 p6    cea045d      global route       +15.2     0         +10.6    0         n/a   15,170     ``p6.rst``
+f16   f6fdfa7      clock tree         n/a                                                     below
+                   (stopped)
+f17   3ba852a      global route;      +15.2     0         +10.6    0         n/a   15,170     ``f17.rst``
+                   detailed route
+                   under way
 ===== ============ ================== ========= ========= ======== ========= ===== ========== ===================
 
 Run f1's timing figures are signoff's, on extracted parasitics, for the full
@@ -123,6 +133,18 @@ release run, whose ``record`` check found them within their bounds. A
 second whole run, ``signoff run signoff/tru.toml -j 8 --record`` on the same
 build, then ended SIGNOFF PASS with 30 checks passed and wrote run f14's
 figures to ``signoff.csv``, which had held run f8's.
+
+Run f15 rebuilt release 1.4 from a clean clone of 33f50e9 with an empty build
+folder, the same databases and GDS byte for byte as run f14's, and went on at
+048fde7 (the timing models in a canonical order) for the views and at f6fdfa7
+(those views) for the release run, which a machine shutdown cut off before its
+verdict. Its timing figures are run f14's, whose databases it equals.
+
+Run f16 started the release run of f6fdfa7 again from a clean clone with an
+empty build folder. Synthesis took 6 minutes and the placement 41 minutes from
+the empty folder, against 23 for run f14, so the run could not end within the
+working day, and it was stopped during the clock tree to free the machine for
+run f17. It has no other result and no record of its own.
 
 Run p6 took the mended RTL at cea045d from synthesis to global route, with
 the scan plan's shared chain, and stopped there. Its figures are the global
