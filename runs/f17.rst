@@ -33,6 +33,26 @@ shared chain work. The global route is shown in ``f17_groute.png``.
 
 Detailed routing started at 07:02. Its first pass took 29 minutes of routing
 after 12 minutes of pin access, against 53 minutes for the whole detailed
-route of run f11 on an earlier machine, and its peak so far is 18.4 GB. The
-ECO, fill, GDS, the hand-off views and the sign-off were still to come when
-this record was written.
+route of run f11 on an earlier machine, and its memory peaked at 18.4 GB by then. The markers
+fell to 360 after 5 iterations, 117 after 10 and 87 after 15, and the 17th
+iteration read 138. Of the 87 after the 15th iteration, 85 are shorts and
+spacing between a signal wire and VDD or VSS on M3:
+
+.. code-block:: text
+
+   violation type: Short
+           srcs: net:_059732_ net:VDD
+           bbox = (40.1040, 47.2330) - (40.1220, 47.2670) on Layer M3
+
+They lie in two columns, x from 17.2 to 18.5 um and from 27.9 to 29.4 um,
+between y 20 and 100 um, which are the supply via stacks of the second and
+third strap columns from the left edge. The via stacks keep no clearance from
+the pins beside them (a known weakness of the flow, which left two such
+markers in release 1.4), and the mended RTL's placement is denser (54.5%
+against 51.9%). A keep-out around those stacks at the power grid stage is the
+fix to judge at global route, if the ECO's marker rounds and the last marker
+stage do not clear them.
+
+Detailed routing was still iterating at 09:41, and the ECO, fill, GDS, the
+hand-off views and the sign-off had not been run when this record was
+written.

@@ -63,9 +63,10 @@ f15   33f50e9,     GDS and views,     as f14                                    
 p6    cea045d      global route       +15.2     0         +10.6    0         n/a   15,170     ``p6.rst``
 f16   f6fdfa7      clock tree         n/a                                                     below
                    (stopped)
-f17   3ba852a      global route;      +15.2     0         +10.6    0         n/a   15,170     ``f17.rst``
-                   detailed route
-                   under way
+f17   3ba852a      global route;      +15.2     0         +10.6    0         138   15,170     ``f17.rst``
+                   detailed route                                            at
+                   under way                                                 iter.
+                                                                             17
 ===== ============ ================== ========= ========= ======== ========= ===== ========== ===================
 
 Run f1's timing figures are signoff's, on extracted parasitics, for the full
