@@ -33,10 +33,10 @@ shared chain work. The global route is shown in ``f17_groute.png``.
 
 Detailed routing started at 07:02. Its first pass took 29 minutes of routing
 after 12 minutes of pin access, against 53 minutes for the whole detailed
-route of run f11 on an earlier machine, and its memory peaked at 18.4 GB by then. The markers
-fell to 360 after 5 iterations, 117 after 10 and 87 after 15, and the 17th
-iteration read 138. Of the 87 after the 15th iteration, 85 are shorts and
-spacing between a signal wire and VDD or VSS on M3:
+route of run f11 on an earlier machine, and its memory peaked at 18.4 GB by
+then. The markers fell to 360 after 5 iterations, 117 after 10 and 87 after
+15, and the 17th iteration read 138. Of the 87 after the 15th iteration, 85
+are shorts and spacing between a signal wire and VDD or VSS on M3:
 
 .. code-block:: text
 
