@@ -661,7 +661,6 @@ module tru_egress
   assign link_tx_eop = outputs_off ? '0 : out_eop;
   assign link_tx_abort = out_abort && !outputs_off;
   assign np_release = out_offered && link_tx_ready && out_np;
-  assign tlp_open = in_tlp;
 
   // ring pointers and counts
   assign p_read_step = advance && pop ? p_next_slot : p_read_slot;
@@ -723,6 +722,17 @@ module tru_egress
         np_used <= np_used_step;
       end
       p_release <= advance && pop;
+    end
+  end
+
+  // A TLP is open from the beat that starts it until the beat that ends it has been taken on link_tx, so a beat
+  // that waits in the output register keeps it open. The flag is registered for its crossing into cclk: it takes
+  // the next values of in_tlp and out_valid, and a held beat (no advance) is always valid.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tlp_open <= 1'b0;
+    end else begin
+      tlp_open <= !advance || beat_valid || (next_in_tlp && !stopped);
     end
   end
 

@@ -118,6 +118,7 @@ module tru_tb;
   int core_max_sops;
   int cpl_ready_pct;
   int link_ready_pct;
+  bit hold_eop_beat;  // link_tx_ready falls in the cycle in which a beat with an eop is first offered, and stays low
   bit want_link_up;
   bit want_p_avail;
   bit want_np_avail;
@@ -626,6 +627,9 @@ module tru_tb;
       end
 
       #0.2;
+      if (hold_eop_beat && link_tx_valid && link_tx_eop != '0) begin
+        link_ready_pct = 0;
+      end
       link_tx_ready <= (link_ready_pct >= 100) || ($urandom_range(0, 99) < link_ready_pct);
       link_p_avail <= want_p_avail;
       link_np_avail <= want_np_avail;
@@ -3665,6 +3669,44 @@ module tru_tb;
     set_split(64);
   endtask
 
+  // ENABLE cleared while the beat that ends a posted write waits on link_tx: the TLP is partly sent, so RINGS_EMPTY
+  // stays 0 and the split waits until the beat has been taken
+  task automatic case_split_held_last_beat();
+    tlp_item write;
+    int waited;
+    for (int round = 0; round < 4; round++) begin
+      begin_case($sformatf("split_held_last_beat round %0d", round));
+      wait_quiet(3000, "before split_held_last_beat");
+      write = factory.mwr(40 + 26 * round + (round == 3 ? 2 : 0), 1'b1);
+      hold_eop_beat = 1'b1;
+      send(write);
+      waited = 0;
+      while (!(link_pending && link_eop_sampled != '0) && waited < 2000) begin
+        @(posedge lclk_f);
+        waited++;
+      end
+      if (!(link_open && link_pending && link_eop_sampled != '0 && model.same_prefix(link_seen, write, 4))) begin
+        model.fail("the last beat of the write is not held with its first beats taken");
+      end
+      reg_write(REG_SPLIT, 32'd48);
+      reg_write(REG_CTRL, 32'h0);
+      wait_core_cycles(300);
+      if (!link_pending) begin
+        model.fail("the last beat of the write was taken while link_tx_ready was low");
+      end
+      reg_expect(REG_STATUS, 32'h60, 32'h40, "RINGS_EMPTY and SPLIT_PENDING with the last beat of a TLP held");
+      hold_eop_beat = 1'b0;
+      link_ready_pct = 100;
+      wait_quiet(3000, "the held write");
+      wait_status(STATUS_SPLIT_PENDING, 1'b0, 100, "split applied after the last beat was taken");
+      reg_expect(REG_STATUS, 32'h60, 32'h20, "RINGS_EMPTY and SPLIT_PENDING once the last beat was taken");
+      reg_write(REG_CTRL, 32'h1);
+      send_random(40, 30);
+      wait_quiet(10000, "traffic at the new split");
+      set_split(64);
+    end
+  endtask
+
   // a SPLIT written while enabled is in use after the ring clear of a core or link reset
   task automatic case_split_after_reset();
     for (int link = 0; link < 2; link++) begin
@@ -4039,6 +4081,7 @@ module tru_tb;
         case_reset_core_order();
         case_reset_core_no_resend();
         case_split_open_tlp();
+        case_split_held_last_beat();
         case_split_after_reset();
       end
       "reset_min_length": begin
