@@ -20,8 +20,12 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 
 # The default via arrays break the spacing of V6 cuts and of the M8 to M9
-# cuts, so those connections get wider cut pitches.
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078}
+# cuts, so those connections get wider cut pitches. A stack from a rail to an
+# M7 strap as wide as the strap blocks about 15 M3 tracks at every rail, and
+# the router then met the pins beside the stacks in shorts on M3. Two columns
+# of cuts keep the stack to about four tracks; at some 25 uA a stack its drop
+# rises by under 1 mV.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078} -max_columns 2
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
