@@ -495,11 +495,11 @@ holds every scan input off. The RTL has the following flops and chains:
 Domain Flops   Chains
 ====== ======= ================================================
 cclk   9,373   9 of 1,000, and 373 flops in the shared chain
-lclk   6,267   6 of 1,000, and 267 flops in the shared chain
-pclk   287     287 flops in the shared chain (927 flops in all)
+lclk   6,268   6 of 1,000, and 268 flops in the shared chain
+pclk   287     287 flops in the shared chain (928 flops in all)
 ====== ======= ================================================
 
-The 15,927 flops fill 99.5% of what 16 chains of 1,000 can hold, so the flop
+The 15,928 flops fill 99.55% of what 16 chains of 1,000 can hold, so the flop
 count has almost no room left to grow.
 
 Floorplan
@@ -789,6 +789,8 @@ status_core_reset        Core resets at 100 phases of the status copy loop, judg
                          assertion in ``tru_regs`` that the snapshot holds while pclk takes it
 split_open_tlp           ENABLE cleared while a long posted write is open at the core and on
                          ``link_tx``, with SPLIT written
+split_held_last_beat     ENABLE cleared and SPLIT written while the beat that ends a posted
+                         write waits on ``link_tx``, then the split applied once it is taken
 split_after_reset        SPLIT written while enabled, then a core reset or a link reset
 reset_overlap            The three resets overlapping for less than their minimum lengths, in
                          two orders at steps of 0.25 ns, then traffic at the split in use

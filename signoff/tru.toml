@@ -156,8 +156,8 @@ reason = "Gray count of completed fills, which moves by at most one a cycle exce
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_egress.in_tlp"]
-reason = "a level that is high while a TLP is partly sent. It rises a cycle before the release count of the TLP's first line moves, so cclk never sees the rings empty in the middle of a TLP"
+from = ["u_egress.tlp_open"]
+reason = "a registered level that is high while a TLP is partly sent, until the beat that ends it has been taken. It rises with the beat that starts the TLP, a cycle before the release count of the TLP's first line moves, so cclk never sees the rings empty in the middle of a TLP"
 
 # ring clear handshakes
 [[crossing]]
@@ -205,7 +205,7 @@ reason = "the split copy changes only when a copy starts, with split_link_reques
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.held_status", "u_regs.held_counts"]
+from = ["u_regs.held_snapshot", "u_regs.held_counts"]
 reason = "the snapshot holds from status_request until its acknowledge has fallen and is taken in pclk in the first cycle of the synchronized request"
 
 # own checks seen to fail

@@ -42,11 +42,11 @@ Runs are described in `runs/`. The register files have a typical view only, so e
 
 ## Status
 
-The head's RTL mends these faults of release 1.4's RTL, each with a case in the testbench that fails on the release's RTL (`RTL=` of `tb/run.sh`) and passes on the head's, with `HDR_LANES` 2 and 3: an early eop on dword 15 of a continuation beat went undetected; resets that overlap briefly left cclk and lclk on different splits; with `HDR_LANES` 3 a beat of three TLPs was a framing error, `core_np_avail` kept room for two, and the tracker's eight fill-queue entries held requests below one a cycle (the queue now has 10 entries at `HDR_LANES` 3 and 8 otherwise); the workload with a core that keeps its TLPs in order reached 94.50%; `core_np_avail` fell without a shortage and while contained; the split was applied with a TLP half taken and not applied after the ring clear that follows a reset; the counters were cleared by `rst_apb_n` and not by `rst_core_n`; after an APB reset the first write loaded every register's reset value into the unit; TIMEOUT_COUNT missed timeouts answered during a framing clear; DROP_COUNT counted twice a TLP that started after a framing error and ended in a later beat; a SPLIT write with bit 7 set was refused; and a core reset reloaded the status snapshot while pclk could be taking it, which an assertion in `tru_regs` now watches, since no port shows it. With `HDR_LANES` 1 a first start that an extra sop cuts short is now in error as well, where a read there kept its request slot and hung the ring clear. The interface specification states the mended behavior. The splitter has a fifth request slot and the egress a fifth posted slot, so the head synthesizes to 101,522 cells with 15,927 flops, and the scan plan shares the last of the 16 chains among the clock families when chains of one family each would need more ports (`runs/p6.rst`). Synthesis maps every synchronous reset to its own gate at the D pin, which lets the four-state run pass on the final netlist (`runs/p5.rst`). The ECO stage repairs the full mode, the shift mode's hold and the full mode again, and routes again every net in a marker. A last ECO stage then reads the constraints after the parasitics, as the sign-off does, puts a delay cell ahead of each shift-mode hold endpoint that is still short, and sizes up each clock leaf driver near the sign-off's slew limit (`runs/f8.rst`). The timing models' output arcs are tables of the port transition and the load, and the resolved constraints are written in one file for each mode and corner, each with that corner alone loaded. Global route repairs setup twice, the second pass from the near-met state of the first. Every ECO round reads the parasitics before the constraints. An ECO route that stops on a pin without access writes its database after that pin's wires are destroyed, and the Makefile routes it again in a new session (`flow/eco_reroute.tcl`). These three changes came after release 1.2 (runs f11 and f12). Since release 1.4 the timing models are written in a canonical order (`runs/f15.rst`). Since release 1.3 the clock-tree stage takes tclk to each group of its loads more than 60 um from the pin through a pair of inverters (an INVx8 halfway along the wire and an INVx4 beside the group), so that the rise and fall excesses of the two cancel on the tclk pulse, and a last marker stage after the last ECO stage routes again the nets of any marker that the ECO's last route left, with a routing obstruction around each marker beside a supply wire, taken out again afterwards (`flow/eco_marker.tcl`, run f14). The GDS and the hand-off SPEF carry no date, so a rebuild of the same database gives the same SHA-256 in the manifest. Every own check has a `[[fault]]` entry in `signoff/tru.toml`, which the sign-off plants in a copy of the project: the floorplan (a chain ending on a synchronizer), the clock targets (a delay cell on a cclk leaf, and an SLVT share of 40%), the scan shift (crossed chains), the four-state run (an unreset write count), the lclk mux pulse (a switch without its handshake) and the timing models (a model of the wrong corner).
+The head's RTL mends these faults of release 1.4's RTL, each with a case in the testbench that fails on the release's RTL (`RTL=` of `tb/run.sh`) and passes on the head's, with `HDR_LANES` 2 and 3: an early eop on dword 15 of a continuation beat went undetected; resets that overlap briefly left cclk and lclk on different splits; with `HDR_LANES` 3 a beat of three TLPs was a framing error, `core_np_avail` kept room for two, and the tracker's eight fill-queue entries held requests below one a cycle (the queue now has 10 entries at `HDR_LANES` 3 and 8 otherwise); the workload with a core that keeps its TLPs in order reached 94.50%; `core_np_avail` fell without a shortage and while contained; the split was applied with a TLP half taken and not applied after the ring clear that follows a reset; the counters were cleared by `rst_apb_n` and not by `rst_core_n`; after an APB reset the first write loaded every register's reset value into the unit; TIMEOUT_COUNT missed timeouts answered during a framing clear; DROP_COUNT counted twice a TLP that started after a framing error and ended in a later beat; a SPLIT write with bit 7 set was refused; and a core reset reloaded the status snapshot while pclk could be taking it, which an assertion in `tru_regs` now watches, since no port shows it. With `HDR_LANES` 1 a first start that an extra sop cuts short is now in error as well, where a read there kept its request slot and hung the ring clear. A TLP whose last beat waits on `link_tx` now keeps RINGS_EMPTY at 0 and a written split pending until that beat has been taken (case `split_held_last_beat`). The interface specification states the mended behavior. The splitter has a fifth request slot and the egress a fifth posted slot, so the head synthesizes to 101,291 cells with 15,928 flops (run f18), and the scan plan shares the last of the 16 chains among the clock families when chains of one family each would need more ports (`runs/p6.rst`). Synthesis maps every synchronous reset to its own gate at the D pin, which lets the four-state run pass on the final netlist (`runs/p5.rst`). The ECO stage repairs the full mode, the shift mode's hold and the full mode again, and routes again every net in a marker. A last ECO stage then reads the constraints after the parasitics, as the sign-off does, puts a delay cell ahead of each shift-mode hold endpoint that is still short, and sizes up each clock leaf driver near the sign-off's slew limit (`runs/f8.rst`). The timing models' output arcs are tables of the port transition and the load, and the resolved constraints are written in one file for each mode and corner, each with that corner alone loaded. Global route repairs setup twice, the second pass from the near-met state of the first. Every ECO round reads the parasitics before the constraints. An ECO route that stops on a pin without access writes its database after that pin's wires are destroyed, and the Makefile routes it again in a new session (`flow/eco_reroute.tcl`). These three changes came after release 1.2 (runs f11 and f12). Since release 1.4 the timing models are written in a canonical order (`runs/f15.rst`). Since release 1.3 the clock-tree stage takes tclk to each group of its loads more than 60 um from the pin through a pair of inverters (an INVx8 halfway along the wire and an INVx4 beside the group), so that the rise and fall excesses of the two cancel on the tclk pulse, and a last marker stage after the last ECO stage routes again the nets of any marker that the ECO's last route left, with a routing obstruction around each marker beside a supply wire, taken out again afterwards (`flow/eco_marker.tcl`, run f14). The GDS and the hand-off SPEF carry no date, so a rebuild of the same database gives the same SHA-256 in the manifest. Every own check has a `[[fault]]` entry in `signoff/tru.toml`, which the sign-off plants in a copy of the project: the floorplan (a chain ending on a synchronizer), the clock targets (a delay cell on a cclk leaf, and an SLVT share of 40%), the scan shift (crossed chains), the four-state run (an unreset write count), the lclk mux pulse (a switch without its handshake) and the timing models (a model of the wrong corner).
 
 Open, with its cause (it stands in `signoff/pending` with its figure):
 
-- The size is 95,006 cells in synthesis (101,522 at the head) against the statement of work's estimate of about 50,000. The kit has no flip-flop with an enable, so each enabled flop costs a multiplexer, and one step of `HDR_LANES` moves the total by about 10%. `HDR_LANES` stays 2, which gives the two TLPs a cycle that the requirements name. Clock gating in synthesis is not part of this release.
+- The size is 95,006 cells in synthesis (101,291 at the head, run f18) against the statement of work's estimate of about 50,000. The kit has no flip-flop with an enable, so each enabled flop costs a multiplexer, and one step of `HDR_LANES` moves the total by about 10%. `HDR_LANES` stays 2, which gives the two TLPs a cycle that the requirements name. Clock gating in synthesis is not part of this release.
 
 Misses of the own checks:
 
@@ -60,8 +60,8 @@ Known weaknesses, not on the pending list:
 - Extraction reads setup 58 to 82 ps worse than the global route's estimate (run f11: +15.2 ps at global route, -42.5 ps on the first extraction; run f14: +15.1 ps and -67.2 ps), and the ECO rounds close the gap (+17.6 ps at sign-off in run f12, +14.2 ps in run f14). A session outside the flow compared the worst path of 731 endpoints on the estimate and on the extraction of the same database: the extraction differs by +1.7 ps on average with a standard deviation of 17.5 ps, so the gap is scatter between paths, not a bias of the layer RC (`flow/rc.tcl`, fitted to run f3's extraction). The worst extracted path had +33.9 ps on the estimate and loses 34 ps on one BUFx5 that drives 42 loads of the splitter's slot select (`runs/f12.rst`).
 - Most ECO routes' first attempt stops on a pin without access (DRT-1231; in run f14 those of both full rounds and of the first marker round), nearly always `u_tracker.unsent_queue[8][2]`'s SI, whose neighbours the ECO does not change; why the router finds no access there after the main route has not been traced. The retry in a new session routes it clean (run f12: 2, 0, 0 and 0 markers after the rounds, where run f11's in-session retries left 3,029, 466 and 1,714; in run f14 the two markers left were those beside a supply via stack, below), at the cost of one more session of about 5 to 15 minutes a round.
 - Supply via stacks from the M2 rails to the M7 straps keep no clearance from the pins beside them. In run f14 a scan enable wire ended 14 nm from the M3 pads of a VSS stack at both ends, and its three reroutes in the ECO's marker rounds and last stage took the same track each time; only the last marker stage's obstruction moved it. A keep-out at the power grid stage would prevent this at its cause; it is not in the flow.
-- The 15,927 flops of the head's RTL fill 99.5% of the 16,000 that 16 chains of 1,000 hold, so the flop count has almost no room left to grow.
-- Found by reading the mended RTL and not changed: a posted TLP that starts while contained and ends after RELEASE is dropped and not counted; `core_tlp_ready` is low for about 15 to 25 cycles at the align of the ring clear after a link reset while the split copy goes to lclk; the last beat of a TLP, offered and not yet taken, does not keep RINGS_EMPTY low; a counter write in the same pclk cycle as a copy start clears that counter again at the next copy; a write whose strobes cover none of a register's fields no longer copies that register; `refuse_info` runs combinationally from the head request slot into the completion synthesizer's queue; a core that starts one request a beat gets three requests in four cycles, since the beat at the port counts as `HDR_LANES`.
+- The 15,928 flops of the head's RTL fill 99.55% of the 16,000 that 16 chains of 1,000 hold, so the flop count has almost no room left to grow.
+- Found by reading the mended RTL and not changed: a posted TLP that starts while contained and ends after RELEASE is dropped and not counted; `core_tlp_ready` is low for about 15 to 25 cycles at the align of the ring clear after a link reset while the split copy goes to lclk; a counter write in the same pclk cycle as a copy start clears that counter again at the next copy; a write whose strobes cover none of a register's fields no longer copies that register; `refuse_info` runs combinationally from the head request slot into the completion synthesizer's queue; a core that starts one request a beat gets three requests in four cycles, since the beat at the port counts as `HDR_LANES`.
 - With `HDR_LANES` 1 (not built) the bench skips `discarded_read_continuation` and the same-beat trials of `drop_after_stray_eop`, which need two starts in a beat, and logs each skip, so a discarded continuation that reaches an earlier read's slot is not tested with one lane. The workload reaches 95.24% with one lane, 0.24 points above the target.
 - With `HDR_LANES` 3 (not built) the fill queue has 10 entries and 4-bit pointers, and synthesis warns of the 6 array entries that the pointers never reach.
 - The stages are keyed by the content of the scripts that they read, not by the Makefile's recipes, so a change to a recipe alone does not rebuild its stage. Until commit 2dcb8bd the keys also left out `flow/rc.tcl`, which the placement, clock-tree, global-route and ECO stages read.
