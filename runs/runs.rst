@@ -65,8 +65,11 @@ f16   f6fdfa7      clock tree         n/a                                       
                    (stopped)
 f17   3ba852a      global route;      +15.2     0         +10.6    0         138   15,170     ``f17.rst``
                    detailed route                                            at
-                   under way                                                 iter.
+                   stopped                                                   iter.
                                                                              17
+f18   b6e69fa      detailed           +6.1      0         -8.0     n/a       n/a   15,121     ``f18.rst``
+                   placement;
+                   run under way
 ===== ============ ================== ========= ========= ======== ========= ===== ========== ===================
 
 Run f1's timing figures are signoff's, on extracted parasitics, for the full
@@ -146,6 +149,12 @@ empty build folder. Synthesis took 6 minutes and the placement 41 minutes from
 the empty folder, against 23 for run f14, so the run could not end within the
 working day, and it was stopped during the clock tree to free the machine for
 run f17. It has no other result and no record of its own.
+
+Run f17 was stopped in detailed routing when the working day ended; it has
+no database past global route.
+
+Run f18 takes the RTL with the held-last-beat mend and the narrower supply via
+stacks from a clean clone of b6e69fa; its row gives the latest stage recorded.
 
 Run p6 took the mended RTL at cea045d from synthesis to global route, with
 the scan plan's shared chain, and stopped there. Its figures are the global

@@ -1,0 +1,58 @@
+f18: the mended RTL with the held-last-beat mend, from a clean clone
+====================================================================
+
+Run f18 started from a clean clone of commit b6e69fa with an empty build
+folder at 11:20, with ``make signoff``. The commit holds the RTL of run f17
+with one more mend: the egress keeps a TLP open until the beat that ends it
+has been taken on ``link_tx``, so RINGS_EMPTY stays 0 and a written split
+waits while that beat is held (case ``split_held_last_beat``). Its one change
+to the flow is at the power grid: the via stacks from the M2 rails to the M7
+straps keep two columns of cuts in place of seven.
+
+The power grid
+--------------
+
+Run f17's detailed route left 85 of its 87 markers after 15 iterations on M3,
+between signal wires and the supply via stacks beside them. Each stack from a
+rail to an M7 strap was as wide as the strap: seven columns of cuts, with M3
+pads 0.50 um wide at every rail, which blocks about 14 of the M3 tracks of
+0.036 um pitch under each strap. With ``-max_columns 2`` on that connection,
+the pads on M3 and M4 are 0.106 to 0.124 um wide (read from the power-grid
+database of this run, against 0.496 to 0.514 um from the same floorplan with
+the grid of run f17); the M5 to M6 cut was a single one in both, and the M6
+to M7 via keeps the strap's width. The stack's resistance rises from about
+20 to about 39 ohm, which at some 25 uA a stack adds under 1 mV to the drop.
+The global router's M3 capacity after the obstructions is 1,091,348 at
+placement (25.7% less than without them).
+
+Stages
+------
+
+=================== ====== ==========================================================
+Stage               Ended  Result
+=================== ====== ==========================================================
+Synthesis           11:28  101,291 cells, 15,928 flops
+Global placement    11:55  25 minutes
+Detailed placement  12:00  utilization 54.3%, setup +6.1 ps, hold -8.0 ps
+=================== ====== ==========================================================
+
+The scan plan gives nine cclk chains and six lclk chains of 1,000 flops and a
+shared chain of 928 (373 cclk, 268 lclk and 287 pclk flops).
+
+Checks run early
+----------------
+
+On copies of this run's databases, with the sign-off configuration of
+a7fa478:
+
+- ``signoff run --only crossings`` on the power-grid database: every crossing
+  listed but ``scan_out``, which has no chain before stitching. It first found
+  eight unlisted crossings from the status register, which synthesis of the
+  mended RTL names ``u_regs.held_snapshot``; the entry now names that.
+- ``--only structure,rtl,size,equiv,gatesim`` on the same database: size,
+  equiv, rtl and gatesim passed; structure failed on the scan ports and pins
+  that only stitching drives.
+- ``--only structure,crossings`` on the stitched database: structure passed;
+  crossings listed ``tap_hdr`` and ``tap_valid`` as asynchronous inputs to the
+  tap FIFO, which the same check on the power-grid database did not. The
+  cause was not traced here; the sign-off on the final database judges it.
