@@ -34,6 +34,10 @@ Stage               Ended  Result
 Synthesis           11:28  101,291 cells, 15,928 flops
 Global placement    11:55  25 minutes
 Detailed placement  12:00  utilization 54.3%, setup +6.1 ps, hold -8.0 ps
+Clock tree          12:31  setup +8.3 ps, hold +1.9 ps, 986 hold buffers; 2,018
+                           shift-mode hold buffers
+Global route        12:50  setup +13.7 ps, hold +10.6 ps, no overflow
+Detailed route      14:28  no marker after 11 iterations; no antenna violation
 =================== ====== ==========================================================
 
 The scan plan gives nine cclk chains and six lclk chains of 1,000 flops and a
@@ -56,3 +60,18 @@ a7fa478:
   crossings listed ``tap_hdr`` and ``tap_valid`` as asynchronous inputs to the
   tap FIFO, which the same check on the power-grid database did not. The
   cause was not traced here; the sign-off on the final database judges it.
+
+The global route is shown in ``f18_groute.png``. On copies of its database,
+the scan shift simulation passed with 15,928 scan flops shifted through all 16
+chains, and the four-state power-up run passed on its netlist and on the RTL.
+
+Detailed routing
+----------------
+
+Pin access took 9 minutes and the first iteration 23, on eight threads, with a
+memory peak of 18.3 GB. The markers fell from 45,301 after the first
+iteration to 10,593, 9,270, 759, 136 and 37 after the sixth, and the route
+ended with none after the 11th iteration, 98 minutes after it started. Run
+f17, with the full-width via stacks and the same placement density, had 360
+markers after its fifth iteration and 87 after its 15th, 85 of them on M3
+beside those stacks.

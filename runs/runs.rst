@@ -67,9 +67,10 @@ f17   3ba852a      global route;      +15.2     0         +10.6    0         138
                    detailed route                                            at
                    stopped                                                   iter.
                                                                              17
-f18   b6e69fa      detailed           +6.1      0         -8.0     n/a       n/a   15,121     ``f18.rst``
-                   placement;
-                   run under way
+f18   b6e69fa      detailed route;    +13.7     0         +10.6    0         0     15,121     ``f18.rst``
+                   ECO under way
+                   (global route
+                   figures)
 ===== ============ ================== ========= ========= ======== ========= ===== ========== ===================
 
 Run f1's timing figures are signoff's, on extracted parasitics, for the full

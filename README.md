@@ -59,7 +59,7 @@ Known weaknesses, not on the pending list:
 - `scan_out` is unknown after reset outside test mode on the netlist, since 13 of the 16 chains end on registers without reset. The interface leaves it undefined there, and the four-state run counts it only in test mode.
 - Extraction reads setup 58 to 82 ps worse than the global route's estimate (run f11: +15.2 ps at global route, -42.5 ps on the first extraction; run f14: +15.1 ps and -67.2 ps), and the ECO rounds close the gap (+17.6 ps at sign-off in run f12, +14.2 ps in run f14). A session outside the flow compared the worst path of 731 endpoints on the estimate and on the extraction of the same database: the extraction differs by +1.7 ps on average with a standard deviation of 17.5 ps, so the gap is scatter between paths, not a bias of the layer RC (`flow/rc.tcl`, fitted to run f3's extraction). The worst extracted path had +33.9 ps on the estimate and loses 34 ps on one BUFx5 that drives 42 loads of the splitter's slot select (`runs/f12.rst`).
 - Most ECO routes' first attempt stops on a pin without access (DRT-1231; in run f14 those of both full rounds and of the first marker round), nearly always `u_tracker.unsent_queue[8][2]`'s SI, whose neighbours the ECO does not change; why the router finds no access there after the main route has not been traced. The retry in a new session routes it clean (run f12: 2, 0, 0 and 0 markers after the rounds, where run f11's in-session retries left 3,029, 466 and 1,714; in run f14 the two markers left were those beside a supply via stack, below), at the cost of one more session of about 5 to 15 minutes a round.
-- Supply via stacks from the M2 rails to the M7 straps keep no clearance from the pins beside them. In run f14 a scan enable wire ended 14 nm from the M3 pads of a VSS stack at both ends, and its three reroutes in the ECO's marker rounds and last stage took the same track each time; only the last marker stage's obstruction moved it. Run f17's detailed route of the denser mended RTL then met 85 such markers on M3. The head's grid keeps two columns of cuts in each of these stacks, so that each blocks about four M3 tracks in place of 14; whether that clears the markers is for run f18's detailed route to show.
+- Supply via stacks from the M2 rails to the M7 straps keep no clearance from the pins beside them. In run f14 a scan enable wire ended 14 nm from the M3 pads of a VSS stack at both ends, and its three reroutes in the ECO's marker rounds and last stage took the same track each time; only the last marker stage's obstruction moved it. Run f17's detailed route of the denser mended RTL then met 85 such markers on M3. The head's grid keeps two columns of cuts in each of these stacks, so that each blocks about four M3 tracks in place of 14; run f18's detailed route of the head ended with no marker after 11 iterations.
 - The 15,928 flops of the head's RTL fill 99.55% of the 16,000 that 16 chains of 1,000 hold, so the flop count has almost no room left to grow.
 - Found by reading the mended RTL and not changed: a posted TLP that starts while contained and ends after RELEASE is dropped and not counted; `core_tlp_ready` is low for about 15 to 25 cycles at the align of the ring clear after a link reset while the split copy goes to lclk; a counter write in the same pclk cycle as a copy start clears that counter again at the next copy; a write whose strobes cover none of a register's fields no longer copies that register; `refuse_info` runs combinationally from the head request slot into the completion synthesizer's queue; a core that starts one request a beat gets three requests in four cycles, since the beat at the port counts as `HDR_LANES`.
 - With `HDR_LANES` 1 (not built) the bench skips `discarded_read_continuation` and the same-beat trials of `drop_after_stray_eop`, which need two starts in a beat, and logs each skip, so a discarded continuation that reaches an earlier read's slot is not tested with one lane. The workload reaches 95.24% with one lane, 0.24 points above the target.
