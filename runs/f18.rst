@@ -75,3 +75,31 @@ ended with none after the 11th iteration, 98 minutes after it started. Run
 f17, with the full-width via stacks and the same placement density, had 360
 markers after its fifth iteration and 87 after its 15th, 85 of them on M3
 beside those stacks.
+
+ECO
+---
+
+Each ECO round reads the extraction of the database before it. Each round's
+incremental detailed route took about 35 minutes on eight threads, most of it
+in pin access, and memory peaked at 22.8 GB.
+
+============ ================================= ============================== ===========
+Round        Setup and hold at its start (SS   Changes                        Markers
+             setup, FF hold, extracted)                                       after its
+                                                                              route
+============ ================================= ============================== ===========
+First full   setup -46.6 ps (TNS -7.1 ns),     181 resizes (163 Vt swaps)     0
+(14:30 to    hold +5.3 ps                      and 26 buffers; +20.0 ps on
+15:26)                                         the round's estimate; 120 nets
+                                               routed again
+Shift        shift-mode hold +1.9 ps           one hold buffer; 2 nets        0
+(15:28 to                                      routed again
+16:06)
+Last full    setup -21.1 ps (TNS -0.9 ns),     30 resizes (24 Vt swaps);      under way
+(from 16:07) hold +5.3 ps                      +20.3 ps on the round's
+                                               estimate; 28 nets routed again
+============ ================================= ============================== ===========
+
+The ECO's marker rounds, the last ECO stage, the last marker stage, fill, GDS,
+the hand-off views and the sign-off had not ended when this record was
+written.
