@@ -42,7 +42,7 @@ Runs are described in `runs/`. The register files have a typical view only, so e
 
 ## Status
 
-The head's RTL mends these faults of release 1.4's RTL, each with a case in the testbench that fails on the release's RTL (`RTL=` of `tb/run.sh`) and passes on the head's, with `HDR_LANES` 2 and 3: an early eop on dword 15 of a continuation beat went undetected; resets that overlap briefly left cclk and lclk on different splits; with `HDR_LANES` 3 a beat of three TLPs was a framing error, `core_np_avail` kept room for two, and the tracker's eight fill-queue entries held requests below one a cycle (the queue now has 10 entries at `HDR_LANES` 3 and 8 otherwise); the workload with a core that keeps its TLPs in order reached 94.50%; `core_np_avail` fell without a shortage and while contained; the split was applied with a TLP half taken and not applied after the ring clear that follows a reset; the counters were cleared by `rst_apb_n` and not by `rst_core_n`; after an APB reset the first write loaded every register's reset value into the unit; TIMEOUT_COUNT missed timeouts answered during a framing clear; DROP_COUNT counted twice a TLP that started after a framing error and ended in a later beat; a SPLIT write with bit 7 set was refused; and a core reset reloaded the status snapshot while pclk could be taking it, which an assertion in `tru_regs` now watches, since no port shows it. With `HDR_LANES` 1 a first start that an extra sop cuts short is now in error as well, where a read there kept its request slot and hung the ring clear. A TLP whose last beat waits on `link_tx` now keeps RINGS_EMPTY at 0 and a written split pending until that beat has been taken (case `split_held_last_beat`). The interface specification states the mended behavior. The splitter has a fifth request slot and the egress a fifth posted slot, so the head synthesizes to 101,291 cells with 15,928 flops (run f18), and the scan plan shares the last of the 16 chains among the clock families when chains of one family each would need more ports (`runs/p6.rst`). Synthesis maps every synchronous reset to its own gate at the D pin, which lets the four-state run pass on the final netlist (`runs/p5.rst`). The ECO stage repairs the full mode, the shift mode's hold and the full mode again, and routes again every net in a marker. A last ECO stage then reads the constraints after the parasitics, as the sign-off does, puts a delay cell ahead of each shift-mode hold endpoint that is still short, and sizes up each clock leaf driver near the sign-off's slew limit (`runs/f8.rst`). The timing models' output arcs are tables of the port transition and the load, and the resolved constraints are written in one file for each mode and corner, each with that corner alone loaded. Global route repairs setup twice, the second pass from the near-met state of the first. Every ECO round reads the parasitics before the constraints. An ECO route that stops on a pin without access writes its database after that pin's wires are destroyed, and the Makefile routes it again in a new session (`flow/eco_reroute.tcl`). These three changes came after release 1.2 (runs f11 and f12). Since release 1.4 the timing models are written in a canonical order (`runs/f15.rst`). Since release 1.3 the clock-tree stage takes tclk to each group of its loads more than 60 um from the pin through a pair of inverters (an INVx8 halfway along the wire and an INVx4 beside the group), so that the rise and fall excesses of the two cancel on the tclk pulse, and a last marker stage after the last ECO stage routes again the nets of any marker that the ECO's last route left, with a routing obstruction around each marker beside a supply wire, taken out again afterwards (`flow/eco_marker.tcl`, run f14). The GDS and the hand-off SPEF carry no date, so a rebuild of the same database gives the same SHA-256 in the manifest. Every own check has a `[[fault]]` entry in `signoff/tru.toml`, which the sign-off plants in a copy of the project: the floorplan (a chain ending on a synchronizer), the clock targets (a delay cell on a cclk leaf, and an SLVT share of 40%), the scan shift (crossed chains), the four-state run (an unreset write count), the lclk mux pulse (a switch without its handshake) and the timing models (a model of the wrong corner).
+The head's RTL mends these faults of release 1.4's RTL, each with a case in the testbench that fails on the release's RTL (`RTL=` of `tb/run.sh`) and passes on the head's, with `HDR_LANES` 2 and 3: an early eop on dword 15 of a continuation beat went undetected; resets that overlap briefly left cclk and lclk on different splits; with `HDR_LANES` 3 a beat of three TLPs was a framing error, `core_np_avail` kept room for two, and the tracker's eight fill-queue entries held requests below one a cycle (the queue now has 10 entries at `HDR_LANES` 3 and 8 otherwise); the workload with a core that keeps its TLPs in order reached 94.50%; `core_np_avail` fell without a shortage and while contained; the split was applied with a TLP half taken and not applied after the ring clear that follows a reset; the counters were cleared by `rst_apb_n` and not by `rst_core_n`; after an APB reset the first write loaded every register's reset value into the unit; TIMEOUT_COUNT missed timeouts answered during a framing clear; DROP_COUNT counted twice a TLP that started after a framing error and ended in a later beat; a SPLIT write with bit 7 set was refused; and a core reset reloaded the status snapshot while pclk could be taking it, which an assertion in `tru_regs` now watches, since no port shows it. With `HDR_LANES` 1 a first start that an extra sop cuts short is now in error as well, where a read there kept its request slot and hung the ring clear. A TLP whose last beat waits on `link_tx` now keeps RINGS_EMPTY at 0 and a written split pending until that beat has been taken (case `split_held_last_beat`). The interface specification states the mended behavior. The splitter has a fifth request slot and the egress a fifth posted slot, so the head synthesizes to 101,291 cells with 15,928 flops (run f18), and the scan plan shares the last of the 16 chains among the clock families when chains of one family each would need more ports (`runs/p6.rst`). Synthesis maps every synchronous reset to its own gate at the D pin, which lets the four-state run pass on the final netlist (`runs/p5.rst`). The ECO stage repairs the full mode, the shift mode's hold and the full mode again, and routes again every net in a marker. A last ECO stage then reads the constraints after the parasitics, as the sign-off does, puts a delay cell ahead of each shift-mode hold endpoint that is still short, and sizes up each clock leaf driver near the sign-off's slew limit (`runs/f8.rst`). A setup stage after it swaps combinational cells from RVT to LVT on the paths still under 10 ps on that stage's extraction, where no wire moves, while every path through a swapped cell keeps 15 ps of full-mode hold (`flow/eco_setup.tcl`, run f18). The timing models' output arcs are tables of the port transition and the load, and the resolved constraints are written in one file for each mode and corner, each with that corner alone loaded. Global route repairs setup twice, the second pass from the near-met state of the first. Every ECO round reads the parasitics before the constraints. An ECO route that stops on a pin without access writes its database after that pin's wires are destroyed, and the Makefile routes it again in a new session (`flow/eco_reroute.tcl`). These three changes came after release 1.2 (runs f11 and f12). Since release 1.4 the timing models are written in a canonical order (`runs/f15.rst`). Since release 1.3 the clock-tree stage takes tclk to each group of its loads more than 60 um from the pin through a pair of inverters (an INVx8 halfway along the wire and an INVx4 beside the group), so that the rise and fall excesses of the two cancel on the tclk pulse, and a last marker stage after the last ECO stage routes again the nets of any marker that the ECO's last route left, with a routing obstruction around each marker beside a supply wire, taken out again afterwards (`flow/eco_marker.tcl`, run f14). The GDS and the hand-off SPEF carry no date, so a rebuild of the same database gives the same SHA-256 in the manifest. Every own check has a `[[fault]]` entry in `signoff/tru.toml`, which the sign-off plants in a copy of the project: the floorplan (a chain ending on a synchronizer), the clock targets (a delay cell on a cclk leaf, and an SLVT share of 40%), the scan shift (crossed chains), the four-state run (an unreset write count), the lclk mux pulse (a switch without its handshake) and the timing models (a model of the wrong corner).
 
 Open, with its cause (it stands in `signoff/pending` with its figure):
 
@@ -74,7 +74,7 @@ The project needs the tools of the `chip` machine image: `signoff` (the sign-off
 |---|---|
 | `make ci` | The test command: the lclk mux testbench, `signoff run signoff/tru.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the globally placed and stitched database, and the floorplan check with its fault case on the detailed placement |
 | `make place` | Synthesis, scan flop swap, floorplan, power grid, global placement, scan stitching and detailed placement into `build/tru/` |
-| `make final` | The same, then the clock tree, global and detailed routing, the ECO stage (setup and hold repair on extracted parasitics of the routed design, and incremental routing), the last ECO stage (shift-mode hold at single endpoints and clock leaf slew), the last marker stage (the nets of any marker left, routed again), fill and GDS (`build/tru/final.odb`, `final.gds`) |
+| `make final` | The same, then the clock tree, global and detailed routing, the ECO stage (setup and hold repair on extracted parasitics of the routed design, and incremental routing), the last ECO stage (shift-mode hold at single endpoints and clock leaf slew), the setup stage (RVT-to-LVT swaps alone on paths under 10 ps on the last extraction, which move no wire), the last marker stage (the nets of any marker left, routed again), fill and GDS (`build/tru/final.odb`, `final.gds`) |
 | `make signoff` | `make final` and `make handoff` (four model sessions side by side), then `signoff run signoff/tru.toml` in every mode (`SIGNOFF_ARGS=--release` applies the release bars; `SIGNOFF_ARGS=--record`, in a run of its own, renews `runs/signoff.csv`, and the command refuses the two together) and, beside it, the project's own checks: floorplan, clock targets, scan shift, four-state power-up on the RTL and the final netlist, lclk mux with and without the routed delays, the rate-switch run on the final netlist, abstract, hand-off constraints, timing models and the parent-level session (outside CI, several hours) |
 | `make handoff` | The hand-off views from the final database into `build/tru/handoff/`: GDS, the netlists for LVS and for simulation, SPEF at SS and FF, the abstract, the timing models of the functional modes and the resolved mode constraints, with a manifest of sizes and SHA-256 sums |
 | `make views` | `make handoff`, then the abstract, the timing models, the resolved constraints and the manifest copied into `views/` for a commit |
