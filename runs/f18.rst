@@ -95,11 +95,34 @@ First full   setup -46.6 ps (TNS -7.1 ns),     181 resizes (163 Vt swaps)     0
 Shift        shift-mode hold +1.9 ps           one hold buffer; 2 nets        0
 (15:28 to                                      routed again
 16:06)
-Last full    setup -21.1 ps (TNS -0.9 ns),     30 resizes (24 Vt swaps);      under way
-(from 16:07) hold +5.3 ps                      +20.3 ps on the round's
-                                               estimate; 28 nets routed again
+Last full    setup -21.1 ps (TNS -0.9 ns),     30 resizes (24 Vt swaps);      0
+(16:07 to    hold +5.3 ps                      +20.3 ps on the round's
+17:00)                                         estimate; 28 nets routed again
+Last ECO     setup -9.4 ps (TNS -0.16 ns),     two clock leaf drivers sized   0
+stage        hold +5.3 ps, shift-mode hold     up for clock slew (69.2 and
+(17:08 to    +11.7 ps                          70.0 ps to 57.7 and 58.9 ps)
+17:51)
 ============ ================================= ============================== ===========
 
-The ECO's marker rounds, the last ECO stage, the last marker stage, fill, GDS,
-the hand-off views and the sign-off had not ended when this record was
-written.
+The marker rounds found no marker. The extraction after the last full round
+read setup -9.4 ps in the full and degraded modes, against +20.3 ps on the
+round's own estimate, and the last ECO stage, which mends only shift-mode hold
+and clock slew, left it at -9.5 ps. The worst path runs from
+``u_splitter.r2_pos_first[0]`` to ``u_splitter.slot_data[3][138]`` through
+RVT gates, a BUFx6f that drives 53 loads among them.
+
+The flow therefore gained a setup stage after the last ECO stage
+(``flow/eco_setup.tcl``, commit 14e077d): it swaps combinational cells on the
+paths under its margin from RVT to LVT, which keeps every outline and pin, so
+no wire moves and the stage's extraction stays valid, and it keeps 15 ps of
+full-mode hold through each swapped cell. On the extraction after the last
+full round, with a margin of 5 ps, nine swaps took setup from -9.4 ps to
++5.6 ps in one round, with hold unchanged at +5.3 ps (a session outside the
+flow). The committed stage uses a margin of 10 ps. The run was stopped at
+18:13, during the last marker stage, its clone was fast-forwarded to 14e077d,
+whose content keys of every stage up to the last ECO stage are those of
+b6e69fa, and ``make signoff`` was started again; it made the setup stage from
+the last ECO stage's database.
+
+The setup stage's result, the last marker stage, fill, GDS, the hand-off views
+and the sign-off had not ended when this record was written.
