@@ -124,5 +124,17 @@ whose content keys of every stage up to the last ECO stage are those of
 b6e69fa, and ``make signoff`` was started again; it made the setup stage from
 the last ECO stage's database.
 
-The setup stage's result, the last marker stage, fill, GDS, the hand-off views
-and the sign-off had not ended when this record was written.
+The setup stage (18:13 to 18:20) swapped 22 cells in its first round, which
+took setup from -9.5 ps to +5.6 ps on 126 paths that were under 10 ps, and one
+more in its second round, to +10.5 ps. Its reports on the same extraction:
+
+========= ============= ============= =========================================
+Mode      Setup, SS     Hold, FF      Slew, capacitance and fanout
+========= ============= ============= =========================================
+full      +10.5 ps      +5.3 ps       no violator
+degraded  +10.5 ps      +5.3 ps       no violator
+shift     +1,466.4 ps   +11.7 ps      no violator
+========= ============= ============= =========================================
+
+The last marker stage (to 18:38) found no marker to route. Fill, GDS, the
+hand-off views and the sign-off had not ended when this record was written.

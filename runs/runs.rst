@@ -67,9 +67,9 @@ f17   3ba852a      global route;      +15.2     0         +10.6    0         138
                    detailed route                                            at
                    stopped                                                   iter.
                                                                              17
-f18   b6e69fa,     last ECO stage;    -9.5      -0.16     +5.3     0         0     15,121     ``f18.rst``
-      setup stage  setup stage
-      14e077d      under way
+f18   b6e69fa,     setup and last     +10.5     0         +5.3     0         0     15,121     ``f18.rst``
+      setup stage  marker stages;
+      14e077d      fill under way
 ===== ============ ================== ========= ========= ======== ========= ===== ========== ===================
 
 Run f1's timing figures are signoff's, on extracted parasitics, for the full
