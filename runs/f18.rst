@@ -136,5 +136,6 @@ degraded  +10.5 ps      +5.3 ps       no violator
 shift     +1,466.4 ps   +11.7 ps      no violator
 ========= ============= ============= =========================================
 
-The last marker stage (to 18:38) found no marker to route. Fill, GDS, the
-hand-off views and the sign-off had not ended when this record was written.
+The last marker stage (to 18:38) found no marker to route, and fill and GDS
+ended at 18:39 (``f18_final.png``). The hand-off views and the sign-off had
+not ended when this record was written.

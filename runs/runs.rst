@@ -69,7 +69,8 @@ f17   3ba852a      global route;      +15.2     0         +10.6    0         138
                                                                              17
 f18   b6e69fa,     setup and last     +10.5     0         +5.3     0         0     15,121     ``f18.rst``
       setup stage  marker stages;
-      14e077d      fill under way
+      14e077d      GDS; sign-off
+                   under way
 ===== ============ ================== ========= ========= ======== ========= ===== ========== ===================
 
 Run f1's timing figures are signoff's, on extracted parasitics, for the full

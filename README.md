@@ -8,7 +8,7 @@ Release 1.4 is run f14 (`runs/f14.rst`, release notes in `doc/release.rst`). Run
 
 Release 1.4 does not rebuild from a clean clone of its commit (33f50e9). Such a run made every database, the GDS, both netlists and both SPEF files byte for byte as run f14 did, but `write_timing_model` wrote the timing groups of a pin constrained against several clocks in another order, so the full-mode models differed from the committed ones in order alone and `rebuilt` failed (`runs/f15.rst`). The flow now sorts the timing groups of each pin, and two sessions give the same bytes. The views in `views/` are release 1.4's final database written in that order (commit f6fdfa7, run f15), with the same lines as release 1.4's models. No release run of these views from a clean clone has ended: run f15's sign-off was cut off by a machine shutdown with ten of the 13 own checks passed, and run f16, a clean clone of f6fdfa7, was stopped at the clock tree because this machine placed the design in 41 minutes against run f14's 23, too slowly for the run to end within the working day. The fix therefore goes into the next release, 1.5, with the head's mended RTL, and there is no release 1.4.1.
 
-The head's RTL is newer than the release. It mends the faults that simulation at the ports found in release 1.4's RTL (listed under Status), with a case for each in the testbench. Run f17, from a clean clone of 3ba852a with an empty build folder, took the mended RTL through global route and into detailed routing, where about 100 markers were left after 17 iterations, nearly all between signal wires and the supply via stacks on M3 in the lower left, and it was stopped there (`runs/f17.rst`). The head adds one more mend (a TLP whose last beat waits on `link_tx` keeps RINGS_EMPTY at 0) and narrows those via stacks to two columns of cuts, and run f18 takes it from a clean clone of b6e69fa with an empty build folder (`runs/f18.rst`). Its detailed route and every ECO round left no marker, and the global route read setup +13.7 ps and hold +10.6 ps, but the extraction after the last ECO stage read setup -9.5 ps, so the flow gained a setup stage of threshold swaps (commit 14e077d), which took it to +10.5 ps in the full and degraded modes with 23 swaps, with hold +5.3 ps and shift-mode hold +11.7 ps on the same extraction; fill, GDS, the sign-off and the views are still to come. The views in `views/` and every layout figure below are release 1.4's, so `make signoff` at the head, which lays out the head's RTL, cannot pass until new views are made and committed from that layout.
+The head's RTL is newer than the release. It mends the faults that simulation at the ports found in release 1.4's RTL (listed under Status), with a case for each in the testbench. Run f17, from a clean clone of 3ba852a with an empty build folder, took the mended RTL through global route and into detailed routing, where about 100 markers were left after 17 iterations, nearly all between signal wires and the supply via stacks on M3 in the lower left, and it was stopped there (`runs/f17.rst`). The head adds one more mend (a TLP whose last beat waits on `link_tx` keeps RINGS_EMPTY at 0) and narrows those via stacks to two columns of cuts, and run f18 takes it from a clean clone of b6e69fa with an empty build folder (`runs/f18.rst`). Its detailed route and every ECO round left no marker, and the global route read setup +13.7 ps and hold +10.6 ps, but the extraction after the last ECO stage read setup -9.5 ps, so the flow gained a setup stage of threshold swaps (commit 14e077d), which took it to +10.5 ps in the full and degraded modes with 23 swaps, with hold +5.3 ps and shift-mode hold +11.7 ps on the same extraction; its GDS was written (`runs/f18_final.png`), and its sign-off and views are still to come. The views in `views/` and every layout figure below are release 1.4's, so `make signoff` at the head, which lays out the head's RTL, cannot pass until new views are made and committed from that layout.
 
 ## Targets and results
 
