@@ -63,19 +63,19 @@ tclk       100 MHz     Scan shift                                            not
 
 The core's port FIFO and the flit layer are balanced to the insertion figures
 above, which are the limits at SS from the block's clock pin to its registers.
-Run f14's final database, measured on its extraction at SS (``make
+Run f18's final database, measured on its extraction at SS (``make
 check-clocks-final``), gives the means below. The FF corner was not measured.
 
 ========================= =========== =========== ===========
 Clock                     Mean        Earliest    Latest
 ========================= =========== =========== ===========
-cclk                      319.8 ps    304.7 ps    343.4 ps
-lclk, full (lclk_f)       296.1 ps    282.6 ps    314.7 ps
-lclk, degraded (lclk_d)   297.2 ps    283.7 ps    315.8 ps
-pclk                      181.7 ps    176.3 ps    184.7 ps
+cclk                      333.7 ps    310.3 ps    362.0 ps
+lclk, full (lclk_f)       296.1 ps    275.5 ps    340.4 ps
+lclk, degraded (lclk_d)   296.8 ps    276.3 ps    341.2 ps
+pclk                      179.1 ps    175.5 ps    182.8 ps
 ========================= =========== =========== ===========
 
-The two link modes differ by 1.1 ps. For lclk the
+The two link modes differ by 0.7 ps. For lclk the
 figure includes the unit's clock mux, and the two link clocks are matched
 within 25 ps so that the flit layer needs one balance for both rates. The skew
 inside each domain is at most 80 ps. Both link clocks must run while
@@ -169,8 +169,8 @@ list them as plain inputs.
 
 The block's static IR drop is limited to 3% per rail at 0.63 V, assuming
 1.2 mW per macro, and the drops of the block and the chip add at the straps.
-Run f14 measured 1.42% on VDD and 1.39% on VSS inside the block, fed at every
-strap, at a power of 111.9 mW on the workload at the typical corner. The
+Run f18 measured 1.44% on VDD and 1.39% on VSS inside the block, fed at every
+strap, at a power of 117.4 mW on the workload at the typical corner. The
 chip grid must hold its drop at the straps within the chip's limit less the
 block's share. Signals inside the block use M1 to M7.
 
@@ -179,7 +179,7 @@ Scan
 
 Scan shift runs on ``tclk`` at 100 MHz with ``test_mode`` and ``scan_en`` at
 1. The 16 chains run from ``scan_in[k]`` to ``scan_out[k]``, each holding flops
-of one clock tree only, at most 1,000 of them (995 in run f14, 14,869 scan flops
+of one clock tree only, at most 1,000 of them (1,000 in run f18, 15,928 scan flops
 in all). The kit's scan flop has only an inverting output, so a chain inverts
 where its number of flops is odd (``make scan-shift`` prints the sense of each
 chain). No chain ends on a synchronizer's first stage.
@@ -187,23 +187,23 @@ chain). No chain ends on a synchronizer's first stage.
 Known misses
 ------------
 
-The figures of this document are those of run f14, whose database release 1.4
-holds; its release run ended SIGNOFF PASS with 31 checks passed, and all the
-project's own checks passed. A clean clone of the release commit makes the
-same databases but writes the full-mode timing models in another order, which
-the sign-off's ``rebuilt`` check fails. The views in ``views/`` are the same
-database's models in a canonical order, with the same timing arcs. The RTL at
-the head of the repository has more flops, and its last scan chain holds flops
-of all three clock trees (Transaction rescue unit, Scan). The tclk pulse at
-the lclk root in shift mode is within the lclk mux check's 50 ps of rise and
-fall asymmetry (36.4 ps at SS), where release 1.3 missed it by 1 ps. The size
-of 95,006 cells against the statement of work's estimate of about 50,000
-stands in ``signoff/pending`` with its cause. It has no effect at integration
-beyond the block's power and outline, which are given above.
+The figures of this document are those of run f18, whose views are in
+``views/``. Run f18 holds the mended RTL and is not a release: its release
+run ended SIGNOFF FAIL because the final database fills 55.3% of the core,
+above the 55% that the project's floorplan check allows around the outline's
+53%, and every timing, clock, electrical, IR, DRC, LVS and routing check
+passed. The outline, the pins and the abstract are release 1.4's, so the
+place that a parent reserves does not change. Release 1.4 (run f14) is the
+last release that passed the release run; its RTL has faults that the head
+mends (README, Status). The last scan chain holds flops of all three clock
+trees (Transaction rescue unit, Scan). The size of 101,291 cells against the
+statement of work's estimate of about 50,000 stands in ``signoff/pending``
+with its cause. It has no effect at integration beyond the block's power and
+outline, which are given above.
 
 The parent-level trial (``make handoff-parent``) repairs the parent's own
 nets and paths after placement, as a top does. On the views of runs f10,
-f12 and f14 no path of the trial misses in any mode or corner (review row 31). Before that
+f12, f14 and f18 no path of the trial misses in any mode or corner (review row 31). Before that
 repair, the parent's own paths from its unbuffered input pins to its flops
 missed setup by up to 40.2 ps; they held no path of the block.
 
@@ -256,8 +256,8 @@ register depends on the corner, so each corner has its own resolved file,
 written in a session that holds that corner alone, as the sign-off times it.
 ``make check-handoff`` times the block with the mode file and with its resolved
 copy in every mode at both corners, and the worst setup and hold slack of each
-capture clock must agree within 0.5 ps. On run f14's database the largest
-difference was 0.01 ps.
+capture clock must agree within 0.5 ps. On run f18's database the largest
+difference was under 0.01 ps.
 
 The timing models are written from the resolved constraints without their
 driving cells, because the model writer would count the clock port's driver
@@ -277,7 +277,7 @@ setup and the smaller for hold, as OpenSTA does. The setup and hold arcs of the
 inputs are tables of the input's and the clock pin's transition. ``make
 check-model`` compares each model in a small parent with the flat block and its
 SPEF, and every group of ports must agree within 5 ps in setup and hold. On run
-f14's database the largest difference was 2.75 ps in setup and 1.96 ps in
+f18's database the largest difference was 3.14 ps in setup and 2.56 ps in
 hold.
 
 The two functional models differ only in their link-side arcs, which are

@@ -20,6 +20,16 @@ database written in that order, with the same lines as the release's models.
 No release run of those views has ended, so the fix goes into the next
 release with the mended RTL, and there is no release 1.4.1.
 
+The head of the repository is not a release. Its layout, run f18, holds the
+mended RTL, and two sessions wrote its four timing models byte for byte
+alike. Its release run ended SIGNOFF FAIL: the project's floorplan check
+fails on the final database on utilization (55.3% of the core, against the
+check's 49% to 55% around the 53% that the frozen outline was sized for), and
+so does the sign-off's ``faults`` check, whose fault
+``chain_ends_on_first_stage`` runs the floorplan check; ``record`` failed on
+figures that the mended RTL moved, and ``runs/signoff.csv`` has since been
+renewed with run f18's. Every other check passed (``runs/f18.rst``).
+
 What is new since release 1.3 (run f12):
 
 - The lclk mux check with the routed delays passes at SS and FF. It failed at
@@ -136,7 +146,14 @@ of the time going to detailed routing and the ECO (one route has needed up to
 run and the project's own checks. Every stage is redone when the content of
 its inputs changes.
 
-A clean-clone release run takes most of a working day, so it must start early.
+A clean-clone release run of the head takes longer than a working day on this
+machine. Run f18, a clean clone of the head's layout with an empty build
+folder, took 7 hours 19 minutes to the GDS (25 minutes of it the global
+placement, 98 minutes the detailed route, and about 4 hours the ECO rounds,
+the last ECO stage and the setup stage), about 25 minutes for the hand-off
+views in two parts, and 1 hour 34 minutes for the sign-off with the own
+checks beside it: about 9 hours 20 minutes of wall time, run over two
+working days with the build folder kept. The release 1.4 figures below were measured on faster runs.
 The clean clone of 33f50e9 that failed ``rebuilt`` took 6 hours 20 minutes to
 its verdict, 5 hours 13 minutes of it to GDS. Run f15 took 5 hours 57 minutes
 to GDS with other runs and simulations sharing the machine (22 minutes to the

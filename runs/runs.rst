@@ -67,10 +67,11 @@ f17   3ba852a      global route;      +15.2     0         +10.6    0         138
                    detailed route                                            at
                    stopped                                                   iter.
                                                                              17
-f18   b6e69fa,     setup and last     +10.5     0         +5.3     0         0     15,121     ``f18.rst``
-      setup stage  marker stages;
-      14e077d      GDS; sign-off
-                   under way
+f18   b6e69fa,     make signoff,      +10.5     0         +5.3     0         0     15,423     ``f18.rst``
+      setup stage  release (FAIL:
+      14e077d,     utilization)
+      views
+      7863565
 ===== ============ ================== ========= ========= ======== ========= ===== ========== ===================
 
 Run f1's timing figures are signoff's, on extracted parasitics, for the full
@@ -154,8 +155,15 @@ run f17. It has no other result and no record of its own.
 Run f17 was stopped in detailed routing when the working day ended; it has
 no database past global route.
 
-Run f18 takes the RTL with the held-last-beat mend and the narrower supply via
-stacks from a clean clone of b6e69fa; its row gives the latest stage recorded.
+Run f18 took the RTL with the held-last-beat mend and the narrower supply via
+stacks from a clean clone of b6e69fa with an empty build folder to GDS, and
+went on at 14e077d (the setup stage) after the last ECO stage, whose content
+keys of the earlier stages are the same, and at 7863565 (its views) for the
+release run. Its timing figures are those of its release run, which ended
+SIGNOFF FAIL on ``faults`` (the floorplan check fails on utilization, 55.3%)
+and ``record``, and its area the sign-off's cell area. A run of the checks
+that give the recorded figures with ``--record`` then wrote run f18's figures
+to ``signoff.csv``, which had held run f14's.
 
 Run p6 took the mended RTL at cea045d from synthesis to global route, with
 the scan plan's shared chain, and stopped there. Its figures are the global
