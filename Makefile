@@ -43,7 +43,8 @@ GROUTE_KEY := $(CTS_KEY) $(call key,flow/groute.tcl)
 DROUTE_KEY := $(GROUTE_KEY) $(call key,flow/droute.tcl)
 ECO_KEY := $(DROUTE_KEY) $(call key,flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_reroute.tcl flow/eco_drc.tcl flow/domains.tcl flow/modes.tcl constraints/shift.sdc constraints/degraded.sdc)
 ECO_HOLD_KEY := $(ECO_KEY) $(call key,flow/eco_hold.tcl flow/report_modes.tcl)
-ECO_SETUP_KEY := $(ECO_HOLD_KEY) $(call key,flow/eco_setup.tcl flow/report_modes.tcl $(CONSTRAINTS))
+ECO_AREA_KEY := $(ECO_HOLD_KEY) $(call key,flow/eco_area.tcl $(CONSTRAINTS))
+ECO_SETUP_KEY := $(ECO_AREA_KEY) $(call key,flow/eco_setup.tcl flow/report_modes.tcl $(CONSTRAINTS))
 ECO_MARKER_KEY := $(ECO_SETUP_KEY) $(call key,flow/eco_marker.tcl)
 FINAL_KEY := $(ECO_MARKER_KEY) $(call key,flow/finish.tcl scripts/stream_gds.sh)
 
@@ -153,22 +154,32 @@ $(BUILD)/eco_hold.odb: $(BUILD)/eco_hold.key $(BUILD)/eco.odb
 	    $(OPENROAD) -log $(BUILD)/eco_hold_$$mode.log flow/report_modes.tcl || exit 1; \
 	done
 
-# Setup still under the margin on the last stage's extraction is mended by
+# Combinational cells with setup to spare get the smallest cell of their
+# function until the cells and macros fill 54.5% of the core, and their nets
+# are routed again (flow/eco_area.tcl).
+$(BUILD)/eco_area.odb: $(BUILD)/eco_area.key $(BUILD)/eco_hold.odb
+	$(call reroute,$@,AREA_DB=$(BUILD)/eco_hold.odb AREA_SPEF=$(BUILD)/eco_hold.spef AREA_OUT=$@ AREA_REPORT=$(BUILD)/reports/eco_area \
+	  $(OPENROAD_ROUTE) -log $(BUILD)/eco_area.log flow/eco_area.tcl,eco_area)
+	EXTRACT_DB=$@ EXTRACT_SPEF=$(BUILD)/eco_area.spef \
+	  $(OPENROAD) -log $(BUILD)/extract_eco_area.log flow/extract.tcl
+
+# Setup still under the margin on the area stage's extraction is mended by
 # threshold swaps alone, which move no wire, so that extraction still holds,
 # and every mode is reported again on it.
-$(BUILD)/eco_setup.odb: $(BUILD)/eco_setup.key $(BUILD)/eco_hold.odb
-	SETUP_DB=$(BUILD)/eco_hold.odb SETUP_SPEF=$(BUILD)/eco_hold.spef SETUP_OUT=$@ SETUP_REPORT=$(BUILD)/reports/eco_setup \
+$(BUILD)/eco_setup.odb: $(BUILD)/eco_setup.key $(BUILD)/eco_area.odb
+	SETUP_DB=$(BUILD)/eco_area.odb SETUP_SPEF=$(BUILD)/eco_area.spef SETUP_OUT=$@ SETUP_REPORT=$(BUILD)/reports/eco_setup \
 	  $(OPENROAD) -log $(BUILD)/eco_setup.log flow/eco_setup.tcl
 	for mode in full degraded shift; do \
-	  MODE=$$mode MODES_DB=$@ MODES_SPEF=$(BUILD)/eco_hold.spef MODES_REPORT=$(BUILD)/reports/eco_setup_$$mode \
+	  MODE=$$mode MODES_DB=$@ MODES_SPEF=$(BUILD)/eco_area.spef MODES_REPORT=$(BUILD)/reports/eco_setup_$$mode \
 	    $(OPENROAD) -log $(BUILD)/eco_setup_$$mode.log flow/report_modes.tcl || exit 1; \
 	done
 
 # Markers that the ECO's last route leaves are routed again; those beside a
 # supply wire with a routing obstruction around them, which is then taken out
-# (flow/eco_marker.tcl). The last route is the last ECO stage's, else the
-# second or first marker round's, else the last ECO round's.
-MARKER_REPORTS := $(foreach r,eco_hold eco_drc2 eco_drc1 eco eco_shift eco_full1,$(BUILD)/reports/$(r).drc.rpt)
+# (flow/eco_marker.tcl). The last route is the area stage's, else the last
+# ECO stage's, else the second or first marker round's, else the last ECO
+# round's.
+MARKER_REPORTS := $(foreach r,eco_area eco_hold eco_drc2 eco_drc1 eco eco_shift eco_full1,$(BUILD)/reports/$(r).drc.rpt)
 $(BUILD)/eco_marker.odb: $(BUILD)/eco_marker.key $(BUILD)/eco_setup.odb
 	$(call reroute,$@,MARKER_STEP=route MARKER_DB=$(BUILD)/eco_setup.odb MARKER_OUT=$@ \
 	  MARKER_REPORTS="$(MARKER_REPORTS)" MARKER_NEXT=$(BUILD)/reports/eco_marker.drc.rpt \

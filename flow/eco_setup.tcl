@@ -4,7 +4,7 @@ read_db $::env(SETUP_DB)
 set block [ord::get_db_block]
 set report $::env(SETUP_REPORT)
 
-# setup on the extracted wires of the last ECO stage
+# setup on the extracted wires of the stage before (the area stage)
 # The ECO rounds repair on an estimate of the nets that they change, and the
 # last full round of run f18 read +20.3 ps there and -9.4 ps on the extraction
 # that followed; on that extraction, nine swaps took it to +5.6 ps with a

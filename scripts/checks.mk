@@ -10,7 +10,7 @@ check-clocks-fault: $(BUILD)/cts.odb
 	grep -q '^FAIL skew_cclk' $(BUILD)/check_clocks_fault.log
 
 check-clocks-final: $(BUILD)/final.odb
-	CHECK_DB=$< CHECK_SPEF=$(BUILD)/eco_hold.spef $(OPENROAD) -log $(BUILD)/check_clocks_final.log scripts/check_clocks.tcl
+	CHECK_DB=$< CHECK_SPEF=$(BUILD)/eco_area.spef $(OPENROAD) -log $(BUILD)/check_clocks_final.log scripts/check_clocks.tcl
 
 # timing model against the flat block
 .PHONY: check-model check-model-fault
