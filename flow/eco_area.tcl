@@ -9,13 +9,14 @@
 # changed cell.
 #
 # A cell is taken only if it is combinational, off every clock net and outside
-# the clock unit; its output keeps AREA_SLACK ps of setup at SS; no input of it
-# is driven by a register, whose clock-to-output a lighter load would shorten
-# on the scan path after it, which these constraints do not time; and every
-# driver of its inputs keeps AREA_HOLD ps of hold at FF, since a lighter load
-# makes that driver faster. After the swaps, each cell on a path that ends
-# under the setup or hold bar, or whose output net breaks a slew, capacitance
-# or fanout limit, gets its old cell back, until no path or net is left.
+# the clock unit; its output is on a constrained path with AREA_SLACK ps of
+# setup at SS; no input of it is driven by a register, whose clock-to-output a
+# lighter load would shorten on the scan path after it, which these
+# constraints do not time; and every driver of its inputs keeps AREA_HOLD ps
+# of hold at FF, since a lighter load makes that driver faster. After the swaps, each cell on a path that ends
+# under the setup or hold bar, or whose output net breaks a slew limit 15%
+# below the kit's, a capacitance or a fanout limit, gets its old cell back,
+# until no path or net is left.
 #
 # AREA_DB and AREA_SPEF are the database and its extraction; AREA_REPORT is
 # the stem of the reports. Without AREA_OUT the stage stops after the swaps,
@@ -81,11 +82,14 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 
+# the worst slack at the cell's pins of a direction, or "" where no
+# constrained path runs
 proc worst_pin {inst kind direction} {
-  set worst 1e9
+  set worst ""
   foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == $direction"] {
     set slack [get_property $pin [expr {$kind eq "max" ? "slack_max" : "slack_min"}]]
-    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+    if {$slack eq "" || $slack eq "INF" || abs($slack) > 1e6} continue
+    if {$worst eq "" || $slack < $worst} {
       set worst $slack
     }
   }
@@ -116,7 +120,8 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
-    if {[$net getSigType] eq "CLOCK"} {
+    # The clock unit's cells have flat names, and its nets keep the unit's.
+    if {[$net getSigType] eq "CLOCK" || [string match u_clocks.* [$net getName]]} {
       set ok 0
       break
     }
@@ -126,7 +131,7 @@ foreach inst [$block getInsts] {
         set dinst [$driver getInst]
         if {[[$dinst getMaster] isSequential] || [[$dinst getMaster] getType] ne "CORE"} {
           set ok 0
-        } elseif {[worst_pin $dinst min output] < $hold_bar} {
+        } elseif {[set hold [worst_pin $dinst min output]] ne "" && $hold < $hold_bar} {
           set ok 0
         }
       }
@@ -136,7 +141,12 @@ foreach inst [$block getInsts] {
     }
   }
   if {!$ok} continue
-  if {[worst_pin $inst max output] < $slack_bar} continue
+  # A cell on no constrained path, such as those of tclk, test_mode and the
+  # other nets that case analysis holds in the full mode, is left alone: its
+  # slew and delay are not judged here (run f19 made the tclk repeaters and
+  # the test_mode buffers INVx1, which broke the slew limit at the cclk mux).
+  set setup [worst_pin $inst max output]
+  if {$setup eq "" || $setup < $slack_bar} continue
   lappend candidates [list [$inst getName] [$master getName] [$small getName] $saving]
 }
 set candidates [lsort -real -decreasing -index 3 $candidates]
@@ -167,6 +177,11 @@ proc restore {name} {
 }
 
 # give back what breaks a limit or a bar
+# The kit's outputs allow 320 ps of slew. The changed cells' nets are read on
+# placement estimates here, and on the extraction after the route run f19 read
+# up to 9 ps over the limit where the estimate had none, so the limit here is
+# 15% lower.
+set_max_transition 272 [current_design]
 for {set round 0} {$round < 10} {incr round} {
   set back [dict create]
   # slew, capacitance and fanout: a swapped cell at a violating pin, or
@@ -245,7 +260,7 @@ if {$after_hold < $hold_floor - 1.0 || $after_setup < $before_setup - 5.0} {
   error "the swaps left setup [format %.1f $after_setup] ps or hold [format %.1f $after_hold] ps under the bars"
 }
 if {![info exists ::env(AREA_OUT)]} {
-  return
+  exit 0
 }
 
 # legal rows for the changed cells alone

@@ -72,9 +72,9 @@ f18   b6e69fa,     make signoff,      +10.5     0         +5.3     0         0  
       14e077d,     utilization)
       views
       7863565
-f19   f18's build, area stage         -11.5 on  0         +5.0 on  0         n/a   n/a        ``f19.rst``
-      area stage   (routing)          the old             the old
-                                      wires               wires
+f19   f18's build, GDS (not signed    +10.3     0         +4.7     0         0     n/a        ``f19.rst``
+      area stage   off: 20 slew
+      8d49fb2      violators)
 ===== ============ ================== ========= ========= ======== ========= ===== ========== ===================
 
 Run f1's timing figures are signoff's, on extracted parasitics, for the full
@@ -168,9 +168,11 @@ and ``record``, and its area the sign-off's cell area. A run of the checks
 that give the recorded figures with ``--record`` then wrote run f18's figures
 to ``signoff.csv``, which had held run f14's.
 
-Run f19 adds the area stage to a copy of run f18's build folder, from the
-last ECO stage on; its row gives the latest stage recorded, and its timing
-figures are the stage's own reading before its route.
+Run f19 added the first version of the area stage (8d49fb2) to a copy of
+run f18's build folder and made every stage after the last ECO stage to
+GDS. Its timing figures are the setup stage's reports on the area stage's
+extraction; its DRC figure counts the router's markers. Its hand-off views
+and sign-off were not run, since those reports show 20 slew violators.
 
 Run p6 took the mended RTL at cea045d from synthesis to global route, with
 the scan plan's shared chain, and stopped there. Its figures are the global

@@ -8,7 +8,7 @@ Release 1.4 (run f14, release notes in `doc/release.rst`) is the last release th
 
 The head's layout is run f18 (`runs/f18.rst`): a clean clone of b6e69fa with an empty build folder, fast-forwarded to 14e077d for the setup stage (the content keys of the earlier stages are the same at both), through GDS, and its views in `views/` (commit 7863565). Two sessions wrote its four timing models byte for byte alike. `make signoff SIGNOFF_ARGS=--release` on it ended SIGNOFF FAIL with 29 checks passed: `record` failed because `runs/signoff.csv` still held run f14's figures, and the mended RTL has about 6% more cells, area and power (the file now holds run f18's), and `faults` failed because the project's floorplan check fails on the final database without any fault planted: utilization is 55.3% of the core, where the check allows 49% to 55% around the 53% that the frozen outline was sized for. The same check is the one own check of the 13 that failed. Every timing, clock, electrical, IR, DRC, LVS and routing check of the sign-off passed, and `rebuilt` passed on the committed views. The figures below are run f18's unless a row says otherwise.
 
-The head adds an area stage between the last ECO stage and the setup stage (`flow/eco_area.tcl`, under Status). Run f19 applies it to a copy of run f18's build folder (`runs/f19.rst`): 1,993 combinational cells with at least 100 ps of setup, most of them buffers that placement repair had sized for slew, take the smallest cell of their function, which brings the utilization from 55.25% to 54.54% before their nets are routed again. The route, the setup stage after it, the views and the sign-off of that layout are still to come, so `make signoff` at the head, which includes the stage, cannot pass until views of that layout are committed; `views/` holds run f18's.
+The head adds an area stage between the last ECO stage and the setup stage (`flow/eco_area.tcl`, under Status). Run f19 applied a first version of it to a copy of run f18's build folder (`runs/f19.rst`): 1,993 combinational cells with at least 100 ps of setup, most of them buffers that placement repair had sized for slew, took the smallest cell of their function, the route and every stage after it ended with no marker, and the floorplan check passes on that final database at 54.5%. But the flow's reports on its extraction show 20 slew violators, up to 9.1 ps over the 320 ps limit, because that version took cells on the tclk and `test_mode` nets, which the full mode holds constant, and cells of the clock unit, and judged slew on placement estimates. The stage at the head leaves those cells out and judges slew 15% below the limit; it has not yet been routed, so `make signoff` at the head, which includes it, cannot pass until a new run of the area stage and the stages after it gives a layout whose views are committed. `views/` holds run f18's.
 
 ## Targets and results
 
@@ -28,7 +28,7 @@ The head adds an area stage between the last ECO stage and the setup stage (`flo
 | Shortest pulse at the lclk mux output | at least 500 ps | 500 ps on the RTL and without delays; with the routed delays the switch's shortest pulses are 537 ps high and 463 ps low at SS and 515 ps and 485 ps at FF, and the check passes at SS and FF | `tests/lclk_mux`, f18, 7863565 |
 | Four-state power-up | every output and status bit known after the reset sequence | known on the RTL and on the final netlist | f18, 7863565, `make four-state`, `make four-state-netlist` |
 | Synthesized size | about 50,000 cells (the statement of work's estimate) | 101,291 cells with 15,928 flops, for the reason under Status | f18, 7863565 |
-| Utilization | 53% | **missed**: 55.3% final without fill, 54.3% after placement; the floorplan check allows 49% to 55% and fails on the final database. Run f19's area stage reads 54.54% before its route | f18, 7863565 |
+| Utilization | 53% | **missed**: 55.3% final without fill, 54.3% after placement; the floorplan check allows 49% to 55% and fails on the final database. Run f19's first version of the area stage gave 54.5% final, with 20 slew violators (above) | f18, 7863565 |
 | Outline | die area at most 33,805 um2, 1.5 times as tall as wide | die 150.120 x 225.180 um (33,804 um2), core 147.960 x 223.020 um | f18, 7863565 |
 | SLVT share | at most 32% | 0% (RVT 85.0%, LVT 15.0%) | f18, 7863565 |
 | Scan chains | 16 chains of at most 1,000 flops | 16 chains, longest 1,000 flops, 15,928 scan flops shifted | f18, 7863565, `make scan-shift` |
@@ -42,7 +42,7 @@ Runs are described in `runs/`. The register files have a typical view only, so e
 
 ## Status
 
-The head's RTL mends these faults of release 1.4's RTL, each with a case in the testbench that fails on the release's RTL (`RTL=` of `tb/run.sh`) and passes on the head's, with `HDR_LANES` 2 and 3: an early eop on dword 15 of a continuation beat went undetected; resets that overlap briefly left cclk and lclk on different splits; with `HDR_LANES` 3 a beat of three TLPs was a framing error, `core_np_avail` kept room for two, and the tracker's eight fill-queue entries held requests below one a cycle (the queue now has 10 entries at `HDR_LANES` 3 and 8 otherwise); the workload with a core that keeps its TLPs in order reached 94.50%; `core_np_avail` fell without a shortage and while contained; the split was applied with a TLP half taken and not applied after the ring clear that follows a reset; the counters were cleared by `rst_apb_n` and not by `rst_core_n`; after an APB reset the first write loaded every register's reset value into the unit; TIMEOUT_COUNT missed timeouts answered during a framing clear; DROP_COUNT counted twice a TLP that started after a framing error and ended in a later beat; a SPLIT write with bit 7 set was refused; and a core reset reloaded the status snapshot while pclk could be taking it, which an assertion in `tru_regs` now watches, since no port shows it. With `HDR_LANES` 1 a first start that an extra sop cuts short is now in error as well, where a read there kept its request slot and hung the ring clear. A TLP whose last beat waits on `link_tx` now keeps RINGS_EMPTY at 0 and a written split pending until that beat has been taken (case `split_held_last_beat`). The interface specification states the mended behavior. The splitter has a fifth request slot and the egress a fifth posted slot, so the head synthesizes to 101,291 cells with 15,928 flops (run f18), and the scan plan shares the last of the 16 chains among the clock families when chains of one family each would need more ports (`runs/p6.rst`). Synthesis maps every synchronous reset to its own gate at the D pin, which lets the four-state run pass on the final netlist (`runs/p5.rst`). The ECO stage repairs the full mode, the shift mode's hold and the full mode again, and routes again every net in a marker. A last ECO stage then reads the constraints after the parasitics, as the sign-off does, puts a delay cell ahead of each shift-mode hold endpoint that is still short, and sizes up each clock leaf driver near the sign-off's slew limit (`runs/f8.rst`). An area stage after it gives combinational cells the smallest cell of their function, largest saving first, until the cells and macros fill 54.5% of the core: only cells off the clock nets and outside the clock unit, with at least 100 ps of setup at SS, no input driven by a register and 15 ps of hold at every driver of their inputs; each cell on a path left under the setup or hold bar, or on a net over a slew, capacitance or fanout limit, gets its old cell back; the nets of the changed cells are then routed again and extracted (`flow/eco_area.tcl`, run f19). A setup stage after it swaps combinational cells from RVT to LVT on the paths still under 10 ps on that extraction, where no wire moves, while every path through a swapped cell keeps 15 ps of full-mode hold (`flow/eco_setup.tcl`, run f18). The timing models' output arcs are tables of the port transition and the load, and the resolved constraints are written in one file for each mode and corner, each with that corner alone loaded. Global route repairs setup twice, the second pass from the near-met state of the first. Every ECO round reads the parasitics before the constraints. An ECO route that stops on a pin without access writes its database after that pin's wires are destroyed, and the Makefile routes it again in a new session (`flow/eco_reroute.tcl`). These three changes came after release 1.2 (runs f11 and f12). Since release 1.4 the timing models are written in a canonical order (`runs/f15.rst`), and two sessions wrote run f18's four models byte for byte alike (`runs/f18.rst`). Since release 1.3 the clock-tree stage takes tclk to each group of its loads more than 60 um from the pin through a pair of inverters (an INVx8 halfway along the wire and an INVx4 beside the group), so that the rise and fall excesses of the two cancel on the tclk pulse, and a last marker stage after the last ECO stage routes again the nets of any marker that the ECO's last route left, with a routing obstruction around each marker beside a supply wire, taken out again afterwards (`flow/eco_marker.tcl`, run f14). The GDS and the hand-off SPEF carry no date, so a rebuild of the same database gives the same SHA-256 in the manifest. Every own check has a `[[fault]]` entry in `signoff/tru.toml`, which the sign-off plants in a copy of the project: the floorplan (a chain ending on a synchronizer), the clock targets (a delay cell on a cclk leaf, and an SLVT share of 40%), the scan shift (crossed chains), the four-state run (an unreset write count), the lclk mux pulse (a switch without its handshake) and the timing models (a model of the wrong corner).
+The head's RTL mends these faults of release 1.4's RTL, each with a case in the testbench that fails on the release's RTL (`RTL=` of `tb/run.sh`) and passes on the head's, with `HDR_LANES` 2 and 3: an early eop on dword 15 of a continuation beat went undetected; resets that overlap briefly left cclk and lclk on different splits; with `HDR_LANES` 3 a beat of three TLPs was a framing error, `core_np_avail` kept room for two, and the tracker's eight fill-queue entries held requests below one a cycle (the queue now has 10 entries at `HDR_LANES` 3 and 8 otherwise); the workload with a core that keeps its TLPs in order reached 94.50%; `core_np_avail` fell without a shortage and while contained; the split was applied with a TLP half taken and not applied after the ring clear that follows a reset; the counters were cleared by `rst_apb_n` and not by `rst_core_n`; after an APB reset the first write loaded every register's reset value into the unit; TIMEOUT_COUNT missed timeouts answered during a framing clear; DROP_COUNT counted twice a TLP that started after a framing error and ended in a later beat; a SPLIT write with bit 7 set was refused; and a core reset reloaded the status snapshot while pclk could be taking it, which an assertion in `tru_regs` now watches, since no port shows it. With `HDR_LANES` 1 a first start that an extra sop cuts short is now in error as well, where a read there kept its request slot and hung the ring clear. A TLP whose last beat waits on `link_tx` now keeps RINGS_EMPTY at 0 and a written split pending until that beat has been taken (case `split_held_last_beat`). The interface specification states the mended behavior. The splitter has a fifth request slot and the egress a fifth posted slot, so the head synthesizes to 101,291 cells with 15,928 flops (run f18), and the scan plan shares the last of the 16 chains among the clock families when chains of one family each would need more ports (`runs/p6.rst`). Synthesis maps every synchronous reset to its own gate at the D pin, which lets the four-state run pass on the final netlist (`runs/p5.rst`). The ECO stage repairs the full mode, the shift mode's hold and the full mode again, and routes again every net in a marker. A last ECO stage then reads the constraints after the parasitics, as the sign-off does, puts a delay cell ahead of each shift-mode hold endpoint that is still short, and sizes up each clock leaf driver near the sign-off's slew limit (`runs/f8.rst`). An area stage after it gives combinational cells the smallest cell of their function, largest saving first, until the cells and macros fill 54.5% of the core: only cells on a constrained path, off the clock nets and the clock unit's nets, with at least 100 ps of setup at SS, no input driven by a register or a port and 15 ps of hold at every driver of their inputs; each cell on a path left under the setup or hold bar, or on a net over a slew limit 15% below the kit's or over a capacitance or fanout limit, gets its old cell back; the nets of the changed cells are then routed again and extracted (`flow/eco_area.tcl`, run f19). A setup stage after it swaps combinational cells from RVT to LVT on the paths still under 10 ps on that extraction, where no wire moves, while every path through a swapped cell keeps 15 ps of full-mode hold (`flow/eco_setup.tcl`, run f18). The timing models' output arcs are tables of the port transition and the load, and the resolved constraints are written in one file for each mode and corner, each with that corner alone loaded. Global route repairs setup twice, the second pass from the near-met state of the first. Every ECO round reads the parasitics before the constraints. An ECO route that stops on a pin without access writes its database after that pin's wires are destroyed, and the Makefile routes it again in a new session (`flow/eco_reroute.tcl`). These three changes came after release 1.2 (runs f11 and f12). Since release 1.4 the timing models are written in a canonical order (`runs/f15.rst`), and two sessions wrote run f18's four models byte for byte alike (`runs/f18.rst`). Since release 1.3 the clock-tree stage takes tclk to each group of its loads more than 60 um from the pin through a pair of inverters (an INVx8 halfway along the wire and an INVx4 beside the group), so that the rise and fall excesses of the two cancel on the tclk pulse, and a last marker stage after the last ECO stage routes again the nets of any marker that the ECO's last route left, with a routing obstruction around each marker beside a supply wire, taken out again afterwards (`flow/eco_marker.tcl`, run f14). The GDS and the hand-off SPEF carry no date, so a rebuild of the same database gives the same SHA-256 in the manifest. Every own check has a `[[fault]]` entry in `signoff/tru.toml`, which the sign-off plants in a copy of the project: the floorplan (a chain ending on a synchronizer), the clock targets (a delay cell on a cclk leaf, and an SLVT share of 40%), the scan shift (crossed chains), the four-state run (an unreset write count), the lclk mux pulse (a switch without its handshake) and the timing models (a model of the wrong corner).
 
 Open, with its cause (it stands in `signoff/pending` with its figure):
 
@@ -50,7 +50,7 @@ Open, with its cause (it stands in `signoff/pending` with its figure):
 
 Misses of the own checks:
 
-- Run f18: the floorplan check fails on the final database on utilization, 55.3% of the core against its 49% to 55% (the outline was sized for 53% at the RTL freeze and stays fixed). The mended RTL has 6.6% more cells than release 1.4's and came to 54.3% after placement; the clock tree, the hold buffers and the ECO added a point. Through the fault `chain_ends_on_first_stage`, which runs this check, the sign-off's `faults` check fails too. All 12 other own checks pass. The area stage (run f19, above) is the mend under way.
+- Run f18: the floorplan check fails on the final database on utilization, 55.3% of the core against its 49% to 55% (the outline was sized for 53% at the RTL freeze and stays fixed). The mended RTL has 6.6% more cells than release 1.4's and came to 54.3% after placement; the clock tree, the hold buffers and the ECO added a point. Through the fault `chain_ends_on_first_stage`, which runs this check, the sign-off's `faults` check fails too. All 12 other own checks pass. The area stage (run f19, above) is the mend under way; its routed result with the stage at the head is still to come.
 - Release 1.4's RTL reaches 94.50% of link throughput at full rate and 94.17% at degraded rate with a core that keeps its TLPs in order (the target is 95%); the head's RTL meets it (table above).
 
 Known weaknesses, not on the pending list:
