@@ -6,7 +6,7 @@
 
 Release 1.4 (run f14, release notes in `doc/release.rst`) is the last release that passed `signoff run --release`. Its RTL has faults that simulation at the ports found later, and a clean clone of its commit does not rebuild its full-mode timing models byte for byte (run f15). The head mends both: the RTL mends are listed under Status, each with a case in the testbench, and the timing models are written in a canonical order.
 
-The head's layout is run f18 (`runs/f18.rst`): a clean clone of b6e69fa with an empty build folder, fast-forwarded to 14e077d for the setup stage (the content keys of the earlier stages are the same at both), through GDS, and its views in `views/` (commit 7863565). Two sessions wrote its four timing models byte for byte alike. `make signoff SIGNOFF_ARGS=--release` on it ended SIGNOFF FAIL with 29 checks passed: `record` failed because `runs/signoff.csv` still held run f14's figures, and the mended RTL has about 6% more cells, area and power (the file now holds run f18's), and `faults` failed because the project's floorplan check fails on the final database without any fault planted: utilization is 55.3% of the core, where the check allows 49% to 55% around the 53% that the frozen outline was sized for. The same check is the one own check of the 13 that failed. Every timing, clock, electrical, IR, DRC, LVS and routing check of the sign-off passed, and `rebuilt` passed on the committed views. The figures below are run f18's unless a row says otherwise.
+Run f18 (`runs/f18.rst`) lays out the head's RTL with the flow as it was before the area stage below: a clean clone of b6e69fa with an empty build folder, fast-forwarded to 14e077d for the setup stage (the content keys of the earlier stages are the same at both), through GDS, and its views in `views/` (commit 7863565). Two sessions wrote its four timing models byte for byte alike. `make signoff SIGNOFF_ARGS=--release` on it ended SIGNOFF FAIL with 29 checks passed: `record` failed because `runs/signoff.csv` still held run f14's figures, and the mended RTL has about 6% more cells, area and power (the file now holds run f18's), and `faults` failed because the project's floorplan check fails on the final database without any fault planted: utilization is 55.3% of the core, where the check allows 49% to 55% around the 53% that the frozen outline was sized for. The same check is the one own check of the 13 that failed. Every timing, clock, electrical, IR, DRC, LVS and routing check of the sign-off passed, and `rebuilt` passed on the committed views. The figures below are run f18's unless a row says otherwise.
 
 The head adds an area stage between the last ECO stage and the setup stage (`flow/eco_area.tcl`, under Status). Run f19 applied a first version of it to a copy of run f18's build folder (`runs/f19.rst`): 1,993 combinational cells with at least 100 ps of setup, most of them buffers that placement repair had sized for slew, took the smallest cell of their function, the route and every stage after it ended with no marker, and the floorplan check passes on that final database at 54.5%. But the flow's reports on its extraction show 20 slew violators, up to 9.1 ps over the 320 ps limit, because that version took cells on the tclk and `test_mode` nets, which the full mode holds constant, and cells of the clock unit, and judged slew on placement estimates. The stage at the head leaves those cells out and judges slew 15% below the limit; it has not yet been routed, so `make signoff` at the head, which includes it, cannot pass until a new run of the area stage and the stages after it gives a layout whose views are committed. `views/` holds run f18's.
 
